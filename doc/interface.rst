@@ -1,0 +1,445 @@
+Esraj-VCE interface
+===================
+
+This is what can be seen at the ports and registers of ``vce_top`` and of the
+partition ``vce_lane``. Numbers, formats and the behaviour behind each port
+are in :doc:`specification`.
+
+Top-level ports
+---------------
+
+North edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``dsp_clk``
+     - in
+     - 1
+     -
+     - DSP clock, 1.0 GHz
+   * - ``dsp_rst_n``
+     - in
+     - 1
+     - async
+     - DSP domain reset, active low, at least 32 ns
+   * - ``fab_clk``
+     - in
+     - 1
+     -
+     - fabric clock, 500 MHz
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - async
+     - fabric domain reset, active low, at least 32 ns
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - ``fab_clk``
+     - slave select
+   * - ``ahb_haddr``
+     - in
+     - 16
+     - ``fab_clk``
+     - byte address
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - ``fab_clk``
+     - IDLE, BUSY, NONSEQ, SEQ
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - ``fab_clk``
+     - write when high
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - ``fab_clk``
+     - must be 2 (word)
+   * - ``ahb_hburst``
+     - in
+     - 3
+     - ``fab_clk``
+     - ignored
+   * - ``ahb_hprot``
+     - in
+     - 4
+     - ``fab_clk``
+     - ignored
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - ``fab_clk``
+     - write data
+   * - ``ahb_hready``
+     - in
+     - 1
+     - ``fab_clk``
+     - previous transfer done on the bus
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - ``fab_clk``
+     - this slave's transfer done
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - ``fab_clk``
+     - OKAY (0) or ERROR (1)
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - ``fab_clk``
+     - read data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - synchronized resets follow the reset ports
+   * - ``scan_in``
+     - in
+     - 20
+     -
+     - chain inputs (lane ``n`` chain ``j`` is bit ``4n+j``, top chains 16 to 19)
+   * - ``scan_out``
+     - out
+     - 20
+     -
+     - chain outputs, numbered as ``scan_in``
+
+South edge, in front of lane ``N`` (``N`` = 0 to 3), all on ``dsp_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``laneN_smp_valid``
+     - in
+     - 1
+     - sample valid
+   * - ``laneN_smp_sample``
+     - in
+     - 8
+     - received sample, signed
+   * - ``laneN_smp_phase``
+     - in
+     - 6
+     - ADC interleave phase
+   * - ``laneN_smp_symbols``
+     - in
+     - 32
+     - 16 decided symbols, ``d_i`` in bits ``2i+1:2i``
+   * - ``laneN_tbl_valid``
+     - out
+     - 1
+     - table beat valid
+   * - ``laneN_tbl_ready``
+     - in
+     - 1
+     - sequence detector takes the beat
+   * - ``laneN_tbl_data``
+     - out
+     - 64
+     - eight reference levels
+   * - ``laneN_tbl_last``
+     - out
+     - 1
+     - beat 511
+
+Port timing
+~~~~~~~~~~~
+
+Delays count from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``laneN_smp_*``
+     - 450
+     -
+   * - ``laneN_tbl_ready``
+     - 500
+     -
+   * - ``laneN_tbl_valid``, ``laneN_tbl_data``, ``laneN_tbl_last``
+     -
+     - 500
+   * - ``ahb_*``
+     - 800
+     - 900
+
+The minimum input and output delay is 0 ps on every port.
+
+Partition ports
+---------------
+
+Every functional port of ``vce_lane`` is registered inside it. The test ports
+are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``smp_valid``, ``smp_sample``, ``smp_phase``, ``smp_symbols``
+     - in
+     - 1, 8, 6, 32
+     - south
+     - sample port, as at the top
+   * - ``dsp_clk``, ``dsp_rst_n``
+     - in
+     - 1
+     - north
+     - clock and synchronized reset
+   * - ``ctl_adapt``
+     - in
+     - 1
+     - north
+     - adapt when high (level)
+   * - ``ctl_step``
+     - in
+     - 4
+     - north
+     - step setting (level)
+   * - ``kld_valid``, ``kld_ready``
+     - in, out
+     - 1
+     - north
+     - load beat handshake
+   * - ``kld_phase``, ``kld_slice``, ``kld_data``
+     - in
+     - 6, 4, 64
+     - north
+     - load beat
+   * - ``kxp_req``, ``kxp_phase``
+     - in
+     - 1, 6
+     - north
+     - export request, held
+   * - ``kxp_valid``, ``kxp_slice``, ``kxp_data``
+     - out
+     - 1, 4, 64
+     - north
+     - export beat
+   * - ``upd_valid``
+     - out
+     - 1
+     - north
+     - one pulse for each admitted sample
+   * - ``upd_error``
+     - out
+     - 9
+     - north
+     - ``err`` of that sample, zero for a hazard
+   * - ``upd_saturated``
+     - out
+     - 1
+     - north
+     - a coefficient was clamped in the write-back
+   * - ``upd_hazard``
+     - out
+     - 1
+     - north
+     - the sample was a hazard and did not write back
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - north
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - north
+     - the lane's four chains
+
+Registers
+---------
+
+The register port is AHB-Lite on ``fab_clk``, 32 bits wide. Every register is
+a 32-bit word at a word-aligned address. Fields not listed read as zero and
+are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Side
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - fabric
+     - 0x5643_4501
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - fabric
+     - [5:0] ``NUM_COEFFS``, [11:8] number of lanes (4)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - fabric
+     - [0] DSP domain in reset, [1] a command is in flight
+   * - 0x010 + 4N
+     - ``LANE_CTL[N]``
+     - RW
+     - fabric
+     - [0] ``adapt``, [7:4] ``step``; reset 0
+   * - 0x020
+     - ``KLD_DATA_LO``
+     - RW
+     - fabric
+     - load beat bits 31:0; reset 0
+   * - 0x024
+     - ``KLD_DATA_HI``
+     - RW
+     - fabric
+     - load beat bits 63:32; reset 0
+   * - 0x028
+     - ``KLD_CMD``
+     - WO
+     - DSP
+     - [1:0] lane, [13:8] phase, [19:16] slice; sends one load beat
+   * - 0x030
+     - ``XP_CMD``
+     - WO
+     - DSP
+     - [1:0] lane, [13:8] phase, [19:16] slice; starts a readback
+   * - 0x034
+     - ``XP_STATUS``
+     - RO
+     - DSP
+     - [0] done, [1] withdrawn, [2] busy
+   * - 0x038
+     - ``XP_DATA_LO``
+     - RO
+     - DSP
+     - readback bits 31:0
+   * - 0x03C
+     - ``XP_DATA_HI``
+     - RO
+     - DSP
+     - readback bits 63:32
+   * - 0x040
+     - ``TBL_CTL``
+     - WO
+     - DSP
+     - [3:0] request a stream of lane N (one bit a lane)
+   * - 0x044
+     - ``TBL_STATUS``
+     - RO
+     - DSP
+     - [3:0] table complete, [7:4] stream requested or running
+   * - 0x100 + 16N
+     - ``UPD_COUNT[N]``
+     - RO
+     - DSP
+     - write-backs
+   * - 0x104 + 16N
+     - ``HAZ_COUNT[N]``
+     - RO
+     - DSP
+     - hazards
+   * - 0x108 + 16N
+     - ``SAT_COUNT[N]``
+     - RO
+     - DSP
+     - write-backs with a clamped coefficient
+   * - 0x10C + 16N
+     - ``ERR_SUM[N]``
+     - RO
+     - DSP
+     - sum of ``|err|`` over write-backs
+
+Transfers
+~~~~~~~~~
+
+- Fabric-side registers answer with no wait state.
+- A write to ``LANE_CTL[N]`` completes at once, and the new value is sent to
+  lane ``N`` as a command. If a command is in flight, the write waits for it.
+- An access to a DSP-side register waits, with ``ahb_hreadyout`` low, until the
+  DSP side answers. A ``KLD_CMD`` write is answered once the lane has taken the
+  beat. Other writes and reads are answered once the DSP side has acted.
+- ``XP_CMD`` clears ``done`` and ``withdrawn`` and sets ``busy``. ``busy``
+  falls when the readback is captured (``done``) or withdrawn.
+- Writing a read-only register is ignored and ends OKAY.
+
+ERROR responses
+~~~~~~~~~~~~~~~
+
+These end with the two-cycle ERROR response of AHB-Lite, and change nothing:
+
+- an address outside the map;
+- ``hsize`` other than 2, or ``haddr[1:0]`` not zero;
+- any access to a DSP-side register while the DSP domain is in reset, and an
+  access that was waiting when the DSP reset asserted;
+- a ``KLD_CMD`` write while ``LANE_CTL[lane].adapt`` is 1;
+- a ``KLD_CMD`` or ``XP_CMD`` write whose slice is ``NUM_COEFFS/4`` or more.
+
+IDLE and BUSY transfers end OKAY with no wait state. ``SEQ`` is treated as
+``NONSEQ``.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that can meet
+     - Outcome
+   * - Kernel macro word
+     - sample read and update write-back
+     - never at one edge: a sample of a phase in flight is a hazard and reads nothing
+   * - Kernel macro word
+     - load write and update write-back
+     - never: loads are taken only in IDLE, after DRAIN
+   * - Kernel macro word
+     - export direct read and load write
+     - never at one edge: the lane issues no direct read at a load write, and the top sends one at a time
+   * - Kernel macro
+     - export capture and update write-back of the same phase
+     - the export carries the kernel set after that write-back
+   * - Lane path
+     - control, load beats, export requests
+     - taken in issue order; a load beat waits for ``kld_ready``
+   * - Export collector
+     - builder export and software readback
+     - one at a time; a waiting readback goes before the builder's next request
+   * - Table macro
+     - builder write and stream read
+     - the write goes first, the read waits one cycle
+   * - Table phase
+     - builder write and a running stream
+     - the builder writes only phases that the stream has sent
+   * - Command handshake
+     - two AHB accesses needing the DSP side
+     - the second waits on the bus until the first is answered
+   * - Any DSP-side access
+     - ``dsp_rst_n``
+     - ERROR (see above)
+   * - Command handshake
+     - ``fab_rst_n``
+     - the command not yet taken is dropped; the bus transfer ends with the reset

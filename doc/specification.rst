@@ -1,0 +1,608 @@
+Esraj-VCE specification
+=======================
+
+Esraj-VCE identifies the channel of each of the four line-side lanes of a PAM4
+receiver as a third-order Volterra model. For every received sample a lane
+predicts the sample from the 16 decided symbols around it, using the kernel set
+of the sample's ADC interleave phase, and moves that kernel set along the LMS
+gradient. The top evaluates each lane's model over every three-symbol pattern
+and keeps the result as a table of reference levels, which it streams to the
+lane's sequence detector on request.
+
+The block is built in ASAP7 at 1.0 GHz. It holds four copies of one hardened
+partition (``vce_lane``) and the top logic (``vce_top``). Ports and registers
+are listed in :doc:`interface`, the physical plan in :doc:`physical`, and the
+review findings in :doc:`design_review`. The bit-exact reference model is
+``model/vce_model.py``.
+
+Clocks and levels
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+     - Value
+   * - Top level
+     - ``vce_top``
+     - one instance
+   * - Partition
+     - ``vce_lane``
+     - placed four times, ``u_lane0`` to ``u_lane3``
+   * - DSP clock
+     - ``dsp_clk``
+     - 1.000 ns
+   * - Fabric clock
+     - ``fab_clk``
+     - 2.000 ns, asynchronous to ``dsp_clk``
+   * - Scan shift
+     - both clock ports, mode ``shift``
+     - 10.000 ns
+   * - Resets
+     - ``dsp_rst_n``, ``fab_rst_n``
+     - active low
+
+The lanes, the export collector, the table builder, the table stores, the table
+ports and the status counters run on ``dsp_clk``. Only the AHB-Lite slave and
+the fabric end of the clock-domain crossing run on ``fab_clk``.
+
+Number formats
+--------------
+
+All values are two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+   * - Received sample ``s``
+     - 8
+     - integer, -128 to 127 (sample units)
+   * - Coefficient ``c_k``
+     - 16
+     - 8 fractional bits, so one sample unit is 256
+   * - Model sum ``acc``
+     - 28
+     - 8 fractional bits, exact (the largest sum needs 27 bits)
+   * - Error ``err``
+     - 9
+     - integer sample units, -256 to 255
+   * - Step-scaled error ``e_step``
+     - 13
+     - coefficient units
+   * - Reference level
+     - 8
+     - integer sample units, -128 to 127
+
+Symbols
+-------
+
+The symbol field carries 16 symbols of two bits. Symbol ``d_i`` (``i`` = 0 to
+15) is ``smp_symbols[2i+1:2i]``, and its code maps to a PAM4 level as
+``level = 2*code - 3``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - 0
+     - 1
+     - 2
+     - 3
+   * - Level
+     - -3
+     - -1
+     - +1
+     - +3
+
+Term map
+--------
+
+Coefficient ``k`` multiplies the product ``x_k`` of one, two or three symbol
+levels. A product is always one of ±1, ±3, ±9 and ±27. The first 16
+coefficients are the linear terms, ``x_k = d_k``. The nonlinear terms follow in
+a fixed order, and a lane with ``NUM_COEFFS`` coefficients uses the first
+``NUM_COEFFS - 16`` of them. ``NUM_COEFFS`` is 24, 28, 32, 36 or 40, with one
+kernel macro for every four coefficients.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - Taps
+     - Order
+     - k
+     - Taps
+     - Order
+   * - 16
+     - 4, 4
+     - pair
+     - 28
+     - 3, 3, 3
+     - triple
+   * - 17
+     - 3, 4
+     - pair
+     - 29
+     - 5, 5, 5
+     - triple
+   * - 18
+     - 4, 5
+     - pair
+     - 30
+     - 3, 3, 5
+     - triple
+   * - 19
+     - 3, 3
+     - pair
+     - 31
+     - 3, 5, 5
+     - triple
+   * - 20
+     - 5, 5
+     - pair
+     - 32
+     - 2, 4
+     - pair
+   * - 21
+     - 3, 5
+     - pair
+     - 33
+     - 4, 6
+     - pair
+   * - 22
+     - 4, 4, 4
+     - triple
+     - 34
+     - 2, 3
+     - pair
+   * - 23
+     - 3, 4, 5
+     - triple
+     - 35
+     - 5, 6
+     - pair
+   * - 24
+     - 3, 4, 4
+     - triple
+     - 36
+     - 2, 2
+     - pair
+   * - 25
+     - 4, 4, 5
+     - triple
+     - 37
+     - 6, 6
+     - pair
+   * - 26
+     - 3, 3, 4
+     - triple
+     - 38
+     - 2, 4, 4
+     - triple
+   * - 27
+     - 4, 5, 5
+     - triple
+     - 39
+     - 4, 4, 6
+     - triple
+
+The same map, by ``NUM_COEFFS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_COEFFS
+     - Macros
+     - Linear
+     - Pairs
+     - Triples
+   * - 24
+     - 6
+     - 0 to 15
+     - 16 to 21
+     - 22, 23
+   * - 28
+     - 7
+     - 0 to 15
+     - 16 to 21
+     - 22 to 27
+   * - 32
+     - 8
+     - 0 to 15
+     - 16 to 21
+     - 22 to 31
+   * - 36
+     - 9
+     - 0 to 15
+     - 16 to 21, 32 to 35
+     - 22 to 31
+   * - 40
+     - 10
+     - 0 to 15
+     - 16 to 21, 32 to 37
+     - 22 to 31, 38, 39
+
+Symbols 3, 4 and 5 form the detector's window. Every term up to ``k`` = 31 uses
+window symbols alone, so the table builder sees all of them. The terms from 32
+on reach symbols 2 and 6, and the builder leaves them out (see below).
+
+Kernel store
+------------
+
+A kernel set is the ``NUM_COEFFS`` coefficients of one phase. Kernel macro
+``m`` holds coefficients ``4m`` to ``4m+3`` of all 64 phases, one 64-bit word
+per phase at address ``phase``, with coefficient ``4m+j`` in bits
+``16j+15:16j``. The same layout is used for a load beat and an export beat of
+slice ``m``. The write mask is tied to all ones.
+
+The macros are not cleared by any reset. After power-up their contents are
+unknown, and software loads every kernel set before it enables adaptation.
+
+Update
+------
+
+For an admitted sample with value ``s``, phase ``p``, symbols ``d_0`` to
+``d_15``, step setting ``step`` and kernel set ``c`` of phase ``p``:
+
+.. code-block:: text
+
+   acc     = sum over k < NUM_COEFFS of c_k * x_k          (exact)
+   e_full  = 256 * s - acc
+   err     = clamp(floor((e_full + 128) / 256), -256, 255)
+   v       = 16 * err
+   e_step  = v                                              if step = 0
+           = sign(v) * floor((|v| + 2^(step-1)) / 2^step)    otherwise
+   u_k     = e_step * x_k
+   c'_k    = clamp(c_k + u_k, -32768, 32767)
+   sat     = 1 if any c_k + u_k lies outside that range
+
+The new kernel set ``c'`` is written back to phase ``p``. ``err`` rounds half
+up, so only exact ties are biased. The step scaling rounds half away from zero,
+so a small error of either sign gives zero and the kernels do not drift
+(review finding m1). At ``step`` = 0 the effective LMS gain is 2^-4 in sample
+units, and every step halves it.
+
+Lane pipeline
+-------------
+
+R is the edge at which a kernel macro registers the read address. The read
+address of a sample and its write-back are seven edges apart, macro read
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Work
+   * - R-1
+     - input
+     - sample port registered; hazard check; symbol products formed
+   * - R
+     - read
+     - macro read of phase ``p`` (not issued for a hazard)
+   * - R+1
+     - read data
+     - 64 bits a slice registered beside the macro
+   * - R+2
+     - terms
+     - each product recoded into at most three shifted rows; one carry-save pair a slice
+   * - R+3
+     - tree
+     - the slices' pairs and ``256 * s + 128`` reduced to one pair
+   * - R+4
+     - error
+     - carry-propagate add, ``err`` rounded and saturated
+   * - R+5
+     - step
+     - ``e_step`` registered at every slice
+   * - R+6
+     - update
+     - ``u_k`` by shift-add
+   * - R+7
+     - write
+     - ``c'_k`` saturated and written at this edge
+
+The coefficients read at R+1 are carried to R+7 beside the update lanes.
+
+Hazards
+-------
+
+A phase may return after eight samples at the earliest. A sample read at R+8
+then sees the write at R+7, so no forwarding is needed.
+
+An admitted sample is a hazard when its phase equals the phase of any of the
+previous seven admitted samples that are not hazards themselves (those that
+will write back at edges R to R+6, review finding m2). For a hazard the lane
+issues no macro read and no write-back, so a read and a write never meet on one
+word at one edge (m5). The hazard is reported on ``upd_hazard`` and counted.
+Its ``upd_error`` and ``upd_saturated`` are zero, and it is left out of the
+error statistics.
+
+The hazard check compares only with samples that write back, so a phase that is
+stuck at one value adapts once every eight samples and never stops.
+
+Lane states
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Samples
+     - ``kld_ready``
+     - Leaves when
+   * - IDLE
+     - dropped
+     - high, unless ``ctl_adapt`` is high
+     - ``ctl_adapt`` is high and no load beat is left in the lane: to ADAPT
+   * - ADAPT
+     - admitted when ``smp_valid`` is high
+     - low
+     - ``ctl_adapt`` is low: to DRAIN
+   * - DRAIN
+     - dropped
+     - low
+     - eight cycles have passed: to IDLE
+
+The lane leaves reset in IDLE. In DRAIN the samples admitted before
+``ctl_adapt`` fell write back, so a load beat can never meet an update write
+(review finding R3). DRAIN always runs its eight cycles, even if ``ctl_adapt``
+rises again meanwhile. The sample port has no ready, and a sample presented
+while the lane does not admit is dropped without trace.
+
+Each admitted sample gives one ``upd_valid`` pulse, in sample order, with
+``upd_error``, ``upd_saturated`` and ``upd_hazard``.
+
+Kernel load
+-----------
+
+A load beat writes one 64-bit macro word: slice ``kld_slice`` of phase
+``kld_phase``. It transfers on an edge at which ``kld_valid`` and ``kld_ready``
+are both high at the lane's ports, and it is written within two cycles. A beat
+whose slice is ``NUM_COEFFS/4`` or more is dropped. The lane never admits a
+sample while a transferred beat is still unwritten.
+
+Kernel export
+-------------
+
+An export request asks for the whole kernel set of one phase. The top raises
+``kxp_req`` with ``kxp_phase`` and holds both until the first beat of the
+answer arrives, or until it withdraws the request. Between two requests
+``kxp_req`` is low for at least two cycles.
+
+The lane serves a pending request for phase ``p`` at whichever comes first:
+
+- the next write-back of phase ``p``, when every slice captures its write data
+  (the new kernel set);
+- a cycle in which the read port is free (no sample read and no load write at
+  that edge) and no admitted sample of phase ``p`` that will write back is in
+  flight. The lane then reads phase ``p`` itself and captures the read data.
+
+The answer is ``NUM_COEFFS/4`` beats on consecutive cycles, slice 0 first, each
+with ``kxp_valid`` high, the slice number on ``kxp_slice`` and the word on
+``kxp_data``. The first beat leaves at most four cycles after the capture. A
+request is captured at most three cycles after ``kxp_req`` falls at the lane's
+port, so every beat of an answer starts within eight cycles of the fall. After
+its last beat the lane takes no new request until it has seen ``kxp_req`` low.
+
+The top serves loads and exports of one lane one at a time. The lane also
+issues no direct read at an edge where it writes a load beat.
+
+Withdrawal
+~~~~~~~~~~
+
+A request that has waited 256 cycles without a first beat is withdrawn (review
+finding R2): ``kxp_req`` falls, and the top raises no request to that lane for
+the next 16 cycles. Beats that start in those 16 cycles answer the withdrawn
+request and are collected for its phase. This closes the case in which a
+write-back captures the phase in the same cycle as the withdrawal.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``vce_ahb_regs``
+     - ``fab_clk``
+     - AHB-Lite slave, lane control and load staging registers, the fabric end of register accesses
+   * - ``vce_cdc``
+     - both
+     - command and response handshakes with held data, reset synchronizers
+   * - ``vce_kernel_io``
+     - ``dsp_clk``
+     - one per lane: the ordered path of control, load beats and export requests, the withdrawal timer
+   * - ``vce_export_collector``
+     - ``dsp_clk``
+     - one export at a time for the builder or a readback, beats into one kernel buffer
+   * - ``vce_table_builder``
+     - ``dsp_clk``
+     - evaluates one phase of one lane, eight patterns a cycle
+   * - ``vce_table_store``
+     - ``dsp_clk``
+     - one per lane: a ``fakeram_256x128`` and its arbiter
+   * - ``vce_table_port``
+     - ``dsp_clk``
+     - one per lane: streams the table as 512 beats
+   * - ``vce_status``
+     - ``dsp_clk``
+     - per-lane counters and the DSP-side registers
+
+Ordered path
+~~~~~~~~~~~~
+
+Control values, load beats and export requests for one lane leave the top in
+the order in which they were issued, through one path, so control can never
+overtake a load beat. A load beat waits in the path until the lane's
+``kld_ready`` takes it, and everything behind it waits too.
+
+A load beat is accepted only while the lane's control value, as last written,
+has ``adapt`` low. Otherwise the AHB write of ``KLD_CMD`` ends with ERROR and
+nothing is sent. Without this rule the beat would wait for IDLE in front of the
+control value that would stop the lane, and the lane's path would deadlock.
+
+The ``ctl_adapt`` that a lane sees is the written ``adapt`` bit and the lane's
+table-complete flag together. After a DSP reset or a kernel load, the lane
+therefore stays in IDLE until the builder has finished one full pass. Phases
+that the ADC never uses are then built once from the kernels that stay in
+force, and the table can be completed although only some phases return.
+
+Export collector
+~~~~~~~~~~~~~~~~
+
+The collector serves one export at a time for the whole block, either for the
+builder or for a software readback. A readback waits for the collector to
+become free and is served before the builder's next request. A readback
+captures only the requested slice into ``XP_DATA``. A withdrawn readback sets
+the timeout flag in ``XP_STATUS`` and leaves ``XP_DATA`` unchanged.
+
+Table builder
+~~~~~~~~~~~~~
+
+The builder visits the lanes in turn, 0 to 3, and keeps a next phase for each,
+counting 0 to 63 and wrapping. For a visit it has the collector export that
+phase, then evaluates 64 reference levels, eight patterns a cycle, and writes
+them to the lane's table. The pattern index is the three window codes,
+``{d5, d4, d3}`` as bits 5:4, 3:2 and 1:0, which is ``smp_symbols[11:6]``.
+
+The reference level of pattern ``q`` at phase ``p`` is the lane's model with
+symbols 3, 4 and 5 set from ``q`` and every other symbol set to zero:
+
+.. code-block:: text
+
+   acc_w = sum over k < NUM_COEFFS with taps in {3, 4, 5} of c_k * x_k(q)
+   level = clamp(floor((acc_w + 128) / 256), -128, 127)
+
+The phase pointer advances after a visit whether the export was served or
+withdrawn. A withdrawn phase is tried again on the next pass, and a lane whose
+stream has not yet sent its next phase is skipped for this turn.
+
+A lane's table is complete once all 64 phases have been written from exports
+requested after the last clear. The complete flag is cleared by a DSP reset and
+by every load beat sent to that lane. An export requested before a load beat is
+not counted, even if it is evaluated after it.
+
+Table layout and stream
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Table word ``4p + (q >> 4)`` holds the 16 levels of phase ``p`` whose pattern
+has ``q[5:4]`` equal to the word's low address bits. The level of pattern ``q``
+is in bits ``8*(q & 15) + 7 : 8*(q & 15)``.
+
+A stream sends 512 beats. Beat ``b`` carries bits ``64*(b & 1) + 63 :
+64*(b & 1)`` of word ``b >> 1``, so byte ``i`` of beat ``b`` is the level of
+pattern ``8*(b mod 8) + i`` at phase ``b / 8``. ``tbl_last`` is high on beat
+511. The beats follow AXI-Stream rules: once ``tbl_valid`` is high, data and
+``tbl_last`` hold until ``tbl_ready`` takes the beat, and valid may be low
+between beats.
+
+Software requests a stream through ``TBL_CTL``. It starts when the lane's table
+is complete and the builder is not inside a visit to that lane. While it runs,
+the builder writes only phases that the stream has already sent, so every
+stream is one consistent table. A builder write has priority over a stream read
+of the same macro, and the stream read waits one cycle (the macro is single
+ported). A DSP reset ends a stream without ``tbl_last``, so the sequence
+detector must be reset with ``dsp_rst_n``.
+
+Status counters
+~~~~~~~~~~~~~~~
+
+Each lane has four 32-bit counters on ``dsp_clk``, cleared by a DSP reset.
+They saturate at 2^32 - 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counter
+     - Adds
+   * - ``UPD_COUNT``
+     - 1 for each write-back
+   * - ``HAZ_COUNT``
+     - 1 for each hazard
+   * - ``SAT_COUNT``
+     - 1 for each write-back with ``upd_saturated``
+   * - ``ERR_SUM``
+     - ``|err|`` for each write-back
+
+A read returns a snapshot of one counter, taken on the DSP side when the read
+request arrives and returned through the held-data handshake (review finding
+m6).
+
+Clock-domain crossing
+---------------------
+
+Every access from the AHB side to DSP-side state is a command: a request toggle
+with held data from ``fab_clk`` to ``dsp_clk``, answered by an acknowledge
+toggle with held data. One command is in flight at a time. An AHB access that
+needs the DSP side waits, with ``HREADYOUT`` low, until the answer arrives. The
+commands are: a lane control value, a load beat, an export readback, a stream
+request and a register read. A control value reaches the lane's ``ctl_adapt``
+and ``ctl_step`` ports at most eight ``dsp_clk`` cycles after its handshake has
+completed (``STATUS[1]`` low), provided nothing is queued ahead of it in the
+lane's path.
+
+Resets
+------
+
+Each reset input passes through a synchronizer in each domain: two stages with
+asynchronous clear, then two ordinary stages, whose output is the only one
+distributed. Assertion therefore reaches every flop on a clock edge, and a
+running domain never sees part of its state cleared one cycle later than the
+rest. In ``test_mode`` the synchronized resets follow the reset ports directly.
+Flops have synchronous resets, and a clock gate opens while its register's
+reset is asserted (review finding R5).
+
+Both ends of every crossing are held in reset while either reset is asserted.
+The receiving end of each handshake is released before its sending end, so a
+reset of one domain alone can neither replay a transfer nor create one (review
+finding R1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - DSP domain
+     - Fabric domain
+   * - ``dsp_rst_n`` alone
+     - lanes to IDLE, pipelines emptied, counters, table-complete flags,
+       streams, builder and collector cleared; kernel and table macros keep
+       their contents
+     - lane control and load staging registers kept; a waiting access ends
+       with ERROR; accesses to DSP-side registers end with ERROR until the
+       DSP domain is out of reset; afterwards the four lane control values are
+       sent again
+   * - ``fab_rst_n`` alone
+     - the DSP end of the crossing is cleared; a command not yet taken is
+       dropped; everything else keeps running
+     - registers to their reset values; afterwards the four lane control values
+       (now with ``adapt`` low) are sent, so the lanes drain to IDLE
+
+A partition sees ``dsp_rst_n`` already synchronized by the top, and registers
+it once more, so it leaves reset one cycle after the top's DSP logic. The top
+holds every request to a lane until the lane answers, so a request in the first
+cycle after reset is not lost (review finding m3).
+
+Each reset must be held low for at least 32 ns. The longest chain that it must
+clear is the other domain's synchronizer (four ``fab_clk`` cycles, 8 ns), then
+a handshake's receiving end and its acknowledge path back (four more cycles of
+each clock, 12 ns), then the clock-gate latch and the lane's registered reset
+(two ``dsp_clk`` cycles). That is 22 ns, and we round up to 32 ns.
+
+Test
+----
+
+Every flop except the asynchronous stages of the reset synchronizers is a scan
+flop. Each lane has four chains and the top four (three on ``dsp_clk``, one on
+``fab_clk``). ``scan_in[4n+j]`` and ``scan_out[4n+j]`` are chain ``j`` of lane
+``n``, and ``scan_in[16+j]`` and ``scan_out[16+j]`` are the top's chains. Clock
+gates take ``scan_en`` as their test enable. ``scan_en``, ``test_mode``,
+``scan_in`` and ``scan_out`` are not registered, because a register on them
+would itself be shifted (review finding R4).
