@@ -315,9 +315,11 @@ Hazards
 A phase may return after eight samples at the earliest. A sample read at R+8
 then sees the write at R+7, so no forwarding is needed.
 
-An admitted sample is a hazard when its phase equals the phase of any of the
-previous seven admitted samples that are not hazards themselves (those that
-will write back at edges R to R+6, review finding m2). For a hazard the lane
+An admitted sample is a hazard when its phase equals the phase of a sample
+that was admitted in one of the seven cycles before it and is not a hazard
+itself (review finding m2). Those are exactly the samples that write back at
+edges R to R+6. The window counts cycles, not samples, so a gap in the sample
+stream or a DRAIN shortens the list of samples compared. For a hazard the lane
 issues no macro read and no write-back, so a read and a write never meet on one
 word at one edge (m5). The hazard is reported on ``upd_hazard`` and counted.
 Its ``upd_error`` and ``upd_saturated`` are zero, and it is left out of the
@@ -349,7 +351,11 @@ Lane states
      - low
      - eight cycles have passed: to IDLE
 
-The lane leaves reset in IDLE. In DRAIN the samples admitted before
+The lane leaves reset in IDLE. ``ctl_adapt`` and ``ctl_step`` are registered
+together, and a sample is admitted only in a cycle in which the state is ADAPT
+and the registered ``ctl_adapt`` is high. Each sample uses the step setting
+that was registered with it, so a control value that clears ``adapt`` and
+changes ``step`` together never applies the new step to any sample. In DRAIN the samples admitted before
 ``ctl_adapt`` fell write back, so a load beat can never meet an update write
 (review finding R3). DRAIN always runs its eight cycles, even if ``ctl_adapt``
 rises again meanwhile. The sample port has no ready, and a sample presented
