@@ -15,36 +15,50 @@ package vce_pkg;
   localparam int LEVEL_BITS  = 8;
 
   // TERM MAP
-  // Taps of each coefficient; taps beyond the term order are zero and unused
-  localparam logic [3:0] TERM_TAP0 [MAX_COEFFS] = '{
-    4'd0, 4'd1, 4'd2, 4'd3, 4'd4, 4'd5, 4'd6, 4'd7,
-    4'd8, 4'd9, 4'd10, 4'd11, 4'd12, 4'd13, 4'd14, 4'd15,
-    4'd4, 4'd3, 4'd4, 4'd3, 4'd5, 4'd3, 4'd4, 4'd3,
-    4'd3, 4'd4, 4'd3, 4'd4, 4'd3, 4'd5, 4'd3, 4'd3,
-    4'd2, 4'd4, 4'd2, 4'd5, 4'd2, 4'd6, 4'd2, 4'd4
-  };
+  // The map is held in functions because Icarus takes no array parameters.
 
-  localparam logic [3:0] TERM_TAP1 [MAX_COEFFS] = '{
-    4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0,
-    4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0,
-    4'd4, 4'd4, 4'd5, 4'd3, 4'd5, 4'd5, 4'd4, 4'd4,
-    4'd4, 4'd4, 4'd3, 4'd5, 4'd3, 4'd5, 4'd3, 4'd5,
-    4'd4, 4'd6, 4'd3, 4'd6, 4'd2, 4'd6, 4'd4, 4'd4
-  };
-
-  localparam logic [3:0] TERM_TAP2 [MAX_COEFFS] = '{
-    4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0,
-    4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0,
-    4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd4, 4'd5,
-    4'd4, 4'd5, 4'd4, 4'd5, 4'd3, 4'd5, 4'd5, 4'd5,
-    4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd0, 4'd4, 4'd6
-  };
+  // Tap n (0 to 2) of coefficient k; taps beyond the term order are zero
+  function automatic int term_tap(int k, int n);
+    logic [11:0] taps;   // tap 2, tap 1, tap 0
+    case (k)
+      16:      taps = 12'h044;
+      17:      taps = 12'h043;
+      18:      taps = 12'h054;
+      19:      taps = 12'h033;
+      20:      taps = 12'h055;
+      21:      taps = 12'h053;
+      22:      taps = 12'h444;
+      23:      taps = 12'h543;
+      24:      taps = 12'h443;
+      25:      taps = 12'h544;
+      26:      taps = 12'h433;
+      27:      taps = 12'h554;
+      28:      taps = 12'h333;
+      29:      taps = 12'h555;
+      30:      taps = 12'h533;
+      31:      taps = 12'h553;
+      32:      taps = 12'h042;
+      33:      taps = 12'h064;
+      34:      taps = 12'h032;
+      35:      taps = 12'h065;
+      36:      taps = 12'h022;
+      37:      taps = 12'h066;
+      38:      taps = 12'h442;
+      39:      taps = 12'h644;
+      default: taps = 12'(k);   // linear terms 0 to 15
+    endcase
+    return int'(taps[4*n +: 4]);
+  endfunction
 
   // 1 linear, 2 pair, 3 triple
-  localparam int TERM_ORDER [MAX_COEFFS] = '{
-    1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1,
-    2, 2, 2, 2, 2, 2, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3,
-    2, 2, 2, 2, 2, 2, 3, 3
-  };
+  function automatic int term_order(int k);
+    if (k < 16) begin
+      return 1;
+    end else if (k < 22 || (k >= 32 && k < 38)) begin
+      return 2;
+    end else begin
+      return 3;
+    end
+  endfunction
 
 endpackage
