@@ -271,7 +271,8 @@ Lane pipeline
 
 R is the edge at which a kernel macro registers the read address. The read
 address of a sample and its write-back are seven edges apart, macro read
-included.
+included. Every port is registered at R-2, so that the macro's address and
+enable, and later its write data, come straight from registers.
 
 .. list-table::
    :header-rows: 1
@@ -279,9 +280,12 @@ included.
    * - Edge
      - Stage
      - Work
+   * - R-2
+     - port
+     - sample port registered
    * - R-1
      - input
-     - sample port registered; hazard check; symbol products formed
+     - hazard check; symbol products formed; read address and enable registered
    * - R
      - read
      - macro read of phase ``p`` (not issued for a hazard)
@@ -302,12 +306,12 @@ included.
      - ``e_step`` registered at every slice
    * - R+6
      - update
-     - ``u_k`` by shift-add
+     - ``u_k`` by shift-add, ``c'_k`` clamped into the write register
    * - R+7
      - write
-     - ``c'_k`` saturated and written at this edge
+     - the macro writes ``c'`` at this edge
 
-The coefficients read at R+1 are carried to R+7 beside the update lanes.
+The coefficients read at R+1 are carried to R+5 beside the update lanes.
 
 Hazards
 -------

@@ -1,7 +1,7 @@
 // Shared sizes and the term map of the Volterra kernel.
 package vce_pkg;
 
-  localparam int NUM_COEFFS = 32;                 // 24 to 40 in steps of 4
+  localparam int NUM_COEFFS = 24;                 // 24 to 40 in steps of 4
   localparam int NUM_SLICES = NUM_COEFFS / 4;     // one kernel macro a slice
   localparam int MAX_COEFFS = 40;
   localparam int NUM_LANES  = 4;

@@ -155,24 +155,21 @@ module vce_cdc #(
   end
 
   // The source registers hold still while the toggle is in flight, so the
-  // command is captured only on the synchronized toggle.
+  // command is captured only on the synchronized toggle. The captured fields
+  // have no reset: a load beat offered to a lane keeps its data through a
+  // reset of the crossing until the lane path withdraws it, so a reset can
+  // never turn it into a beat of zeros.
   vce_clock_gate u_cmd_gate (
     .clk         (dsp_clk),
-    .enable      (new_cmd | !dsp_xing_rst_n),
+    .enable      (new_cmd),
     .test_enable (scan_en),
     .gated_clk   (cmd_clk)
   );
 
   always_ff @(posedge cmd_clk) begin
-    if (!dsp_xing_rst_n) begin
-      cmd_op   <= '0;
-      cmd_arg  <= '0;
-      cmd_data <= '0;
-    end else begin
-      cmd_op   <= source_op;
-      cmd_arg  <= source_arg;
-      cmd_data <= source_data;
-    end
+    cmd_op   <= source_op;
+    cmd_arg  <= source_arg;
+    cmd_data <= source_data;
   end
 
   vce_clock_gate u_resp_gate (

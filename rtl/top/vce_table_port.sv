@@ -9,7 +9,7 @@ module vce_table_port (
   input  logic         builder_visit,
   output logic         stream_state,      // requested or running
   output logic         running,
-  output logic [6:0]   sent_phases,       // phases wholly loaded into the output
+  output logic [6:0]   sent_phases,       // phases wholly read from the table
 
   // Table store
   output logic         read_req,
@@ -25,31 +25,27 @@ module vce_table_port (
 );
 
   logic       requested;
-  logic [9:0] beat;             // next beat to load into the output register
-  logic       word_ready;       // the macro output holds the word of this beat
-  logic       inflight;         // that word is being read in this cycle
-  logic       data_ok;
+  logic [8:0] word_count;       // words read from the table
+  logic       inflight;         // a word arrives from the macro this cycle
+  logic [2:0] held;             // beats waiting in the two word slots
+  logic [1:0] pop_index;        // slot and half of the next beat
+  logic       push_slot;
+  logic [9:0] beat;             // beats loaded into the output register
+  logic       start;
   logic       take;
   logic       load_out;
-  logic       next_early;
-  logic       need_word;
-  logic       start;
 
-  assign take    = tbl_valid && tbl_ready;
-  assign start   = requested && !running && table_complete && !builder_visit;
-  assign data_ok = word_ready || inflight;
+  assign start    = requested && !running && table_complete && !builder_visit;
+  assign take     = tbl_valid && tbl_ready;
+  assign load_out = running && held != 3'd0 && (!tbl_valid || take);
 
-  assign load_out = running && !beat[9] && data_ok && (!tbl_valid || take);
+  // A word is read only when both its beats fit in the slots, counting the
+  // word in flight. The decision uses registered state alone, so the
+  // sequence detector's ready never reaches the macro's inputs.
+  assign read_req  = running && !word_count[8] && (held + {inflight, 1'b0}) <= 3'd2;
+  assign read_addr = word_count[7:0];
 
-  // The macro holds its read data until the next read, so each word is read
-  // once. The next word is read at the edge that loads the second half of
-  // the current one. A read that loses to a builder write is asked again.
-  assign next_early = load_out && beat[0] && (beat != 10'd511);
-  assign need_word  = running && !beat[9] && !word_ready && !inflight;
-  assign read_req   = next_early || need_word;
-  assign read_addr  = next_early ? beat[8:1] + 8'd1 : beat[8:1];
-
-  assign sent_phases  = beat[9:3];
+  assign sent_phases  = word_count[8:2];
   assign stream_state = requested || running;
 
   // CONTROL
@@ -57,9 +53,12 @@ module vce_table_port (
     if (!dsp_rst_n) begin
       requested  <= 1'b0;
       running    <= 1'b0;
-      beat       <= 10'd0;
-      word_ready <= 1'b0;
+      word_count <= 9'd0;
       inflight   <= 1'b0;
+      held       <= 3'd0;
+      pop_index  <= 2'd0;
+      push_slot  <= 1'b0;
+      beat       <= 10'd0;
       tbl_valid  <= 1'b0;
       tbl_last   <= 1'b0;
     end else begin
@@ -71,15 +70,37 @@ module vce_table_port (
 
       if (start) begin
         running <= 1'b1;
-        beat    <= 10'd0;
       end else if (take && tbl_last) begin
         running <= 1'b0;
-      end else if (load_out) begin
-        beat <= beat + 10'd1;
       end
 
-      inflight   <= read_grant;
-      word_ready <= data_ok && !(load_out && beat[0]) && !start;
+      if (start) begin
+        word_count <= 9'd0;
+      end else if (read_grant) begin
+        word_count <= word_count + 9'd1;
+      end
+
+      inflight <= read_grant;
+
+      if (start) begin
+        held <= 3'd0;
+      end else begin
+        held <= held + {inflight, 1'b0} - {2'd0, load_out};
+      end
+
+      if (start) begin
+        push_slot <= 1'b0;
+      end else if (inflight) begin
+        push_slot <= ~push_slot;
+      end
+
+      if (start) begin
+        pop_index <= 2'd0;
+        beat      <= 10'd0;
+      end else if (load_out) begin
+        pop_index <= pop_index + 2'd1;
+        beat      <= beat + 10'd1;
+      end
 
       if (load_out) begin
         tbl_valid <= 1'b1;
@@ -91,8 +112,46 @@ module vce_table_port (
     end
   end
 
-  // DATA
-  logic out_clk;
+  // WORD SLOTS
+  logic         slot0_clk;
+  logic         slot1_clk;
+  logic [127:0] slot0;
+  logic [127:0] slot1;
+
+  vce_clock_gate u_slot0_gate (
+    .clk         (dsp_clk),
+    .enable      (inflight & ~push_slot),
+    .test_enable (scan_en),
+    .gated_clk   (slot0_clk)
+  );
+
+  vce_clock_gate u_slot1_gate (
+    .clk         (dsp_clk),
+    .enable      (inflight & push_slot),
+    .test_enable (scan_en),
+    .gated_clk   (slot1_clk)
+  );
+
+  always_ff @(posedge slot0_clk) begin
+    slot0 <= read_data;
+  end
+
+  always_ff @(posedge slot1_clk) begin
+    slot1 <= read_data;
+  end
+
+  // OUTPUT
+  logic        out_clk;
+  logic [63:0] next_beat;
+
+  always_comb begin
+    case (pop_index)
+      2'd0: next_beat = slot0[63:0];
+      2'd1: next_beat = slot0[127:64];
+      2'd2: next_beat = slot1[63:0];
+      default: next_beat = slot1[127:64];
+    endcase
+  end
 
   vce_clock_gate u_out_gate (
     .clk         (dsp_clk),
@@ -102,7 +161,7 @@ module vce_table_port (
   );
 
   always_ff @(posedge out_clk) begin
-    tbl_data <= beat[0] ? read_data[127:64] : read_data[63:0];
+    tbl_data <= next_beat;
   end
 
 endmodule
