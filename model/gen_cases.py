@@ -17,7 +17,7 @@ OP = dict(END=0x00, LOAD=0x01, LOAD_BLOCK=0x02, CTL=0x03, SETTLE=0x04, WAIT=0x05
           COMPLETE=0x06, SOURCE=0x07, RUN=0x08, BACKGROUND=0x09, READBACK=0x0A,
           STREAM=0x0B, STREAM_WAIT=0x0C, READY=0x0D, READ=0x0E, WRITE=0x0F, XFER=0x10,
           FIGURE=0x11, RESET=0x12, BEATS=0x13, SWEEP=0x14, STREAM_COUNT=0x15, MARK=0x16,
-          CHECK_SHADOW=0x17, RUN_WAIT=0x18, HEADER=0xF0)
+          CHECK_SHADOW=0x17, RUN_WAIT=0x18, RELEASE=0x19, HEADER=0xF0)
 
 A_ID, A_CONFIG, A_STATUS = 0x000, 0x004, 0x008
 A_LANE_CTL, A_KLD_DATA_LO, A_KLD_DATA_HI, A_KLD_CMD = 0x010, 0x020, 0x024, 0x028
@@ -26,6 +26,7 @@ A_TBL_CTL, A_TBL_STATUS, A_UPD_COUNT = 0x040, 0x044, 0x100
 ID_VALUE = 0x5643_4501
 T_IDLE, T_BUSY, T_NONSEQ, T_SEQ = 0, 1, 2, 3
 ALL = 0xFFFFFFFF
+GAP = 1 << 46          # sample file entry for a cycle without a sample
 
 
 class Case:
@@ -78,15 +79,23 @@ class Case:
     def ctl(self, lane, adapt, step):
         self.op("CTL", lane, adapt, step)
         if self.adapt[lane] and not adapt:
-            self.lane(lane).end_window()
+            # DRAIN admits nothing for eight cycles
+            self.idle(8, [lane])
         self.adapt[lane] = adapt
         self.step[lane] = step
 
+    def idle(self, cycles, lanes=range(4)):
+        for n in lanes:
+            for _ in range(min(cycles, 7)):
+                self.lane(n).skip_cycle()
+
     def settle(self, cycles=32):
         self.op("SETTLE", d=cycles)
+        self.idle(cycles)
 
     def wait(self, cycles):
         self.op("WAIT", d=cycles)
+        self.idle(cycles)
 
     def wait_complete(self, mask, timeout=0):
         self.op("COMPLETE", mask, d=timeout)
@@ -102,7 +111,7 @@ class Case:
         self.crafted[lane] = None
 
     def source_crafted(self, lane, craft):
-        """Samples made by craft(lane_model, step) at the time they are admitted."""
+        """Samples made by craft(lane_model, step) at the time they are admitted, None for a gap."""
         self.crafted[lane] = craft
         self.sources[lane] = None
 
@@ -117,6 +126,9 @@ class Case:
         for n in lanes:
             if not (self.adapt[n] and self.complete[n]):
                 raise RuntimeError(f"{self.name}: lane {n} is not adapting")
+            # the bench leaves an unknown gap between two runs
+            if any(phase is not None for phase in self.lane(n).in_flight):
+                raise RuntimeError(f"{self.name}: lane {n} starts a run inside the hazard window")
             if self.crafted[n]:
                 self.op("SOURCE", n, 1, 0, pointer)
                 pointer += count
@@ -124,7 +136,12 @@ class Case:
             lane = self.lane(n)
             for _ in range(count):
                 if self.crafted[n]:
-                    sample, phase, symbols = self.crafted[n](lane, self.step[n])
+                    entry = self.crafted[n](lane, self.step[n])
+                    if entry is None:
+                        self.samples.append(GAP)
+                        lane.skip_cycle()
+                        continue
+                    sample, phase, symbols = entry
                     self.samples.append(((phase & 63) << 40) | ((sample & 0xFF) << 32) | symbols)
                 else:
                     sample, phase, symbols = self.sources[n].next()
@@ -164,10 +181,26 @@ class Case:
         self.op("WRITE", c=int(error), d=addr, e=data)
 
     def xfer(self, addr, write=False, size=2, trans=T_NONSEQ, data=0, error=False, no_wait=False,
-             expect=None, deselect=False):
+             expect=None, deselect=False, other_waits=0, other_data=0):
+        """other_waits cycles of hready low from another slave during the address phase."""
         flags = int(error) | (2 if no_wait else 0) | (4 if expect is not None else 0)
         d = addr | (size << 16) | (int(write) << 20) | (trans << 24) | (int(deselect) << 26)
-        self.op("XFER", c=flags, d=d, e=((expect or 0) << 32) | data)
+        d |= other_waits << 28
+        high = expect if expect is not None else other_data
+        self.op("XFER", c=flags, d=d, e=(high << 32) | data)
+
+    def load_after_other(self, lane, phase, slice_index, data, other_waits, other_data):
+        self.write(A_KLD_DATA_LO, data & ALL)
+        self.write(A_KLD_DATA_HI, data >> 32)
+        self.xfer(A_KLD_CMD, write=True, data=kld_command(lane, phase, slice_index),
+                  other_waits=other_waits, other_data=other_data)
+        self.lane(lane).load(phase, slice_index, data)
+        self.complete[lane] = False
+
+    def release_probe(self, release_edge):
+        self.op("RELEASE", release_edge)
+        self.top.reset_dsp()
+        self.complete = [False] * 4
 
     def counters(self, lane):
         base = A_UPD_COUNT + 16 * lane
@@ -184,8 +217,10 @@ class Case:
     def stream_wait(self, mask):
         self.op("STREAM_WAIT", mask)
 
-    def ready(self, lane, mode, density=0):
-        self.op("READY", lane, mode, density)
+    def ready(self, lane, mode, density=0, limit=0):
+        """tbl_ready: 0 low, 1 high, 2 random with density/256, 3 low from beat limit on,
+        4 the eight-cycle pattern density."""
+        self.op("READY", lane, mode, density, limit)
 
     def reset(self, dsp=False, fab=False, mode=0):
         self.op("RESET", int(dsp) | (2 if fab else 0), mode)
@@ -203,6 +238,10 @@ class Case:
         write_hex(folder / "script.hex", self.lines, 32)
         write_hex(folder / "samples.hex", self.samples or [0], 12)
         write_hex(folder / "tables.hex", self.tables or [0], 16)
+
+
+def kld_command(lane, phase, slice_index):
+    return lane | (phase << 8) | (slice_index << 16)
 
 
 def write_hex(path, values, digits):
@@ -223,6 +262,105 @@ def small_error_samples(rng, phases):
         acc = m.predict(lane.kernel(phase), symbols, lane.num_coeffs)
         sample = m.clamp(((acc + 128) >> 8) + rng.randint(-6, 6), -128, 127)
         return sample, phase, symbols
+
+    return craft
+
+
+def gap_samples(rng, phases):
+    """Crafted samples of a few phases with gaps of one to seven cycles.
+
+    The stream opens with every gap length between two samples of one phase,
+    then a phase that returns after eight cycles but within seven samples, then
+    a random mix.
+    """
+    first, second, third = phases[:3]
+    script = []
+    for gap in range(1, 8):
+        script += [first] + [None] * gap
+    script += [second, None, None, None, third, first, phases[3], phases[4], second]
+    script += [second, second, None, second, None, None, None, None, None, second]
+    state = {"script": script}
+
+    def craft(lane, step):
+        if not state["script"]:
+            if rng.random() < 0.3:
+                state["script"] = [None] * rng.randint(1, 6)
+            state["script"].append(rng.choice(phases))
+        phase = state["script"].pop(0)
+        if phase is None:
+            return None
+        symbols = rng.getrandbits(32)
+        acc = m.predict(lane.kernel(phase), symbols, lane.num_coeffs)
+        sample = m.clamp(((acc + 128) >> 8) + rng.randint(-20, 20), -128, 127)
+        return sample, phase, symbols
+
+    return craft
+
+
+def cancelling_samples(rng, phases):
+    """Symbols searched so that full-range kernels leave an error that does not saturate."""
+    state = {"index": 0}
+
+    def craft(lane, step):
+        phase = phases[state["index"] % len(phases)]
+        state["index"] += 1
+        kernel = lane.kernel(phase)
+        for _ in range(400):
+            symbols = rng.getrandbits(32)
+            acc = m.predict(kernel, symbols, lane.num_coeffs)
+            if abs(acc) < 160 * 256:
+                break
+        sample = m.clamp(((acc + 128) >> 8) + rng.randint(-60, 60), -128, 127)
+        return sample, phase, symbols
+
+    return craft
+
+
+def boundary_samples(rng, phases, num_coeffs):
+    """Crafted samples whose model sum sits one unit from a rounding step of err.
+
+    Every product is odd, so the parity of acc is that of the coefficient sum.
+    At acc = 128 modulo 256 the error falls with the sum one unit higher, at
+    129 it rises with the sum one unit lower, and 127 and 130 are two units
+    away. The symbols that only linear terms use are searched, so the rest of
+    the sum is formed once per try and each step changes one symbol.
+    """
+    nonlinear = {tap for k in range(16, num_coeffs) for tap in m.TAPS[k]}
+    free = [tap for tap in range(16) if tap not in nonlinear]
+    state = {"index": 0}
+
+    def craft(lane, step):
+        phase = phases[state["index"] % len(phases)]
+        kernel = lane.kernel(phase)
+        target = ((128, 130), (129, 127))[sum(kernel) % 2][state["index"] // len(phases) % 2]
+        state["index"] += 1
+        bound = 300 * 256
+        for _ in range(100):
+            symbols = rng.getrandbits(32)
+            codes = [symbols >> (2 * tap) & 3 for tap in free]
+            acc = m.predict(kernel, symbols, num_coeffs)
+            # bring the sum into range, then walk inside it to the residue
+            for _ in range(3):
+                for index, tap in enumerate(free):
+                    best = min(range(4), key=lambda code: abs(acc + 2 * (code - codes[index]) * kernel[tap]))
+                    acc += 2 * (best - codes[index]) * kernel[tap]
+                    codes[index] = best
+            if abs(acc) >= bound:
+                continue
+            for _ in range(3000):
+                if acc % 256 == target:
+                    for code, tap in zip(codes, free):
+                        symbols = symbols & ~(3 << (2 * tap)) | code << (2 * tap)
+                    assert m.predict(kernel, symbols, num_coeffs) == acc
+                    sample = m.clamp(((acc + 128) >> 8) + rng.randint(-40, 40), -128, 127)
+                    return sample, phase, symbols
+                index = rng.randrange(len(free))
+                code = rng.randrange(4)
+                step_acc = acc + 2 * (code - codes[index]) * kernel[free[index]]
+                if abs(step_acc) < bound:
+                    acc = step_acc
+                    codes[index] = code
+        raise RuntimeError(f"no symbols found for phase {phase}")
 
     return craft
 
@@ -286,10 +424,9 @@ def case_reset(name, domain):
     for n in range(4):
         c.ctl(n, 0, 15)
     c.settle(40)
-    # A fabric reset sends step 0 with adapt low, and the specification leaves
-    # open which step the sample admitted in that cycle uses, so the adapting
-    # lanes 0 and 2 are checked only after DSP resets.
-    c.op("CHECK_SHADOW", 0xF if domain == "dsp" else 0xA, 0, 8)
+    # A fabric reset sends step 0 with adapt low. No sample may use that step,
+    # so step 15 leaves every kernel of the adapting lanes 0 and 2 as loaded.
+    c.op("CHECK_SHADOW", 0xF, 0, 8)
     c.wait_complete(0xF)
     c.stream(1)
     c.stream(3)
@@ -371,6 +508,26 @@ def case_load_adapt():
     for n in range(4):
         for phase, slice_index in sorted(loaded[n]):
             c.readback(n, phase, slice_index)
+
+    # One sample a cycle on eight rotating phases leaves the read port no free
+    # cycle, so every export is captured at a write-back. Step 15 keeps the
+    # kernels, and two phases a slice show a capture that did not happen.
+    for n in range(4):
+        c.load_block(n, bases[n], 8, seed=0xD100 + n)
+    c.wait_complete(0xF)
+    for n in range(4):
+        c.ctl(n, 1, 15)
+        c.source_generator(n, seed=0xD200 + n, base=bases[n], modulus=8)
+    c.background(0xF)
+    c.settle(24)
+    for s in range(c.num_slices):
+        for n in range(4):
+            c.readback(n, bases[n] + (s + n) % 8, s)
+            c.readback(n, bases[n] + (s + n + 3) % 8, s)
+    for n in range(4):
+        c.ctl(n, 0, 15)
+    c.background(0)
+    c.settle(40)
     return c
 
 
@@ -432,6 +589,23 @@ def case_stuck_phase():
         c.readback_phase(2, phase)
     for phase in range(7):
         c.readback_phase(3, phase)
+
+    # the hazard window counts cycles, so gaps shorten the list compared
+    for n in range(4):
+        c.load_block(n, 16, 8, seed=0x6100 + n, shift=3)
+    c.wait_complete(0xF)
+    for n, step in enumerate((2, 3, 4, 5)):
+        c.ctl(n, 1, step)
+        c.source_crafted(n, gap_samples(random.Random(60 + n), list(range(16 + n, 24)) + list(range(16, 16 + n))))
+    c.settle(32)
+    c.run(0xF, 500)
+    for n in range(4):
+        c.ctl(n, 0, 0)
+    c.settle(40)
+    for n in range(4):
+        c.counters(n)
+        for phase in range(16, 24):
+            c.readback_phase(n, phase)
     return c
 
 
@@ -460,6 +634,43 @@ def case_step():
     for n in range(4):
         for phase in range(8 * n, 8 * n + 8):
             c.readback_phase(n, phase)
+
+    # Full-range coefficients against symbols that cancel them fill every bit
+    # of the term rows, while the error stays inside its range.
+    for n in range(4):
+        c.load_block(n, 40, 8, seed=0x7700 + n)
+    c.wait_complete(0xF)
+    for n in range(4):
+        c.source_crafted(n, cancelling_samples(random.Random(170 + n), list(range(40, 48))))
+    for window, steps in enumerate(((0, 1, 2, 3), (6, 5, 4, 7))):
+        for n in range(4):
+            c.ctl(n, 1, steps[n])
+        c.settle(24)
+        c.run(0xF, 240)
+        for n in range(4):
+            c.ctl(n, 0, steps[n])
+        c.settle(40)
+        for n in range(4):
+            c.counters(n)
+            c.readback_phase(n, 40 + 2 * n + window)
+
+    # sums one unit from a rounding step, for the low bits of every slice
+    for n in range(4):
+        c.load_block(n, 48, 8, seed=0x7800 + n, shift=2)
+    c.wait_complete(0xF)
+    for n in range(4):
+        c.source_crafted(n, boundary_samples(random.Random(270 + n), list(range(48, 56)), c.top.num_coeffs))
+    for window, steps in enumerate(((3, 0, 1, 2), (5, 7, 6, 4))):
+        for n in range(4):
+            c.ctl(n, 1, steps[n])
+        c.settle(24)
+        c.run(0xF, 320)
+        for n in range(4):
+            c.ctl(n, 0, steps[n])
+        c.settle(40)
+        for n in range(4):
+            c.counters(n)
+            c.readback_phase(n, 48 + 2 * n + window)
     return c
 
 
@@ -502,6 +713,63 @@ def case_stream():
     c.stream_wait(0xA)
     c.op("STREAM_COUNT", 1, d=4, e=0)
     c.op("STREAM_COUNT", 3, d=2, e=1)
+
+    # every lane, with ready patterns that hold either half of a word
+    c.load_block(0, 0, 64, seed=0x7000, shift=2)
+    c.load_block(2, 0, 64, seed=0x7002, shift=1)
+    c.wait_complete(0xF)
+    first = [c.table(0), new_table, c.table(2), lane3_table]
+    for pattern in (0x55, 0x33, 0x0F, 0x6D, 0x01):
+        for n in range(4):
+            c.ready(n, 4, (pattern << n | pattern >> (8 - n)) & 0xFF)
+            c.stream(n, first[n])
+        c.stream_wait(0xF)
+    for density in (16, 96, 230):
+        for n in range(4):
+            c.ready(n, 2, density)
+            c.stream(n, first[n])
+        c.stream_wait(0xF)
+
+    # The builder writes exactly the phases that a stalled stream has sent.
+    # Requested before the first pass ends, each stream starts with the lane's
+    # next phase at 0 and stalls after phase 23. Phases 8 to 15 and 40 to 47
+    # then adapt. The builder must rebuild 8 to 15 while the stream waits,
+    # about 16 visits to each lane, and must leave 40 to 47 alone, so the first
+    # stream carries the old table and the second the new levels below phase 24.
+    for n in range(4):
+        c.ctl(n, 1, 3)
+        c.source_generator(n, seed=0x7100 + n, base=8, random_phase=True, mask=0x27)
+    c.reset(dsp=True)
+    c.settle(8)
+    for n in range(4):
+        c.ready(n, 3, limit=8 * 24)
+        c.stream(n, first[n])
+    c.wait_complete(0xF)
+    c.run(0xF, 160)
+    for n in range(4):
+        c.ctl(n, 0, 3)
+    c.settle(40)
+    c.wait(8000)
+    second = []
+    for n in range(4):
+        old = c.tables[512 * first[n]: 512 * first[n] + 512]
+        new = c.lane(n).table_beats()
+        changed = {b // 8 for b in range(512) if old[b] != new[b]}
+        assert changed & set(range(8, 16)) and changed & set(range(40, 48)), (n, changed)
+        assert changed <= set(range(8, 16)) | set(range(40, 48)), (n, changed)
+        c.tables.extend(new[:8 * 24] + old[8 * 24:])
+        second.append(len(c.tables) // 512 - 1)
+        c.stream(n, second[n])
+        c.ready(n, 1)
+    c.stream_wait(0xF)
+    # an unchanged word starts a full pass, after which every phase is new
+    for n in range(4):
+        c.load(n, 0, 0, c.lane(n).word(0, 0))
+    c.wait_complete(0xF)
+    for n in range(4):
+        c.stream(n, c.table(n))
+    c.stream_wait(0xF)
+    c.op("STREAM_COUNT", 0, d=11, e=0)
     return c
 
 
@@ -588,6 +856,22 @@ def case_ahb():
     # no beat was sent, or the table of lane 0 would be incomplete again
     c.read(A_TBL_STATUS, 0xF, 0xF)
     c.readback(0, 0, 0)
+    # Another slave's wait state holds hready low in the address phase. Its
+    # write data would send a beat to lane 0 phase 0 if the address were taken early.
+    rng = random.Random(10)
+    for s in range(c.num_slices):
+        c.load_after_other(0, 2, s, rng.getrandbits(64), 1 + s % 3, kld_command(0, 0, s))
+    c.readback_phase(0, 0)
+    c.readback_phase(0, 2)
+    c.xfer(A_LANE_CTL + 12, write=True, data=0x50, other_waits=2, other_data=0xF1)
+    c.step[3] = 5
+    c.read(A_LANE_CTL + 12, 0x50)
+    c.xfer(A_ID, other_waits=3, expect=ID_VALUE)
+    c.xfer(A_UPD_COUNT + 0x30, other_waits=2, expect=0)
+    c.xfer(0x200, write=True, data=0x1, other_waits=1, error=True)
+    c.xfer(A_KLD_CMD, write=True, data=kld_command(1, 0, c.num_slices), other_waits=2,
+           other_data=kld_command(0, 0, 0), error=True)
+    c.readback(0, 0, 0)
     # DSP reset held: DSP-side accesses fail, fabric ones do not
     c.reset(dsp=True, mode=1)
     c.wait(16)
@@ -614,6 +898,11 @@ def case_ahb():
     c.read_at_least(A_UPD_COUNT + 0x10, 100)
     c.read(A_UPD_COUNT, 0)
     c.background(0)
+    c.ctl(1, 0, 3)
+    c.settle(16)
+    c.release_probe(4)
+    c.settle(8)
+    c.read(A_STATUS, 0)
     return c
 
 

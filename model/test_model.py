@@ -110,6 +110,31 @@ def check_phase_after_eight():
     assert not any(lane.admit(0, i % 8, 0, 15)[2] for i in range(40))
 
 
+def check_gap_window():
+    # the window holds cycles: seven cycles back is compared, eight is not
+    lane = loaded_lane([9])
+    lane.admit(0, 9, 0, 15)
+    for _ in range(6):
+        lane.skip_cycle()
+    assert lane.admit(0, 9, 0, 15)[2] is True
+    lane = loaded_lane([9])
+    lane.admit(0, 9, 0, 15)
+    for _ in range(7):
+        lane.skip_cycle()
+    assert lane.admit(0, 9, 0, 15)[2] is False
+
+
+def check_gap_within_seven_samples():
+    # eight cycles back but only five samples back
+    lane = loaded_lane(range(8))
+    lane.admit(0, 0, 0, 15)
+    for _ in range(3):
+        lane.skip_cycle()
+    for phase in range(1, 5):
+        lane.admit(0, phase, 0, 15)
+    assert lane.admit(0, 0, 0, 15)[2] is False
+
+
 def check_hazard_fields():
     lane = loaded_lane([1])
     lane.set_kernel(1, [256] * NC)

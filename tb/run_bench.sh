@@ -3,8 +3,8 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/verif
-jobs=2
+out=${BENCH_OUT:-$root/build/verif}
+jobs=${BENCH_JOBS:-2}
 cd "$root"
 
 for tool in verilator python3; do

@@ -30,6 +30,7 @@ module vce_top_tb;
   localparam logic [7:0] OP_MARK         = 8'h16;
   localparam logic [7:0] OP_CHECK_SHADOW = 8'h17;
   localparam logic [7:0] OP_RUN_WAIT     = 8'h18;
+  localparam logic [7:0] OP_RELEASE      = 8'h19;
   localparam logic [7:0] OP_HEADER       = 8'hF0;
 
   // REGISTER MAP
@@ -74,8 +75,10 @@ module vce_top_tb;
   wire         ahb_hresp;
   wire  [31:0] ahb_hrdata;
 
-  // single slave, so the bus ready is this slave's ready
-  assign ahb_hready = ahb_hreadyout;
+  // Another slave on the bus can stretch its data phase, which holds hready
+  // low while this slave already sees its address phase.
+  bit other_busy = 1'b0;
+  assign ahb_hready = other_busy ? 1'b0 : ahb_hreadyout;
 
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
@@ -182,6 +185,7 @@ module vce_top_tb;
   int          ready_mode [4];
   int          ready_density [4];
   int unsigned ready_state [4];
+  int          ready_limit [4];
 
   // stream monitor
   int          stream_credit [4];    // requests not yet started
@@ -336,7 +340,12 @@ module vce_top_tb;
     logic [7:0]  sample;
     logic [5:0]  phase;
     logic [31:0] symbols;
-    if ((run_left[n] != 0 || background[n]) && src_kind[n] != 0) begin
+    if (src_kind[n] == 1 && run_left[n] != 0 && samples[src_ptr[n]][46]) begin
+      // a gap entry of the sample file
+      src_ptr[n]++;
+      run_left[n]--;
+      smp_valid[n] = 1'b0;
+    end else if ((run_left[n] != 0 || background[n]) && src_kind[n] != 0) begin
       next_sample(n, sample, phase, symbols);
       smp_sample[n] = sample;
       smp_phase[n] = phase;
@@ -352,6 +361,13 @@ module vce_top_tb;
     case (ready_mode[n])
       0: tbl_ready[n] = 1'b0;
       1: tbl_ready[n] = 1'b1;
+      // stall once the stream has taken ready_limit beats
+      3: tbl_ready[n] = !(stream_active[n] && stream_beat[n] >= ready_limit[n]);
+      // repeating eight-cycle pattern
+      4: begin
+        tbl_ready[n] = ready_density[n][ready_state[n] % 8];
+        ready_state[n]++;
+      end
       default: begin
         ready_state[n] = xorshift(ready_state[n]);
         tbl_ready[n] = (ready_state[n][7:0] < 8'(ready_density[n]));
@@ -375,7 +391,8 @@ module vce_top_tb;
   task automatic ahb_xfer(input logic [15:0] addr, input bit write, input logic [31:0] wdata,
                           input logic [2:0] size, input logic [1:0] trans,
                           output logic [31:0] rdata, output int resp, output int waits,
-                          input bit deselect = 1'b0);
+                          input bit deselect = 1'b0, input int other_waits = 0,
+                          input logic [31:0] other_wdata = '0);
     bit   last_resp;
     bit   saw_dsp_reset;
     int   limit;
@@ -388,6 +405,30 @@ module vce_top_tb;
     if (!fab_rst_n) return;
     if (judge && ahb_hreadyout !== 1'b1)
       fail($sformatf("hreadyout low between transfers (addr %03h)", addr));
+    if (other_waits > 0) begin
+      // a write to another slave goes first, and its write data is on the
+      // bus while this transfer waits in its address phase
+      ahb_hsel = 1'b0;
+      ahb_haddr = 16'hA5A4;
+      ahb_htrans = T_NONSEQ;
+      ahb_hwrite = 1'b1;
+      ahb_hsize = 3'd2;
+      fab_tick();
+      if (!fab_rst_n) return;
+      other_busy = 1'b1;
+      ahb_hwdata = other_wdata;
+      ahb_hsel = !deselect;
+      ahb_haddr = addr;
+      ahb_htrans = trans;
+      ahb_hwrite = write;
+      ahb_hsize = size;
+      repeat (other_waits) begin
+        fab_tick();
+        if (judge && ahb_hreadyout !== 1'b1)
+          fail($sformatf("hreadyout low while another slave holds the bus (addr %03h)", addr));
+      end
+      other_busy = 1'b0;
+    end
     ahb_hsel = !deselect;
     ahb_haddr = addr;
     ahb_htrans = trans;
@@ -566,6 +607,7 @@ module vce_top_tb;
 
   task automatic fab_reset_assert();
     fab_rst_n = 1'b0;
+    other_busy = 1'b0;
     ahb_hsel = 1'b0;
     ahb_htrans = T_IDLE;
     kld_lo_cache = '0;
@@ -579,6 +621,42 @@ module vce_top_tb;
     #32;
     if (fab) fab_rst_n = 1'b1;
     if (dsp) dsp_reset_release();
+  endtask
+
+  // Release of a DSP reset as the fabric side sees it. Its four synchronizer
+  // stages release at the fourth rising fab_clk edge after dsp_rst_n rises,
+  // wherever the release falls in the fabric cycle, so an address phase at
+  // that edge still reads STATUS[0] high and one at the next edge reads it low.
+  task automatic release_probe(input int release_edge);
+    logic [31:0] status;
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int edge_index = release_edge - 1; edge_index <= release_edge + 1; edge_index++) begin
+        dsp_reset_assert();
+        #40;
+        @(posedge fab_clk);
+        #(real'(offset) * fab_half / 2.0 + 0.15 * period_ns);
+        dsp_reset_release();
+        repeat (edge_index - 1) @(posedge fab_clk);
+        #(fab_quarter);
+        ahb_hsel = 1'b1;
+        ahb_haddr = A_STATUS;
+        ahb_htrans = T_NONSEQ;
+        ahb_hwrite = 1'b0;
+        ahb_hsize = 3'd2;
+        fab_tick();
+        ahb_hsel = 1'b0;
+        ahb_htrans = T_IDLE;
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+          fail("STATUS read after a DSP reset release did not end at once");
+        status = ahb_hrdata;
+        if (status[0] !== (edge_index <= release_edge))
+          fail($sformatf("STATUS[0] %b for an address phase at fabric edge %0d after the DSP reset release",
+                         status[0], edge_index));
+        fab_tick();
+        bus_free_time = $realtime;
+      end
+    end
+    dsp_wait(12);
   endtask
 
   // RANDOM START
@@ -915,6 +993,7 @@ module vce_top_tb;
         OP_READY: begin
           ready_mode[a] = b;
           ready_density[a] = c;
+          ready_limit[a] = d;
           ready_state[a] = 32'h9E37_79B9 ^ a;
         end
 
@@ -938,7 +1017,8 @@ module vce_top_tb;
         OP_WRITE: ahb_write(d[15:0], e[31:0], c[0]);
 
         OP_XFER: begin
-          ahb_xfer(d[15:0], d[20], e[31:0], d[18:16], d[25:24], value, resp, waits, d[26]);
+          ahb_xfer(d[15:0], d[20], e[31:0], d[18:16], d[25:24], value, resp, waits, d[26],
+                   int'(d[31:28]), e[63:32]);
           if (resp != (c[0] ? R_ERROR : R_OKAY))
             fail($sformatf("transfer %03h size %0d trans %0d write %0d: response %0d, expected %0d",
                            d[15:0], d[18:16], d[25:24], d[20], resp, c[0]));
@@ -989,6 +1069,8 @@ module vce_top_tb;
           if (streams_cut[a] != e[31:0])
             fail($sformatf("lane %0d had %0d streams cut by a reset, expected %0d", a, streams_cut[a], e[31:0]));
         end
+
+        OP_RELEASE: release_probe(int'(a));
 
         OP_MARK: $display("%0.1f ns: mark %0d", $realtime, d);
 
