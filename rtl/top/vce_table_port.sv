@@ -30,18 +30,24 @@ module vce_table_port (
   logic [2:0] held;             // beats waiting in the two word slots
   logic [1:0] pop_index;        // slot and half of the next beat
   logic       push_slot;
-  logic [9:0] beat;             // beats loaded into the output register
+  logic [9:0] beat;             // beats passed to the output stage
   logic       start;
   logic       take;
-  logic       load_out;
+  logic       pop;
+  logic       skid_valid;
+  logic       skid_last;
+  logic       out_free;
 
+  // The output stage is a skid buffer: a beat leaves the word slots only
+  // while the skid register is empty, so tbl_ready reaches nothing but the
+  // output and skid registers.
   assign start    = requested && !running && table_complete && !builder_visit;
   assign take     = tbl_valid && tbl_ready;
-  assign load_out = running && held != 3'd0 && (!tbl_valid || take);
+  assign out_free = !tbl_valid || take;
+  assign pop      = running && held != 3'd0 && !skid_valid;
 
   // A word is read only when both its beats fit in the slots, counting the
-  // word in flight. The decision uses registered state alone, so the
-  // sequence detector's ready never reaches the macro's inputs.
+  // word in flight.
   assign read_req  = running && !word_count[8] && (held + {inflight, 1'b0}) <= 3'd2;
   assign read_addr = word_count[7:0];
 
@@ -61,6 +67,8 @@ module vce_table_port (
       beat       <= 10'd0;
       tbl_valid  <= 1'b0;
       tbl_last   <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_last  <= 1'b0;
     end else begin
       if (stream_req) begin
         requested <= 1'b1;
@@ -85,7 +93,7 @@ module vce_table_port (
       if (start) begin
         held <= 3'd0;
       end else begin
-        held <= held + {inflight, 1'b0} - {2'd0, load_out};
+        held <= held + {inflight, 1'b0} - {2'd0, pop};
       end
 
       if (start) begin
@@ -97,17 +105,21 @@ module vce_table_port (
       if (start) begin
         pop_index <= 2'd0;
         beat      <= 10'd0;
-      end else if (load_out) begin
+      end else if (pop) begin
         pop_index <= pop_index + 2'd1;
         beat      <= beat + 10'd1;
       end
 
-      if (load_out) begin
-        tbl_valid <= 1'b1;
-        tbl_last  <= beat == 10'd511;
-      end else if (take) begin
-        tbl_valid <= 1'b0;
-        tbl_last  <= 1'b0;
+      if (out_free) begin
+        tbl_valid <= skid_valid || pop;
+        tbl_last  <= skid_valid ? skid_last : beat == 10'd511;
+      end
+
+      if (out_free) begin
+        skid_valid <= 1'b0;
+      end else if (pop) begin
+        skid_valid <= 1'b1;
+        skid_last  <= beat == 10'd511;
       end
     end
   end
@@ -140,9 +152,11 @@ module vce_table_port (
     slot1 <= read_data;
   end
 
-  // OUTPUT
+  // OUTPUT AND SKID REGISTERS
   logic        out_clk;
+  logic        skid_clk;
   logic [63:0] next_beat;
+  logic [63:0] skid_data;
 
   always_comb begin
     case (pop_index)
@@ -155,13 +169,24 @@ module vce_table_port (
 
   vce_clock_gate u_out_gate (
     .clk         (dsp_clk),
-    .enable      (load_out),
+    .enable      (out_free & (skid_valid | pop)),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
+  vce_clock_gate u_skid_gate (
+    .clk         (dsp_clk),
+    .enable      (~out_free & pop),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
   always_ff @(posedge out_clk) begin
-    tbl_data <= next_beat;
+    tbl_data <= skid_valid ? skid_data : next_beat;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= next_beat;
   end
 
 endmodule
