@@ -1,0 +1,189 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+LEVEL ?= vce_lane
+THREADS := 8
+FLOW_DIR := $(CURDIR)/flow
+BUILD_DIR := $(CURDIR)/build/$(LEVEL)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# LIBRARIES
+# The first threshold voltage gives the flops, ties and clock buffers.
+VTS := L R SL
+vt_libs = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+LIB_SS := $(call vt_libs,SS)
+LIB_FF := $(call vt_libs,FF)
+LIB_TT := $(call vt_libs,TT)
+SEQ_LIB_SS := $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(VTS))VT_SS_nldm_220123.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PRIMARY := ASAP7_75t_$(firstword $(VTS))
+TIEHI_CELL := TIEHIx1_$(PRIMARY) H
+TIELO_CELL := TIELOx1_$(PRIMARY) L
+MIN_BUF := BUFx2_$(PRIMARY) A Y
+TAP_CELL := TAPCELL_$(PRIMARY)
+PLACE_SITE := asap7sc7p5t
+
+# LEVEL DEFAULTS
+TOP = $(LEVEL)
+VCE_PKG := $(CURDIR)/rtl/common/vce_pkg.sv
+RTL_FILES = $(VCE_PKG) $(filter-out $(VCE_PKG),$(wildcard $(CURDIR)/rtl/common/*.sv))
+SYNTH_BLACKBOXES =
+SYNTH_KEEP =
+SYNTH_ADDER_MAP =
+MACRO_LEFS =
+MACRO_LIBS_SS =
+MACRO_LIBS_FF = $(MACRO_LIBS_SS)
+MACRO_LIBS_TT = $(MACRO_LIBS_SS)
+SDC_FUNC = $(CURDIR)/constraints/$(LEVEL).func.sdc
+SDC_SHIFT = $(CURDIR)/constraints/$(LEVEL).shift.sdc
+FLOORPLAN_TCL = $(FLOW_DIR)/$(LEVEL)/floorplan.tcl
+PDN_TCL = $(FLOW_DIR)/$(LEVEL)/pdn.tcl
+PINS_TCL = $(FLOW_DIR)/$(LEVEL)/pins.tcl
+LEVEL_INPUTS =
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M6
+PIN_LAYER_H = M4
+PIN_LAYER_V = M5
+SCAN_CHAINS =
+SCAN_NOT_LAST =
+SCAN_EXCLUDE =
+PLACE_DENSITY = 0.62
+MACRO_HALO = 1.08
+TAP_DISTANCE = 25
+CLOCK_PERIOD = 1000
+
+-include $(FLOW_DIR)/$(LEVEL)/level.mk
+
+# SYNTHESIS SETTINGS
+# Cells barred as in the platform, plus DFFHQx4, which has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
+ABC_DRIVER := BUFx2_$(PRIMARY)
+ABC_LOAD := 3.898
+
+CORNERS := ss ff
+
+export LEVEL THREADS FLOW_DIR BUILD_DIR PLATFORM_DIR TOP VCE_PKG RTL_FILES
+export LIB_SS LIB_FF LIB_TT SEQ_LIB_SS TECH_LEF SC_LEFS MACRO_LEFS
+export MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT
+export TIEHI_CELL TIELO_CELL MIN_BUF TAP_CELL PLACE_SITE
+export SYNTH_BLACKBOXES SYNTH_KEEP SYNTH_ADDER_MAP DONT_USE PNR_DONT_USE ABC_DRIVER ABC_LOAD CLOCK_PERIOD
+export SDC_FUNC SDC_SHIFT FLOORPLAN_TCL PDN_TCL PINS_TCL
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_H PIN_LAYER_V
+export SCAN_CHAINS SCAN_NOT_LAST SCAN_EXCLUDE PLACE_DENSITY MACRO_HALO TAP_DISTANCE CORNERS KERNEL_MACRO
+
+# STAGE KEYS
+# A stage's key hashes the content of its inputs, its settings and the key of
+# the stage before it, so that dates never decide what runs.
+key = $(shell { cat $(1) || echo missing; echo '$(2)'; } 2>/dev/null | sha256sum | cut -c1-16)
+
+COMMON_OR := $(addprefix $(FLOW_DIR)/common/,open.tcl checks.tcl report.tcl)
+synth_KEY := $(call key,$(RTL_FILES) $(LEVEL_INPUTS) $(MACRO_LIBS_SS) $(FLOW_DIR)/common/synth.tcl \
+  $(FLOW_DIR)/common/abc.script $(SYNTH_ADDER_MAP),$(TOP) $(VTS) $(SYNTH_BLACKBOXES) $(SYNTH_KEEP) \
+  $(DONT_USE) $(CLOCK_PERIOD) $(ABC_DRIVER) $(ABC_LOAD))
+floorplan_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/floorplan.tcl $(FLOORPLAN_TCL) $(PINS_TCL) \
+  $(SDC_FUNC) $(MACRO_LEFS),$(synth_KEY) $(PNR_DONT_USE) $(MACRO_HALO) $(TAP_DISTANCE) $(PIN_LAYER_H) \
+  $(PIN_LAYER_V) $(CORE_SIDE) $(CORE_MARGIN) $(CHANNEL_PINS_PER_UM) $(PIN_MIN_GAP))
+pdn_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/pdn.tcl $(PDN_TCL),$(floorplan_KEY))
+scan_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/common/dft.tcl,$(pdn_KEY) $(SCAN_EXCLUDE))
+place_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/place.tcl $(FLOW_DIR)/common/dft.tcl $(PINS_TCL) \
+  $(SDC_SHIFT) $(FLOW_DIR)/common/mode.tcl,$(scan_KEY) $(SCAN_CHAINS) $(SCAN_NOT_LAST) $(PLACE_DENSITY) \
+  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+views_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/views.tcl $(SDC_FUNC),$(place_KEY))
+
+STAGES := synth floorplan pdn scan place views
+STAMP = $(BUILD_DIR)/stamps/$(1).$($(1)_KEY)
+
+# A stage that runs removes its own stamp and those of every later stage first.
+define stage_begin
+	@mkdir -p $(BUILD_DIR)/stamps $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@rm -f $(foreach s,$(call stages_from,$(1)),$(BUILD_DIR)/stamps/$(s).*)
+endef
+stages_from = $(wordlist $(call stage_index,$(1)),99,$(STAGES))
+stage_index = $(words $(call stages_upto,$(1),$(STAGES)))
+stages_upto = $(if $(filter $(1),$(firstword $(2))),$(1),$(firstword $(2)) $(call stages_upto,$(1),$(wordlist 2,99,$(2))))
+
+OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
+
+.PHONY: synth floorplan pdn scan place views check keys run image selftest record ir
+synth: $(call STAMP,synth)
+floorplan: $(call STAMP,floorplan)
+pdn: $(call STAMP,pdn)
+scan: $(call STAMP,scan)
+place: $(call STAMP,place)
+views: $(call STAMP,views)
+
+$(call STAMP,synth):
+	$(call stage_begin,synth)
+	yosys -c $(FLOW_DIR)/common/synth.tcl -l $(BUILD_DIR)/logs/synth.log > /dev/null
+	@touch $@
+
+$(call STAMP,floorplan): | $(call STAMP,synth)
+	$(call stage_begin,floorplan)
+	$(OPENROAD) $(FLOW_DIR)/common/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/logs/floorplan.log
+	@touch $@
+
+$(call STAMP,pdn): | $(call STAMP,floorplan)
+	$(call stage_begin,pdn)
+	$(OPENROAD) $(FLOW_DIR)/common/pdn.tcl 2>&1 | tee $(BUILD_DIR)/logs/pdn.log
+	@touch $@
+
+$(call STAMP,scan): | $(call STAMP,pdn)
+	$(call stage_begin,scan)
+	$(OPENROAD) $(FLOW_DIR)/common/scan.tcl 2>&1 | tee $(BUILD_DIR)/logs/scan.log
+	@touch $@
+
+$(call STAMP,place): | $(call STAMP,scan)
+	$(call stage_begin,place)
+	$(OPENROAD) $(FLOW_DIR)/common/place.tcl 2>&1 | tee $(BUILD_DIR)/logs/place.log
+	MODE=shift SDC=$(SDC_SHIFT) $(OPENROAD) $(FLOW_DIR)/common/mode.tcl 2>&1 | tee $(BUILD_DIR)/logs/place_shift.log
+	@touch $@
+
+# Each corner's view comes from a session of its own, from the SDC without
+# its driving cells.
+$(call STAMP,views): | $(call STAMP,place)
+	$(call stage_begin,views)
+	@mkdir -p $(BUILD_DIR)/views
+	for corner in ss ff tt; do \
+	  CORNERS=$$corner $(OPENROAD) $(FLOW_DIR)/common/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$$corner.log || exit 1; \
+	done
+	@touch $@
+
+check: $(if $(NO_DEPS),,$(call STAMP,place))
+	python3 scripts/check_floorplan.py --level $(LEVEL) --build $(BUILD_DIR)
+
+keys:
+	@$(foreach s,$(STAGES),echo "$(s) $($(s)_KEY) $(if $(wildcard $(call STAMP,$(s))),done,pending)";)
+
+clean-%:
+	rm -f $(foreach s,$(call stages_from,$*),$(BUILD_DIR)/stamps/$(s).*)
+
+# An OpenROAD script of one's own in the stages' environment, for reading a checkpoint
+run:
+	$(OPENROAD) $(SCRIPT)
+
+# Pictures of a checkpoint, for example CHECKPOINT=5_place.odb
+image:
+	$(OPENROAD) $(FLOW_DIR)/common/image.tcl
+
+# The stages must refuse bad constraints, macro placement and supply connections
+selftest: $(call STAMP,floorplan)
+	flow/common/selftest.sh
+
+# One row in runs/runs.csv for the last stage run, for example RUN=lane-place-3 NOTE="..."
+record:
+	python3 $(FLOW_DIR)/common/record.py --run "$(RUN)" --level $(LEVEL) --build $(BUILD_DIR) \
+	  --package $(VCE_PKG) --note "$(NOTE)"
+
+# Static drop of the placed grid at the typical corner, every net toggling at IR_ACTIVITY
+IR_ACTIVITY := 0.1
+ir: $(call STAMP,place)
+	CORNERS=tt IR_ACTIVITY=$(IR_ACTIVITY) $(OPENROAD) $(FLOW_DIR)/common/ir.tcl 2>&1 | tee $(BUILD_DIR)/logs/ir.log

@@ -1,0 +1,54 @@
+# CLOCK
+create_clock -name dsp_clk -period 10000 [get_ports dsp_clk]
+set_clock_uncertainty -setup 300 [get_clocks dsp_clk]
+set_clock_uncertainty -hold 8 [get_clocks dsp_clk]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The kernel macros have only a typical view, so they get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# TEST CONTROLS
+# Held high in this mode: the flops shift and every clock gate is open.
+set_case_analysis 1 [get_ports {scan_en test_mode}]
+
+# LOADS AND DRIVERS
+# Views are written with no_driving_cell set, because a driving cell on the
+# clock port would be counted into every arc of the view.
+set_load 5 [all_outputs]
+if {!([info exists ::no_driving_cell] && $::no_driving_cell)} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+
+# PORT BUDGETS
+# Delays count from the mean clock arrival at the lane's registers. They are
+# derived from the top's budgets in doc/physical.rst.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival dsp_clk]
+
+set sample_inputs [get_ports {smp_valid smp_sample[*] smp_phase[*] smp_symbols[*]}]
+set north_inputs [get_ports {dsp_rst_n ctl_adapt ctl_step[*] kld_valid kld_phase[*] kld_slice[*]
+  kld_data[*] kxp_req kxp_phase[*]}]
+set north_outputs [get_ports {kld_ready kxp_valid kxp_slice[*] kxp_data[*] upd_valid upd_error[*]
+  upd_saturated upd_hazard}]
+set test_outputs [get_ports {scan_out[*]}]
+
+# Sample port
+set_input_delay {*}$outside -max 530 $sample_inputs
+set_input_delay {*}$outside -min -20 $sample_inputs
+
+# North ports, to and from the top's registers
+set_input_delay {*}$outside -max 550 $north_inputs
+set_input_delay {*}$outside -min -20 $north_inputs
+set_output_delay {*}$outside -max 550 $north_outputs
+set_output_delay {*}$outside -min -20 $north_outputs
+
+# Chain ports, fed from the top's scan pins through its buffers
+set_input_delay {*}$outside -max 4500 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -20 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4500 $test_outputs
+set_output_delay {*}$outside -min -20 $test_outputs

@@ -1,0 +1,87 @@
+# CLOCKS
+create_clock -name dsp_clk -period 1000 [get_ports dsp_clk]
+create_clock -name fab_clk -period 2000 [get_ports fab_clk]
+set_clock_uncertainty -setup 30 [get_clocks dsp_clk]
+set_clock_uncertainty -setup 60 [get_clocks fab_clk]
+set_clock_uncertainty -hold 8 [get_clocks {dsp_clk fab_clk}]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+
+# TEST CONTROLS
+# Held low in this mode. The flow reads this file with flow_sdc set and leaves them free, so that
+# the shift paths are timed and get hold repair.
+if {!([info exists ::flow_sdc] && $::flow_sdc)} {
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# LANE PORTS
+source /opt/signoff/sdc.tcl
+set dsp_outside [at_mean_arrival dsp_clk]
+set sample_ports [get_ports lane*_smp_*]
+set_input_delay {*}$dsp_outside -max 450 $sample_ports
+set_input_delay {*}$dsp_outside -min 0 $sample_ports
+set ready_ports [get_ports lane*_tbl_ready]
+set_input_delay {*}$dsp_outside -max 500 $ready_ports
+set_input_delay {*}$dsp_outside -min 0 $ready_ports
+set table_ports [get_ports {lane*_tbl_valid lane*_tbl_data* lane*_tbl_last}]
+set_output_delay {*}$dsp_outside -max 500 $table_ports
+set_output_delay {*}$dsp_outside -min 0 $table_ports
+
+# AHB PORTS
+set fab_outside [at_mean_arrival fab_clk]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set_input_delay {*}$fab_outside -max 800 $ahb_inputs
+set_input_delay {*}$fab_outside -min 0 $ahb_inputs
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_output_delay {*}$fab_outside -max 900 $ahb_outputs
+set_output_delay {*}$fab_outside -min 0 $ahb_outputs
+
+# SCAN PORTS
+set dsp_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]
+    scan_in[16] scan_in[17] scan_in[18]}]
+set dsp_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+    scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]
+    scan_out[16] scan_out[17] scan_out[18]}]
+set_input_delay {*}$dsp_outside -max 300 $dsp_scan_in
+set_input_delay {*}$dsp_outside -min 0 $dsp_scan_in
+set_output_delay {*}$dsp_outside -max 300 $dsp_scan_out
+set_output_delay {*}$dsp_outside -min 0 $dsp_scan_out
+set_input_delay {*}$fab_outside -max 600 [get_ports {scan_in[19]}]
+set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$fab_outside -max 600 [get_ports {scan_out[19]}]
+set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[19]}]
+
+# Free in the flow only. scan_en switches between shift and capture with the clocks at the shift
+# period, and test_mode is held for a whole test, so their setup at 1 GHz is false there. Hold is kept.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$dsp_outside -max 300 $test_controls
+set_input_delay {*}$dsp_outside -min 0 $test_controls
+if {[info exists ::flow_sdc] && $::flow_sdc} {
+    set_false_path -setup -from $test_controls
+}
+
+# CROSSINGS
+# The handshakes hold their data while the toggle passes two synchronizer stages, so data and toggle
+# must only arrive within one DSP period of each other. Hold has no meaning between asynchronous clocks.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks fab_clk]
+# Same bound in the other direction, for the command toggle and its held data.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks dsp_clk]
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks dsp_clk]
+
+# RESETS
+set_input_delay {*}$dsp_outside 0 [get_ports dsp_rst_n]
+set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
+# The reset ports are asynchronous and enter through synchronizers with asynchronous clear. The bound of
+# one DSP period keeps their skew across the synchronizer stages small, and hold is not defined for them.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {dsp_rst_n fab_rst_n}]
+set_false_path -hold -from [get_ports {dsp_rst_n fab_rst_n}]

@@ -1,0 +1,174 @@
+Esraj-VCE design review
+=======================
+
+The plan was reviewed before any design work, by reviewers who had no part in
+it and saw only the requirements and the plan. Each finding below comes with
+the case that shows it. A second review of the plan added the cases S1 to S5.
+The last column names the bench run, assertion or flow run that covers the
+case. Bench runs are ``+test=NAME`` of ``tb/vce_top_tb.sv``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A reset of one clock domain alone replays or loses a crossing transfer:
+       a DSP reset clears the receiving synchronizer while the request toggle
+       is still set, and the command is taken twice.
+     - serious
+     - Each domain synchronizes the other's reset, both ends of every crossing
+       are reset by either reset, the receiving end is released first. AHB
+       accesses to DSP-side registers during a DSP reset end with ERROR, and
+       lane control is sent again after either reset.
+     - bench ``rst_dsp``, ``rst_fab`` (each reset swept over every cycle of a command), ``rst_both``
+   * - R2
+     - An export request for a phase that never returns keeps the lane's only
+       request slot busy, and the table builder stops.
+     - serious
+     - A request is also served by a direct read when the read port is free,
+       and it is withdrawn after 256 cycles and tried again on the next pass.
+     - bench ``missing_phase``
+   * - R3
+     - A load beat written just after ``ctl_adapt`` falls is overwritten by a
+       write-back still in flight, and the kernel set is torn.
+     - serious
+     - Lane states ADAPT, DRAIN (eight cycles) and IDLE, with ``kld_ready``
+       only in IDLE. Control, load beats and export requests of one lane go
+       through one ordered path.
+     - bench ``load_adapt``; the kernel macro model stops the simulation on a read and a write of one word at one edge
+   * - R4
+     - A register on ``scan_en`` or ``test_mode`` is itself in a chain, so the
+       lane leaves shift mode during shift.
+     - serious
+     - The test ports are unregistered buffered nets, timed in mode ``shift``.
+     - the RTL registers neither port; the scan shift simulation on the final netlist is not built yet
+   * - R5
+     - A synchronous reset does not reach a flop behind a closed clock gate.
+     - serious
+     - The clock-gate wrapper opens on the enable or the local reset. The
+       minimum reset length counts the gate latch.
+     - bench runs start from random flop and memory contents (``rst_both`` randomizes the inputs too); the four-state simulation is not built yet
+   * - R6
+     - The first area budget leaves 0.044 um2 for each logic cell, less than
+       any usable gate, so 54% utilization cannot be met.
+     - serious
+     - 0.135 um2 a cell at synthesis plus 20 to 35% growth, a lane of about
+       108 um square, sized from the first synthesis's area.
+     - runs/lane-sizing.rst and the lane placements in runs/runs.csv
+   * - R7
+     - The top's share of the IR limit is below what a bump mesh gives at
+       2.3 to 3.4 W/mm2.
+     - serious
+     - 0.5% in a lane and 1.9% at the top, wide M8 and M9 straps, M7 straps on
+       the lanes' M6 straps, and a drop analysis at the first floorplan.
+     - runs/top_floorplan_ir.rst (stand-in lane at 40 mW)
+   * - R8
+     - A table macro turned by 90 degrees has its M4 pins on a horizontal edge
+       with no M4 track to leave by.
+     - serious
+     - Table macros stand upright in a north band of at least 90 um, and the
+       outline grows to about 480 x 205 um.
+     - flow/vce_top/floorplan.tcl and its global-route pin check (doc/physical_top.rst)
+   * - m1
+     - Truncating the step shift sends every small negative error to -1, and
+       the kernels settle low.
+     - minor
+     - The step shift rounds half away from zero.
+     - bench ``step`` (all 16 settings)
+   * - m2
+     - Comparing a new sample with hazards too makes a stuck phase adapt once
+       and never again.
+     - minor
+     - Only in-flight samples that will write back are compared.
+     - bench ``stuck_phase``
+   * - m3
+     - A one-cycle request in the top's first cycle after reset is lost,
+       because the lane leaves reset one cycle later.
+     - minor
+     - Requests are held until the lane answers.
+     - bench ``rst_dsp`` and ``rst_fab`` (an access in the first cycle after each reset)
+   * - m4
+     - A stream can start in the middle of a build or before the first one,
+       and a DSP reset ends a stream without ``tbl_last``.
+     - minor
+     - A table-complete flag, streams start between builder visits, the
+       builder writes only phases already sent, and the detector is reset
+       with ``dsp_rst_n`` (integration notes).
+     - bench ``stream``
+   * - m5
+     - An export read and a load write of one word meet on one edge, which
+       the macro does not define.
+     - minor
+     - Loads and exports of a lane are served one at a time, and the lane
+       issues no direct read at a load write. A hazard issues no read.
+     - kernel macro model assertion; bench ``load_adapt``
+   * - m6
+     - Status counters that count on ``fab_clk`` miss events that come once a
+       nanosecond.
+     - minor
+     - Counters count on ``dsp_clk`` and cross as snapshots.
+     - bench ``counters``
+   * - m7
+     - Two fixed macro rows of two pairs serve only 32 coefficients.
+     - minor
+     - The floorplan script derives rows and pairs from ``NUM_COEFFS``.
+     - flow/vce_lane/floorplan.tcl; run lane28-place-1 (an odd macro count)
+   * - m8
+     - The workload reads a table macro only every second cycle.
+     - minor
+     - No change. Macro power is fixed by the specification, and reads that
+       serve no function would add cells that serve none. The workload
+       accesses every macro in every cycle that the function allows.
+     - not applicable
+   * - m9
+     - Hold buffers on the macro inputs add 1,100 to 1,600 placed cells a lane,
+       which a count at synthesis does not see.
+     - minor
+     - ``NUM_COEFFS`` is chosen against the placed count.
+     - runs/lane-sizing.rst
+   * - S1
+     - A kernel load written while the lane adapts waits at the head of the
+       lane's ordered path, and the control value that would stop the lane
+       queues behind it, so the lane deadlocks.
+     - serious
+     - A ``KLD_CMD`` write ends with ERROR while the lane's written ``adapt``
+       is 1.
+     - bench ``load_adapt`` and ``ahb``
+   * - S2
+     - An asynchronous reset assertion clears some synchronous-reset flops of
+       a running domain one cycle before others, so a load beat keeps its
+       valid bit and loses its data.
+     - serious
+     - Each reset synchronizer ends in two ordinary flops on the destination
+       clock, and only their output is distributed, so assertion is
+       synchronous too.
+     - rtl/common/vce_reset_sync.sv; bench ``rst_dsp`` and ``rst_fab``. Zero-delay simulation cannot show the original fault
+   * - S3
+     - A withdrawn export request is answered in the same cycle by a
+       write-back, and its beats are taken as the next phase's kernel set.
+     - serious
+     - After a withdrawal no new request goes to that lane for 16 cycles, and
+       beats that start in that time belong to the withdrawn phase.
+     - vce_kernel_io guard; bench ``missing_phase`` withdraws requests but does not force the same-cycle collision
+   * - S4
+     - After a DSP reset an ADC that uses only phases 0 to 7 never lets the
+       builder finish its first pass, so the table is never complete.
+     - serious
+     - The lane is held in IDLE until the builder has completed one pass
+       after a reset or a load.
+     - bench ``missing_phase`` (only phases 0 to 7 after a reset)
+   * - S5
+     - A table requested after a kernel load streams a mixture of old and new
+       levels, because the complete flag is never cleared.
+     - serious
+     - Every load beat clears the lane's complete flag, and it is set again
+       only after a full pass from exports requested after the last load.
+     - bench ``stream`` (a table requested after a kernel load)

@@ -1,0 +1,383 @@
+Physical design of vce_lane
+===========================
+
+The lane is a square hard partition, placed four times in the top
+(``u_lane0`` to ``u_lane3``). At ``NUM_COEFFS`` = 24 its die is
+100.44 x 100.44 um, with the core inset by 1.08 um. Six kernel macros stand
+in two rows, one along the north core edge and one along the south, and the
+lane's logic fills the band between them and the channels between the macros.
+Signals route on M2 to M6, the supply pins are M6 straps, and the top crosses
+the lane on M7. The top's own plan is in :doc:`physical_top`, and the flow
+that builds both levels is described in ``flow/README.rst``.
+
+Figures in this note come from the run records in ``runs/``, named in
+brackets. Each record names the synthesis key of the RTL it ran on.
+
+Synthesis
+---------
+
+Yosys reads the RTL with ``read_slang`` and flattens the lane. Flops are
+mapped to LVT ``DFFHQN`` cells, and ``DFFHQx4``, which has no scan twin, is
+barred. ABC maps the logic for delay against the 1000 ps period at SS, from
+LVT, RVT and SLVT cells. The adders get no adder map: with the platform's map
+of full and half adders, the update add became a ripple of 41 ``FAx1`` and
+``HAxp5`` cells and the lane missed setup by 759 ps after global placement
+(lane-addmap-1), although it had 26% fewer cells. Register names are kept
+(``g_slice[7].u_slice.e_step_q[7]_reg``) for equivalence and the scan reports.
+SLVT cells are 13.8% of the placed cells, against a limit of 28%. We did not
+try keeping the slices' hierarchy, since the flat netlist met timing.
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+We size the core so that standard cells, taps and macros fill 54% of it on
+the final database. The synthesized area is the base, and we allow 28% of
+growth for scan flops, the clock tree, hold buffers and repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area at 24 (um2)
+     - Area at 32 (um2)
+   * - Standard cells after synthesis
+     - 2,913
+     - 4,028 (lane-synth-1)
+   * - Growth of 28%
+     - 816
+     - 1,128
+   * - Taps and end caps (as placed)
+     - 63
+     - 84
+   * - ``fakeregfile_64x64`` macros (8.36 x 28 um)
+     - 1,404
+     - 1,873
+   * - Total
+     - 5,196
+     - 7,113
+   * - Core at 54%
+     - 9,622, so 98.1 um square
+     - 13,172, so 114.8 um square
+   * - Core side, in whole row pairs of 0.54 um
+     - 98.28
+     - 114.48
+
+After placement the cells, taps and macros fill 48.8% of the core at 24
+(lane-place-6) and 48.4% at 32 (lane-place-3), with scan flops included but
+before the clock tree and hold repair, which are expected to add the
+remaining five points. ``CORE_SIDE`` in ``flow/vce_lane/level.mk`` holds the
+side and must follow ``NUM_COEFFS``.
+
+Kernel macros
+~~~~~~~~~~~~~
+
+``flow/vce_lane/floorplan.tcl`` reads ``NUM_COEFFS`` from
+``rtl/common/vce_pkg.sv`` and finds the ``NUM_COEFFS/4`` macros by their
+master, numbered by the slice index in their instance name. Slices 0 to
+``ceil(n/2) - 1`` form the north row, the rest the south row. Each row is a
+sequence of face-to-face pairs and, for an odd count, one single macro at the
+east end whose pins face a channel of its own on its west side. Units and the
+gaps between them are spread evenly over the core width. At 24 each row is
+one pair and one single macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West macro of a pair
+     - East macro of a pair, single macro
+     - Pins
+   * - North, flush with the north core edge
+     - ``MY``
+     - ``R0``
+     - low on the macro, near the channel mouth
+   * - South, flush with the south core edge
+     - ``R180``
+     - ``MX``
+     - high on the macro, near the channel mouth
+
+A macro's 208 signal pins are M4 stubs on one side edge. Of these, 142 are
+routed (read data, write data, addresses, enables and clocks). The 64
+write-mask pins and any other pin that the RTL holds constant get tie cells
+beside them. The wires leave a channel vertically
+on M3 (27.8 tracks per um) and M5 (20.8 tracks per um). We count on half of
+these tracks, 24 per um, because the registers in the channel need the rest.
+A pair's channel is therefore 2 x 142 / 24 + 2 x 1.08 (halo) = 14.0 um, and a
+single macro's 8.0 um, both rounded to the 0.216 um grid. ``place_macro``
+puts the pins on the M4 tracks, which can move a macro by up to 0.048 um off
+the core edge.
+
+Every macro has a keep-out of 1.08 um (``MACRO_HALO``), made by cutting the
+rows under it when the taps are inserted. Taps are placed every 25 um in each
+row, so every cell lies within 12.5 um of one.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``smp_*``
+     - south
+     - gaps between the south macro units
+   * - ``dsp_clk``
+     - north
+     - centre of the north gap nearest the middle
+   * - all other ports, scan and test ports too
+     - north
+     - gaps between the north macro units
+
+Pins are on M5, at least 0.192 um apart and 2 um from the corners, and never
+over a macro unit and its halo. The pin placer orders them within their
+ranges, first at the floorplan and again after the first global placement.
+
+Power grid
+----------
+
+``flow/vce_lane/pdn.tcl`` builds the grid with pdngen:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Pitch (um)
+   * - M1, M2
+     - rails along the rows, 0.018 um
+     - 0.54
+   * - M5
+     - VSS and VDD straps, 0.12 um, 0.072 um apart
+     - 5.4, and half-pitch extras over every macro channel
+   * - M5 over each kernel macro
+     - straps landing on the macro's M4 rails
+     - 2.7
+   * - M6
+     - VSS and VDD straps, 0.288 um, 0.096 um apart, the lane's supply pins
+     - 5.4
+
+The extra M5 straps in the channels serve the term, read-data and update
+arrays, which the placer puts in the channels and at their mouths. The M6
+pitch and offsets that the top lands on are given in ``flow/README.rst``.
+
+The lane's share of the static drop is 0.5% of the supply. We checked it on
+the placed database with every data net toggling at 0.1 a cycle at the
+typical corner (``make ir``), with the sources spread over the M6 straps.
+At 24 (lane-place-6) the lane drew 41.4 mW and dropped 0.42% on VDD and 0.45%
+on VSS, worst at the macros' supply pins. At 32 (lane-place-3) it drew 55.1 mW
+and dropped 0.44% and 0.45%, worst at clock gates in the middle band. Note
+that the kernel macros' Liberty gives 5.5 mW a macro (33.1 mW of the 41.4),
+against the 1.5 mW a macro that the power limits assume, so the figures are
+pessimistic. The drop has not been checked after the clock tree.
+
+Constraints
+-----------
+
+The constraints are in ``constraints/vce_lane.func.sdc`` and
+``constraints/vce_lane.shift.sdc``, in ps and fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``dsp_clk``
+     - Setup uncertainty
+     - Hold uncertainty
+     - ``scan_en``, ``test_mode``
+   * - ``func``
+     - 1000 ps
+     - 30 ps
+     - 8 ps
+     - 0
+   * - ``shift``
+     - 10000 ps
+     - 300 ps
+     - 8 ps
+     - 1
+
+Cells and nets are derated by 5% early and late, and the kernel macros, which
+have only a typical view, by 10%. Every input is driven by a
+``BUFx4_ASAP7_75t_L`` and every output loads 5 fF. The driving cell is left
+out when ``::no_driving_cell`` is set, as the view sessions do.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the lane's registers
+(``at_mean_arrival dsp_clk``). We allow 30 ps between that arrival and the
+top's mean, which the top holds when it balances the lane's clock pin, and
+20 ps of it for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Max (ps)
+     - Min (ps)
+     - Derivation
+   * - ``smp_*`` in
+     - 530
+     - -20
+     - 450 at the top's pins, 50 for the top's buffer and wire to the lane, 30 of arrival
+   * - north inputs
+     - 550
+     - -20
+     - launched by top registers: the top keeps 55% of the cycle for its wires
+   * - north outputs
+     - 550
+     - -20
+     - captured by top registers, which may have a mux in front
+   * - ``scan_in`` in ``shift``
+     - 4500
+     - -20
+     - 40% of the shift period at the top's pins, and 500 for the top's buffers
+   * - ``scan_out`` in ``shift``
+     - 4500
+     - -20
+     - as ``scan_in``
+
+In ``func`` the test ports take the north budgets. Every functional port is
+registered inside the lane, so the lane keeps 420 ps or more for each port
+path.
+
+Exceptions
+~~~~~~~~~~
+
+The flow reads the ``func`` file with ``::flow_sdc`` set. ``scan_en`` and
+``test_mode`` are then free, so that the shift paths (``QN`` to ``SI``) are
+timed and get hold repair. For ``scan_en`` the setup check is set false in
+that case: it changes only between shift and capture, with the clock at the
+shift period, and is held at 0 in functional operation. Its hold check is
+kept. Without this exception the placer timed the 4,900-load ``scan_en`` net
+at 1 GHz, and repair_design chained 17 buffers on it, for -689 ps
+(lane-place-1). The modes themselves hold both ports by case analysis and
+have no other exception.
+
+Scan
+----
+
+Every ``DFFHQN`` becomes the ``SDFH`` of the same drive and threshold before
+placement, so placed timing includes the scan flops. After the first global
+placement, the flops are stitched by location into four chains on
+``scan_in[3:0]`` and ``scan_out[3:0]``, and stitched again after the
+timing-driven placement. Each chain serves a vertical quarter of the lane,
+running down its west half and up its east half, so that it starts and ends
+near the north edge. ``SDFH`` has only ``QN``, so the data inverts at every
+stage. The lane has no reset synchronizer, since ``dsp_rst_n`` arrives
+synchronized and is registered once. The chains hold 935 flops each
+(lane-place-6).
+
+Placement
+---------
+
+The placement stage runs global placement without the pins, tie-cell
+repair, pin placement and chain stitching, then timing- and
+routability-driven global placement, repair_design, an incremental
+timing-driven placement and detailed placement. The flow's timing is read
+with ideal clocks at this stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 24 (lane-place-6)
+     - 32 (lane-place-3)
+   * - Setup WNS, TNS at SS (``func``)
+     - +82.3 ps, 0
+     - +57.3 ps, 0
+   * - Setup WNS at FF
+     - +296.7 ps
+     - +303.9 ps
+   * - Hold WNS, TNS at FF, before hold repair
+     - -29.9 ps, -3,592 ps
+     - -29.3 ps, -3,285 ps
+   * - Placed cells (no taps or fill)
+     - 23,561
+     - 33,073
+   * - Cell area
+     - 3,246 um2
+     - 4,386 um2
+   * - Utilization (cells, taps and macros)
+     - 48.8%
+     - 48.4%
+   * - SLVT share of the cells
+     - 13.6%
+     - 13.8%
+
+Two groups of paths are the worst at both sizes:
+
+- The step stage (R+5): from ``step_q`` through the decode of the step
+  setting, the rounding add of ``|v| + 2^(step-1)`` (a chain of ``MAJx2``
+  cells) and the shift, then across the lane to every slice's ``e_step_q``.
+  The logic takes 650 ps and the broadcast about 105 ps (+82.3 ps at 24). We
+  propose to the RTL to register ``|err|`` and its sign in the error stage
+  (R+4), so that the step stage only adds and shifts.
+- The update stage (R+6 to R+7): from ``g_update[j].u_update.product``
+  through the 16-bit add ``c_k + u_k`` and the clamp to
+  ``u_ram.write_data``. The add maps to a ripple of 16 AOI21 and OAI21 stages
+  (about 400 ps), and the clamp's select then drives 11 loads (+57.3 ps at
+  32, +92.8 ps at 24). We propose to detect the overflow from the operands'
+  signs and the carry into bit 15 in parallel with the sum.
+
+The hold misses are the input ports' -20 ps minimum against the entry
+registers, which the hold repair after the clock tree will mend.
+
+.. image:: ../runs/lane-place-6.png
+
+Sizing
+------
+
+We synthesized the lane RTL of lane-place-3 at every allowed ``NUM_COEFFS``,
+with only the package's value changed, and placed it at 24 and 28 with cores
+sized by the rule above (lane-sizing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - NUM_COEFFS
+     - Synthesized cells
+     - Placed cells
+   * - 24
+     - 23,088
+     - 23,552 (lane24-place-2)
+   * - 28
+     - 27,886
+     - 28,415 (lane28-place-1)
+   * - 32
+     - 32,377
+     - 33,073 (lane-place-3)
+   * - 36
+     - 37,792
+     - 38,600 (estimate)
+   * - 40
+     - 41,600
+     - 42,400 (estimate)
+
+Placement adds about 2% to the synthesized count, and each slice about 4,750
+cells. At placement 24 and 28 lie 2,448 below and 2,415 above 26,000. The
+clock tree and hold repair add cells to both, so on the final database 24 is
+the nearer, and ``NUM_COEFFS`` is now 24 in the package. The sizing run at 24
+had a 99.36 um core and +70.5 ps of setup slack; the lane at 98.28 um has
++82.3 ps. The first synthesis at 32, on earlier RTL, gave 32,558 cells
+(lane-synth-1).
+
+Not yet done
+------------
+
+- The slices' registers are not fenced to their channel mouths: the placer
+  keeps them near their macros, and timing met without guidance.
+- Clock tree, hold repair, routing and the routed drop are for the next
+  stages. The views in ``build/vce_lane/views`` come from the placed database
+  with ideal clocks.
+- Shift-mode timing in the flow misses the registers behind clock gates,
+  because OpenSTA passes no clock edge through a gate whose ``SE`` is held
+  at 1, so the flow lists them and does not judge them.
+- ``NUM_COEFFS`` 36 and 40 were synthesized but not placed.
+- ``make selftest`` covers the floorplan and grid stages. The placement stage
+  runs the same checks after global placement, but no bad input was tried
+  there.

@@ -1,0 +1,273 @@
+Physical design of vce_top
+==========================
+
+The top is a 481.68 x 206.55 um block. The four lanes stand in a row along
+the south edge, and the four table macros and the top logic share the band
+above them. Signals route on M1 to M7, and M8 and M9 carry only the supply,
+fed by VDD and VSS bumps over the whole block. The floorplan is written by
+``flow/vce_top/floorplan.tcl`` and the grid by ``flow/vce_top/pdn.tcl``. Both
+find the lanes and macros by their masters and number them by the first number
+in the instance name.
+
+Outline
+-------
+
+The lane is square, and its size is read from its LEF. The sizes below are
+those of a 108 x 108 um lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (um)
+     - Derivation
+   * - Core inset
+     - 1.08
+     - four rows, twenty sites
+   * - Outer margin, die edge to lane
+     - 9.936
+     - 10 um rounded to the 0.432 um grid
+   * - Channel between lanes
+     - 9.936
+     - lane pitch 117.936, the multiple of 0.432 um nearest to 108 + 10
+   * - Die width
+     - 481.68
+     - 2 x 9.936 + 4 x 108 + 3 x 9.936
+   * - Rows below the lanes
+     - 6.21
+     - 23 rows, the first whole number of rows above 6 um
+   * - North band, lane top to core top
+     - 90.18
+     - 84 um of macro and 2 x 2.16 um of halo need 88.3, rounded up to rows above 90
+   * - Die height
+     - 206.55
+     - 1.08 + 6.21 + 108 + 90.18 + 1.08
+
+Lane origins stay on a 0.432 um grid in x, which is common to the site width
+(0.054), M3 (0.036) and M5 (0.048). A lane's own rows and pins then fall on the
+top's tracks. Its y origin (7.29) is on the row pitch.
+
+The aspect ratio is 2.33:1. A ratio of 2.5:1 at this width would leave a north
+band of about 76 um, which is less than an upright table macro with its halo
+(88.3 um). Turning the macros is not possible (see below), so we keep 2.33:1
+and record it as a deviation from the specification's 2.5:1.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Origin (um)
+     - Orientation
+   * - ``u_lane0`` to ``u_lane3``
+     - ``vce_lane``
+     - (9.936 + 117.936 N, 7.29)
+     - R0
+   * - table macro of lane 0, 1
+     - ``fakeram_256x128``
+     - (55.728, 121.44), (173.664, 121.44)
+     - MY
+   * - table macro of lane 2, 3
+     - ``fakeram_256x128``
+     - (291.6, 121.44), (409.536, 121.44)
+     - R0
+
+The table macros stand upright. Their 267 signal pins are M4 squares on one
+side edge, and M4 runs horizontally with on-grid wires only, so a turned macro
+would leave its pins without tracks. Each macro is centred over its own lane,
+flush with the north core edge, with its pin edge towards the middle of the
+die, where the builder sits. Its y origin is a multiple of the M4 pitch
+(0.048 um), which puts every pin on an M4 track. The gap of 6.15 um between a
+lane's top and its macro's halo keeps rows for the kernel I/O beside the lane's
+north pins.
+
+Every macro has a hard placement blockage of 2.16 um around it, and the taps
+cut the rows by the same halo (``MACRO_HALO`` in ``flow/vce_top/level.mk``).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Range
+   * - ``laneN_smp_*``, ``laneN_tbl_*`` (114 a lane)
+     - south
+     - in front of lane N, 2 um inside its edges
+   * - ``dsp_clk``
+     - north
+     - the middle of the edge (240.83)
+   * - AHB, ``fab_clk``, resets, scan and test ports
+     - north
+     - 200 um centred on the middle
+
+Pins are on M5 on both edges (M4 on the sides, which hold none), at least
+0.48 um apart. The pin placer orders them within their range by wire length.
+
+Routing
+-------
+
+Top signals use M2 to M7 (M1 only inside the cells). The lanes obstruct M1 to
+M6 over their area, so signals cross a lane on M7 or run in the channels. M8
+and M9 hold only the supply straps.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Share of the layer
+     - Where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails
+     - rows
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - 11%
+     - rows
+   * - M6
+     - horizontal
+     - 0.288
+     - 4.32
+     - 13%
+     - rows
+   * - M5 (macro grid)
+     - vertical
+     - 0.12
+     - 1.08
+     - 22%
+     - over each table macro, crossing its M4 supply stripes
+   * - M6 (macro grid)
+     - horizontal
+     - 0.288
+     - 4.32
+     - 13%
+     - over each table macro
+   * - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - 20%
+     - whole core, over the lanes landing on the lane's M6 straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 6.0
+     - 53%
+     - whole core
+   * - M9
+     - vertical
+     - 3.5
+     - 10.0
+     - 70%
+     - whole core, placed by the bump columns
+
+The lane's supply pins are its M6 straps (0.288 um wide, a VDD and a VSS strap
+every 5.4 um, running the width of its core, as given in
+``flow/README.rst``). Every M7 strap crosses all of them, so each lane strap
+is reached every 5.4 um along its length. We use the same 5.4 um pitch for
+M7 so that the mesh over a lane is square. The lane grid stops at M6, and the
+top's grid has no M5 or M6 over a lane.
+
+Via arrays between M6 and M7 use a cut pitch of 0.34 x 0.08 um and those
+between M8 and M9 0.114 um, because pdngen's default arrays break the V6 and V8
+spacing rules. M8 stays below 1.8 um wide, so no via onto it needs two cuts by
+the minimum-cut rule. The M9 straps are the grid's pins.
+
+Bumps
+-----
+
+Each rail has bumps on a 50 um grid, and the VSS grid is offset by 25 um in x
+and y. The bump sites are every 25 um, centred on the die, with every 16 um pad
+inside it: 19 columns from x = 15.84 and 8 rows from y = 15.775. VDD takes the
+even columns of the even rows and VSS the odd columns of the odd rows, which
+gives 40 VDD and 36 VSS bumps. The M9 straps of a rail run 5 um either side of
+its bump columns, so two straps of its own net lie under each pad.
+
+A bump is modelled as four points along each of these two straps, 4 um apart
+within the pad. ``scripts/bump_sources.py`` generates the points from the die
+outline, in the form of sign-off's ``power.sources`` (``--format toml``) or as
+a table for our own analysis (``--format csv``). The drop analysis fails when
+a point lies on no M9 strap of its net.
+
+Drop analysis at the floorplan
+------------------------------
+
+The limit is 3% of the supply at 1.25 times the virus power, so 2.4% at the
+virus power. We allow 0.5% inside a lane and 1.9% (13.3 mV at 0.7 V) from the
+bumps to the lane pins and top cells, on each rail.
+
+``make LEVEL=vce_top ir-floorplan`` runs ``flow/vce_top/ir_floorplan.tcl`` on
+the grid database. It loads each lane with 40 mW, each table macro with
+2.5 mW and the top logic with an estimate of 20 mW, which is spread evenly
+over the taps because no cell is placed yet. That is 190 mW, about 0.27 A a
+rail, or 7 mA a bump. Layer and via resistances are those that sign-off uses,
+with M8 and M9 taken as M7 (0.401 ohm a square), since the platform gives them
+none. The check fails when a rail's worst drop at an instance is over the
+limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 0.7 V
+     - Limit
+     - Where
+   * - VDD
+     - 10.27 mV
+     - 1.47%
+     - 1.9%
+     - ``u_lane2``
+   * - VSS
+     - 11.80 mV
+     - 1.69%
+     - 1.9%
+     - ``u_lane0``
+
+These figures are estimates: the lane is a stand-in abstract with the lane's
+announced M6 straps, the netlist is a stub, and the powers are the planning
+figures. The run is recorded in ``runs/top_floorplan_ir.rst``. ``u_lane0``
+is the worst on VSS because the VSS columns are offset by 25 um, so the west
+margin has no VSS bump and the lane is fed from one side.
+
+Placement and global routing
+----------------------------
+
+The placement stage runs timing-driven global placement, ``repair_design``
+and detailed placement, and reports setup at the slow corner and hold at the
+fast corner in the function mode. A global route must then reach every
+table macro pin, which ``flow/vce_top/table_pins.tcl`` checks from the route
+guides (it fails on a pin without a guide of its net on M4 or M5).
+
+On the stub netlist the global route reached all 1,068 table macro pins with
+no overflow on any layer (4.3% of the M2 to M7 resources used). Its timing is
+not a measure of the design. The worst setup slack at the slow corner was
+-98 ps on a 32-bit counter that the stub adds in one cycle, and the worst
+hold slack at the fast corner -11 ps, on a table macro's 50 ps hold before any
+hold repair. The placement figures of the top RTL will be added here once it
+is complete.
+
+Open items
+----------
+
+- The lane's own views (LEF with its M6 straps, Liberty at each corner) replace
+  the stand-in, and the drop analysis is repeated with them.
+- Placement, timing and global routing on the top RTL.
+- The drop at the workload's power comes from sign-off, with the bump points
+  as ``power.sources``.

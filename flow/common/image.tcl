@@ -1,0 +1,38 @@
+source $::env(FLOW_DIR)/common/open.tcl
+read_checkpoint $::env(CHECKPOINT)
+file mkdir $build/images
+set name [file rootname [file tail $::env(CHECKPOINT)]]
+
+# LAYOUT DUMP
+# One line a shape: kind, group, then the box in database units. Only
+# registers keep their module's name in a flat netlist, so the groups colour
+# the slices' registers.
+set block [ord::get_db_block]
+set fh [open $build/images/$name.shapes w]
+set die [$block getDieArea]
+puts $fh "die - [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+set core [$block getCoreArea]
+puts $fh "core - [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  if {[$master isBlock]} {
+    set kind macro
+  } elseif {[string match TAPCELL* [$master getName]]} {
+    set kind tap
+  } else {
+    set kind cell
+  }
+  set group [lindex [split [$inst getName] .] 0]
+  puts $fh "$kind $group [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      puts $fh "pin [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+  }
+}
+close $fh
+exec python3 $::env(FLOW_DIR)/common/picture.py $build/images/$name.shapes $build/images/$name.png

@@ -1,0 +1,17 @@
+source $::env(FLOW_DIR)/common/open.tcl
+
+read_checkpoint 5_place.odb
+set corner $::env(CORNERS)
+set ::no_driving_cell 1
+load_constraints $::env(SDC_FUNC) 0
+set_layer_parasitics
+estimate_parasitics -placement
+
+# VIEWS
+# One corner a session: with several loaded, every view would get the slow
+# corner's clock-to-output.
+set views $build/views
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
+}
+write_timing_model -library_name $::env(TOP)_$corner -cell_name $::env(TOP) $views/$::env(TOP)_$corner.lib

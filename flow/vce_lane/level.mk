@@ -1,0 +1,19 @@
+# SYNTHESIS
+RTL_FILES += $(wildcard $(CURDIR)/rtl/lane/*.sv)
+KERNEL_MACRO := fakeregfile_64x64
+MACRO_LEFS := $(PLATFORM_DIR)/lef/$(KERNEL_MACRO).lef
+MACRO_LIBS_SS := $(PLATFORM_DIR)/lib/NLDM/$(KERNEL_MACRO).lib
+
+# FLOORPLAN
+# CORE_SIDE comes from the first synthesis's area (doc/physical.rst).
+CORE_SIDE := 98.28
+CORE_MARGIN := 1.08
+CHANNEL_PINS_PER_UM := 24
+PIN_MIN_GAP := 14
+MACRO_HALO := 1.08
+
+# SCAN
+SCAN_CHAINS := scan_in[0]:scan_out[0]:dsp_clk scan_in[1]:scan_out[1]:dsp_clk \
+  scan_in[2]:scan_out[2]:dsp_clk scan_in[3]:scan_out[3]:dsp_clk
+
+export CORE_SIDE CORE_MARGIN CHANNEL_PINS_PER_UM PIN_MIN_GAP

@@ -1,0 +1,43 @@
+# Four threads at most for this level.
+THREADS := 4
+
+# SYNTHESIS
+TOP = vce_top
+# The lane and the macros come in as cells of their Liberty views.
+RTL_FILES = $(VCE_PKG) $(filter-out $(VCE_PKG),$(wildcard $(CURDIR)/rtl/common/*.sv)) \
+            $(sort $(wildcard $(CURDIR)/rtl/top/*.sv))
+SYNTH_BLACKBOXES =
+
+# MACROS AND LANE VIEWS
+LANE_VIEWS = $(CURDIR)/build/vce_lane/views
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(LANE_VIEWS)/vce_lane.lef
+# The kernel macro's view serves vce_kernel_ram, which the top reads but does not use.
+MACRO_LIBS_SS = $(LIB_DIR)/fakeram_256x128.lib $(LANE_VIEWS)/vce_lane_ss.lib $(LIB_DIR)/fakeregfile_64x64.lib
+MACRO_LIBS_FF = $(LIB_DIR)/fakeram_256x128.lib $(LANE_VIEWS)/vce_lane_ff.lib $(LIB_DIR)/fakeregfile_64x64.lib
+MACRO_LIBS_TT = $(LIB_DIR)/fakeram_256x128.lib $(LANE_VIEWS)/vce_lane_tt.lib $(LIB_DIR)/fakeregfile_64x64.lib
+TYPICAL_ONLY = fakeram_256x128
+LEVEL_INPUTS = $(LANE_VIEWS)/vce_lane.lef $(LANE_VIEWS)/vce_lane_ss.lib $(LANE_VIEWS)/vce_lane_ff.lib \
+               $(LANE_VIEWS)/vce_lane_tt.lib $(CURDIR)/scripts/bump_sources.py
+
+# FLOORPLAN AND GRID
+MACRO_HALO = 2.16
+MIN_ROUTING_LAYER = M2
+MAX_ROUTING_LAYER = M7
+
+# SCAN
+# Chains 0 to 15 belong to the lanes and pass through their pins.
+SCAN_CHAINS = scan_in[16]:scan_out[16]:dsp_clk scan_in[17]:scan_out[17]:dsp_clk \
+              scan_in[18]:scan_out[18]:dsp_clk scan_in[19]:scan_out[19]:fab_clk
+SCAN_NOT_LAST = *sync*
+
+# PLACEMENT
+# The core is sized by the lanes, so the top logic fills only a small part of it.
+PLACE_DENSITY = 0.55
+
+# DROP ANALYSIS AT THE FLOORPLAN
+# 40 mW a lane, 2.5 mW a table macro and 20 mW of top logic, against the top's 1.9% of the supply.
+.PHONY: ir-floorplan
+ir-floorplan:
+	PDN_ODB=$(BUILD_DIR)/3_pdn.odb IR_DIR=$(BUILD_DIR)/ir_floorplan LANE_MW=40 TABLE_MW=2.5 TOP_MW=20 \
+	    IR_LIMIT_PCT=1.9 openroad -threads $(THREADS) -exit $(FLOW_DIR)/vce_top/ir_floorplan.tcl
+	python3 $(FLOW_DIR)/vce_top/ir_map.py $(BUILD_DIR)/ir_floorplan $(BUILD_DIR)/ir_floorplan/drop_map.png

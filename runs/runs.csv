@@ -1,0 +1,12 @@
+run,level,num_coeffs,stage,setup_wns_ss_ps,setup_tns_ss_ps,hold_wns_ff_ps,hold_tns_ff_ps,overflow,drc,cells,cell_area_um2,utilization_pct,slvt_pct,synth_key,note
+lane-synth-1,vce_lane,32,synth,,,,,not routed,not routed,32558,4028.3,,18.1,14665b9a38d2f91f,first synthesis of the lane RTL; macros 1834.6 um2 more
+lane-place-1,vce_lane,32,place,-688.8,-1329275.7,-11.7,-1306.0,not routed,not routed,33258,4468.2,49.0,15.9,14665b9a38d2f91f,scan_en timed at 1 GHz through a repair_design buffer chain
+lane-place-2,vce_lane,32,place,27.6,0.0,-12.0,-1367.2,not routed,not routed,33237,4467.8,49.0,15.9,14665b9a38d2f91f,scan_en setup false in the flow SDC
+lane24-place-1,vce_lane,24,place,74.4,0.0,-29.8,-3623.0,not routed,not routed,23976,3290.4,48.2,13.8,95c4c03884f29a47,sizing run at NUM_COEFFS 24 on the RTL of lane-place-2 with a 99.36 um core
+lane-place-3,vce_lane,32,place,57.3,0.0,-29.3,-3285.0,not routed,not routed,33073,4386.1,48.4,13.8,f1dd7896b1200f05,channel width fixed (integer division gave 13.18 um); inputs -min -20; RTL as of this run
+lane-place-4,vce_lane,32,place,57.3,0.0,-29.3,-3285.0,not routed,not routed,33073,4386.1,48.4,13.8,f1dd7896b1200f05,rerun after the placement script made PINS_TCL optional; same figures as lane-place-3
+lane28-place-1,vce_lane,28,place,45.5,0.0,-29.7,-3634.1,not routed,not routed,28415,3857.1,48.8,15.1,7af8250b57c0f091,sizing run at NUM_COEFFS 28 with a 106.92 um core (7 macros: a single macro in the south row)
+lane24-place-2,vce_lane,24,place,70.5,0.0,-29.8,-3694.0,not routed,not routed,23552,3244.5,47.8,13.6,63d74c283ee5c235,sizing run at NUM_COEFFS 24 on the RTL of lane-place-3 with a 99.36 um core
+lane-place-5,vce_lane,32,place,57.3,0.0,-29.3,-3285.0,not routed,not routed,33073,4386.1,48.4,13.8,f1dd7896b1200f05,rerun after the floorplan script numbers macros by the first number in their name; same figures as lane-place-3
+lane-addmap-1,vce_lane,32,global_place,-759.2,-204036.1,-29.0,-3097.4,not routed,not routed,26066,3814.3,44.1,7.1,f51cc4acffc1679c,"stock adder map (FAx1 and HAxp5) instead of none; stopped after global placement at -759 ps (-674 at the scan stage with ideal wires)"
+lane-place-6,vce_lane,24,place,82.3,0.0,-29.9,-3591.5,not routed,not routed,23561,3246.2,48.8,13.6,63d74c283ee5c235,NUM_COEFFS 24 as set in the package; core 98.28 um by the sizing rule
