@@ -10,3 +10,6 @@ lane24-place-2,vce_lane,24,place,70.5,0.0,-29.8,-3694.0,not routed,not routed,23
 lane-place-5,vce_lane,32,place,57.3,0.0,-29.3,-3285.0,not routed,not routed,33073,4386.1,48.4,13.8,f1dd7896b1200f05,rerun after the floorplan script numbers macros by the first number in their name; same figures as lane-place-3
 lane-addmap-1,vce_lane,32,global_place,-759.2,-204036.1,-29.0,-3097.4,not routed,not routed,26066,3814.3,44.1,7.1,f51cc4acffc1679c,"stock adder map (FAx1 and HAxp5) instead of none; stopped after global placement at -759 ps (-674 at the scan stage with ideal wires)"
 lane-place-6,vce_lane,24,place,82.3,0.0,-29.9,-3591.5,not routed,not routed,23561,3246.2,48.8,13.6,63d74c283ee5c235,NUM_COEFFS 24 as set in the package; core 98.28 um by the sizing rule
+top-place-1,vce_top,32,place,-456.0,-12009.9,-10.0,-118.9,not routed,not routed,21441,2950.4,57.8,12.8,,tbl_ready reached the table macro address through the read decision; lane views of the time
+top-place-2,vce_top,32,place,-188.3,-3323.9,-8.7,-159.3,not routed,not routed,23826,3466.8,58.3,13.2,,table port reads decided from registered state; tbl_ready still drove the slot pointer and beat counter
+top-place-3,vce_top,24,place,65.1,0.0,-13.3,-405.6,not routed,not routed,21391,3125.0,55.7,11.1,12025c4867a83b8f,table port with skid buffer; lane views of lane-place-6 (NUM_COEFFS 24); ideal clocks

@@ -4,7 +4,8 @@ patience = 4
 
 [files]
 synth = "build/vce_lane/1_synth.v"
-odb = "build/vce_lane/5_place.odb"
+odb = "build/vce_lane/8_final.odb"
+gds = "build/vce_lane/final.gds"
 
 [[mode]]
 name = "func"
@@ -25,3 +26,25 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# PORT BUDGETS
+# The lane's own budgets, derived from the top's in doc/physical.rst.
+[[timing.port]]
+name = ["smp_*"]
+input_ns = [-0.02, 0.53]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [-0.02, 4.5]
+output_ns = [-0.02, 4.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+input_ns = [-0.02, 0.55]
+output_ns = [-0.02, 0.55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5

@@ -36,3 +36,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+# PORT BUDGETS
+# The shift mode keeps the functional budgets, and the scan ports get their own.
+[[timing.port]]
+name = ["lane*_smp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["lane*_tbl_ready"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["lane*_tbl_valid", "lane*_tbl_data*", "lane*_tbl_last"]
+modes = ["shift"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
