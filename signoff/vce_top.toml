@@ -1,4 +1,4 @@
-include = "signoff/vce_top.limits.toml"
+include = ["signoff/vce_top.limits.toml", "signoff/vce_top.power.toml"]
 design = "design.json"
 patience = 4
 
