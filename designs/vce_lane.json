@@ -44,6 +44,7 @@
       "rtl/top/vce_table_builder.sv",
       "rtl/top/vce_table_port.sv",
       "rtl/top/vce_table_store.sv",
+      "sim/fakeram_256x128.v",
       "tb/vce_top_tb.sv"
     ],
     "inc": [],
@@ -70,7 +71,8 @@
   "spec": "doc/specification.rst",
   "model": "model/vce_model.py",
   "macros": [
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "fakeram_256x128"
   ],
   "platform": "asap7",
   "flow": {
