@@ -24,6 +24,7 @@ LIB_TT := $(call vt_libs,TT)
 SEQ_LIB_SS := $(LIB_DIR)/asap7sc7p5t_SEQ_$(firstword $(VTS))VT_SS_nldm_220123.lib
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SC_GDS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PRIMARY := ASAP7_75t_$(firstword $(VTS))
 TIEHI_CELL := TIEHIx1_$(PRIMARY) H
 TIELO_CELL := TIELOx1_$(PRIMARY) L
@@ -48,8 +49,10 @@ FLOORPLAN_TCL = $(FLOW_DIR)/$(LEVEL)/floorplan.tcl
 PDN_TCL = $(FLOW_DIR)/$(LEVEL)/pdn.tcl
 PINS_TCL = $(FLOW_DIR)/$(LEVEL)/pins.tcl
 LEVEL_INPUTS =
+GDS_ALLOW_EMPTY =
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
+MIN_CLOCK_LAYER = M4
 PIN_LAYER_H = M4
 PIN_LAYER_V = M5
 SCAN_CHAINS =
@@ -59,6 +62,18 @@ PLACE_DENSITY = 0.62
 MACRO_HALO = 1.08
 TAP_DISTANCE = 25
 CLOCK_PERIOD = 1000
+CTS_TCL = $(FLOW_DIR)/common/cts.tcl
+MACRO_CLOCK_PINS = rclk wclk clk
+CTS_WIRE_LAYER = M5
+CTS_BUFFERS = x4 x8 x12f
+CTS_CLUSTER_SIZE = 30
+CTS_CLUSTER_DIAMETER = 50
+CTS_MACRO_DEPTH = 2
+CTS_MACRO_BUFFER = x4
+SETUP_MARGIN = 10
+HOLD_MARGIN = 6
+ROUTE_ADJUSTMENT = 0.3
+FILL_CELLS = FILLERxp5 FILLER
 
 -include $(FLOW_DIR)/$(LEVEL)/level.mk
 
@@ -77,15 +92,17 @@ export MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT
 export TIEHI_CELL TIELO_CELL MIN_BUF TAP_CELL PLACE_SITE
 export SYNTH_BLACKBOXES SYNTH_KEEP SYNTH_ADDER_MAP DONT_USE PNR_DONT_USE ABC_DRIVER ABC_LOAD CLOCK_PERIOD
 export SDC_FUNC SDC_SHIFT FLOORPLAN_TCL PDN_TCL PINS_TCL
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PIN_LAYER_H PIN_LAYER_V
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PIN_LAYER_H PIN_LAYER_V
 export SCAN_CHAINS SCAN_NOT_LAST SCAN_EXCLUDE PLACE_DENSITY MACRO_HALO TAP_DISTANCE CORNERS KERNEL_MACRO
+export PRIMARY MACRO_CLOCK_PINS CTS_WIRE_LAYER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
+export CTS_MACRO_DEPTH CTS_MACRO_BUFFER SETUP_MARGIN HOLD_MARGIN ROUTE_ADJUSTMENT FILL_CELLS SC_GDS
 
 # STAGE KEYS
 # A stage's key hashes the content of its inputs, its settings and the key of
 # the stage before it, so that dates never decide what runs.
 key = $(shell { cat $(1) || echo missing; echo '$(2)'; } 2>/dev/null | sha256sum | cut -c1-16)
 
-COMMON_OR := $(addprefix $(FLOW_DIR)/common/,open.tcl checks.tcl report.tcl)
+COMMON_OR := $(addprefix $(FLOW_DIR)/common/,open.tcl checks.tcl report.tcl extract.tcl)
 synth_KEY := $(call key,$(RTL_FILES) $(LEVEL_INPUTS) $(MACRO_LIBS_SS) $(FLOW_DIR)/common/synth.tcl \
   $(FLOW_DIR)/common/abc.script $(SYNTH_ADDER_MAP),$(TOP) $(VTS) $(SYNTH_BLACKBOXES) $(SYNTH_KEEP) \
   $(DONT_USE) $(CLOCK_PERIOD) $(ABC_DRIVER) $(ABC_LOAD))
@@ -97,9 +114,24 @@ scan_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/comm
 place_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/place.tcl $(FLOW_DIR)/common/dft.tcl $(PINS_TCL) \
   $(SDC_SHIFT) $(FLOW_DIR)/common/mode.tcl,$(scan_KEY) $(SCAN_CHAINS) $(SCAN_NOT_LAST) $(PLACE_DENSITY) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
-views_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/views.tcl $(SDC_FUNC),$(place_KEY))
+cts_KEY := $(call key,$(COMMON_OR) $(CTS_TCL) $(FLOW_DIR)/common/mode.tcl $(SDC_SHIFT),$(place_KEY) \
+  $(MACRO_CLOCK_PINS) $(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
+  $(CTS_MACRO_DEPTH) $(CTS_MACRO_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LANE_CLOCK_TARGET) $(TABLE_CLOCK_LEAD))
+route_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/route.tcl $(FLOW_DIR)/common/mode.tcl,$(cts_KEY) \
+  $(ROUTE_ADJUSTMENT) $(MIN_CLOCK_LAYER))
+eco_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/mode.tcl,$(route_KEY))
+finish_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/finish.tcl $(FLOW_DIR)/common/merge_gds.py \
+  $(FLOW_DIR)/common/mode.tcl,$(eco_KEY) $(FILL_CELLS) $(GDS_ALLOW_EMPTY) $(SC_GDS))
+# The views come from the final database. CI takes them from placement
+# (VIEWS_FROM=place), so that the top can be synthesized early.
+VIEWS_FROM := finish
+VIEWS_CHECKPOINT_place := 5_place.odb
+VIEWS_CHECKPOINT_finish := 8_final.odb
+VIEWS_CHECKPOINT = $(VIEWS_CHECKPOINT_$(VIEWS_FROM))
+export VIEWS_CHECKPOINT
+views_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/views.tcl $(SDC_FUNC),$($(VIEWS_FROM)_KEY) $(VIEWS_FROM))
 
-STAGES := synth floorplan pdn scan place views
+STAGES := synth floorplan pdn scan place cts route eco finish views
 STAMP = $(BUILD_DIR)/stamps/$(1).$($(1)_KEY)
 
 # A stage that runs removes its own stamp and those of every later stage first.
@@ -113,12 +145,16 @@ stages_upto = $(if $(filter $(1),$(firstword $(2))),$(1),$(firstword $(2)) $(cal
 
 OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 
-.PHONY: synth floorplan pdn scan place views check keys run image selftest record ir
+.PHONY: synth floorplan pdn scan place cts route eco finish views check keys run image selftest record ir
 synth: $(call STAMP,synth)
 floorplan: $(call STAMP,floorplan)
 pdn: $(call STAMP,pdn)
 scan: $(call STAMP,scan)
 place: $(call STAMP,place)
+cts: $(call STAMP,cts)
+route: $(call STAMP,route)
+eco: $(call STAMP,eco)
+finish: $(call STAMP,finish)
 views: $(call STAMP,views)
 
 $(call STAMP,synth):
@@ -147,9 +183,40 @@ $(call STAMP,place): | $(call STAMP,scan)
 	MODE=shift SDC=$(SDC_SHIFT) $(OPENROAD) $(FLOW_DIR)/common/mode.tcl 2>&1 | tee $(BUILD_DIR)/logs/place_shift.log
 	@touch $@
 
+# Each later stage also times its checkpoint in the shift mode.
+shift_report = MODE=shift SDC=$(SDC_SHIFT) CHECKPOINT=$(2) TAG=$(1) $(OPENROAD) $(FLOW_DIR)/common/mode.tcl \
+  2>&1 | tee $(BUILD_DIR)/logs/$(1)_shift.log
+
+$(call STAMP,cts): | $(call STAMP,place)
+	$(call stage_begin,cts)
+	$(OPENROAD) $(CTS_TCL) 2>&1 | tee $(BUILD_DIR)/logs/cts.log
+	$(call shift_report,cts,6_cts.odb)
+	@touch $@
+
+$(call STAMP,route): | $(call STAMP,cts)
+	$(call stage_begin,route)
+	$(OPENROAD) $(FLOW_DIR)/common/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/route.log
+	$(call shift_report,route,7_route.odb)
+	@touch $@
+
+$(call STAMP,eco): | $(call STAMP,route)
+	$(call stage_begin,eco)
+	$(OPENROAD) $(FLOW_DIR)/common/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
+	$(call shift_report,eco,7_eco.odb)
+	@touch $@
+
+$(call STAMP,finish): | $(call STAMP,eco)
+	$(call stage_begin,finish)
+	$(OPENROAD) $(FLOW_DIR)/common/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/finish.log
+	$(PYTHON_EXE) $(FLOW_DIR)/common/merge_gds.py --def $(BUILD_DIR)/final.def --out $(BUILD_DIR)/final.gds \
+	  --lefs $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(SC_GDS) --allow-missing $(GDS_ALLOW_EMPTY) \
+	  2>&1 | tee $(BUILD_DIR)/logs/merge_gds.log
+	$(call shift_report,final,8_final.odb)
+	@touch $@
+
 # Each corner's view comes from a session of its own, from the SDC without
 # its driving cells.
-$(call STAMP,views): | $(call STAMP,place)
+$(call STAMP,views): | $(call STAMP,$(VIEWS_FROM))
 	$(call stage_begin,views)
 	@mkdir -p $(BUILD_DIR)/views
 	for corner in ss ff tt; do \
@@ -187,3 +254,36 @@ record:
 IR_ACTIVITY := 0.1
 ir: $(call STAMP,place)
 	CORNERS=tt IR_ACTIVITY=$(IR_ACTIVITY) $(OPENROAD) $(FLOW_DIR)/common/ir.tcl 2>&1 | tee $(BUILD_DIR)/logs/ir.log
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty by corner, netlist, SPEF and SDC by mode of a level, from
+# its final database.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+export HANDOFF_DIR
+.PHONY: handoff
+handoff: views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(BUILD_DIR)/8_final.spef $(HANDOFF_DIR)/$(TOP).spef
+	cp $(BUILD_DIR)/views/$(TOP).lef $(foreach c,ss ff tt,$(BUILD_DIR)/views/$(TOP)_$(c).lib) $(HANDOFF_DIR)/
+	MODE=func SDC=$(SDC_FUNC) $(OPENROAD) $(FLOW_DIR)/common/handoff.tcl > $(BUILD_DIR)/logs/handoff_func.log 2>&1
+	MODE=shift SDC=$(SDC_SHIFT) $(OPENROAD) $(FLOW_DIR)/common/handoff.tcl > $(BUILD_DIR)/logs/handoff_shift.log 2>&1
+	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS
+	@echo "hand-off views of $(TOP) in $(HANDOFF_DIR)"
+
+# SIGN-OFF
+# Every level from its committed files to GDS, the sign-off command on each and
+# the checks of our own. Only SIGNOFF PASS at both levels passes.
+.PHONY: signoff check-final
+signoff:
+	flow/signoff.sh
+
+# Utilization, outline, macros, keep-outs and pins of the final database
+check-final: finish
+	python3 scripts/check_floorplan.py --level $(LEVEL) --build $(BUILD_DIR) --odb 8_final.odb \
+	  $(if $(filter vce_lane,$(LEVEL)),--util-min 52 --util-max 56)
+
+# Check targets of their own
+-include flow/checks.mk

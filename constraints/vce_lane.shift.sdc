@@ -3,6 +3,12 @@ create_clock -name dsp_clk -period 10000 [get_ports dsp_clk]
 set_clock_uncertainty -setup 300 [get_clocks dsp_clk]
 set_clock_uncertainty -hold 8 [get_clocks dsp_clk]
 
+# KERNEL MACROS
+# Their Liberty is a typical-only model, so the macros' inputs keep 50 ps of
+# hold margin at every corner in place of the clock's 8 ps.
+set_clock_uncertainty -hold 50 [get_pins -of_objects [get_cells -hier -filter "ref_name == fakeregfile_64x64"] \
+  -filter "name == rclk || name == wclk"]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

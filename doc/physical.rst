@@ -201,7 +201,9 @@ The constraints are in ``constraints/vce_lane.func.sdc`` and
      - 1
 
 Cells and nets are derated by 5% early and late, and the kernel macros, which
-have only a typical view, by 10%. Every input is driven by a
+have only a typical view, by 10%. For the same reason the macros' clock pins
+carry a hold uncertainty of 50 ps in place of the clock's 8 ps, so that
+every macro input keeps 50 ps of hold margin at every corner. Every input is driven by a
 ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF. The driving cell is left
 out when ``::no_driving_cell`` is set, as the view sessions do.
 
@@ -268,7 +270,9 @@ placement, the flops are stitched by location into four chains on
 timing-driven placement. Each chain serves a vertical quarter of the lane,
 running down its west half and up its east half, so that it starts and ends
 near the north edge. ``SDFH`` has only ``QN``, so the data inverts at every
-stage. The lane has no reset synchronizer, since ``dsp_rst_n`` arrives
+stage. Synthesis drives each ``scan_out`` bit from a tie through a buffer.
+The stitch removes both and puts a ``BUFx2`` of its own between the last
+flop's ``QN`` and the port. The lane has no reset synchronizer, since ``dsp_rst_n`` arrives
 synchronized and is registered once. The chains hold 935 flops each
 (lane-place-6).
 

@@ -101,6 +101,9 @@ class Checker:
         area = 0.0
         for inst in self.block.getInsts():
             master = inst.getMaster()
+            # fillers are not cells of the design
+            if master.getType() == "CORE_SPACER" or master.getName().startswith("FILLER"):
+                continue
             area += self.um(master.getWidth()) * self.um(master.getHeight())
         utilization = 100.0 * area / (width * height)
         self.notes.append(f"core {width:.2f} um square, utilization {utilization:.1f}%")

@@ -156,22 +156,46 @@ proc connect_chain {block order in out} {
     set net [[$inst findITerm QN] getNet]
   }
 
-  # The RTL ties the scan outputs low: drop the tie and hang the port on the
-  # last flop's QN.
+  # The RTL ties the scan outputs low: drop the tie, and the buffer that
+  # synthesis may have put after it, and hang the port on the last flop's QN.
+  # A buffer left driving the old net would keep the port's name in the
+  # written netlist and give the port a second driver there.
   set port [$block findBTerm $out]
   if {$port eq "NULL"} { error "no port $out" }
   set old [$port getNet]
   $port disconnect
-  $port connect $net
-  if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        if {[llength [$old getITerms]] == 1} {
-          odb::dbInst_destroy $inst
-        }
-      }
+  remove_unloaded $old
+
+  # A buffer drives the port, so that the last flop's QN meets no port.
+  set name [string map {[ _ ] {}} $out]
+  set master [[ord::get_db] findMaster [lindex $::env(MIN_BUF) 0]]
+  set buffer [odb::dbInst_create $block $master ${name}_buffer]
+  set port_net [$block findNet $out]
+  if {$port_net eq "NULL"} { set port_net [odb::dbNet_create $block $out] }
+  [$buffer findITerm [lindex $::env(MIN_BUF) 1]] connect $net
+  [$buffer findITerm [lindex $::env(MIN_BUF) 2]] connect $port_net
+  $port connect $port_net
+  $buffer setLocation {*}[[lindex $order end] getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# Ties, buffers and inverters that drive only this net, and the net itself,
+# back to the first net that still has a load.
+proc remove_unloaded {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} return
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} return
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} { odb::dbNet_destroy $old }
+    if {$driver ne "" && ![string match {[TBI][IUN][EFV]*} [[$driver getMaster] getName]]} return
+    odb::dbNet_destroy $net
+    if {$driver eq ""} return
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
   }
 }

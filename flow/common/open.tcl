@@ -34,8 +34,39 @@ proc set_flow_dont_use {} {
   set_dont_use [get_lib_cells $::env(PNR_DONT_USE)]
 }
 
+# The platform estimates clock wires at the M2 and M3 average (51 ohm/um),
+# but the tree's trunks route on the upper layers.
 proc set_layer_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+}
+
+# PARASITICS
+# A routed checkpoint is extracted in a session of its own, because
+# extract_parasitics drops the router's patches from the database. Each
+# corner then reads the SPEF, which is reused while it is newer than the
+# checkpoint. Call it again after the SDC, whose set_load is
+# timed wrongly until the parasitics are read once more.
+proc is_routed {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { return 1 }
+  }
+  return 0
+}
+
+proc stage_parasitics {checkpoint} {
+  if {![is_routed]} {
+    estimate_parasitics -placement
+    return
+  }
+  set spef $::env(BUILD_DIR)/[file rootname $checkpoint].spef
+  set odb $::env(BUILD_DIR)/$checkpoint
+  if {![info exists ::extracted($spef)] && !([file exists $spef] && [file mtime $spef] >= [file mtime $odb])} {
+    exec env CHECKPOINT=$checkpoint SPEF=$spef openroad -threads $::env(THREADS) -no_init -no_splash -exit \
+      $::env(FLOW_DIR)/common/extract.tcl >@ stdout 2>@ stderr
+    set ::extracted($spef) 1
+  }
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
 }
 
 # CONSTRAINTS

@@ -8,7 +8,7 @@ import sys
 COLUMNS = ["run", "level", "num_coeffs", "stage", "setup_wns_ss_ps", "setup_tns_ss_ps",
            "hold_wns_ff_ps", "hold_tns_ff_ps", "overflow", "drc", "cells", "cell_area_um2",
            "utilization_pct", "slvt_pct", "synth_key", "note"]
-STAGES = ["place", "global_place", "scan", "floorplan"]
+STAGES = ["final", "eco", "route", "global_route", "cts", "place", "global_place", "scan", "floorplan"]
 
 
 def main():
@@ -22,13 +22,18 @@ def main():
     args = parser.parse_args()
 
     reports = os.path.join(args.build, "reports")
-    stage = next((s for s in STAGES if os.path.isfile(os.path.join(reports, f"{s}.metrics"))), None)
-    if stage is None:
+    # The stage reached is the one whose metrics were written last.
+    found = [s for s in STAGES if os.path.isfile(os.path.join(reports, f"{s}.metrics"))]
+    if not found:
         sys.exit(f"no stage metrics in {reports}")
+    stage = max(found, key=lambda s: os.path.getmtime(os.path.join(reports, f"{s}.metrics")))
     metrics = {}
     with open(os.path.join(reports, f"{stage}.metrics")) as handle:
         for line in handle:
-            key, value = line.split()
+            fields = line.split()
+            if len(fields) != 2:
+                sys.exit(f"unparsed line in {stage}.metrics: {line.rstrip()}")
+            key, value = fields
             metrics[key] = value
     with open(args.package) as handle:
         num_coeffs = re.search(r"NUM_COEFFS\s*=\s*(\d+)", handle.read()).group(1)
@@ -39,7 +44,7 @@ def main():
         "run": args.run, "level": args.level, "num_coeffs": num_coeffs, "stage": stage,
         "setup_wns_ss_ps": metrics["setup_wns_ss"], "setup_tns_ss_ps": metrics["setup_tns_ss"],
         "hold_wns_ff_ps": metrics["hold_wns_ff"], "hold_tns_ff_ps": metrics["hold_tns_ff"],
-        "overflow": "not routed", "drc": "not routed", "cells": metrics["cells"],
+        "overflow": metrics.get("overflow", "not routed"), "drc": metrics.get("drc", "not routed"), "cells": metrics["cells"],
         "cell_area_um2": metrics["cell_area_um2"], "utilization_pct": metrics["utilization_pct"],
         "slvt_pct": metrics["slvt_pct"], "synth_key": stamps[0].split(".")[1], "note": args.note,
     }

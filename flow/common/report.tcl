@@ -1,4 +1,5 @@
-# Cells are counted without taps, fill and decap, as the sizing rule counts them.
+# Cells are counted without taps, fill and decap, as the sizing rule counts
+# them. Utilization leaves out the fillers alone.
 proc cell_metrics {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -9,9 +10,10 @@ proc cell_metrics {} {
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[string match {FILLER*} [$master getName]]} continue
     set all_area [expr {$all_area + $area}]
     if {[$master isBlock] || [string match {TAPCELL*} [$master getName]] ||
-        [string match {FILLER*} [$master getName]] || [string match {DECAP*} [$master getName]]} continue
+        [string match {DECAP*} [$master getName]]} continue
     incr cells
     set cell_area [expr {$cell_area + $area}]
     if {[string match {*_SL} [$master getName]]} { incr slvt }
@@ -51,4 +53,38 @@ proc report_stage {tag} {
   dict for {key value} $metrics { puts $fh "$key $value" }
   close $fh
   dict for {key value} $metrics { puts [format "%-18s %s" $key $value] }
+}
+
+# CLOCK TREE
+# Insertion delay is the mean arrival at the registers' clock pins, as the
+# port budgets count it, with the earliest and latest beside it. Macros and
+# clock gates are left out.
+proc report_tree {tag} {
+  set dir $::env(BUILD_DIR)/reports
+  set fh [open $dir/${tag}_clock.rpt w]
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set times {}
+    dict for {pin corners} $pins {
+      dict for {corner time} $corners { dict lappend times $corner [sta::time_sta_ui $time] }
+    }
+    dict for {corner values} $times {
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set line [format "%-10s %-3s sinks %5d  insertion mean %6.1f  min %6.1f  max %6.1f  spread %5.1f" \
+        $clock $corner [llength $values] $mean $low $high [expr {$high - $low}]]
+      puts $line
+      puts $fh $line
+      dict set found insertion_${corner} [format %.1f $mean]
+      dict set found spread_${corner} [format %.1f [expr {$high - $low}]]
+    }
+  }
+  close $fh
+  foreach corner $::env(CORNERS) {
+    report_clock_skew -setup -scenes $corner -digits 1 >> $dir/${tag}_clock.rpt
+    report_clock_skew -hold -scenes $corner -digits 1 >> $dir/${tag}_clock.rpt
+    report_clock_latency -scenes $corner -digits 1 >> $dir/${tag}_clock.rpt
+  }
+  return $found
 }

@@ -1,11 +1,14 @@
 source $::env(FLOW_DIR)/common/open.tcl
 
-read_checkpoint 5_place.odb
+set checkpoint $::env(VIEWS_CHECKPOINT)
+read_checkpoint $checkpoint
 set corner $::env(CORNERS)
 set ::no_driving_cell 1
-load_constraints $::env(SDC_FUNC) 0
+set ::clock_tree_built [is_routed]
 set_layer_parasitics
-estimate_parasitics -placement
+stage_parasitics $checkpoint
+load_constraints $::env(SDC_FUNC) 0
+stage_parasitics $checkpoint
 
 # VIEWS
 # One corner a session: with several loaded, every view would get the slow

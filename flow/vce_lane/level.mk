@@ -17,3 +17,7 @@ SCAN_CHAINS := scan_in[0]:scan_out[0]:dsp_clk scan_in[1]:scan_out[1]:dsp_clk \
   scan_in[2]:scan_out[2]:dsp_clk scan_in[3]:scan_out[3]:dsp_clk
 
 export CORE_SIDE CORE_MARGIN CHANNEL_PINS_PER_UM PIN_MIN_GAP
+
+# FINISH
+# The kernel macro ships no GDS, so it stays an empty cell in the stream.
+GDS_ALLOW_EMPTY := $(KERNEL_MACRO)

@@ -40,4 +40,19 @@ PLACE_DENSITY = 0.55
 ir-floorplan:
 	PDN_ODB=$(BUILD_DIR)/3_pdn.odb IR_DIR=$(BUILD_DIR)/ir_floorplan LANE_MW=40 TABLE_MW=2.5 TOP_MW=20 \
 	    IR_LIMIT_PCT=1.9 openroad -threads $(THREADS) -exit $(FLOW_DIR)/vce_top/ir_floorplan.tcl
-	python3 $(FLOW_DIR)/vce_top/ir_map.py $(BUILD_DIR)/ir_floorplan $(BUILD_DIR)/ir_floorplan/drop_map.png
+	python3 $(CURDIR)/scripts/ir_map.py $(BUILD_DIR)/ir_floorplan $(BUILD_DIR)/ir_floorplan/drop_map.png
+
+# CLOCK TREE
+# The lanes and the table macros come off the tree builder's net, and the
+# top's own tree stage gives the lanes a trunk of their own (targets in ps at SS).
+CTS_TCL = $(FLOW_DIR)/vce_top/cts.tcl
+MACRO_CLOCK_PINS = clk dsp_clk
+LANE_CLOCK_TARGET = 230
+TABLE_CLOCK_LEAD = 40
+export LANE_CLOCK_TARGET TABLE_CLOCK_LEAD
+
+# ROUTING
+# Every table macro pin must be reached: a guide of its net on M4 or M5 and a routed wire.
+.PHONY: table-pins
+table-pins:
+	$(OPENROAD) $(FLOW_DIR)/vce_top/route_check.tcl 2>&1 | tee $(BUILD_DIR)/logs/table_pins.log

@@ -1,0 +1,59 @@
+source $::env(FLOW_DIR)/common/open.tcl
+
+read_checkpoint 6_cts.odb
+set_flow_dont_use
+set ::clock_tree_built 1
+set_layer_parasitics
+estimate_parasitics -placement
+load_constraints
+set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Clock nets keep to the upper layers, on which the tree was estimated.
+set_routing_layers -signal $layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $layers $::env(ROUTE_ADJUSTMENT)
+
+# GLOBAL ROUTE
+# global_route stops on any overflow, so a routed stage has none.
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+# REPAIR AFTER GLOBAL ROUTE
+# Only when the routed estimate misses, since every move reroutes its nets.
+# The rerouted nets can miss again, so up to three rounds are run.
+for {set round 1} {$round <= 3} {incr round} {
+  set metrics [slack_metrics]
+  set setup_miss [expr {min([dict get $metrics setup_wns_ss], [dict get $metrics setup_wns_ff]) < 0}]
+  set hold_miss [expr {min([dict get $metrics hold_wns_ss], [dict get $metrics hold_wns_ff]) < 0}]
+  if {!$setup_miss && !$hold_miss} break
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 5
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
+  estimate_parasitics -global_routing
+  report_stage global_route_repair
+}
+
+# ANTENNAS
+# The platform's technology LEF has no antenna rules and the kit no diode, so
+# this only confirms that nothing is found.
+check_antennas -report_file $build/reports/antenna.rpt
+
+# DETAILED ROUTE
+detailed_route -droute_end_iter 64 -output_drc $build/reports/route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+puts "detailed route violations: $violations"
+
+global_connect
+check_stage route
+write_db $build/7_route.odb
+
+stage_parasitics 7_route.odb
+report_tree route
+report_stage route
+set fh [open $build/reports/route.metrics a]
+puts $fh "overflow 0"
+puts $fh "drc $violations"
+close $fh
+if {$violations} { error "detailed route left $violations violations, see $build/reports/route_drc.rpt" }

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Runs from the repository root, through make signoff.
+set -uo pipefail
+
+out=build/signoff
+mkdir -p "$out"
+summary=$out/summary.txt
+: > "$summary"
+failed=0
+cores=${SIGNOFF_CORES:-8}
+
+step() {
+  local name=$1
+  shift
+  local log=$out/$name.log
+  local start=$SECONDS
+  if "$@" > "$log" 2>&1; then
+    result=pass
+  else
+    result=FAIL
+    failed=1
+  fi
+  local verdict
+  verdict=$(grep -hE '^(SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)|[A-Z ]+ (PASS|FAIL)$)' "$log" | tail -1)
+  # Only SIGNOFF PASS signs a level off.
+  case "$verdict" in
+    "SIGNOFF "*) [ "$verdict" = "SIGNOFF PASS" ] || { result=FAIL; failed=1; } ;;
+  esac
+  printf '%-24s %-5s %5d s  %s\n' "$name" "$result" $((SECONDS - start)) "$verdict" | tee -a "$summary"
+}
+
+# LANE
+step lane_build make LEVEL=vce_lane handoff
+step lane_signoff signoff run signoff/vce_lane.toml -j "$cores"
+step lane_floorplan make LEVEL=vce_lane check-final
+step lane_scan_sim make LEVEL=vce_lane scan-sim
+step lane_slvt make LEVEL=vce_lane slvt
+step lane_clock make LEVEL=vce_lane clock-report
+
+# TOP
+# The top's levels check reads the lane's run in build/signoff/vce_lane.
+step top_build make LEVEL=vce_top handoff
+step top_table_pins make LEVEL=vce_top table-pins
+step top_signoff signoff run signoff/vce_top.toml -j "$cores"
+step top_scan_sim make LEVEL=vce_top scan-sim
+step top_slvt make LEVEL=vce_top slvt
+step top_clock make LEVEL=vce_top clock-report
+step flat_timing make LEVEL=vce_top flat-timing
+step reset_xcheck make LEVEL=vce_top reset-xcheck
+step own_selftest make LEVEL=vce_top own-checks-selftest
+
+echo
+if [ $failed -eq 0 ]; then
+  echo "MAKE SIGNOFF PASS" | tee -a "$summary"
+else
+  echo "MAKE SIGNOFF FAIL: see $summary" | tee -a "$summary"
+fi
+exit $failed
