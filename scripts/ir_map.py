@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Static drop map of vce_top, one panel a rail, from the instance voltages of ir_floorplan.tcl."""
+"""Static drop maps, one panel a rail, from ir_floorplan.tcl or from the ir folder of a signoff run."""
 import argparse
 import csv
 import struct
@@ -71,15 +71,7 @@ class Canvas:
                          + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("folder", help="ir_floorplan.tcl's report folder")
-    parser.add_argument("png")
-    parser.add_argument("--supply", type=float, default=0.7)
-    parser.add_argument("--scale-mv", type=float, default=13.3, help="top of the colour scale")
-    parser.add_argument("--pixels", type=float, default=2.0, help="pixels a micron")
-    arguments = parser.parse_args()
-
+def floorplan_map(arguments):
     outlines = {row["instance"]: row for row in csv.DictReader(open(f"{arguments.folder}/instances.csv"))}
     if not outlines:
         sys.exit("ir_map: no instances")
@@ -114,11 +106,56 @@ def main():
             if point["net"] == net:
                 x, y = margin + float(point["x"]) * scale, top + label + (height - float(point["y"])) * scale
                 canvas.box(x - 1, y - 1, x + 1, y + 1, (0, 0, 0))
+    return canvas, 2 * panel
 
-    bar = 2 * panel + 5
+
+# Each supply pin of the signoff run is a point: a pixel shows the worst drop
+# of the pins that fall in it.
+def signoff_map(arguments):
+    panels = []
+    for net, nominal in (("VDD", arguments.supply), ("VSS", 0.0)):
+        path = f"{arguments.folder}/{net}.voltage.csv"
+        points = []
+        for row in csv.DictReader(open(path)):
+            points.append((float(row["X location"]), float(row["Y location"]),
+                           abs(float(row["Voltage"]) - nominal) * 1000))
+        if not points:
+            sys.exit(f"ir_map: no voltages in {path}")
+        panels.append((net, points))
+    width, height = arguments.die
+    scale, margin, label = arguments.pixels, 10, 30
+    panel = int(height * scale) + label + margin
+    canvas = Canvas(int(width * scale) + 2 * margin, 2 * panel + 40)
+    for index, (net, points) in enumerate(panels):
+        top = index * panel
+        worst = max(drop for _, _, drop in points)
+        canvas.text(margin, top + 6, f"{net} max {worst:.2f} mV {100 * worst / 1000 / arguments.supply:.3f}%")
+        canvas.box(margin, top + label, margin + width * scale, top + label + height * scale, (225, 225, 225))
+        pixels = {}
+        for x, y, drop in points:
+            key = (int(x * scale), int((height - y) * scale))
+            pixels[key] = max(pixels.get(key, 0.0), drop)
+        for (x, y), drop in pixels.items():
+            canvas.box(margin + x, top + label + y, margin + x + 1, top + label + y + 1, colour(drop / arguments.scale_mv))
+    return canvas, 2 * panel
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", help="ir_floorplan.tcl's report folder, or a signoff run's ir folder with --die")
+    parser.add_argument("png")
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="die size in um; reads the signoff run's NET.voltage.csv")
+    parser.add_argument("--supply", type=float, default=0.7)
+    parser.add_argument("--scale-mv", type=float, default=13.3, help="top of the colour scale")
+    parser.add_argument("--pixels", type=float, default=2.0, help="pixels a micron")
+    arguments = parser.parse_args()
+
+    canvas, bar = signoff_map(arguments) if arguments.die else floorplan_map(arguments)
+    bar += 5
     for step in range(200):
-        canvas.box(margin + step * 2, bar, margin + step * 2 + 1, bar + 10, colour(step / 199))
-    canvas.text(margin + 410, bar - 1, f"0-{arguments.scale_mv:.1f} mV")
+        canvas.box(10 + step * 2, bar, 10 + step * 2 + 1, bar + 10, colour(step / 199))
+    canvas.text(10 + 410, bar - 1, f"0-{arguments.scale_mv:.1f} mV")
     canvas.save(arguments.png)
 
 

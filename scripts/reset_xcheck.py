@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--bench", default="scripts/reset_xcheck.sv")
     parser.add_argument("--models", default="sim/*.v")
+    parser.add_argument("--packages", default="sim/*_pkg.sv", help="read ahead of the models")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="simulate COPY in place of the design file FILE")
     parser.add_argument("--out", required=True)
@@ -48,6 +49,7 @@ def main():
     models = sorted(glob.glob(args.models))
     if not models:
         raise CheckError(f"no models match {args.models}")
+    models = sorted(glob.glob(args.packages)) + models
     for path in files + models + [args.bench]:
         if not os.path.isfile(path):
             raise CheckError(f"missing file {path}")

@@ -4,7 +4,13 @@ patience = 4
 
 [files]
 synth = "build/vce_top/1_synth.v"
-odb = "build/vce_top/5_place.odb"
+odb = "build/vce_top/8_final.odb"
+gds = "build/vce_top/final.gds"
+
+# The virus load is the workload's sample run, between the marks that the bench prints.
+[power]
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 
 [[mode]]
 name = "func"
@@ -24,11 +30,12 @@ model = ["sim/fakeram_256x128.v"]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
-model = ["sim/fakeregfile_64x64.v"]
+model = ["sim/vce_bench_pkg.sv", "sim/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "vce_lane"
 lef = "build/vce_lane/views/vce_lane.lef"
+gds = "build/vce_lane/final.gds"
 lib = { slow = "build/vce_lane/views/vce_lane_ss.lib", typical = "build/vce_lane/views/vce_lane_tt.lib", fast = "build/vce_lane/views/vce_lane_ff.lib" }
 
 [[inserted]]

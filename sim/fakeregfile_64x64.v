@@ -16,8 +16,10 @@ module fakeregfile_64x64 (
   // Both clocks come from one source, so the write port seen at a read edge
   // is the write of that same edge.
   always @(posedge rclk) begin
+    // Before the first reset the ports carry power-up state, so the check
+    // starts once the bench has applied both resets.
     if (ren_in) begin
-      if (wen_in && raddr_in == waddr_in) begin
+      if (vce_bench_pkg::reset_done && wen_in && raddr_in == waddr_in) begin
         $fatal(1, "fakeregfile_64x64: read and write of word %0d at one edge", raddr_in);
       end
       rdata_out <= memory[raddr_in];

@@ -20,7 +20,7 @@ sources=(rtl/common/vce_pkg.sv)
 for file in rtl/common/*.sv; do
   [ "$file" = rtl/common/vce_pkg.sv ] || sources+=("$file")
 done
-sources+=(rtl/lane/*.sv rtl/top/*.sv sim/*.v tb/vce_top_tb.sv)
+sources+=(rtl/lane/*.sv rtl/top/*.sv sim/vce_bench_pkg.sv sim/*.v tb/vce_top_tb.sv)
 
 start=$(date +%s.%N)
 if ! verilator --binary --timing -j $jobs -Wno-fatal --top-module vce_top_tb \

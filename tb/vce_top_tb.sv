@@ -209,6 +209,7 @@ module vce_top_tb;
   // figure
   longint figure_upd_base;
   longint figure_offered_base;
+  bit     figure_window;
 
   // counter reads in range mode
   logic [31:0] last_read [int];
@@ -695,6 +696,8 @@ module vce_top_tb;
       figure_upd_base += value;
       figure_offered_base += offered[n];
     end
+    figure_window = 1;
+    $display("FIGURE virus_start_ns %0.1f", $realtime);
   endtask
 
   task automatic figure_print();
@@ -966,6 +969,11 @@ module vce_top_tb;
             if (dsp_edges() - start > longint'(d) + 100000) fatal("sample run did not end");
           end
           if (!(op == OP_RUN && b[1])) dsp_tick();
+          // the power window ends with the first sample run after the mark
+          if (figure_window) begin
+            figure_window = 0;
+            $display("FIGURE virus_end_ns %0.1f", $realtime);
+          end
         end
 
         OP_BACKGROUND: for (int n = 0; n < 4; n++) background[n] = a[n];
@@ -1155,6 +1163,7 @@ module vce_top_tb;
     dsp_reset_release();
     dsp_wait(12);
     judge = 1'b1;
+    vce_bench_pkg::reset_done = 1'b1;
 
     run_script();
 
