@@ -10,6 +10,11 @@ lane24-place-2,vce_lane,24,place,70.5,0.0,-29.8,-3694.0,not routed,not routed,23
 lane-place-5,vce_lane,32,place,57.3,0.0,-29.3,-3285.0,not routed,not routed,33073,4386.1,48.4,13.8,f1dd7896b1200f05,rerun after the floorplan script numbers macros by the first number in their name; same figures as lane-place-3
 lane-addmap-1,vce_lane,32,global_place,-759.2,-204036.1,-29.0,-3097.4,not routed,not routed,26066,3814.3,44.1,7.1,f51cc4acffc1679c,"stock adder map (FAx1 and HAxp5) instead of none; stopped after global placement at -759 ps (-674 at the scan stage with ideal wires)"
 lane-place-6,vce_lane,24,place,82.3,0.0,-29.9,-3591.5,not routed,not routed,23561,3246.2,48.8,13.6,63d74c283ee5c235,NUM_COEFFS 24 as set in the package; core 98.28 um by the sizing rule
+lane-final-1,vce_lane,24,final,60.6,0.0,5.0,0.0,0,0,27662,,53.1,,,first route to GDS on lane-place-6; scan outputs with two drivers (see runs/lane-final-1.rst)
 top-place-1,vce_top,32,place,-456.0,-12009.9,-10.0,-118.9,not routed,not routed,21441,2950.4,57.8,12.8,,tbl_ready reached the table macro address through the read decision; lane views of the time
 top-place-2,vce_top,32,place,-188.3,-3323.9,-8.7,-159.3,not routed,not routed,23826,3466.8,58.3,13.2,,table port reads decided from registered state; tbl_ready still drove the slot pointer and beat counter
 top-place-3,vce_top,24,place,65.1,0.0,-13.3,-405.6,not routed,not routed,21391,3125.0,55.7,11.1,12025c4867a83b8f,table port with skid buffer; lane views of lane-place-6 (NUM_COEFFS 24); ideal clocks
+top-place-4,vce_top,24,place,31.3,0.0,-13.3,-390.1,not routed,not routed,21352,3121.0,55.7,11.1,730c92646738647a,lane views from the routed lane (final stage); common dft.tcl with the scan-out buffer
+lane-final-2,vce_lane,24,final,46.6,0.0,2.4,0.0,0,0,27771,3672.4,53.2,12.1,63d74c283ee5c235,scan-out buffer in the stitch; hold margin 6 ps; views from the final database
+lane-final-3,vce_lane,24,final,58.8,0.0,1.2,0.0,0,0,27757,3672.9,53.2,12.1,63d74c283ee5c235,M5 straps at 2.7 um and beside each macro column (drop on the virus window)
+lane-final-4,vce_lane,24,final,43.2,0.0,1.2,0.0,0,0,27801,3674.9,53.3,12.1,63d74c283ee5c235,edge straps moved past a regular pair at the keep-out; M5 at 1.35 um over the kernel macros

@@ -155,7 +155,7 @@ def main():
     bar += 5
     for step in range(200):
         canvas.box(10 + step * 2, bar, 10 + step * 2 + 1, bar + 10, colour(step / 199))
-    canvas.text(10 + 410, bar - 1, f"0-{arguments.scale_mv:.1f} mV")
+    canvas.text(10, bar + 14, f"0-{arguments.scale_mv:.1f} mV")
     canvas.save(arguments.png)
 
 

@@ -1,0 +1,16 @@
+name,figure,value
+vce_lane,bench_updates_per_lane_cycle,1
+vce_lane,bench_virus_end_ns,51141.8
+vce_lane,bench_virus_start_ns,48639.5
+vce_lane,cell_area_um2,3674.92
+vce_lane,core_area_um2,9658.96
+vce_lane,die_area_um2,10088.2
+vce_lane,excepted_endpoints,0
+vce_lane,exceptions,2
+vce_lane,hold_slack_ns,0.001233
+vce_lane,period_ns,1
+vce_lane,power_mw,62.9406
+vce_lane,setup_slack_ns,0.043172
+vce_lane,synth_cells,23082
+vce_lane,timed_endpoints,16170
+vce_lane,wire_length_um,155395
