@@ -50,6 +50,7 @@ PDN_TCL = $(FLOW_DIR)/$(LEVEL)/pdn.tcl
 PINS_TCL = $(FLOW_DIR)/$(LEVEL)/pins.tcl
 LEVEL_INPUTS =
 GDS_ALLOW_EMPTY =
+MACRO_GDS =
 MIN_ROUTING_LAYER = M2
 MAX_ROUTING_LAYER = M6
 MIN_CLOCK_LAYER = M4
@@ -121,7 +122,7 @@ route_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/route.tcl $(FLOW_DIR)/co
   $(ROUTE_ADJUSTMENT) $(MIN_CLOCK_LAYER))
 eco_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/mode.tcl,$(route_KEY))
 finish_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/finish.tcl $(FLOW_DIR)/common/merge_gds.py \
-  $(FLOW_DIR)/common/mode.tcl,$(eco_KEY) $(FILL_CELLS) $(GDS_ALLOW_EMPTY) $(SC_GDS))
+  $(FLOW_DIR)/common/mode.tcl $(MACRO_GDS),$(eco_KEY) $(FILL_CELLS) $(GDS_ALLOW_EMPTY) $(SC_GDS))
 # The views come from the final database. CI takes them from placement
 # (VIEWS_FROM=place), so that the top can be synthesized early.
 VIEWS_FROM := finish
@@ -209,7 +210,7 @@ $(call STAMP,finish): | $(call STAMP,eco)
 	$(call stage_begin,finish)
 	$(OPENROAD) $(FLOW_DIR)/common/finish.tcl 2>&1 | tee $(BUILD_DIR)/logs/finish.log
 	$(PYTHON_EXE) $(FLOW_DIR)/common/merge_gds.py --def $(BUILD_DIR)/final.def --out $(BUILD_DIR)/final.gds \
-	  --lefs $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(SC_GDS) --allow-missing $(GDS_ALLOW_EMPTY) \
+	  --lefs $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --gds $(SC_GDS) $(MACRO_GDS) --allow-missing $(GDS_ALLOW_EMPTY) \
 	  2>&1 | tee $(BUILD_DIR)/logs/merge_gds.log
 	$(call shift_report,final,8_final.odb)
 	@touch $@

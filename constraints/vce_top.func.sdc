@@ -79,9 +79,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clo
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks dsp_clk]
 
 # RESETS
-set_input_delay {*}$dsp_outside 0 [get_ports dsp_rst_n]
-set_input_delay {*}$fab_outside 0 [get_ports fab_rst_n]
 # The reset ports are asynchronous and enter through synchronizers with asynchronous clear. The bound of
 # one DSP period keeps their skew across the synchronizer stages small, and hold is not defined for them.
+# Their input delay has no reference pin: OpenSTA keeps the reference's tree latency in the launch even
+# under -ignore_clock_latency, which took some 500 ps of the bound once the tree was built.
+set_input_delay -clock dsp_clk 0 [get_ports dsp_rst_n]
+set_input_delay -clock fab_clk 0 [get_ports fab_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {dsp_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {dsp_rst_n fab_rst_n}]

@@ -72,6 +72,24 @@ five of them were caught. These stand, because nothing at the ports changes:
 - a table port that reads word 0 once more after beat 511 (a second draw; the
   next stream reads word 0 again from the start).
 
+The lane's own configuration draws its mutants from the lane's RTL alone,
+and the same runs test it in place. In its draw three survivors stand, all
+of the same kind as the first above: the reset term of a stage clock gate's
+enable stuck at 1 (twice), and a stage gate's enable stuck at 1. The gate
+then stays open and the stage reloads the value it holds.
+
+Gate-level runs
+---------------
+
+``signoff`` runs every bench run on the synthesized and on the final netlist,
+from three random starts and from all ones. The kernel macro model
+(``sim/fakeregfile_64x64.v``) stops the run when a read and a write meet on
+one word at one edge (review case m5). It starts checking only once the
+bench has applied both resets, through ``vce_bench_pkg::reset_done``,
+because before that the macro ports carry the registers' power-up state.
+``rst_both`` drives random stimulus into the unreset design for 20 to 60
+cycles, so a check armed by idle cycles alone was not enough.
+
 Known misses
 ------------
 
@@ -83,3 +101,7 @@ Known misses
   not forced by any run. The guard in ``vce_kernel_io`` is checked only by
   reading the RTL.
 - Counter saturation at 2^32 - 1 is not reached.
+- No bench run forces a read and a write of one kernel word at one edge. The
+  model's check is seen to fire only in ``make own-checks-selftest``, on a
+  collision driven straight into the model
+  (``tests/cases/own_checks/macro_collision_tb.sv``).

@@ -125,7 +125,8 @@ own-checks: reset-xcheck scan-sim slvt clock-report
 
 # SELF TEST
 # Each check must refuse a bad input: a lost reset, too many SLVT cells, a
-# clock slew over the SDC's limit, a missing SPEF and a cut chain. The cut
+# clock slew over the SDC's limit, a missing SPEF, a cut chain and a read and
+# write of one kernel macro word at one edge. The cut
 # must fail its own chain alone, so the other chains must pass.
 own-checks-selftest: $(TOP_NETLIST) $(LANE_NETLIST)
 	@mkdir -p $(OWN_DIR)/selftest
@@ -151,4 +152,8 @@ own-checks-selftest: $(TOP_NETLIST) $(LANE_NETLIST)
 	  > $(OWN_DIR)/selftest/scan_cut.log 2>&1; test $$? -ne 0
 	grep -qE '^FAIL: chain 2: .* bits wrong' $(OWN_DIR)/selftest/scan_cut.log
 	test $$(grep -cE '^chain  [013] .* PASS$$' $(OWN_DIR)/selftest/scan_cut.log) -eq 3
+	iverilog -g2012 -o $(OWN_DIR)/selftest/macro_collision sim/vce_bench_pkg.sv sim/fakeregfile_64x64.v \
+	  tests/cases/own_checks/macro_collision_tb.sv
+	vvp -n $(OWN_DIR)/selftest/macro_collision > $(OWN_DIR)/selftest/macro_collision.log 2>&1; test $$? -ne 0
+	grep -q 'read and write of word 9 at one edge' $(OWN_DIR)/selftest/macro_collision.log
 	@echo "OWN CHECKS SELFTEST PASS: every check refused its bad input"

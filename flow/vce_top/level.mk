@@ -56,3 +56,9 @@ export LANE_CLOCK_TARGET TABLE_CLOCK_LEAD
 .PHONY: table-pins
 table-pins:
 	$(OPENROAD) $(FLOW_DIR)/vce_top/route_check.tcl 2>&1 | tee $(BUILD_DIR)/logs/table_pins.log
+
+# FINISH
+# The lane's GDS fills its abstract. The table macros and the lanes' kernel
+# macros ship no GDS and stay empty cells in the stream.
+MACRO_GDS = $(CURDIR)/build/vce_lane/final.gds
+GDS_ALLOW_EMPTY = fakeram_256x128 fakeregfile_64x64
