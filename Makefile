@@ -278,8 +278,11 @@ handoff: views
 # Every level from its committed files to GDS, the sign-off command on each and
 # the checks of our own. Only SIGNOFF PASS at both levels passes.
 .PHONY: signoff check-final
+# The script starts with a clean environment, because this make exports the
+# lane's level settings, which would enter the top's stage keys.
 signoff:
-	flow/signoff.sh
+	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" \
+	  PYTHON_EXE="$$PYTHON_EXE" TMPDIR="$${TMPDIR:-/tmp}" flow/signoff.sh
 
 # Utilization, outline, macros, keep-outs and pins of the final database
 check-final: finish

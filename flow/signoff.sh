@@ -24,7 +24,8 @@ step() {
   verdict=$(grep -hE '^(SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)|[A-Z ]+ (PASS|FAIL)$)' "$log" | tail -1)
   # Only SIGNOFF PASS signs a level off.
   case "$verdict" in
-    "SIGNOFF "*) [ "$verdict" = "SIGNOFF PASS" ] || { result=FAIL; failed=1; } ;;
+    "SIGNOFF PASS"*) ;;
+    "SIGNOFF "*) result=FAIL; failed=1 ;;
   esac
   printf '%-24s %-5s %5d s  %s\n' "$name" "$result" $((SECONDS - start)) "$verdict" | tee -a "$summary"
 }

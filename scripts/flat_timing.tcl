@@ -50,9 +50,6 @@ foreach cell [get_cells -hierarchical *] {
 }
 if {[llength $unbound]} { fail "[llength $unbound] cells without a Liberty view, first [lrange $unbound 0 2]" }
 
-set sdc [need_file $::env(SDC)]
-if {[catch {read_sdc $sdc} message]} { fail "reading $sdc: $message" }
-
 # PARASITICS
 # One SPEF a level and corner: the top's as it is, each block's under its
 # instance. ASAP7 has one RC set, so both corners may name the same files.
@@ -81,6 +78,12 @@ if {$annotated == 0} {
 } elseif {$annotated != [llength $corners]} {
   fail "SPEF given for $annotated of [llength $corners] corners"
 }
+# CONSTRAINTS
+# Read once the wires are, with the tree taken as built, so that the port
+# budgets count from the registers' mean arrival on the routed tree.
+set ::clock_tree_built 1
+set sdc [need_file $::env(SDC)]
+if {[catch {read_sdc $sdc} message]} { fail "reading $sdc: $message" }
 set_propagated_clock [all_clocks]
 
 # SLACK
@@ -98,6 +101,19 @@ foreach corner $corners {
     puts [format "%-6s %-3s %-6s WNS %9.1f ps  TNS %11.1f ps  %s" $mode $corner $check $wns $tns $status]
     report_checks -scenes $corner -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
       -fields {slew capacitance fanout input_pin} -digits 1 > $out/${mode}_${check}_$corner.rpt
+
+    # Register to register alone, across the hierarchy, beside the figure that
+    # includes the port budgets. Both are judged.
+    set paths [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+      -path_delay $side -scenes $corner -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { fail "no register to register $check path at $corner" }
+    set internal [sta::time_sta_ui [[lindex $paths 0] slack]]
+    set status [expr {$internal < 0 ? "FAIL" : "PASS"}]
+    if {$internal < 0} { set verdict FAIL }
+    puts [format "%-6s %-3s %-6s register to register WNS %9.1f ps  %s" $mode $corner $check $internal $status]
+    report_checks -scenes $corner -path_delay $side -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+      -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout input_pin} -digits 1 \
+      > $out/${mode}_${check}_${corner}_internal.rpt
   }
 }
 

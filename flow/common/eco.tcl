@@ -83,7 +83,30 @@ dict for {name net} $nets {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-detailed_route -droute_end_iter 64 -output_drc $build/reports/eco_drc.rpt -verbose 1
+# The router can stop with DRT-1231 on a pin that the ECO did not touch,
+# whose old wire blocks the pin's access. That net loses its wires too, and
+# the route is run again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -droute_end_iter 64 -output_drc $build/reports/eco_drc.rpt -verbose 1} message]
+  set text [utl::redirectStringEnd]
+  puts -nonewline $text
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if {$attempt == 3 || ![llength $pins]} { error "detailed route failed: $message" }
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
+    if {$inst eq "NULL"} { error "DRT-1231 on $pin, whose instance is not found" }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      puts "rerouting [$net getName] for the access of $pin"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 set violations [detailed_route_num_drvs]
 
 global_connect
