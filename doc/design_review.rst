@@ -49,13 +49,13 @@ Findings
        lane leaves shift mode during shift.
      - serious
      - The test ports are unregistered buffered nets, timed in mode ``shift``.
-     - the RTL registers neither port; the scan shift simulation on the final netlist is not built yet
+     - the RTL registers neither port; ``make scan-sim`` shifts a flush and a pattern through all 4 lane chains and all 20 top chains of the final netlists (lane-final-4, top-final-1)
    * - R5
      - A synchronous reset does not reach a flop behind a closed clock gate.
      - serious
      - The clock-gate wrapper opens on the enable or the local reset. The
        minimum reset length counts the gate latch.
-     - bench runs start from random flop and memory contents (``rst_both`` randomizes the inputs too); the four-state simulation is not built yet
+     - bench runs start from random flop and memory contents (``rst_both`` randomizes the inputs too); ``make reset-xcheck`` finds no control output unknown after reset; ``signoff`` gatesim from random starts and all ones
    * - R6
      - The first area budget leaves 0.044 um2 for each logic cell, less than
        any usable gate, so 54% utilization cannot be met.
@@ -69,14 +69,14 @@ Findings
      - serious
      - 0.5% in a lane and 1.9% at the top, wide M8 and M9 straps, M7 straps on
        the lanes' M6 straps, and a drop analysis at the first floorplan.
-     - runs/top_floorplan_ir.rst (stand-in lane at 40 mW)
+     - runs/top_floorplan_ir.rst (stand-in lane at 40 mW); ``signoff`` ir on the virus window: lane 0.42% and 0.44% (runs/lane-final-4.rst), top 3.59% and 2.58%, still open (runs/top-final-1.rst)
    * - R8
      - A table macro turned by 90 degrees has its M4 pins on a horizontal edge
        with no M4 track to leave by.
      - serious
      - Table macros stand upright in a north band of at least 90 um, and the
        outline grows to about 480 x 205 um.
-     - flow/vce_top/floorplan.tcl and its global-route pin check (doc/physical_top.rst)
+     - flow/vce_top/floorplan.tcl and ``make LEVEL=vce_top table-pins``: 1,068 of 1,068 pins routed (top-final-1)
    * - m1
      - Truncating the step shift sends every small negative error to -1, and
        the kernels settle low.
@@ -109,7 +109,7 @@ Findings
      - minor
      - Loads and exports of a lane are served one at a time, and the lane
        issues no direct read at a load write. A hazard issues no read.
-     - kernel macro model assertion; bench ``load_adapt``
+     - kernel macro model assertion, armed after the first reset and seen to fire in ``make own-checks-selftest``; bench ``load_adapt``
    * - m6
      - Status counters that count on ``fab_clk`` miss events that come once a
        nanosecond.

@@ -153,27 +153,51 @@ Power grid
      - 0.54
    * - M5
      - VSS and VDD straps, 0.12 um, 0.072 um apart
-     - 5.4, and half-pitch extras over every macro channel
+     - 2.7, and one pair just outside each macro column's keep-out
    * - M5 over each kernel macro
      - straps landing on the macro's M4 rails
-     - 2.7
+     - 1.35
    * - M6
      - VSS and VDD straps, 0.288 um, 0.096 um apart, the lane's supply pins
      - 5.4
 
-The extra M5 straps in the channels serve the term, read-data and update
-arrays, which the placer puts in the channels and at their mouths. The M6
-pitch and offsets that the top lands on are given in ``flow/README.rst``.
+The M1 and M2 rails are only 0.018 um wide, so most of the drop builds up
+along them between M5 straps. A rail that ends at a macro keep-out is fed
+from one side, and gets the extra strap pair beside the keep-out. A regular
+pair that lies against the keep-out gets few vias to the rails, so the extra
+pair then goes just beyond it. The M6 pitch and offsets that the top lands
+on are given in ``flow/README.rst``.
 
-The lane's share of the static drop is 0.5% of the supply. We checked it on
-the placed database with every data net toggling at 0.1 a cycle at the
-typical corner (``make ir``), with the sources spread over the M6 straps.
-At 24 (lane-place-6) the lane drew 41.4 mW and dropped 0.42% on VDD and 0.45%
-on VSS, worst at the macros' supply pins. At 32 (lane-place-3) it drew 55.1 mW
-and dropped 0.44% and 0.45%, worst at clock gates in the middle band. Note
-that the kernel macros' Liberty gives 5.5 mW a macro (33.1 mW of the 41.4),
-against the 1.5 mW a macro that the power limits assume, so the figures are
-pessimistic. The drop has not been checked after the clock tree.
+The lane's share of the static drop is 0.5% of the supply. At the first
+placement we checked it with every data net toggling at 0.1 a cycle
+(``make ir``): 0.42% on VDD and 0.45% on VSS at 41.4 mW (lane-place-6). On
+the final database ``signoff`` takes the activity of the workload's sample
+run, and the grid above was sized on it (runs/lane-final-4.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grid
+     - VDD drop
+     - VSS drop
+   * - lane-final-2
+     - M5 at 5.4 um, extras in the channels
+     - 1.063%
+     - 1.347%
+   * - lane-final-3
+     - M5 at 2.7 um, extras beside the keep-outs
+     - 0.539%
+     - 0.845%
+   * - lane-final-4
+     - as above, extras past a pair at the keep-out, 1.35 um over the macros
+     - 0.423%
+     - 0.444%
+
+The lane draws 62.9 mW on that window. The kernel macros' Liberty gives 5.3
+mW a macro, and ``macro_mw`` adds the 1.5 mW that the requirements give for
+analysis, so 42.1 mW of the total is macro power and the figures are
+pessimistic.
 
 Constraints
 -----------
@@ -370,17 +394,50 @@ had a 99.36 um core and +70.5 ps of setup slack; the lane at 98.28 um has
 +82.3 ps. The first synthesis at 32, on earlier RTL, gave 32,558 cells
 (lane-synth-1).
 
+Clock tree, routing and sign-off
+--------------------------------
+
+The tree builder puts the 51 stage clock gates on a branch of their own and
+balances it against the free flops with 20 delay buffers. The macros' clock
+pins are taken off the net first and hung on a buffer of their own beside
+each macro, two tree levels below the root, so that each macro is clocked
+ahead of its registers. Hold repair after the tree added 3,163 buffers, most
+of them on the input ports (a minimum budget of -20 ps against entry
+registers clocked up to 250 ps late) and on the shift paths. Clock nets route
+on M4 to M6, as the tree was estimated. Figures of lane-final-4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - SS
+     - FF
+   * - Mean insertion at the registers (``reports/final_clock.rpt``)
+     - 221.8 ps
+     - 130.9 ps
+   * - Spread over registers and macro clock pins (``make clock-report``)
+     - 172.4 to 263.5 ps
+     - 91.5 to 156.9 ps
+   * - Setup and hold WNS (``signoff``)
+     - +43 ps, +17 ps
+     - +269 ps, +1 ps
+   * - Cells, utilization
+     - 27,801, 53.3%
+     -
+
+``signoff run signoff/vce_lane.toml`` gives SIGNOFF PASS on this database.
+
 Not yet done
 ------------
 
 - The slices' registers are not fenced to their channel mouths: the placer
   keeps them near their macros, and timing met without guidance.
-- Clock tree, hold repair, routing and the routed drop are for the next
-  stages. The views in ``build/vce_lane/views`` come from the placed database
-  with ideal clocks.
+- Hold at FF is met by 1 ps. The flat timing of the top judges it with the
+  top's wires on the lane ports.
 - Shift-mode timing in the flow misses the registers behind clock gates,
   because OpenSTA passes no clock edge through a gate whose ``SE`` is held
-  at 1, so the flow lists them and does not judge them.
+  at 1, so the flow lists them and does not judge them. ``signoff`` times
+  them.
 - ``NUM_COEFFS`` 36 and 40 were synthesized but not placed.
 - ``make selftest`` covers the floorplan and grid stages. The placement stage
   runs the same checks after global placement, but no bad input was tried

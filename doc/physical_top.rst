@@ -1,7 +1,7 @@
 Physical design of vce_top
 ==========================
 
-The top is a 481.68 x 206.55 um block. The four lanes stand in a row along
+The top is a 452.088 x 198.99 um block. The four lanes stand in a row along
 the south edge, and the four table macros and the top logic share the band
 above them. Signals route on M1 to M7, and M8 and M9 carry only the supply,
 fed by VDD and VSS bumps over the whole block. The floorplan is written by
@@ -13,7 +13,7 @@ Outline
 -------
 
 The lane is square, and its size is read from its LEF. The sizes below are
-those of a 108 x 108 um lane.
+those of the 100.44 x 100.44 um lane at ``NUM_COEFFS`` 24.
 
 .. list-table::
    :header-rows: 1
@@ -28,11 +28,11 @@ those of a 108 x 108 um lane.
      - 9.936
      - 10 um rounded to the 0.432 um grid
    * - Channel between lanes
-     - 9.936
-     - lane pitch 117.936, the multiple of 0.432 um nearest to 108 + 10
+     - 10.152
+     - lane pitch 110.592, the multiple of 0.432 um nearest to 100.44 + 10
    * - Die width
-     - 481.68
-     - 2 x 9.936 + 4 x 108 + 3 x 9.936
+     - 452.088
+     - 2 x 9.936 + 4 x 100.44 + 3 x 10.152
    * - Rows below the lanes
      - 6.21
      - 23 rows, the first whole number of rows above 6 um
@@ -40,16 +40,16 @@ those of a 108 x 108 um lane.
      - 90.18
      - 84 um of macro and 2 x 2.16 um of halo need 88.3, rounded up to rows above 90
    * - Die height
-     - 206.55
-     - 1.08 + 6.21 + 108 + 90.18 + 1.08
+     - 198.99
+     - 1.08 + 6.21 + 100.44 + 90.18 + 1.08
 
 Lane origins stay on a 0.432 um grid in x, which is common to the site width
 (0.054), M3 (0.036) and M5 (0.048). A lane's own rows and pins then fall on the
 top's tracks. Its y origin (7.29) is on the row pitch.
 
-The aspect ratio is 2.33:1. A ratio of 2.5:1 at this width would leave a north
-band of about 76 um, which is less than an upright table macro with its halo
-(88.3 um). Turning the macros is not possible (see below), so we keep 2.33:1
+The aspect ratio is 2.27:1. A ratio of 2.5:1 at this width would leave a north
+band of about 72 um, which is less than an upright table macro with its halo
+(88.3 um). Turning the macros is not possible (see below), so we keep 2.27:1
 and record it as a deviation from the specification's 2.5:1.
 
 Macros
@@ -246,28 +246,42 @@ figures. The run is recorded in ``runs/top_floorplan_ir.rst``. ``u_lane0``
 is the worst on VSS because the VSS columns are offset by 25 um, so the west
 margin has no VSS bump and the lane is fed from one side.
 
-Placement and global routing
-----------------------------
+Placement, clock tree and routing
+---------------------------------
 
 The placement stage runs timing-driven global placement, ``repair_design``
 and detailed placement, and reports setup at the slow corner and hold at the
-fast corner in the function mode. A global route must then reach every
-table macro pin, which ``flow/vce_top/table_pins.tcl`` checks from the route
-guides (it fails on a pin without a guide of its net on M4 or M5).
+fast corner in the function mode. After global routing every table macro
+pin must have a guide of its net on M4 or M5 and a routed wire, which
+``flow/vce_top/route_check.tcl`` checks (``make LEVEL=vce_top table-pins``).
 
-On the stub netlist the global route reached all 1,068 table macro pins with
-no overflow on any layer (4.3% of the M2 to M7 resources used). Its timing is
-not a measure of the design. The worst setup slack at the slow corner was
--98 ps on a 32-bit counter that the stub adds in one cycle, and the worst
-hold slack at the fast corner -11 ps, on a table macro's 50 ps hold before any
-hold repair. The placement figures of the top RTL will be added here once it
-is complete.
+``flow/vce_top/cts.tcl`` builds the tree. The lanes' and table macros' clock
+pins are taken off the net first. The lanes get a trunk of their own from
+the port: a root buffer, a splitter above the lanes and one branch buffer for
+each pair of lanes, placed symmetrically about the port, with delay buffers
+after the port until the lane pins reach ``LANE_CLOCK_TARGET`` (230 ps at
+SS). The register tree is then delayed to the lane pins plus the lane's own
+insertion, read from ``max_clock_tree_path`` of the lane's SS view, and each
+table macro gets a buffer of its own, clocked ``TABLE_CLOCK_LEAD`` (40 ps)
+ahead of the registers.
+
+In top-final-1 the lane pins came out at 228 to 238 ps and the register mean
+at 467 ps (SS, estimated wires). Routing ended with no overflow and no
+violation, and 1,068 of 1,068 table macro pins were reached. Setup and hold
+are met at the top's own level (+13 ps and +5 ps in ``signoff``). Across the
+hierarchy the flat skew is 170 ps at SS, against 100 ps: the table macros
+and the lanes' macros are clocked ahead on purpose, and the latest lane
+registers arrive at 579 ps. Both leads need to shrink, inside the lane as
+well as at the top (runs/top-final-1.rst).
 
 Open items
 ----------
 
-- The lane's own views (LEF with its M6 straps, Liberty at each corner) replace
-  the stand-in, and the drop analysis is repeated with them.
-- Placement, timing and global routing on the top RTL.
-- The drop at the workload's power comes from sign-off, with the bump points
-  as ``power.sources``.
+- Static drop on the virus load: 3.59% on VDD and 2.58% on VSS against
+  1.9%. The VDD peak lies in the first row above a lane, whose rail falls on
+  the 2.16 um grid keep-out round the lanes and gets no via. The grid's
+  keep-out is to be half the placement halo.
+- Port buffers at the top's AHB and table-load ports, and the output slew on
+  the table-load wires.
+- Clock slew at TT in the north band (79.6 ps against 60 ps).
+- Flat clock skew and flat hold, above.

@@ -73,10 +73,19 @@ five of them were caught. These stand, because nothing at the ports changes:
   next stream reads word 0 again from the start).
 
 The lane's own configuration draws its mutants from the lane's RTL alone,
-and the same runs test it in place. In its draw three survivors stand, all
-of the same kind as the first above: the reset term of a stage clock gate's
-enable stuck at 1 (twice), and a stage gate's enable stuck at 1. The gate
-then stays open and the stage reloads the value it holds.
+and the same runs test it in place. It passes at 27 of 30 and 16 of 20
+(lane-final-4), and seven survivors stand without a better test yet:
+
+- the reset term of a stage clock gate's enable stuck at 1 (three draws) and
+  a stage gate's enable stuck at 1. The gate then stays open and the stage
+  reloads the value it holds, so no port changes;
+- the reset term of the input stage gate's enable stuck at 0 (draw 96). The
+  gate then does not open for a reset alone, and the input stage keeps its
+  state through a reset until the next sample;
+- ``state == DRAIN`` stuck at 1 in the drain counter (draw 100), which is the
+  shortened DRAIN of the known misses below;
+- ``ctl_adapt_q && !kld_ready && !kld_fire`` stuck at 1 in the next-state
+  logic (draw 93), not yet analysed.
 
 Gate-level runs
 ---------------

@@ -83,3 +83,31 @@ output_ns = [0.0, 3.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req_toggle_reg", "u_cdc.ack_toggle_reg"]
+reason = "toggle handshake of the command crossing: each toggle enters a two-stage synchronizer on the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.source_op[*]_reg", "u_cdc.source_arg[*]_reg", "u_cdc.source_data[*]_reg"]
+reason = "command fields held from the request toggle to its acknowledge, captured on dsp_clk through a clock gate that the synchronized request toggle enables"
+
+[[crossing]]
+scheme = "qualified"
+from = ["resp_data[*]_reg"]
+reason = "response held on dsp_clk from the command's end to the next request, read on fab_clk only after the synchronized acknowledge toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "each reset port is asserted asynchronously and released through a synchronizer on each clock; test_mode bypasses them in the test modes"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave serves every beat alone: HBURST and HPROT are not decoded, and HTRANS[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
