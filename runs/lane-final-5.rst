@@ -1,0 +1,52 @@
+lane-final-5: macro taps deeper in the lane tree (trial, not adopted)
+=====================================================================
+
+A trial for the flat skew of top-final-1 (170 ps at SS), built outside the
+working tree from commit 40823e2 with three changes. The lane's macro clock
+buffers hang three tree levels below the root instead of two
+(``CTS_MACRO_DEPTH`` 3), so that the macros are clocked about as late as the
+earliest registers. At the top, the lane pins are aimed at 200 ps instead of
+230 ps and the table macros are no longer clocked ahead of the registers
+(``LANE_CLOCK_TARGET`` 200, ``TABLE_CLOCK_LEAD`` 0); the top also gets port
+buffers, leaf clusters of 20 sinks within 30 um, and a grid keep-out of
+1.08 um round the lanes and table macros. The top of this trial had not
+finished when this record was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - lane-final-4
+     - lane-final-5
+   * - Lane clock spread over registers and macros, SS (``make clock-report``)
+     - 172.4 to 263.5 ps, 91.0 ps
+     - 215.2 to 261.8 ps, 46.6 ps
+   * - Setup, hold (``signoff``)
+     - +43 ps, +1 ps
+     - +35 ps, +5 ps
+   * - Cells
+     - 27,801
+     - 28,596
+   * - Utilization
+     - 53.3%
+     - 53.9%
+   * - Static drop, VDD and VSS
+     - 0.423%, 0.444%
+     - 0.423%, 0.555%
+
+The lane's own spread halves, at the cost of about 800 more hold buffers on
+the macro inputs, which are now clocked later against the same data. The
+lane then fails ir:
+
+.. code-block:: text
+
+   fail drop/VSS: 0.55543 % (at most 0.5), 3.89 mV at clkbuf_3_0__f_g_slice[3].u_slice.g_stage_gate[2].u_gate.gated_clk (21.708, 30.24)
+   SIGNOFF FAIL vce_lane (not signed off): 26 passed; failed: ir
+
+The worst cell sits in the first row above a south macro's keep-out
+(macro top 29.112 um, keep-out edge 30.192 um). Its rail lies at the
+keep-out's edge, where the grid's M5 straps end, the fault that top-final-1
+showed at the top. In lane-final-4 no high-current cell happened to stand
+there. The lane's grid keep-out round the macros is to be smaller than the
+placement halo, as the trial does at the top, before the deeper taps can be
+adopted.
