@@ -9,8 +9,7 @@ earliest registers. At the top, the lane pins are aimed at 200 ps instead of
 230 ps and the table macros are no longer clocked ahead of the registers
 (``LANE_CLOCK_TARGET`` 200, ``TABLE_CLOCK_LEAD`` 0); the top also gets port
 buffers, leaf clusters of 20 sinks within 30 um, and a grid keep-out of
-1.08 um round the lanes and table macros. The top of this trial had not
-finished when this record was written.
+1.08 um round the lanes and table macros.
 
 .. list-table::
    :header-rows: 1
@@ -50,3 +49,24 @@ showed at the top. In lane-final-4 no high-current cell happened to stand
 there. The lane's grid keep-out round the macros is to be smaller than the
 placement halo, as the trial does at the top, before the deeper taps can be
 adopted.
+
+Top on the trial lane
+---------------------
+
+The top of the trial routed with no violation (setup +8.9 ps at SS, hold
++5.0 ps at FF in the flow, 26,118 cells). Port buffers went in at the
+inputs (261 ``BUFx2``). The flat clock report on both netlists and SPEFs:
+
+.. code-block:: text
+
+   func ss  dsp_clk  sinks  18794  insertion   410.3 to   518.1 ps  skew  107.8 ps  (limits 595, 100)  FAIL
+   func tt  dsp_clk  sinks  18794  insertion   304.4 to   404.3 ps  skew  100.0 ps  (limits 595, 100)  PASS
+   func ff  dsp_clk  sinks  18794  insertion   241.8 to   338.5 ps  skew   96.8 ps  (limits 595, 100)  PASS
+     earliest u_table_store0.u_ram.u_ram/clk
+     latest   u_table_port2.slot1[63]_reg/CLK
+
+The flat skew at SS falls from 169.6 to 107.8 ps. The ends are now both at
+the top: table macro 0, whose tap came out some 30 ps earlier routed than
+estimated, and a table-port register of lane 2. The lanes' sinks lie
+between them.
+

@@ -77,6 +77,10 @@ Open:
   VSS against 1.9%), clock slew at TT (79.6 ps against 60 on 52 pins),
   output slew and port buffers (the top's placement has none), flat clock
   skew (170 ps) and flat hold.
+- A trial with the lane's macro taps deeper and the top's leads removed
+  (runs/lane-final-5.rst) brought the flat skew to 107.8 ps at SS and
+  96.8 ps at FF, but its lane missed the drop at a macro keep-out edge. It is
+  not adopted yet.
 - The ECO stage's retry on DRT-1231 and the clean-environment `make signoff`
   have not yet run on a failing case or end to end.
 - IR maps of the top (`runs/vce_top_ir.png`) show the misses above. They are
