@@ -70,3 +70,22 @@ the top: table macro 0, whose tap came out some 30 ps earlier routed than
 estimated, and a table-port register of lane 2. The lanes' sinks lie
 between them.
 
+``signoff run signoff/vce_top.toml`` on that top (24 checks passed, as in
+top-final-1, with structure and crossings now passing) shows what each
+change did:
+
+.. code-block:: text
+
+   fail slew/func/SS: 87 pins over; worst output4558/A 0.4338 ns (at most 0.32), output4571/A 0.4134 ns (at most 0.32)
+   fail slew/func/TT: 138.33 ps (at most 60), u_table_port2.slot1[63]_reg/CLK; 55 of 4036 pins over
+   fail drop/VDD: 2.5209 % (at most 1.9), 17.6 mV at u_lane3 (391.932, 57.867)
+   fail drop/VSS: 2.5936 % (at most 1.9), 18.2 mV at u_lane0 (60.156, 57.483)
+
+- Port buffers now pass. The output buffers stand at the south edge, so the
+  long wire down the channel moved to their inputs, and the output slew is
+  as before.
+- The smaller leaf clusters did not cure the clock slew in the north band;
+  the worst pin (138 ps at TT) is also the latest sink of the flat skew.
+- The grid keep-out of 1.08 um removed the VDD peak above lane 1 (3.59% to
+  2.52%). Both rails now peak at the lanes themselves, whose current enters
+  through the M7 straps over their pins.
