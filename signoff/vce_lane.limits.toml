@@ -27,3 +27,7 @@ uncertainty_ns = [0.008, 0.300]
 [[goal]]
 figure = "bench_updates_per_lane_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 10300.0

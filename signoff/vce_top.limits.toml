@@ -54,3 +54,7 @@ output_ns = [0.0, 0.9]
 [[goal]]
 figure = "bench_updates_per_lane_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 92000.0
