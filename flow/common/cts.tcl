@@ -100,6 +100,53 @@ dict for {key iterms} $taps {
   incr index
 }
 detailed_placement
+source $::env(FLOW_DIR)/common/clock_slew.tcl
+repair_clock_slew $::env(CLOCK_SLEW_TARGET)
+
+# MACRO CLOCK DELAY
+# Sized up for slew, a tap reaches its macro some 50 ps ahead of the
+# earliest register, which widened the lane's clock spread from 45 to 95 ps
+# at SS. Delay buffers go in front of each tap until its macro is clocked no
+# earlier than that register.
+proc ss_arrival {iterm} {
+  sta::worst_slack_cmd max
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  sta::time_sta_ui [dict get $times dsp_clk ss]
+}
+
+sta::worst_slack_cmd max
+set earliest ""
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] dsp_clk] {
+  set value [sta::time_sta_ui [dict get $corners ss]]
+  if {$earliest eq "" || $value < $earliest} { set earliest $value }
+}
+set delay_cell [[ord::get_db] findMaster BUF$::env(CTS_MACRO_BUFFER)_$::env(PRIMARY)]
+for {set tap 0} {$tap < $index} {incr tap} {
+  set buffer [$block findInst clkbuf_macro_$tap]
+  set macro_pin [lindex [lsearch -all -inline -not [[[$buffer findITerm Y] getNet] getITerms] [$buffer findITerm Y]] 0]
+  set count 0
+  while {[set time [ss_arrival $macro_pin]] < $earliest - 5.0} {
+    set input [$buffer findITerm A]
+    set tree_net [$input getNet]
+    set delay [odb::dbInst_create $block $delay_cell clkbuf_macro_${tap}_delay_$count]
+    set net [odb::dbNet_create $block clknet_macro_${tap}_delay_$count]
+    $net setSigType CLOCK
+    $input disconnect
+    [$delay findITerm A] connect $tree_net
+    [$delay findITerm Y] connect $net
+    $input connect $net
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    set buffer $delay
+    estimate_parasitics -placement
+    incr count
+    if {$count > 10} { error "clkbuf_macro_$tap does not reach $earliest ps" }
+  }
+  puts [format "clkbuf_macro_%d: %d delay buffers, macro clock at %.1f ps, earliest register %.1f ps" \
+    $tap $count $time $earliest]
+}
+detailed_placement
 estimate_parasitics -placement
 report_tree cts_tree
 
@@ -119,8 +166,8 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 
 # DETAILED PLACEMENT
+# No optimize_mirroring, see place.tcl
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 global_connect

@@ -15,7 +15,7 @@ set_global_routing_layer_adjustment $layers $::env(ROUTE_ADJUSTMENT)
 # timing is met.
 set metrics [slack_metrics]
 set setup_miss [expr {min([dict get $metrics setup_wns_ss], [dict get $metrics setup_wns_ff]) < 0}]
-set hold_miss [expr {min([dict get $metrics hold_wns_ss], [dict get $metrics hold_wns_ff]) < 0}]
+set hold_miss [expr {min([dict get $metrics hold_wns_ss], [dict get $metrics hold_wns_ff]) < $::env(HOLD_FLOOR)}]
 if {!$setup_miss && !$hold_miss} {
   puts "extracted timing met, no ECO"
   file copy -force $build/7_route.odb $build/7_eco.odb
@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
 # ones.
 global_route -start_incremental
 if {$setup_miss} { repair_timing -setup -setup_margin 0 -repair_tns 100 }
-if {$hold_miss} { repair_timing -hold -hold_margin 5 }
+if {$hold_miss} { repair_timing -hold -hold_margin [expr {$::env(HOLD_FLOOR) + 5}] }
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -84,27 +84,24 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 # The router can stop with DRT-1231 on a pin that the ECO did not touch,
-# whose old wire blocks the pin's access. That net loses its wires too, and
-# the route is run again, at most three times.
+# whose old wire blocks the pin's access. Rerouting only that net left 93
+# violations on the rerouted table port (make-signoff-1's database), so every
+# signal net then loses its wires, and the block is routed again along its
+# guides.
 for {set attempt 1} {1} {incr attempt} {
   utl::redirectStringBegin
   set failed [catch {detailed_route -droute_end_iter 64 -output_drc $build/reports/eco_drc.rpt -verbose 1} message]
   set text [utl::redirectStringEnd]
   puts -nonewline $text
   if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
-  if {$attempt == 3 || ![llength $pins]} { error "detailed route failed: $message" }
-  foreach {match pin} $pins {
-    set slash [string last / $pin]
-    set name [string range $pin 0 [expr {$slash - 1}]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $name]] }
-    if {$inst eq "NULL"} { error "DRT-1231 on $pin, whose instance is not found" }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      puts "rerouting [$net getName] for the access of $pin"
-      odb::dbWire_destroy [$net getWire]
-    }
+  if {$attempt == 2 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+    error "detailed route failed: $message"
+  }
+  puts "DRT-1231 on $pin: routing every signal net again"
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
 }
 set violations [detailed_route_num_drvs]

@@ -7,6 +7,12 @@ load_constraints
 set_layer_parasitics
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# CELLS PLACED BY THE LEVEL
+# A level's PLACE_HOLD_TCL puts some cells in place before the placer runs
+# and lists them in held_cells. They stay locked until detailed placement.
+set held_cells {}
+if {$::env(PLACE_HOLD_TCL) ne ""} { source $::env(PLACE_HOLD_TCL) }
+
 # INITIAL PLACEMENT
 # Cells first with the pins where the floorplan left them, then the pins where
 # the cells want them (when the level has a PINS_TCL), then the chains by
@@ -35,6 +41,13 @@ estimate_parasitics -placement
 report_stage global_place
 check_constraints global_place
 
+# PORT BUFFERS
+# Where logic, not a register, meets a port, a buffer of its own stands
+# between them.
+if {$::env(BUFFER_PORTS)} {
+  buffer_ports -inputs -outputs -buffer_cell [lindex $::env(MIN_BUF) 0]
+}
+
 # ELECTRICAL REPAIR
 repair_design -slew_margin 10 -cap_margin 10
 
@@ -43,9 +56,12 @@ global_placement -incremental -timing_driven -routability_driven -density $::env
   -pad_left 1 -pad_right 1
 
 # DETAILED PLACEMENT
+foreach inst $held_cells { $inst setPlacementStatus PLACED }
 set_placement_padding -global -left 0 -right 0
 detailed_placement
-optimize_mirroring
+# optimize_mirroring is not run, here or after the clock tree. It settles ties
+# between cells on shared nets in an order that follows the session's memory
+# layout, so the checkout's path or the environment changed some orientations.
 check_placement -verbose
 
 global_connect

@@ -23,12 +23,12 @@ report_stage global_route
 for {set round 1} {$round <= 3} {incr round} {
   set metrics [slack_metrics]
   set setup_miss [expr {min([dict get $metrics setup_wns_ss], [dict get $metrics setup_wns_ff]) < 0}]
-  set hold_miss [expr {min([dict get $metrics hold_wns_ss], [dict get $metrics hold_wns_ff]) < 0}]
+  set hold_miss [expr {min([dict get $metrics hold_wns_ss], [dict get $metrics hold_wns_ff]) < $::env(HOLD_FLOOR)}]
   if {!$setup_miss && !$hold_miss} break
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin [expr {$::env(HOLD_FLOOR) + 5}]
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
   estimate_parasitics -global_routing

@@ -21,3 +21,12 @@ export CORE_SIDE CORE_MARGIN CHANNEL_PINS_PER_UM PIN_MIN_GAP
 # FINISH
 # The kernel macro ships no GDS, so it stays an empty cell in the stream.
 GDS_ALLOW_EMPTY := $(KERNEL_MACRO)
+
+# CLOCK TREE
+# The macro taps hang three levels below the root, so that the macros are
+# clocked about as late as the earliest registers.
+CTS_MACRO_DEPTH := 3
+# Hold inside a lane reads some ps worse in flat timing than in the lane
+# alone, so the lane keeps 10 ps at FF after routing.
+HOLD_MARGIN := 15
+HOLD_FLOOR := 10

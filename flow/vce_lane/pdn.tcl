@@ -52,8 +52,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # KERNEL MACROS
 # Their supply pins are M4 rails across the whole macro: extra M5 straps over
 # each macro land on them.
+# The grid's keep-out is half the placement halo. At the full halo the core
+# M5 straps ended on the rail of the first placed row beside a macro, which
+# then had no via (0.555% on VSS in lane-final-5).
+set grid_halo [expr {$::env(MACRO_HALO) / 2}]
 define_pdn_grid -name kernel -voltage_domains CORE -macro -cells $::env(KERNEL_MACRO) \
-  -halo [list $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO) $::env(MACRO_HALO)]
+  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 # Each macro's current enters the grid through these straps alone, so they
 # stand at half the core pitch.
 add_pdn_stripe -grid kernel -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
