@@ -160,22 +160,22 @@ Power grid
      - over each table macro
    * - M7
      - vertical
-     - 0.544
+     - 1.8
      - 5.4
-     - 20%
+     - 67%
      - whole core, over the lanes landing on the lane's M6 straps
    * - M8
      - horizontal
-     - 1.6
+     - 2.0 (the layer's maximum)
      - 6.0
-     - 53%
+     - 67%
      - whole core
    * - M9
      - vertical
-     - 3.5
+     - 4.0
      - 10.0
-     - 70%
-     - whole core, placed by the bump columns
+     - 80%
+     - whole core, centred 5 um either side of the bump columns
 
 The lane's supply pins are its M6 straps (0.288 um wide, a VDD and a VSS strap
 every 5.4 um, running the width of its core, as given in
@@ -186,21 +186,49 @@ top's grid has no M5 or M6 over a lane.
 
 Via arrays between M6 and M7 use a cut pitch of 0.34 x 0.08 um and those
 between M8 and M9 0.114 um, because pdngen's default arrays break the V6 and V8
-spacing rules. M8 stays below 1.8 um wide, so no via onto it needs two cuts by
-the minimum-cut rule. The M9 straps are the grid's pins.
+spacing rules. The M9 straps are the grid's pins.
+
+Sizing for the lanes' current
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane draws about 63 mW at the virus load (its own sign-off run), which is
+90 mA a rail at 0.7 V, and the whole block about 285 mW, or 11 mA a bump.
+Sign-off's drop analysis takes a lane's current into the top's grid at the
+middle of each of its M6 supply pins, which run the width of the lane. So
+most of each lane's current rises through the three M7 straps nearest the
+lane's middle (75 of 92 mA in runs/top-grid-1.rst), and then spreads on M8
+and M9 to the bumps. The widths follow from that path:
+
+- M7 carries each lane's current from those vias to M8, over a few um. At
+  0.544 um the block dropped 2.54% and 2.59%, at 1.2 um 2.00% and 1.95%, and
+  at 1.8 um 1.75% and 1.63% (floorplan analysis, 63 mW a lane). The top's
+  signals used 0.9% of M7 in top-final-1, so two thirds of the layer go to
+  supply.
+- M8 takes the current across to the M9 straps of the nearest bump columns,
+  10 to 25 um away. It is at the layer's maximum width of 2.0 um, with the
+  1.0 um wide-metal spacing between a VDD and a VSS strap.
+- M9 is 0.4 ohm a square in sign-off and spreads the current of each bump
+  along its two straps. The straps are 4.0 um wide, again at the 1.0 um
+  wide-metal spacing, and centred on their bump's columns.
+- A bump feeds eight points 2 um apart along each of its two straps, over the
+  16 um of its pad.
+
+With the lane's current spread over its area instead, as it enters the lane's
+own grid, the same grid drops about 0.4% (runs/top-grid-1.rst, our own
+analysis only). The figure that counts is sign-off's.
 
 Bumps
 -----
 
 Each rail has bumps on a 50 um grid, and the VSS grid is offset by 25 um in x
 and y. The bump sites are every 25 um, centred on the die, with every 16 um pad
-inside it: 19 columns from x = 15.84 and 8 rows from y = 15.775. VDD takes the
+inside it: 18 columns from x = 13.544 and 8 rows from y = 11.995. VDD takes the
 even columns of the even rows and VSS the odd columns of the odd rows, which
-gives 40 VDD and 36 VSS bumps. The M9 straps of a rail run 5 um either side of
+gives 36 VDD and 36 VSS bumps. The M9 straps of a rail run 5 um either side of
 its bump columns, so two straps of its own net lie under each pad.
 
-A bump is modelled as four points along each of these two straps, 4 um apart
-within the pad. ``scripts/bump_sources.py`` generates the points from the die
+A bump is modelled as eight points along each of these two straps, 2 um
+apart within the pad. ``scripts/bump_sources.py`` generates the points from the die
 outline, in the form of sign-off's ``power.sources`` (``--format toml``) or as
 a table for our own analysis (``--format csv``). The drop analysis fails when
 a point lies on no M9 strap of its net.

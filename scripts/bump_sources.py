@@ -6,9 +6,9 @@ import sys
 
 PITCH = 50.0          # bump pitch of one rail
 PAD = 16.0            # pad size
-STRAP_WIDTH = 3.5     # M9 strap width
+STRAP_WIDTH = 4.0     # M9 strap width
 STRAP_SHIFT = 5.0     # M9 straps of a rail run this far either side of its bump column
-POINT_ROWS = (-6.0, -2.0, 2.0, 6.0)   # along each strap, within the pad
+POINT_ROWS = (-7.0, -5.0, -3.0, -1.0, 1.0, 3.0, 5.0, 7.0)   # along each strap, within the pad
 
 
 def die_of(path):

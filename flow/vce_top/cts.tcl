@@ -46,6 +46,71 @@ proc centre {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# TREE CELLS OVER THE TABLE MACROS
+# The word slots of a table port lie on both sides of its macro, so the
+# middle of their box, where the placer put the slots' clock gate and the
+# tree builder its branch buffers, can fall on the macro. Legalization then
+# took them up to 35 um away (138 ps of slew at TT on the far sinks,
+# top-final-1). Each buffer and clock gate of the tree goes to its loads'
+# centroid instead, leaves first, or to its nearest load where the centroid
+# lies on a macro.
+proc tree_output {inst} {
+  set name [[$inst getMaster] getName]
+  if {[string match clkbuf_* [$inst getName]]} { return [$inst findITerm Y] }
+  if {[string match ICG* $name]} { return [$inst findITerm GCLK] }
+  return ""
+}
+
+proc tree_height {inst} {
+  if {[info exists ::height($inst)]} { return $::height($inst) }
+  set height 0
+  foreach iterm [[[tree_output $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {[tree_output $load] ne ""} { set height [expr {max($height, [tree_height $load] + 1)}] }
+  }
+  set ::height($inst) $height
+}
+
+proc on_macro {x y} {
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] - [dbu 2.0] && $x <= [$box xMax] + [dbu 2.0] && $y >= [$box yMin] - [dbu 2.0] && $y <= [$box yMax] + [dbu 2.0]} { return 1 }
+  }
+  return 0
+}
+
+set tree_cells {}
+foreach inst [$block getInsts] {
+  set output [tree_output $inst]
+  if {$output ne "" && [$output getNet] ne "NULL"} { lappend tree_cells [list [tree_height $inst] $inst] }
+}
+set moved 0
+foreach entry [lsort -integer -index 0 $tree_cells] {
+  set inst [lindex $entry 1]
+  set loads {}
+  foreach iterm [[[tree_output $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [centre $iterm] }
+  }
+  if {![llength $loads]} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 0 }]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap load $loads { lindex $load 1 }]] / [llength $loads]}]
+  if {[on_macro $x $y]} {
+    set nearest [lindex [lsort -integer -index 0 [lmap load $loads {
+      list [expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}] {*}$load }]] 0]
+    lassign [lrange $nearest 1 2] x y
+  }
+  set box [$inst getBBox]
+  set old_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set old_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {abs($old_x - $x) + abs($old_y - $y) < [dbu 5.0]} continue
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  incr moved
+}
+detailed_placement
+puts "tree cells moved to their loads: $moved of [llength $tree_cells]"
+
 proc add_buffer {name master input x y} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $::block clknet_[string range $name 7 end]]
@@ -152,7 +217,8 @@ foreach iterm $table_pins {
   incr index
 }
 detailed_placement
-estimate_parasitics -placement
+source $::env(FLOW_DIR)/common/clock_slew.tcl
+repair_clock_slew $::env(CLOCK_SLEW_TARGET)
 
 # LATENCY TARGETS
 # The lane pins are brought to LANE_CLOCK_TARGET at SS, and the top's

@@ -33,12 +33,15 @@ SCAN_NOT_LAST = *sync*
 # PLACEMENT
 # The core is sized by the lanes, so the top logic fills only a small part of it.
 PLACE_DENSITY = 0.55
+# Every port gets a buffer of its own next to its pin.
+BUFFER_PORTS = 1
+PLACE_HOLD_TCL = $(FLOW_DIR)/vce_top/output_stage.tcl
 
 # DROP ANALYSIS AT THE FLOORPLAN
-# 40 mW a lane, 2.5 mW a table macro and 20 mW of top logic, against the top's 1.9% of the supply.
+# The lane, table macro and top logic power of top-final-1's sign-off, against the top's 1.9% of the supply.
 .PHONY: ir-floorplan
 ir-floorplan:
-	PDN_ODB=$(BUILD_DIR)/3_pdn.odb IR_DIR=$(BUILD_DIR)/ir_floorplan LANE_MW=40 TABLE_MW=2.5 TOP_MW=20 \
+	PDN_ODB=$(BUILD_DIR)/3_pdn.odb IR_DIR=$(BUILD_DIR)/ir_floorplan LANE_MW=63 TABLE_MW=5.4 TOP_MW=10 \
 	    IR_LIMIT_PCT=1.9 openroad -threads $(THREADS) -exit $(FLOW_DIR)/vce_top/ir_floorplan.tcl
 	python3 $(CURDIR)/scripts/ir_map.py $(BUILD_DIR)/ir_floorplan $(BUILD_DIR)/ir_floorplan/drop_map.png
 
@@ -46,9 +49,11 @@ ir-floorplan:
 # The lanes and the table macros come off the tree builder's net, and the
 # top's own tree stage gives the lanes a trunk of their own (targets in ps at SS).
 CTS_TCL = $(FLOW_DIR)/vce_top/cts.tcl
+CTS_CLUSTER_SIZE = 20
+CTS_CLUSTER_DIAMETER = 30
 MACRO_CLOCK_PINS = clk dsp_clk
-LANE_CLOCK_TARGET = 230
-TABLE_CLOCK_LEAD = 40
+LANE_CLOCK_TARGET = 200
+TABLE_CLOCK_LEAD = 0
 export LANE_CLOCK_TARGET TABLE_CLOCK_LEAD
 
 # ROUTING
