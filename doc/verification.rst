@@ -9,6 +9,16 @@ model's data. Long random stimulus comes from a xorshift generator that the
 bench and the model share, so the case files stay small. ``model/test_model.py``
 checks the model against cases worked by hand from the specification.
 
+Two runs need to see or set state inside ``vce_top``, which signoff's bench
+must not do. ``tb/run_bench.sh`` builds them a second time with
+``tb/vce_top_probe.sv`` as the top. The probe wraps the bench, watches the
+kernel I/O and lane signals at every falling edge of ``dsp_clk``, and writes
+the status counters. Bench and probe share ``vce_probe_pkg`` in the bench
+file, and every probe operation fails in a build without the probe. These runs
+carry ``+probe`` in ``tb/plusargs.txt``. They run on RTL only: signoff's bench
+allows twelve runs and no reference into ``dut``, so neither CI, signoff's
+gate-level runs nor its mutants execute them.
+
 Runs
 ----
 
@@ -32,7 +42,9 @@ Runs
      - R1, R5
    * - ``load_adapt``
      - loads and readbacks while ``ctl_adapt`` toggles, a load while adapting
-       ends with ERROR, write-back captures on every lane and slice
+       ends with ERROR, write-back captures on every lane and slice at step
+       15, then 20 readbacks captured at a write-back with steps 0 to 13
+       (see below)
      - R3, S1, m5
    * - ``missing_phase``
      - a phase that never returns, a lane with no samples, only phases 0 to 7
@@ -51,41 +63,185 @@ Runs
        behind a running stream
      - m4, S5
    * - ``counters``
-     - status counters against the model, read during traffic too
+     - status counters against the model, read during traffic too, and ten
+       ``adapt`` writes that must each admit the same number of samples (see
+       below)
      - m6
    * - ``ahb``
      - ERROR cases, unsupported transfers, IDLE and BUSY, ``hready`` held low
        by another slave, the release of the DSP reset as seen by the fabric
      - S1, R1
+   * - ``collide`` (probe, RTL only)
+     - write-backs placed around the withdrawal edge of an export request
+       (see below)
+     - S3
+   * - ``saturate`` (probe, RTL only)
+     - status counters deposited near 2^32 - 1 and counted into saturation
+       through two sample runs, read back over AHB, then cleared by a DSP
+       reset
+     - m6
+
+Captures at a write-back
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At step 15 a write-back leaves the kernel set as it was, so the first part of
+``load_adapt`` cannot tell an export taken before the write-back from one taken
+after it. The last part loads all 64 phases of every lane and runs 20
+readbacks, five a lane, with steps 0 to 13 (steps 14 and 15 never change a
+coefficient, because ``|err|`` is at most 256) and every slice. For each, the
+lane gets one sample a cycle on the other 63 phases, so the read port is never
+free, and the readback is issued at the start of the run. Sample 130 is the
+first of the requested phase and changes every coefficient of the requested
+slice. Samples of that phase every 100 cycles after it are predicted exactly
+and change nothing, so the expected word is the model's kernel set after
+sample 130, however late the request is served. An export taken before that
+write-back returns the old word. A debug run that watched the lanes' capture
+signals showed all 20 readbacks captured at the write-back of sample 130, 62
+to 127 cycles after the request was issued.
+
+Admission after ``adapt`` rises
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane leaves IDLE only when its registered ``ctl_adapt`` is high. The last
+part of ``counters`` holds the stream of lane 2 at beat 0, so the builder skips
+that lane and nothing else uses its path, then ten times writes ``adapt`` with
+40 samples offered from the write on and ``adapt`` cleared again, with waits
+of 1 to 19 cycles between attempts. The samples are predicted exactly, so no
+kernel changes, and ``UPD_COUNT[2]`` must rise by the same amount every time
+(34 in the RTL). This is a check of constant latency, not of a count from the
+model. The specification allows eight cycles after the handshake, and the
+lane already adapts by the time ``STATUS[1]`` reads low, so no bound that the
+fabric can see is tight enough.
+
+Review case S3
+~~~~~~~~~~~~~~
+
+In ``collide``, lane 1 adapts at step 2 on eight phases whose samples are
+predicted exactly, so the read port stays busy, nothing changes, and a request
+for any other phase waits for its 256-cycle timeout. The probe reports the
+edge at which kernel I/O raises ``kxp_req``, and the bench places a sample of
+the requested phase so that its write-back lands at the withdrawal edge plus
+an offset. A sample registered at the lane's port at edge A writes back at
+A + 9. After each attempt the bench prints the request, withdrawal and
+write-back edges and fails if they are not the intended ones, or if a readback
+is not captured by the lane at that write-back up to offset +1. An attempt at
+offset 0 prints ``S3 collision hit`` with the common edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Write-back offset
+     - Outcome checked at the ports
+   * - readback, phase 40
+     - -1
+     - answered before the timeout, no withdrawal
+   * - readback, phases 41 and 44
+     - 0
+     - done, ``XP_DATA`` holds the slice after the write-back
+   * - readback, phase 42
+     - +1
+     - done, as at 0 (the lane still sees the request through its port register)
+   * - readback, phase 43
+     - +2
+     - withdrawn, ``XP_DATA`` unchanged
+   * - builder, two requests
+     - 0
+     - a readback of one of the eight sampled phases, waiting behind it, gets
+       its own word and not the builder's beats
+   * - builder, one request
+     - +1
+     - as at 0
+
+The run then reads back all slices of the changed phases and streams lane 1's
+table after a full build pass. Four attempts hit the withdrawal edge.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was run once on a corrupted copy of its case files, which was
+not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corruption
+     - Result
+   * - ``load_adapt`` captures
+     - one bit of the 20 expected words flipped
+     - 20 readback failures
+   * - ``collide``
+     - the offset-0 sample moved to another phase, and the +1 attempt
+       expected withdrawn
+     - no write-back or capture at the intended edge and no ``S3 collision
+       hit`` line, plus the outcome failures
+   * - ``saturate``
+     - a saturated counter expected at 2^32 - 2
+     - 1 failure
+   * - ``counters`` admission
+     - the first attempt offered 41 samples, then in a second copy none
+     - 9 failures (34 against 35), then ``did not rise`` and 9 failures
 
 Mutation and coverage
 ---------------------
 
-``signoff`` draws 30 mutants over all modules and 20 more in control logic.
-The first draw left seven survivors, and the runs above were extended until
-five of them were caught. These stand, because nothing at the ports changes:
+``signoff`` draws 30 mutants over all modules and 20 more in control logic,
+and replaces those that a proof shows to change no output. The figures below
+come from ``signoff run signoff/vce_top.toml --only
+lock,design,bench,coverage,mutants`` and ``signoff run signoff/vce_lane.toml
+--only design,bench,coverage,mutants`` on the current bench. Both passed.
 
-- a stage clock gate of the coefficient delay line held open (the stage then
-  reloads a value that has not changed);
-- a table port that reads the current word again (the builder never rewrites
-  that phase before it is sent);
-- a table port that reads word 0 once more after beat 511 (a second draw; the
-  next stream reads word 0 again from the start).
+.. list-table::
+   :header-rows: 1
 
-The lane's own configuration draws its mutants from the lane's RTL alone,
-and the same runs test it in place. It passes at 27 of 30 and 16 of 20
-(lane-final-4), and seven survivors stand without a better test yet:
+   * - Configuration
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``vce_top``
+     - 30 of 30
+     - 18 of 20
+     - 92, 107
+   * - ``vce_lane``
+     - 27 of 30
+     - 17 of 20 (16 before)
+     - 23, 24, 28, 96, 98, 100
 
-- the reset term of a stage clock gate's enable stuck at 1 (three draws) and
-  a stage gate's enable stuck at 1. The gate then stays open and the stage
-  reloads the value it holds, so no port changes;
-- the reset term of the input stage gate's enable stuck at 0 (draw 96). The
-  gate then does not open for a reset alone, and the input stage keeps its
-  state through a reset until the next sample;
-- ``state == DRAIN`` stuck at 1 in the drain counter (draw 100), which is the
-  shortened DRAIN of the known misses below;
-- ``ctl_adapt_q && !kld_ready && !kld_fire`` stuck at 1 in the next-state
-  logic (draw 93), not yet analysed.
+The lane's own configuration draws its mutants from the lane's RTL alone, and
+the same runs test it in place. Draw 93 (``ctl_adapt_q && !kld_ready &&
+!kld_fire`` stuck at 1 in the next-state logic) let the lane leave IDLE with
+``ctl_adapt`` low and loop through ADAPT and DRAIN, which shows only as the
+cycle at which it adapts after ``adapt`` rises. The admission check in
+``counters`` now catches it. Survivors with no port that can show them:
+
+- draws 24 and 28 hold the gate of slice stage 4 open (the reset term, or the
+  whole enable, stuck at 1). Stage 3 changes only at an edge where a sample
+  enters it, and that sample moves on to stage 4 at the next edge, so stage 4
+  reloads exactly what it would have held;
+- draws 23 and 98 drop the reset term from the gates of slice stages 1 and 5.
+  These registers have no reset, and every reader of them is qualified by a
+  valid bit that the reset clears, so their content after a reset is never
+  used;
+- draw 96 is ``rst_n`` stuck at 0 inside ``~rst_n`` of the input stage gate,
+  which holds the gate open. It does not remove the reset term. The input
+  stage then
+  loads in every cycle, but stage 1, ``sample_q`` and ``step_q`` take its
+  value only at the edge right after a sample read, and that value is the same.
+  A sample right after a reset cannot show it either, because a lane stays in
+  IDLE after a DSP reset until the builder has completed a pass;
+- draw 100 (``state == DRAIN`` stuck at 1 in the drain counter) makes DRAIN
+  last one to eight cycles. The lane's ``kld_ready`` shows it, but the top
+  cannot (see the known misses).
+
+The top's survivors are the same as before these runs were added, and both
+are slice stage gates held open as in draws 24 and 28 (draw 92 at stage 4 of
+lane 2, draw 107 at stage 6).
+
+Coverage of the top bench is 99.0% of lines and 98.7% of branches, and of the
+lane 100% of both. The saturating branch of ``ERR_SUM`` is among the top's
+uncovered points, because only ``saturate`` reaches it and signoff does not
+run it.
 
 Gate-level runs
 ---------------
@@ -99,17 +255,26 @@ because before that the macro ports carry the registers' power-up state.
 ``rst_both`` drives random stimulus into the unreset design for 20 to 60
 cycles, so a check armed by idle cycles alone was not enough.
 
+With the extended ``load_adapt`` and ``counters``, ``signoff run ... --only
+gatesim`` passed 24 of 24 items at each level, on the netlists then in
+``build/``. It ran before the last two bench changes, the capture check in
+``collide`` and the check that the admission count rises at all, and was not
+repeated after them.
+
 Known misses
 ------------
 
-- DRAIN shortened from eight cycles to four is not visible from the top. The
-  crossing delay already holds any load beat back past the last write-back.
-- Write-back captures are checked with step 15 only, so an export of the
-  kernel set before its write-back, instead of after, would not be seen.
-- A withdrawal that meets a write-back in the same cycle (review case S3) is
-  not forced by any run. The guard in ``vce_kernel_io`` is checked only by
-  reading the RTL.
-- Counter saturation at 2^32 - 1 is not reached.
+- DRAIN shortened from eight cycles to as few as one (lane draw 100) is not
+  visible from the top. The crossing delay already holds any load beat back
+  past the last write-back, and a second control value reaches the lane only
+  after the full eight cycles.
+- ``collide`` and ``saturate`` run on RTL only, through ``tb/run_bench.sh``.
+  CI, signoff's gate-level runs and its mutants do not execute them.
+- Counter saturation is reached by depositing values into the counters, not
+  by counting 2^32 events, so the carry out of bit 31 is tested only from
+  those values.
+- The admission check in ``counters`` compares attempts with each other, not
+  with a count from the model.
 - No bench run forces a read and a write of one kernel word at one edge. The
   model's check is seen to fire only in ``make own-checks-selftest``, on a
   collision driven straight into the model

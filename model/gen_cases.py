@@ -17,7 +17,8 @@ OP = dict(END=0x00, LOAD=0x01, LOAD_BLOCK=0x02, CTL=0x03, SETTLE=0x04, WAIT=0x05
           COMPLETE=0x06, SOURCE=0x07, RUN=0x08, BACKGROUND=0x09, READBACK=0x0A,
           STREAM=0x0B, STREAM_WAIT=0x0C, READY=0x0D, READ=0x0E, WRITE=0x0F, XFER=0x10,
           FIGURE=0x11, RESET=0x12, BEATS=0x13, SWEEP=0x14, STREAM_COUNT=0x15, MARK=0x16,
-          CHECK_SHADOW=0x17, RUN_WAIT=0x18, RELEASE=0x19, HEADER=0xF0)
+          CHECK_SHADOW=0x17, RUN_WAIT=0x18, RELEASE=0x19, COLLIDE=0x1A, DEPOSIT=0x1B,
+          HEADER=0xF0)
 
 A_ID, A_CONFIG, A_STATUS = 0x000, 0x004, 0x008
 A_LANE_CTL, A_KLD_DATA_LO, A_KLD_DATA_HI, A_KLD_CMD = 0x010, 0x020, 0x024, 0x028
@@ -115,6 +116,14 @@ class Case:
         self.crafted[lane] = craft
         self.sources[lane] = None
 
+    def source_loop(self, lane, entries):
+        """A file source that repeats entries, for background runs whose samples leave every kernel as it is."""
+        pointer = len(self.samples)
+        self.samples.extend(sample_entry(*entry) for entry in entries)
+        self.op("SOURCE", lane, 1, 0, pointer, len(entries) << 48)
+        self.sources[lane] = None
+        self.crafted[lane] = None
+
     def source_off(self, lane):
         self.op("SOURCE", lane, 0)
         self.sources[lane] = None
@@ -177,6 +186,10 @@ class Case:
     def read_rising(self, addr, final):
         self.op("READ", c=2, d=addr, e=final)
 
+    def read_same_step(self, addr):
+        """The first read sets a base, and every later one must rise by as much as the second did."""
+        self.op("READ", c=8, d=addr)
+
     def write(self, addr, data, error=False):
         self.op("WRITE", c=int(error), d=addr, e=data)
 
@@ -196,6 +209,38 @@ class Case:
                   other_waits=other_waits, other_data=other_data)
         self.lane(lane).load(phase, slice_index, data)
         self.complete[lane] = False
+
+    # PROBE RUNS
+    def collide(self, lane, phase, slice_index, offset, entry=None, table=None, previous=0):
+        """Review case S3, in the probe build.
+
+        With entry, a readback of phase waits for its withdrawal, and entry's
+        write-back lands offset cycles after it. With table, one entry a phase,
+        a builder request that no sample answers is withdrawn instead, and the
+        readback of phase waits behind it. A write-back two or more cycles late
+        is no longer seen by the lane, so the readback is withdrawn.
+        """
+        pointer = len(self.samples)
+        model = self.lane(lane)
+        withdrawn = entry is not None and offset >= 2
+        if entry is not None:
+            self.samples.append(sample_entry(*entry))
+            sample, entry_phase, symbols = entry
+            model.end_window()
+            model.admit(sample, entry_phase, symbols, self.step[lane])
+            model.end_window()
+            expected = previous if withdrawn else model.word(phase, slice_index)
+        else:
+            self.samples.extend(sample_entry(*table_entry) for table_entry in table)
+            expected = model.word(phase, slice_index)
+        flags = int(withdrawn) | (0 if entry is not None else 2)
+        self.op("COLLIDE", lane, phase, slice_index, (offset & 0xFF) | (flags << 8) | (pointer << 16), expected)
+        return expected
+
+    def deposit(self, lane, index, value):
+        self.op("DEPOSIT", lane, index, d=value)
+        name = ("upd_count", "haz_count", "sat_count", "err_sum")[index]
+        setattr(self.lane(lane), name, value)
 
     def release_probe(self, release_edge):
         self.op("RELEASE", release_edge)
@@ -238,6 +283,40 @@ class Case:
         write_hex(folder / "script.hex", self.lines, 32)
         write_hex(folder / "samples.hex", self.samples or [0], 12)
         write_hex(folder / "tables.hex", self.tables or [0], 16)
+
+
+def sample_entry(sample, phase, symbols):
+    return ((phase & 63) << 40) | ((sample & 0xFF) << 32) | symbols
+
+
+def exact_sample(rng, lane, phase):
+    """A sample that the kernel set predicts to within half a unit, so err is 0 and nothing changes."""
+    kernel = lane.kernel(phase)
+    for _ in range(4000):
+        symbols = rng.getrandbits(32)
+        acc = m.predict(kernel, symbols, lane.num_coeffs)
+        if abs(acc) < 120 * 256 and acc % 256 != 128:
+            sample = (acc + 128) >> 8
+            assert m.update(kernel, sample, symbols, 0, lane.num_coeffs)[1] == 0
+            return sample, phase, symbols
+    raise RuntimeError(f"no exact sample for phase {phase}")
+
+
+def moving_sample(rng, lane, phase, step, slice_index):
+    """A sample whose update changes every coefficient of one slice."""
+    kernel = lane.kernel(phase)
+    for _ in range(4000):
+        symbols = rng.getrandbits(32)
+        acc = m.predict(kernel, symbols, lane.num_coeffs)
+        # large steps need an error near full scale
+        guess = ((acc + 128) >> 8) + rng.choice((-1, 1)) * rng.randint(40, 90)
+        for sample in (guess, -128, 127):
+            if not -128 <= sample <= 127:
+                continue
+            new_kernel = m.update(kernel, sample, symbols, step, lane.num_coeffs)[0]
+            if all(new_kernel[k] != kernel[k] for k in range(4 * slice_index, 4 * slice_index + 4)):
+                return sample, phase, symbols
+    raise RuntimeError(f"no moving sample for phase {phase} at step {step}")
 
 
 def kld_command(lane, phase, slice_index):
@@ -361,6 +440,38 @@ def boundary_samples(rng, phases, num_coeffs):
                     acc = step_acc
                     codes[index] = code
         raise RuntimeError(f"no symbols found for phase {phase}")
+
+    return craft
+
+
+def repeating_samples(entries):
+    state = {"index": 0}
+
+    def craft(lane, step):
+        state["index"] += 1
+        return entries[state["index"] % len(entries)]
+
+    return craft
+
+
+def capture_samples(rng, phase, slice_index, first=130, spacing=100):
+    """Every other phase in turn, one sample a cycle, so an export of phase waits for a write-back.
+
+    Sample first of phase changes the slice. Later ones, spacing apart, are
+    predicted exactly, so the kernel set stays as the first write-back left it
+    and a request is never withdrawn.
+    """
+    others = [p for p in range(64) if p != phase]
+    state = {"index": 0}
+
+    def craft(lane, step):
+        index = state["index"]
+        state["index"] += 1
+        if index == first:
+            return moving_sample(rng, lane, phase, step, slice_index)
+        if index > first and (index - first) % spacing == 0:
+            return exact_sample(rng, lane, phase)
+        return rng.randrange(-128, 128), others[index % len(others)], rng.getrandbits(32)
 
     return craft
 
@@ -527,6 +638,29 @@ def case_load_adapt():
     for n in range(4):
         c.ctl(n, 0, 15)
     c.background(0)
+    c.settle(40)
+
+    # The same captures with steps 0 to 13, where every write-back changes the
+    # kernel set. The readback is issued while its phase is not in flight, and
+    # only the first sample of that phase after it changes the slice, so the
+    # answer is the kernel set after that write-back however late it is served.
+    for n in range(4):
+        c.load_block(n, 0, 64, seed=0xD300 + n, shift=4)
+    c.wait_complete(0xF)
+    for iteration in range(5):
+        for n in range(4):
+            step = (5 * n + iteration) % 14
+            phase = (17 * iteration + 5 * n + 3) % 64
+            slice_index = (n + iteration) % c.num_slices
+            c.ctl(n, 1, step)
+            c.settle(16)
+            c.source_crafted(n, capture_samples(random.Random(400 + 4 * iteration + n), phase, slice_index))
+            c.run(1 << n, 320, wait=False)
+            c.readback(n, phase, slice_index)
+            c.op("RUN_WAIT")
+            c.settle(16)
+    for n in range(4):
+        c.ctl(n, 0, 0)
     c.settle(40)
     return c
 
@@ -799,6 +933,27 @@ def case_counters():
         for n in range(4):
             c.counters(n)
     assert all(c.lane(n).sat_count > 0 and c.lane(n).haz_count > 0 for n in range(4))
+
+    # The lane leaves IDLE only when ctl_adapt is high, so samples offered
+    # from the adapt write on are admitted from the same one every time. A
+    # stream held at beat 0 makes the builder skip the lane, and nothing else
+    # uses its path. The samples are predicted exactly and change no kernel,
+    # and UPD_COUNT must rise by the same amount for every write.
+    n = 2
+    c.ready(n, 0)
+    c.stream(n)
+    c.wait(300)
+    rng = random.Random(11)
+    c.source_crafted(n, repeating_samples([exact_sample(rng, c.lane(n), 16 + 4 * n + p) for p in (0, 1, 2, 3)] +
+                                          [exact_sample(rng, c.lane(n), 32 + 4 * n + p) for p in (0, 1, 2, 3)]))
+    c.read_same_step(A_UPD_COUNT + 16 * n)
+    for attempt in range(10):
+        c.wait(2 * attempt + 1)
+        c.ctl(n, 1, 3)
+        c.run(1 << n, 40)
+        c.ctl(n, 0, 3)
+        c.settle(24)
+        c.read_same_step(A_UPD_COUNT + 16 * n)
     c.reset(dsp=True)
     c.settle(8)
     for n in range(4):
@@ -906,6 +1061,83 @@ def case_ahb():
     return c
 
 
+def case_collide():
+    """Probe build: write-backs placed around the withdrawal edge of an export request (review case S3)."""
+    c = Case("collide")
+    rng = random.Random(13)
+    lane, step = 1, 2
+    filler = list(range(8, 16))
+    c.load_block(lane, 0, 64, seed=0xA100, shift=4)
+    c.wait_complete(0xF)
+    c.ctl(lane, 1, step)
+    c.settle(16)
+    # Exact samples on eight phases keep the read port busy and change nothing,
+    # so a request for any other phase waits for its timeout.
+    model = c.lane(lane)
+    c.source_loop(lane, [exact_sample(rng, model, phase) for phase in filler])
+    c.background(1 << lane)
+    c.wait(64)
+    previous = 0
+    for offset, phase, slice_index in ((-1, 40, 0), (0, 41, 1), (1, 42, 2), (2, 43, 3), (0, 44, c.num_slices - 1)):
+        entry = moving_sample(rng, model, phase, step, slice_index)
+        previous = c.collide(lane, phase, slice_index, offset, entry=entry, previous=previous)
+    table = [exact_sample(rng, model, phase) for phase in range(64)]
+    for offset, phase, slice_index in ((0, 9, 0), (1, 12, 3), (0, 15, c.num_slices - 1)):
+        c.collide(lane, phase, slice_index, offset, table=table)
+    c.background(0)
+    c.ctl(lane, 0, step)
+    c.settle(40)
+    for phase in (40, 41, 42, 43, 44, 9):
+        c.readback_phase(lane, phase)
+    # one unchanged word starts a full pass, so the table shows every new kernel set
+    c.load(lane, 0, 0, model.word(0, 0))
+    c.wait_complete(1 << lane)
+    c.stream(lane, c.table(lane), wait=True)
+    return c
+
+
+def case_saturate():
+    """Probe build: status counters deposited near 2^32 - 1, then counted into saturation."""
+    c = Case("saturate")
+    top = m.COUNTER_MAX
+    for n in range(4):
+        c.load_block(n, 8 * n, 4, seed=0xB000 + n)
+    c.wait_complete(0xF)
+    # UPD_COUNT, HAZ_COUNT, SAT_COUNT, ERR_SUM of each lane
+    deposits = [
+        (top - 40, top - 2000, top - 3, top - 3000),
+        (top - 3000, top - 5, top - 2000, top - 1000000),
+        (top, top, top, top),
+        (top - 1, top - 1, top - 1, top - 1),
+    ]
+    for n in range(4):
+        for index, value in enumerate(deposits[n]):
+            c.deposit(n, index, value)
+    for n in range(4):
+        c.counters(n)
+    for window in range(2):
+        for n in range(4):
+            c.ctl(n, 1, 1)
+            c.source_generator(n, seed=0xB100 + 4 * window + n, base=8 * n, random_phase=True, mask=3)
+        c.settle(24)
+        c.run(0xF, 150)
+        for n in range(4):
+            c.ctl(n, 0, 1)
+        c.settle(40)
+        for n in range(4):
+            c.counters(n)
+        if window == 0:
+            counts = [c.lane(n).counters() for n in range(4)]
+            for index in range(4):
+                assert counts[0][index] == top or counts[1][index] == top, index
+                assert min(counts[0][index], counts[1][index]) < top, index
+    c.reset(dsp=True)
+    c.settle(8)
+    for n in range(4):
+        c.counters(n)
+    return c
+
+
 CASES = {
     "workload": case_workload,
     "rst_dsp": lambda: case_reset("rst_dsp", "dsp"),
@@ -918,6 +1150,8 @@ CASES = {
     "stream": case_stream,
     "counters": case_counters,
     "ahb": case_ahb,
+    "collide": case_collide,
+    "saturate": case_saturate,
 }
 
 

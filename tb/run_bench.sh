@@ -31,11 +31,25 @@ if ! verilator --binary --timing -j $jobs -Wno-fatal --top-module vce_top_tb \
 fi
 printf "build %.1f s\n" "$(echo "$(date +%s.%N) - $start" | bc)"
 
+# Runs marked +probe see inside vce_top through tb/vce_top_probe.sv. signoff's
+# bench may not, so they have a build of their own and run on RTL only.
+if grep -v '^\s*#' tb/plusargs.txt | grep -q -- '+probe'; then
+  start=$(date +%s.%N)
+  if ! verilator --binary --timing -j $jobs -Wno-fatal --top-module vce_top_probe \
+      -Mdir "$out/obj_probe" -o vce_top_probe "${sources[@]}" tb/vce_top_probe.sv > "$out/build_probe.log" 2>&1; then
+    grep -m 20 "%Error" "$out/build_probe.log"
+    echo "run_bench: probe build failed"
+    exit 1
+  fi
+  printf "probe build %.1f s\n" "$(echo "$(date +%s.%N) - $start" | bc)"
+fi
+
 run_one() {
-  local index=$1 args=$2 log=$out/logs/run$1.log t0 t1 last
+  local index=$1 args=$2 log=$out/logs/run$1.log t0 t1 last binary=$out/obj/vce_top_tb
+  [[ " $args " == *" +probe "* ]] && binary=$out/obj_probe/vce_top_probe
   t0=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 300 "$out/obj/vce_top_tb" $args +period_ns=1 > "$log" 2>&1
+  timeout 300 "$binary" $args +period_ns=1 > "$log" 2>&1
   local rc=$?
   t1=$(date +%s.%N)
   last=$(grep -v '^- ' "$log" | tail -n 1)

@@ -1,6 +1,23 @@
 // Self-checking testbench of vce_top, driven by the case scripts of model/gen_cases.py.
 `timescale 1ns / 1ps
 
+// State shared with tb/vce_top_probe.sv, which only the RTL probe runs build.
+// Without it present stays low and the probe operations fail.
+package vce_probe_pkg;
+  bit          present = 1'b0;
+  longint      request_edge [4] = '{default: -1};   // export issued to the lane
+  bit          request_read [4];                    // for a readback, else for the builder
+  logic [5:0]  request_phase [4];
+  bit          exporting [4];                       // kernel I/O waits for the first beat
+  longint      withdraw_edge [4] = '{default: -1};
+  longint      capture_edge [4] = '{default: -1};  // write-back capture for a readback
+  longint      writeback_edge [4][64] = '{default: '{default: -1}};
+  bit          deposit_pending = 1'b0;
+  int          deposit_lane;
+  int          deposit_counter;
+  logic [31:0] deposit_value;
+endpackage
+
 module vce_top_tb;
   import vce_pkg::*;
 
@@ -31,6 +48,8 @@ module vce_top_tb;
   localparam logic [7:0] OP_CHECK_SHADOW = 8'h17;
   localparam logic [7:0] OP_RUN_WAIT     = 8'h18;
   localparam logic [7:0] OP_RELEASE      = 8'h19;
+  localparam logic [7:0] OP_COLLIDE      = 8'h1A;
+  localparam logic [7:0] OP_DEPOSIT      = 8'h1B;
   localparam logic [7:0] OP_HEADER       = 8'hF0;
 
   // REGISTER MAP
@@ -171,6 +190,8 @@ module vce_top_tb;
   // sample sources
   int          src_kind [4];         // 0 none, 1 file, 2 generator
   int unsigned src_ptr [4];
+  int unsigned src_start [4];
+  int unsigned src_loop [4];         // file entries before the pointer wraps, 0 for none
   int unsigned src_state [4];
   int          src_base [4];
   int          src_modulus [4];
@@ -180,6 +201,8 @@ module vce_top_tb;
   int unsigned run_left [4];
   bit          background [4];
   longint      offered [4];
+  longint      inject_edge [4];      // rising edge that registers the injected sample
+  logic [47:0] inject_entry [4];
 
   // table ready patterns
   int          ready_mode [4];
@@ -213,6 +236,9 @@ module vce_top_tb;
 
   // counter reads in range mode
   logic [31:0] last_read [int];
+  // counter reads that must rise by the same amount each time
+  logic [31:0] step_base [int];
+  logic [31:0] step_size [int];
 
   function automatic int unsigned xorshift(input int unsigned x);
     x = x ^ (x << 13);
@@ -275,6 +301,7 @@ module vce_top_tb;
     if (src_kind[n] == 1) begin
       {phase, sample, symbols} = samples[src_ptr[n]][45:0];
       src_ptr[n]++;
+      if (src_loop[n] != 0 && src_ptr[n] == src_start[n] + src_loop[n]) src_ptr[n] = src_start[n];
     end else begin
       first = xorshift(src_state[n]);
       second = xorshift(first);
@@ -341,7 +368,12 @@ module vce_top_tb;
     logic [7:0]  sample;
     logic [5:0]  phase;
     logic [31:0] symbols;
-    if (src_kind[n] == 1 && run_left[n] != 0 && samples[src_ptr[n]][46]) begin
+    if (inject_edge[n] == dsp_edges() + 1) begin
+      // placed by the probe runs; the source resumes in the next cycle
+      {smp_phase[n], smp_sample[n], smp_symbols[n]} = inject_entry[n][45:0];
+      smp_valid[n] = 1'b1;
+      inject_edge[n] = -1;
+    end else if (src_kind[n] == 1 && run_left[n] != 0 && samples[src_ptr[n]][46]) begin
       // a gap entry of the sample file
       src_ptr[n]++;
       run_left[n]--;
@@ -535,11 +567,10 @@ module vce_top_tb;
   endtask
 
   // Readback of one slice. Returns 1 when done, 0 when withdrawn.
-  task automatic readback(input int lane, input int phase, input int slice, output logic [63:0] data,
-                          output bit done);
+  task automatic readback_finish(input int lane, input int phase, input int slice, output logic [63:0] data,
+                                 output bit done);
     logic [31:0] status, low, high;
     int tries;
-    ahb_write(A_XP_CMD, {12'd0, 4'(slice), 2'd0, 6'(phase), 6'd0, 2'(lane)});
     tries = 0;
     do begin
       ahb_read_ok(A_XP_STATUS, status);
@@ -551,6 +582,12 @@ module vce_top_tb;
     ahb_read_ok(A_XP_DATA_HI, high);
     data = {high, low};
     done = status[0];
+  endtask
+
+  task automatic readback(input int lane, input int phase, input int slice, output logic [63:0] data,
+                          output bit done);
+    ahb_write(A_XP_CMD, {12'd0, 4'(slice), 2'd0, 6'(phase), 6'd0, 2'(lane)});
+    readback_finish(lane, phase, slice, data, done);
   endtask
 
   task automatic wait_complete(input logic [3:0] mask, input longint limit_cycles);
@@ -887,6 +924,122 @@ module vce_top_tb;
     end
   endtask
 
+  // PROBE RUNS
+  // A sample registered at the lane's port at edge A writes back at A + 9.
+  localparam int PORT_TO_WRITEBACK = 9;
+  localparam int WAIT_LIMIT = 256;
+
+  task automatic need_probe(input string what);
+    if (!vce_probe_pkg::present) fatal({what, " needs the probe build, tb/vce_top_probe.sv"});
+  endtask
+
+  task automatic inject(input int lane, input longint writeback, input logic [47:0] entry);
+    if (writeback - PORT_TO_WRITEBACK <= dsp_edges() + 1)
+      fatal($sformatf("lane %0d: write-back edge %0d is already too close", lane, writeback));
+    inject_entry[lane] = entry;
+    inject_edge[lane] = writeback - PORT_TO_WRITEBACK;
+  endtask
+
+  // The caller clears request_edge before it can issue the request.
+  task automatic await_request(input int lane, input bit for_read);
+    longint start;
+    start = dsp_edges();
+    while (vce_probe_pkg::request_edge[lane] < 0 || vce_probe_pkg::request_read[lane] != for_read) begin
+      if (vce_probe_pkg::request_edge[lane] >= 0) vce_probe_pkg::request_edge[lane] = -1;
+      dsp_tick();
+      if (dsp_edges() - start > 8000)
+        fatal($sformatf("lane %0d: no export request for the %s", lane, for_read ? "readback" : "builder"));
+    end
+  endtask
+
+  // Review case S3. A sample of the phase that a request waits for is placed
+  // so that its write-back lands offset cycles after the edge at which kernel
+  // I/O withdraws the request. In builder mode the request is the builder's,
+  // for a phase that no sample answers, while a readback of another phase of
+  // the same lane waits behind it in the collector.
+  task automatic collide(input int lane, input int phase, input int slice, input int offset, input bit builder,
+                         input bit expect_withdrawn, input int pointer, input logic [63:0] expected);
+    longint request, target, withdrawal, writeback;
+    string kind;
+    logic [5:0] victim;
+    logic [63:0] data;
+    bit done;
+    need_probe("COLLIDE");
+    vce_probe_pkg::withdraw_edge[lane] = -1;
+    vce_probe_pkg::capture_edge[lane] = -1;
+    if (builder) begin
+      // a builder request still waiting after 32 cycles is never answered by the filler
+      do begin
+        vce_probe_pkg::request_edge[lane] = -1;
+        await_request(lane, 1'b0);
+        request = vce_probe_pkg::request_edge[lane];
+        victim = vce_probe_pkg::request_phase[lane];
+        dsp_wait(32);
+      end while (!vce_probe_pkg::exporting[lane] || vce_probe_pkg::request_edge[lane] != request);
+      ahb_write(A_XP_CMD, {12'd0, 4'(slice), 2'd0, 6'(phase), 6'd0, 2'(lane)});
+      target = request + WAIT_LIMIT + offset;
+      inject(lane, target, samples[pointer + int'(victim)]);
+    end else begin
+      vce_probe_pkg::request_edge[lane] = -1;
+      ahb_write(A_XP_CMD, {12'd0, 4'(slice), 2'd0, 6'(phase), 6'd0, 2'(lane)});
+      await_request(lane, 1'b1);
+      request = vce_probe_pkg::request_edge[lane];
+      victim = vce_probe_pkg::request_phase[lane];
+      if (victim != 6'(phase)) fail($sformatf("readback request for phase %0d carries phase %0d", phase, victim));
+      target = request + WAIT_LIMIT + offset;
+      inject(lane, target, samples[pointer]);
+    end
+    readback_finish(lane, phase, slice, data, done);
+
+    // proof that the intended edges were hit
+    withdrawal = vce_probe_pkg::withdraw_edge[lane];
+    writeback = vce_probe_pkg::writeback_edge[lane][victim];
+    kind = builder ? "builder" : "readback";
+    if (writeback < 0)
+      $display("S3 lane %0d phase %0d (%s request at edge %0d): no write-back of the phase", lane, victim, kind, request);
+    else if (withdrawal >= 0)
+      $display("S3 lane %0d phase %0d (%s request at edge %0d): withdrawal at edge %0d, write-back at %0d, offset %0d",
+               lane, victim, kind, request, withdrawal, writeback, writeback - withdrawal);
+    else
+      $display("S3 lane %0d phase %0d (%s request at edge %0d): answered by the write-back at edge %0d",
+               lane, victim, kind, request, writeback);
+    if (writeback != target)
+      fail($sformatf("S3 write-back of phase %0d at edge %0d, intended %0d", victim, writeback, target));
+    if (offset >= 0 && withdrawal != request + WAIT_LIMIT)
+      fail($sformatf("S3 withdrawal at edge %0d, expected %0d", withdrawal, request + WAIT_LIMIT));
+    if (offset < 0 && withdrawal >= 0)
+      fail($sformatf("S3 request answered at edge %0d and still withdrawn at %0d", writeback, withdrawal));
+    // the lane sees kxp_req one cycle late, through its port register
+    if (!builder && (vce_probe_pkg::capture_edge[lane] == target) != (offset <= 1))
+      fail($sformatf("S3 lane capture at edge %0d for a write-back at %0d, offset %0d",
+                     vce_probe_pkg::capture_edge[lane], writeback, offset));
+    if (offset == 0 && writeback == target && withdrawal == target)
+      $display("S3 collision hit: lane %0d phase %0d, write-back and withdrawal at dsp_clk edge %0d", lane, victim, target);
+
+    // outcome at the ports
+    if (expect_withdrawn && done)
+      fail($sformatf("S3 readback lane %0d phase %0d slice %0d answered, expected withdrawn", lane, phase, slice));
+    if (!expect_withdrawn && !done)
+      fail($sformatf("S3 readback lane %0d phase %0d slice %0d withdrawn", lane, phase, slice));
+    if (data !== expected)
+      fail($sformatf("S3 readback lane %0d phase %0d slice %0d: XP_DATA %s expected %s", lane, phase, slice,
+                     hex64(data), hex64(expected)));
+  endtask
+
+  task automatic deposit(input int lane, input int counter, input logic [31:0] value);
+    longint start;
+    need_probe("DEPOSIT");
+    vce_probe_pkg::deposit_lane = lane;
+    vce_probe_pkg::deposit_counter = counter;
+    vce_probe_pkg::deposit_value = value;
+    vce_probe_pkg::deposit_pending = 1'b1;
+    start = dsp_edges();
+    while (vce_probe_pkg::deposit_pending) begin
+      dsp_tick();
+      if (dsp_edges() - start > 4) fatal("counter deposit not taken");
+    end
+  endtask
+
   // SCRIPT
   task automatic run_script();
     logic [127:0] line;
@@ -946,6 +1099,8 @@ module vce_top_tb;
           src_random[a] = c[0];
           if (b == 1) src_ptr[a] = d;
           else src_state[a] = d;
+          src_start[a] = d;
+          src_loop[a] = (b == 1) ? int'(e[63:48]) : 0;
           src_base[a] = int'(e[5:0]);
           src_modulus[a] = (e[14:8] == 0) ? 64 : int'(e[14:8]);
           src_mask[a] = int'(e[21:16]);
@@ -959,7 +1114,7 @@ module vce_top_tb;
             for (int n = 0; n < 4; n++) if (a[n]) run_left[n] = d;
           end
           start = dsp_edges();
-          while (!(op == OP_RUN && b[1]) && run_left[0] != 0 || run_left[1] != 0 || run_left[2] != 0 || run_left[3] != 0) begin
+          while (!(op == OP_RUN && b[1]) && (run_left[0] != 0 || run_left[1] != 0 || run_left[2] != 0 || run_left[3] != 0)) begin
             // keep the tables streaming while the samples run
             if (b[0]) begin
               for (int n = 0; n < 4; n++)
@@ -1018,6 +1173,14 @@ module vce_top_tb;
           end else if (resp == R_OKAY && c[2]) begin
             if (value < e[31:0])
               fail($sformatf("read %03h: %0d, expected at least %0d", d[15:0], value, e[31:0]));
+          end else if (resp == R_OKAY && c[3]) begin
+            if (step_base.exists(d) && !step_size.exists(d)) begin
+              step_size[d] = value - step_base[d];
+              if (step_size[d] == 0) fail($sformatf("read %03h did not rise", d[15:0]));
+            end else if (step_base.exists(d) && value - step_base[d] != step_size[d])
+              fail($sformatf("read %03h rose by %0d, the first time by %0d", d[15:0], value - step_base[d],
+                             step_size[d]));
+            step_base[d] = value;
           end else if (resp == R_OKAY && (value & e[63:32]) !== (e[31:0] & e[63:32]))
             fail($sformatf("read %03h: got %08h expected %08h mask %08h", d[15:0], value, e[31:0], e[63:32]));
         end
@@ -1082,6 +1245,10 @@ module vce_top_tb;
 
         OP_MARK: $display("%0.1f ns: mark %0d", $realtime, d);
 
+        OP_COLLIDE: collide(a, b, c, int'($signed(d[7:0])), d[9], d[8], int'(d[31:16]), e);
+
+        OP_DEPOSIT: deposit(a, b, d);
+
         default: fatal($sformatf("unknown script op %02h at line %0d", op, pc - 1));
       endcase
     end
@@ -1129,6 +1296,8 @@ module vce_top_tb;
       streams_done[n] = 0;
       streams_cut[n] = 0;
       hold_pending[n] = 1'b0;
+      src_loop[n] = 0;
+      inject_edge[n] = -1;
     end
 
     case_dir = {"tests/cases/", test_name, "/"};
@@ -1164,6 +1333,7 @@ module vce_top_tb;
     dsp_wait(12);
     judge = 1'b1;
     vce_bench_pkg::reset_done = 1'b1;
+    if ($test$plusargs("probe")) need_probe("+probe");
 
     run_script();
 

@@ -1,0 +1,62 @@
+// Wraps vce_top_tb for the RTL runs that must see or set state inside vce_top.
+`timescale 1ns / 1ps
+
+module vce_top_probe;
+
+  vce_top_tb bench ();
+
+  // kernel I/O states, as in rtl/top/vce_kernel_io.sv
+  localparam logic [1:0] ST_EXPORT = 2'd2;
+
+  initial vce_probe_pkg::present = 1'b1;
+
+  // The lane signals are sampled at the falling edge, so an event seen there
+  // takes effect at the next rising edge, which is the edge recorded.
+  function automatic longint next_edge();
+    return longint'($realtime / bench.period_ns) + 1;
+  endfunction
+
+  task automatic watch(input int lane, input bit issue, input bit for_read, input logic [5:0] phase,
+                       input bit exporting, input bit timeout, input bit capture, input bit writeback,
+                       input logic [5:0] write_phase);
+    if (issue) begin
+      vce_probe_pkg::request_edge[lane] = next_edge();
+      vce_probe_pkg::request_read[lane] = for_read;
+      vce_probe_pkg::request_phase[lane] = phase;
+    end
+    vce_probe_pkg::exporting[lane] = exporting || issue;
+    if (timeout) vce_probe_pkg::withdraw_edge[lane] = next_edge();
+    if (capture) vce_probe_pkg::capture_edge[lane] = next_edge();
+    if (writeback) vce_probe_pkg::writeback_edge[lane][write_phase] = next_edge();
+  endtask
+
+  // LANE WATCH
+  `define VCE_WATCH(N) \
+    watch(N, bench.dut.u_kernel_io``N.export_issue, bench.dut.u_export_collector.for_read, \
+          bench.dut.u_export_collector.export_phase, bench.dut.u_kernel_io``N.state == ST_EXPORT, \
+          bench.dut.u_kernel_io``N.state == ST_EXPORT && bench.dut.u_kernel_io``N.timer == 8'd255 && \
+          !bench.dut.u_kernel_io``N.kxp_valid, \
+          bench.dut.u_lane``N.capture_write && bench.dut.u_export_collector.for_read && \
+          bench.dut.u_export_collector.lane == 2'd``N, bench.dut.u_lane``N.stage_write[7], \
+          bench.dut.u_lane``N.write_address_q)
+
+  always @(negedge bench.dsp_clk) begin
+    `VCE_WATCH(0);
+    `VCE_WATCH(1);
+    `VCE_WATCH(2);
+    `VCE_WATCH(3);
+  end
+
+  `undef VCE_WATCH
+
+  // COUNTER DEPOSIT
+  // Written between two rising edges, so the next count starts from the value.
+  always @(negedge bench.dsp_clk) begin
+    if (vce_probe_pkg::deposit_pending) begin
+      bench.dut.u_status.counter[vce_probe_pkg::deposit_lane][vce_probe_pkg::deposit_counter] =
+        vce_probe_pkg::deposit_value;
+      vce_probe_pkg::deposit_pending = 1'b0;
+    end
+  end
+
+endmodule
