@@ -34,7 +34,8 @@ $(OWN_DIR)/netlist/%.v: own-force
 	$(OWN_OPENROAD) $(OWN_DIR)/netlist/$*.tcl > $(OWN_DIR)/netlist/$*.log 2>&1 || { cat $(OWN_DIR)/netlist/$*.log; exit 1; }
 	@echo "$@ from $(call latest_db,$*)"
 
-.PHONY: own-force scan-sim reset-xcheck slvt clock-report flat-timing own-checks own-checks-selftest
+.PHONY: own-force scan-sim reset-xcheck slvt clock-report flat-timing flat-clock-agreement own-checks \
+  own-checks-selftest flat-timing-selftest
 own-force:
 
 # SCAN SHIFT
@@ -64,29 +65,29 @@ slvt:
 	DB=$(OWN_DB) $(OWN_OPENROAD) scripts/slvt_share.tcl 2>&1 | tee $(OWN_LEVEL_DIR)/slvt.log
 
 # CLOCK TREE
-# The lane is read from its database. The top is read flat: its netlist and the
-# lane's under each instance, with SPEF where given (CLOCK_SPEF, as
-# FILE or INSTANCE=FILE entries), so that the lanes' sinks count from the top's port.
+# The lane is read from its database. The top is read flat from the files that
+# the flat timing reads (below), so that the lanes' sinks count from the top's
+# port and both checks see the same clock arrivals.
 CLOCK_MODES := func shift
 CLOCK_CORNERS := ss tt ff
 CLOCK_SPEF_vce_lane = $(call latest_spef,vce_lane)
-CLOCK_SPEF_vce_top = $(call latest_spef,vce_top) \
-  $(if $(call latest_spef,vce_lane),$(foreach n,0 1 2 3,u_lane$(n)=$(call latest_spef,vce_lane)))
-CLOCK_SPEF = $(CLOCK_SPEF_$(LEVEL))
+CLOCK_SPEF_vce_top = $(call flat_spef,$(1))
 CLOCK_SOURCE_vce_lane = DB=$(LANE_DB) PLATFORM_DIR=$(PLATFORM_DIR)
-CLOCK_SOURCE_vce_top = NETLISTS="$(TOP_NETLIST) $(LANE_NETLIST)" TOP=vce_top
+CLOCK_SOURCE_vce_top = NETLISTS="$(FLAT_NETLISTS)" TOP=vce_top SPOT_PINS='$(FLAT_SPOT_PINS)'
 CLOCK_TOOL_vce_lane = $(OWN_OPENROAD)
 CLOCK_TOOL_vce_top = $(OWN_STA)
-CLOCK_INPUTS_vce_top = $(TOP_NETLIST) $(LANE_NETLIST)
 
-clock-report: $(CLOCK_INPUTS_$(LEVEL))
+clock-report:
 	@mkdir -p $(OWN_LEVEL_DIR)/clock
 	@worst=0; \
 	for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	  case $$corner in ss) libs="$(call own_libs,SS)";; tt) libs="$(call own_libs,TT)";; ff) libs="$(call own_libs,FF)";; esac; \
+	  case $$corner in \
+	    ss) libs="$(call own_libs,SS)"; spef="$(call CLOCK_SPEF_$(LEVEL),SS)";; \
+	    tt) libs="$(call own_libs,TT)"; spef="$(call CLOCK_SPEF_$(LEVEL),TT)";; \
+	    ff) libs="$(call own_libs,FF)"; spef="$(call CLOCK_SPEF_$(LEVEL),FF)";; esac; \
 	  case $$mode in func) sdc=$(SDC_FUNC);; shift) sdc=$(SDC_SHIFT);; esac; \
 	  log=$(OWN_LEVEL_DIR)/clock/$${mode}_$$corner.log; \
-	  $(CLOCK_SOURCE_$(LEVEL)) SPEF="$(CLOCK_SPEF)" MODE=$$mode CORNER=$$corner SDC=$$sdc LIBS="$$libs" \
+	  $(CLOCK_SOURCE_$(LEVEL)) SPEF="$$spef" MODE=$$mode CORNER=$$corner SDC=$$sdc LIBS="$$libs" \
 	    timeout $(OWN_TIMEOUT) $(CLOCK_TOOL_$(LEVEL)) scripts/clock_tree_report.tcl > $$log 2>&1; rc=$$?; \
 	  verdict=$$(grep -E '^CLOCK TREE (PASS|FAIL|N/A)$$' $$log | tail -1); \
 	  case "$$rc:$$verdict" in "0:CLOCK TREE PASS") ;; "3:CLOCK TREE N/A") [ $$worst -eq 1 ] || worst=3;; \
@@ -98,37 +99,84 @@ clock-report: $(CLOCK_INPUTS_$(LEVEL))
 	exit $$worst
 
 # FLAT TIMING
-# Needs the routed SPEF of both levels; FLAT_ALLOW_NO_SPEF=1 runs without wires for a dry run.
-FLAT_SPEF_TOP = $(CURDIR)/build/vce_top/8_final.spef
-FLAT_SPEF_LANE = $(CURDIR)/build/vce_lane/8_final.spef
-FLAT_SPEF = $(FLAT_SPEF_TOP) $(foreach n,0 1 2 3,u_lane$(n)=$(FLAT_SPEF_LANE))
-FLAT_ALLOW_NO_SPEF =
+# The top's and the lane's netlists and SPEFs in one sta session for each mode
+# and corner, with the lane's SPEF read under each of its instances. By default
+# the files are those that signoff exported and timed for each level
+# (signoff/LEVEL/layout/final.v, signoff/LEVEL/parasitics/CORNER.spef).
+# FLAT_FROM=flow reads the flow's final.v and 8_final.spef of each level
+# instead, one SPEF for all corners. OWN_BUILD moves both to another build root.
+OWN_BUILD = $(CURDIR)/build
+FLAT_FROM = signoff
+FLAT_MODES := func shift
+FLAT_CORNERS := ss tt ff
+FLAT_BLOCKS := u_lane0 u_lane1 u_lane2 u_lane3
+flat_netlist_signoff = $(OWN_BUILD)/signoff/$(1)/layout/final.v
+flat_spef_signoff = $(OWN_BUILD)/signoff/$(1)/parasitics/$(2).spef
+flat_netlist_flow = $(OWN_BUILD)/$(1)/final.v
+flat_spef_flow = $(OWN_BUILD)/$(1)/8_final.spef
+FLAT_NETLISTS = $(call flat_netlist_$(FLAT_FROM),vce_top) $(call flat_netlist_$(FLAT_FROM),vce_lane)
+flat_spef = $(call flat_spef_$(FLAT_FROM),vce_top,$(1)) \
+  $(foreach block,$(FLAT_BLOCKS),$(block)=$(call flat_spef_$(FLAT_FROM),vce_lane,$(1)))
 
-flat-timing: $(TOP_NETLIST) $(LANE_NETLIST)
+# Pins whose clock arrival both the flat timing and the top's clock report
+# print: lane registers, a kernel macro, a table macro and a top register.
+FLAT_SPOT_PINS = u_lane0/kxp_data[33]_reg/CLK u_lane2/kxp_data[33]_reg/CLK \
+  u_lane3/g_slice[0].u_slice.u_ram.u_macro/rclk u_table_store0.u_ram.u_ram/clk read_data[33]_reg/CLK
+FLAT_RESULT = ^(func|shift) +(ss|tt|ff) +(setup|hold) +all
+
+flat-timing:
 	@mkdir -p $(OWN_DIR)/flat
+	@case "$(FLAT_FROM)" in signoff|flow) ;; *) echo "FLAT TIMING FAIL: FLAT_FROM is signoff or flow"; exit 1;; esac
+	@worst=0; : > $(OWN_DIR)/flat/summary.txt; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  case $$corner in \
+	    ss) libs="$(call own_libs,SS)"; spef="$(call flat_spef,SS)";; \
+	    tt) libs="$(call own_libs,TT)"; spef="$(call flat_spef,TT)";; \
+	    ff) libs="$(call own_libs,FF)"; spef="$(call flat_spef,FF)";; esac; \
+	  log=$(OWN_DIR)/flat/$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner OUT_DIR=$(OWN_DIR)/flat TOP=vce_top NETLISTS="$(FLAT_NETLISTS)" \
+	    BLOCK_INSTANCES="$(FLAT_BLOCKS)" SDC=$(CURDIR)/constraints/vce_top.$$mode.sdc LIBS="$$libs" SPEF="$$spef" \
+	    SPOT_PINS='$(FLAT_SPOT_PINS)' timeout $(OWN_TIMEOUT) $(OWN_STA) scripts/flat_timing.tcl > $$log 2>&1; rc=$$?; \
+	  verdict=$$(grep -E '^FLAT TIMING (PASS|FAIL)$$' $$log | tail -1); \
+	  results=$$(grep -cE '$(FLAT_RESULT)' $$log); \
+	  messages=$$(grep -E '^(Warning|Error)' $$log | head -3); \
+	  if [ $$rc -eq 0 ] && [ "$$verdict" = "FLAT TIMING PASS" ] && [ $$results -eq 2 ] && [ -z "$$messages" ]; then :; \
+	  elif [ $$rc -eq 1 ] && [ "$$verdict" = "FLAT TIMING FAIL" ] && [ -z "$$messages" ]; then worst=1; \
+	  else worst=1; verdict="FLAT TIMING FAIL (exit $$rc, $$results results, $${verdict:-no verdict})"; fi; \
+	  [ -z "$$messages" ] || echo "$$messages"; \
+	  grep -E '^ERROR' $$log; \
+	  grep -E '$(FLAT_RESULT)' $$log | tee -a $(OWN_DIR)/flat/summary.txt; \
+	  echo "$$mode $$corner  $$verdict"; \
+	done; done; \
+	echo "files: $(FLAT_NETLISTS) $(call flat_spef,CORNER)"; \
+	if [ $$worst -eq 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; fi; \
+	exit $$worst
+
+# The flat timing and the top's clock report must give the same clock arrival
+# at every spot pin, mode and corner. Run both first.
+flat-clock-agreement:
 	@worst=0; \
-	for mode in func shift; do \
-	  case $$mode in func) sdc=$(CURDIR)/constraints/vce_top.func.sdc;; shift) sdc=$(CURDIR)/constraints/vce_top.shift.sdc;; esac; \
-	  MODE=$$mode OUT_DIR=$(OWN_DIR)/flat TOP=vce_top NETLISTS="$(TOP_NETLIST) $(LANE_NETLIST)" \
-	    BLOCK_INSTANCES="u_lane0 u_lane1 u_lane2 u_lane3" SDC=$$sdc \
-	    LIBS_SS="$(call own_libs,SS)" LIBS_FF="$(call own_libs,FF)" \
-	    SPEF_SS="$(if $(FLAT_ALLOW_NO_SPEF),,$(FLAT_SPEF))" SPEF_FF="$(if $(FLAT_ALLOW_NO_SPEF),,$(FLAT_SPEF))" \
-	    ALLOW_NO_SPEF=$(if $(FLAT_ALLOW_NO_SPEF),1,0) \
-	    timeout $(OWN_TIMEOUT) $(OWN_STA) scripts/flat_timing.tcl > $(OWN_DIR)/flat/$$mode.log 2>&1; rc=$$?; \
-	  grep -E '^(func|shift) |^ERROR|^FLAT TIMING|^no parasitics' $(OWN_DIR)/flat/$$mode.log; \
-	  grep -qE '^FLAT TIMING (PASS|FAIL|NO-SPEF)' $(OWN_DIR)/flat/$$mode.log || { echo "FLAT TIMING FAIL (exit $$rc, no verdict)"; rc=1; }; \
-	  [ $$rc -eq 0 ] || worst=1; \
-	done; \
+	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  timing=$(OWN_DIR)/flat/$${mode}_$$corner.log; clock=$(OWN_DIR)/vce_top/clock/$${mode}_$$corner.log; \
+	  grep '^clock arrival' $$timing > $(OWN_DIR)/flat/$${mode}_$${corner}_arrival.txt 2>/dev/null; \
+	  count=$$(grep -c '^clock arrival' $$timing 2>/dev/null); \
+	  if [ "$$count" != "$(words $(FLAT_SPOT_PINS))" ]; then \
+	    echo "$$mode $$corner  FAIL: $$timing has $${count:-no} of $(words $(FLAT_SPOT_PINS)) arrivals"; worst=1; \
+	  elif ! grep '^clock arrival' $$clock 2>/dev/null | diff $(OWN_DIR)/flat/$${mode}_$${corner}_arrival.txt - > /dev/null; then \
+	    echo "$$mode $$corner  FAIL: $$clock differs"; worst=1; \
+	  else echo "$$mode $$corner  same arrival at $$count pins"; fi; \
+	done; done; \
+	if [ $$worst -eq 0 ]; then echo "FLAT CLOCK AGREEMENT PASS"; else echo "FLAT CLOCK AGREEMENT FAIL"; fi; \
 	exit $$worst
 
 own-checks: reset-xcheck scan-sim slvt clock-report
 
 # SELF TEST
 # Each check must refuse a bad input: a lost reset, too many SLVT cells, a
-# clock slew over the SDC's limit, a missing SPEF, a cut chain and a read and
+# clock slew over the SDC's limit, a cut chain and a read and
 # write of one kernel macro word at one edge. The cut
 # must fail its own chain alone, so the other chains must pass.
-own-checks-selftest: $(TOP_NETLIST) $(LANE_NETLIST)
+own-checks-selftest: $(TOP_NETLIST) $(LANE_NETLIST) flat-timing-selftest
 	@mkdir -p $(OWN_DIR)/selftest
 	sed '/^      tbl_valid  <= 1.b0;$$/d' rtl/top/vce_table_port.sv > $(OWN_DIR)/selftest/vce_table_port.sv
 	! cmp -s rtl/top/vce_table_port.sv $(OWN_DIR)/selftest/vce_table_port.sv
@@ -142,11 +190,6 @@ own-checks-selftest: $(TOP_NETLIST) $(LANE_NETLIST)
 	  LIBS="$(call own_libs,TT)" $(OWN_OPENROAD) scripts/clock_tree_report.tcl > $(OWN_DIR)/selftest/clock.log 2>&1; \
 	  test $$? -ne 0
 	grep -qE '^clock slew: .* FAIL$$' $(OWN_DIR)/selftest/clock.log
-	MODE=func OUT_DIR=$(OWN_DIR)/selftest/flat TOP=vce_top NETLISTS="$(TOP_NETLIST) $(LANE_NETLIST)" \
-	  BLOCK_INSTANCES="u_lane0 u_lane1 u_lane2 u_lane3" SDC=constraints/vce_top.func.sdc \
-	  LIBS_SS="$(call own_libs,SS)" LIBS_FF="$(call own_libs,FF)" SPEF_SS=$(OWN_DIR)/selftest/none.spef \
-	  $(OWN_STA) scripts/flat_timing.tcl > $(OWN_DIR)/selftest/flat.log 2>&1; test $$? -ne 0
-	grep -q '^ERROR: missing file' $(OWN_DIR)/selftest/flat.log
 	python3 scripts/scan_shift_sim.py --netlist $(LANE_NETLIST) --top vce_lane --liberty $(LIB_SS) \
 	  --clock dsp_clk --chains 4 --fault tests/cases/own_checks/scan_cut.fault --out $(OWN_DIR)/selftest/scan_cut \
 	  > $(OWN_DIR)/selftest/scan_cut.log 2>&1; test $$? -ne 0
@@ -157,3 +200,24 @@ own-checks-selftest: $(TOP_NETLIST) $(LANE_NETLIST)
 	vvp -n $(OWN_DIR)/selftest/macro_collision > $(OWN_DIR)/selftest/macro_collision.log 2>&1; test $$? -ne 0
 	grep -q 'read and write of word 9 at one edge' $(OWN_DIR)/selftest/macro_collision.log
 	@echo "OWN CHECKS SELFTEST PASS: every check refused its bad input"
+
+# The flat timing must refuse a missing file, a lane instance without its SPEF,
+# and a lane SPEF that holds only one of the lane's nets.
+FLAT_SELFTEST = MODE=func CORNER=ss OUT_DIR=$(OWN_DIR)/selftest/flat TOP=vce_top NETLISTS="$(FLAT_NETLISTS)" \
+  BLOCK_INSTANCES="$(FLAT_BLOCKS)" SDC=$(CURDIR)/constraints/vce_top.func.sdc LIBS="$(call own_libs,SS)" \
+  timeout $(OWN_TIMEOUT) $(OWN_STA) scripts/flat_timing.tcl
+FLAT_SELFTEST_LOG = $(OWN_DIR)/selftest/flat
+
+flat-timing-selftest:
+	@mkdir -p $(FLAT_SELFTEST_LOG)
+	SPEF="$(OWN_DIR)/selftest/none.spef $(filter u_lane%,$(call flat_spef,SS))" \
+	  $(FLAT_SELFTEST) > $(FLAT_SELFTEST_LOG)/missing_file.log 2>&1; test $$? -ne 0
+	grep -q '^ERROR: missing file .*/none.spef$$' $(FLAT_SELFTEST_LOG)/missing_file.log
+	SPEF="$(filter-out u_lane2=%,$(call flat_spef,SS))" \
+	  $(FLAT_SELFTEST) > $(FLAT_SELFTEST_LOG)/lane_spef_missing.log 2>&1; test $$? -ne 0
+	grep -q '^ERROR: no SPEF given for u_lane2$$' $(FLAT_SELFTEST_LOG)/lane_spef_missing.log
+	SPEF="$(filter-out u_lane2=%,$(call flat_spef,SS)) u_lane2=$(CURDIR)/tests/cases/own_checks/flat_lane_one_net.spef" \
+	  $(FLAT_SELFTEST) > $(FLAT_SELFTEST_LOG)/lane_one_net.log 2>&1; test $$? -ne 0
+	grep -qE '^ERROR: [0-9]+ loaded nets without parasitics by level \(u_lane2 [0-9]+\)' \
+	  $(FLAT_SELFTEST_LOG)/lane_one_net.log
+	@echo "FLAT TIMING SELFTEST PASS: a missing file, a missing lane SPEF and a lane SPEF of one net failed"

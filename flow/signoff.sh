@@ -30,9 +30,12 @@ step() {
   printf '%-24s %-5s %5d s  %s\n' "$name" "$result" $((SECONDS - start)) "$verdict" | tee -a "$summary"
 }
 
+# Each level's sign-off run records its figures in runs/signoff.csv, which is
+# committed with the run's record.
+
 # LANE
 step lane_build make LEVEL=vce_lane handoff
-step lane_signoff signoff run signoff/vce_lane.toml -j "$cores"
+step lane_signoff signoff run signoff/vce_lane.toml -j "$cores" --record
 step lane_floorplan make LEVEL=vce_lane check-final
 step lane_scan_sim make LEVEL=vce_lane scan-sim
 step lane_slvt make LEVEL=vce_lane slvt
@@ -42,11 +45,12 @@ step lane_clock make LEVEL=vce_lane clock-report
 # The top's levels check reads the lane's run in build/signoff/vce_lane.
 step top_build make LEVEL=vce_top handoff
 step top_table_pins make LEVEL=vce_top table-pins
-step top_signoff signoff run signoff/vce_top.toml -j "$cores"
+step top_signoff signoff run signoff/vce_top.toml -j "$cores" --record
 step top_scan_sim make LEVEL=vce_top scan-sim
 step top_slvt make LEVEL=vce_top slvt
 step top_clock make LEVEL=vce_top clock-report
 step flat_timing make LEVEL=vce_top flat-timing
+step flat_clock make LEVEL=vce_top flat-clock-agreement
 step reset_xcheck make LEVEL=vce_top reset-xcheck
 step own_selftest make LEVEL=vce_top own-checks-selftest
 

@@ -143,6 +143,23 @@ foreach pin $sinks {
   }
 }
 
+# SPOT PINS
+# The same pins and format as the flat timing, so that the two can be compared.
+# They are read after the sinks, because sta crashed when the first arrival
+# asked for after set_propagated_clock was one of these.
+if {[info exists ::env(SPOT_PINS)]} {
+  foreach spot $::env(SPOT_PINS) {
+    set pin [get_pins -quiet $spot]
+    if {$pin eq ""} { fail "no pin $spot" }
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    foreach value [list $late $early] {
+      if {![string is double -strict $value] || abs($value) > 1e9} { fail "no clock arrival at $spot" }
+    }
+    puts [format "clock arrival %-40s late %7.1f ps  early %7.1f ps" $spot $late $early]
+  }
+}
+
 foreach clock [lsort [dict keys $arrivals]] {
   set sorted [lsort -real -index 0 [dict get $arrivals $clock]]
   lassign [lindex $sorted 0] early early_pin
@@ -167,35 +184,33 @@ foreach clock $limited_clocks {
 }
 
 # CLOCK SLEW
+# Sign-off holds the clock tree to 60 ps at TT. We hold it to that at every
+# corner, and to the SDC's clock-path limit where that is tighter.
+set slew_limit [expr {[info exists ::env(SLEW_LIMIT_PS)] ? $::env(SLEW_LIMIT_PS) : 60.0}]
 set text [read [open $sdc]]
-set slew_limit ""
 foreach line [split $text \n] {
   if {[regexp {^\s*set_max_transition\s+(.*)$} $line -> arguments] && [string match *-clock_path* $arguments]} {
     if {![regexp {(-?[0-9.]+)} [regsub -all {\[[^\]]*\]} [regsub -all -- {-clock_path|-data_path|-rise|-fall} $arguments ""] ""] -> value]} {
       fail "unparsed line '$line' in $sdc"
     }
-    if {$slew_limit eq "" || $value < $slew_limit} { set slew_limit $value }
+    if {$value < $slew_limit} { set slew_limit $value }
   }
 }
-if {$slew_limit eq ""} {
-  puts "clock slew: not judged, $sdc sets no clock-path max transition"
-} else {
-  set worst_slew 0.0
-  set worst_pin ""
-  set over 0
-  foreach pin $network {
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew > $slew_limit} { incr over }
-    if {$slew > $worst_slew} {
-      set worst_slew $slew
-      set worst_pin [get_full_name $pin]
-    }
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+foreach pin $network {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $slew_limit} { incr over }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
   }
-  set status [expr {$over ? "FAIL" : "PASS"}]
-  if {$over} { set verdict FAIL }
-  puts [format "clock slew: worst %.1f ps at %s, %d of %d pins over %.1f ps  %s" \
-    $worst_slew $worst_pin $over [llength $network] $slew_limit $status]
 }
+set status [expr {$over ? "FAIL" : "PASS"}]
+if {$over} { set verdict FAIL }
+puts [format "clock slew: worst %.1f ps at %s, %d of %d pins over %.1f ps  %s" \
+  $worst_slew $worst_pin $over [llength $network] $slew_limit $status]
 
 # Without wires the figures are only an estimate, so they are never a pass.
 if {$parasitics eq "none"} {
