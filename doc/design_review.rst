@@ -1,11 +1,11 @@
 Esraj-VCE design review
 =======================
 
-The plan was reviewed before any design work, by reviewers who had no part in
-it and saw only the requirements and the plan. Each finding below comes with
-the case that shows it. A second review of the plan added the cases S1 to S5.
-The last column names the bench run, assertion or flow run that covers the
-case. Bench runs are ``+test=NAME`` of ``tb/vce_top_tb.sv``.
+The plan was reviewed before any design work by reviewers who had no part in
+it and saw only the requirements and the plan. Each finding below is given
+with the case that shows it, and a second review of the plan added the cases
+S1 to S5. The last column names the bench run, assertion or flow run that
+covers the case. Bench runs are ``+test=NAME`` of ``tb/vce_top_tb.sv``.
 
 Findings
 --------
@@ -20,12 +20,12 @@ Findings
      - Fix
      - Covered by
    * - R1
-     - A reset of one clock domain alone replays or loses a crossing transfer:
-       a DSP reset clears the receiving synchronizer while the request toggle
-       is still set, and the command is taken twice.
+     - A reset of one clock domain alone replays or loses a crossing transfer.
+       For example, a DSP reset clears the receiving synchronizer while the
+       request toggle is still set, and the command is taken twice.
      - serious
      - Each domain synchronizes the other's reset, both ends of every crossing
-       are reset by either reset, the receiving end is released first. AHB
+       are reset by either reset, and the receiving end is released first. AHB
        accesses to DSP-side registers during a DSP reset end with ERROR, and
        lane control is sent again after either reset.
      - bench ``rst_dsp``, ``rst_fab`` (each reset swept over every cycle of a command), ``rst_both``
@@ -40,43 +40,45 @@ Findings
      - A load beat written just after ``ctl_adapt`` falls is overwritten by a
        write-back still in flight, and the kernel set is torn.
      - serious
-     - Lane states ADAPT, DRAIN (eight cycles) and IDLE, with ``kld_ready``
-       only in IDLE. Control, load beats and export requests of one lane go
-       through one ordered path.
-     - bench ``load_adapt``; the kernel macro model stops the simulation on a read and a write of one word at one edge
+     - The lane has the states ADAPT, DRAIN (eight cycles) and IDLE, with
+       ``kld_ready`` only in IDLE. Control, load beats and export requests of
+       one lane go through one ordered path.
+     - Bench ``load_adapt``, and the kernel macro model, which stops the simulation on a read and a write of one word at one edge
    * - R4
      - A register on ``scan_en`` or ``test_mode`` is itself in a chain, so the
        lane leaves shift mode during shift.
      - serious
      - The test ports are unregistered buffered nets, timed in mode ``shift``.
-     - the RTL registers neither port; ``make scan-sim`` shifts a flush and a pattern through all 4 lane chains and all 20 top chains of the final netlists (lane-final-4, top-final-1)
+     - The RTL registers neither port. ``make scan-sim`` shifts a flush and a pattern through all 4 lane chains and all 20 top chains of the final netlists (lane-final-4, top-final-1).
    * - R5
      - A synchronous reset does not reach a flop behind a closed clock gate.
      - serious
      - The clock-gate wrapper opens on the enable or the local reset. The
        minimum reset length counts the gate latch.
-     - bench runs start from random flop and memory contents (``rst_both`` randomizes the inputs too); ``make reset-xcheck`` finds no control output unknown after reset; ``signoff`` gatesim from random starts and all ones
+     - Bench runs start from random flop and memory contents, and ``rst_both`` randomizes the inputs too. ``make reset-xcheck`` finds no control output unknown after reset. ``signoff`` gatesim starts from random values and from all ones.
    * - R6
      - The first area budget leaves 0.044 um2 for each logic cell, less than
        any usable gate, so 54% utilization cannot be met.
      - serious
-     - 0.135 um2 a cell at synthesis plus 20 to 35% growth, a lane of about
-       108 um square, sized from the first synthesis's area.
+     - The area is budgeted at 0.135 um2 a cell at synthesis plus 20 to 35%
+       growth, which gives a lane of about 108 um square, sized from the first
+       synthesis's area.
      - runs/lane-sizing.rst and the lane placements in runs/runs.csv
    * - R7
      - The top's share of the IR limit is below what a bump mesh gives at
        2.3 to 3.4 W/mm2.
      - serious
-     - 0.5% in a lane and 1.9% at the top, wide M8 and M9 straps, M7 straps on
-       the lanes' M6 straps, and a drop analysis at the first floorplan.
-     - runs/top_floorplan_ir.rst (stand-in lane at 40 mW); ``signoff`` ir on the virus window: lane 0.42% and 0.44% (runs/lane-final-4.rst), top 3.59% and 2.58%, still open (runs/top-final-1.rst)
+     - The limit is split into 0.5% in a lane and 1.9% at the top. The grid
+       has wide M8 and M9 straps and M7 straps on the lanes' M6 straps, and
+       the drop is analysed at the first floorplan.
+     - runs/top_floorplan_ir.rst, with a stand-in lane at 40 mW. ``signoff`` ir on the virus window gives 0.42% and 0.44% in the lane (runs/lane-final-4.rst) and 3.59% and 2.58% at the top, which is still open (runs/top-final-1.rst).
    * - R8
      - A table macro turned by 90 degrees has its M4 pins on a horizontal edge
        with no M4 track to leave by.
      - serious
      - Table macros stand upright in a north band of at least 90 um, and the
        outline grows to about 480 x 205 um.
-     - flow/vce_top/floorplan.tcl and ``make LEVEL=vce_top table-pins``: 1,068 of 1,068 pins routed (top-final-1)
+     - flow/vce_top/floorplan.tcl, and ``make LEVEL=vce_top table-pins``, which found 1,068 of 1,068 pins routed (top-final-1)
    * - m1
      - Truncating the step shift sends every small negative error to -1, and
        the kernels settle low.
@@ -94,14 +96,14 @@ Findings
        because the lane leaves reset one cycle later.
      - minor
      - Requests are held until the lane answers.
-     - bench ``rst_dsp`` and ``rst_fab`` (an access in the first cycle after each reset)
+     - Bench ``rst_dsp`` and ``rst_fab``, with an access in the first cycle after each reset
    * - m4
      - A stream can start in the middle of a build or before the first one,
        and a DSP reset ends a stream without ``tbl_last``.
      - minor
-     - A table-complete flag, streams start between builder visits, the
-       builder writes only phases already sent, and the detector is reset
-       with ``dsp_rst_n`` (integration notes).
+     - A table-complete flag is kept, streams start between builder visits,
+       the builder writes only phases already sent, and the detector is reset
+       with ``dsp_rst_n`` (:doc:`integration`, Clocks and resets).
      - bench ``stream``
    * - m5
      - An export read and a load write of one word meet on one edge, which
@@ -109,7 +111,7 @@ Findings
      - minor
      - Loads and exports of a lane are served one at a time, and the lane
        issues no direct read at a load write. A hazard issues no read.
-     - kernel macro model assertion, armed after the first reset and seen to fire in ``make own-checks-selftest``; bench ``load_adapt``
+     - The kernel macro model's assertion, armed after the first reset and seen to fire in ``make own-checks-selftest``, and bench ``load_adapt``
    * - m6
      - Status counters that count on ``fab_clk`` miss events that come once a
        nanosecond.
@@ -150,14 +152,14 @@ Findings
      - Each reset synchronizer ends in two ordinary flops on the destination
        clock, and only their output is distributed, so assertion is
        synchronous too.
-     - rtl/common/vce_reset_sync.sv; bench ``rst_dsp`` and ``rst_fab``. Zero-delay simulation cannot show the original fault
+     - rtl/common/vce_reset_sync.sv, and bench ``rst_dsp`` and ``rst_fab``. Zero-delay simulation cannot show the original fault.
    * - S3
      - A withdrawn export request is answered in the same cycle by a
        write-back, and its beats are taken as the next phase's kernel set.
      - serious
      - After a withdrawal no new request goes to that lane for 16 cycles, and
        beats that start in that time belong to the withdrawn phase.
-     - vce_kernel_io guard; bench ``missing_phase`` withdraws requests but does not force the same-cycle collision
+     - The guard in vce_kernel_io. Bench ``missing_phase`` withdraws requests but does not force the same-cycle collision.
    * - S4
      - After a DSP reset an ADC that uses only phases 0 to 7 never lets the
        builder finish its first pass, so the table is never complete.

@@ -1,23 +1,64 @@
 Esraj-VCE integration notes
 ===========================
 
-These notes are for the chip team that places ``vce_top`` beside the lane
+``vce_top`` is a hard block of 452.088 x 198.99 um in ASAP7. Four copies of
+the lane partition ``vce_lane`` (100.44 um square, six ``fakeregfile_64x64``
+kernel macros each) stand in a row along the south edge, and the four
+``fakeram_256x128`` table macros and the top logic share the band above them.
+The block runs on ``dsp_clk`` at 1.0 GHz and on ``fab_clk`` at 500 MHz, and
+has one supply (VDD and VSS, 0.7 V typical), fed from bumps over the whole
+block. These notes are for the chip team that places it beside the lane
 equalizers and the sequence detectors. Ports and registers are in
 :doc:`interface`, the function in :doc:`specification`.
+
+The block is not signed off yet. Unless a row says otherwise, figures come
+from the lane run lane-final-4 and the top run top-final-1, both built from
+commit 40823e2 with the RTL frozen at commit 21f7222. Some come from the
+trial lane-final-5 and the top built on it, which are not adopted. The final
+build will be redone, so pin positions are given as ranges per group with the
+rule that places them. Open items are listed at the end.
 
 Clocks and resets
 -----------------
 
-- ``dsp_clk`` (1.0 GHz) and ``fab_clk`` (500 MHz) are asynchronous. The block
-  synchronizes everything that crosses between them, so no timing relation is
-  needed outside it.
-- Both resets may be asserted asynchronously. Each must be held low for at
-  least 32 ns. They may be asserted alone or together, in any order.
-- The sequence detector of each lane must be reset with ``dsp_rst_n``. A DSP
-  reset ends a running table stream without ``tbl_last``, and only a detector
-  that is reset at the same time discards the partial table.
-- Scan uses ``scan_en``, ``test_mode`` and 20 chains. In ``test_mode`` the
-  synchronized resets follow the reset ports, so the tester controls them.
+``dsp_clk`` and ``fab_clk`` are asynchronous. The block synchronizes
+everything that crosses between them, so no timing relation between the two
+is needed outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+   * - Reset assertion
+     - ``dsp_rst_n`` and ``fab_rst_n`` may be asserted asynchronously, alone
+       or together, in any order
+   * - Reset length
+     - each at least 32 ns low
+   * - Clocks during reset
+     - both clocks must run while either reset is low, because the flops
+       have synchronous resets and the 32 ns count cycles of both clocks
+   * - Reset release
+     - in any order, with no timing relation to either clock. Each release
+       passes a synchronizer on each clock inside the block
+   * - Sequence detectors
+     - reset with ``dsp_rst_n``
+   * - ``test_mode`` high
+     - the synchronized resets follow the reset ports, so the tester controls
+       them
+
+The 32 ns cover the longest chain that a reset must clear: the other
+domain's synchronizer, a handshake's receiving end and its acknowledge path
+back, then the clock-gate latch and the lane's registered reset. That chain
+takes 22 ns (see :doc:`specification`, Resets).
+
+A DSP reset ends a running table stream without ``tbl_last``. Only a detector
+that is reset at the same time discards the partial table, so each lane's
+sequence detector must be reset with ``dsp_rst_n``.
+
+The lanes leave reset one cycle after the top's DSP logic. While the DSP
+domain is in reset, ``STATUS[0]`` reads 1 and every access to a DSP-side
+register ends with ERROR.
 
 Bring-up sequence
 -----------------
@@ -25,7 +66,7 @@ Bring-up sequence
 The kernel macros and table macros are not cleared by any reset. After
 power-up:
 
-1. Release both resets.
+1. Release both resets, and wait until ``STATUS[0]`` reads 0.
 2. For each lane, keep ``LANE_CTL[N].adapt`` at 0 and load all 64 kernel sets
    (``NUM_COEFFS/4`` beats each) through ``KLD_DATA_LO``, ``KLD_DATA_HI`` and
    ``KLD_CMD``. Zero kernels are a valid start.
@@ -48,16 +89,520 @@ Table streams
 -------------
 
 A stream is 512 beats of 64 bits with ``tbl_valid``, ``tbl_ready`` and
-``tbl_last``, in the phase and pattern order of the specification. ``tbl_ready``
-may be held high or toggled. Every stream is one consistent table, built from
-kernels that were all captured after the last kernel load.
+``tbl_last``, in the phase and pattern order of the specification.
+``tbl_ready`` may be held high or toggled. Every stream is one consistent
+table, built from kernels that were all captured after the last kernel load.
 
 Port timing
 -----------
 
-The sample ports expect their data 450 ps after the clock at the block's
-registers, and the table-load outputs must be captured with 500 ps of output
-delay. The AHB-Lite port has 800 ps of input and 900 ps of output delay on
-``fab_clk``. The equalizer and the detectors exchange these ports without a
-retiming stage, so ``dsp_clk`` must reach them with the same insertion delay as
-the block (at most 595 ps from the ``dsp_clk`` port).
+The equalizer and the detectors exchange these ports with the block's
+registers directly, without a retiming stage. Every budget counts from the
+mean arrival of the port's clock at the block's registers. The minimum delay
+is 0 ps on every port, so an input may change as early as that arrival, and
+an output is held for no time after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Maximum input delay (ps)
+     - Maximum output delay (ps)
+   * - ``laneN_smp_*``
+     - ``dsp_clk``
+     - 450
+     -
+   * - ``laneN_tbl_ready``
+     - ``dsp_clk``
+     - 500
+     -
+   * - ``laneN_tbl_valid``, ``laneN_tbl_data``, ``laneN_tbl_last``
+     - ``dsp_clk``
+     -
+     - 500
+   * - ``ahb_*``
+     - ``fab_clk``
+     - 800
+     - 900
+   * - ``scan_in[18:0]``, ``scan_out[18:0]``, ``scan_en``, ``test_mode`` in mode ``func``
+     - ``dsp_clk``
+     - 300
+     - 300
+   * - ``scan_in[19]``, ``scan_out[19]`` in mode ``func``
+     - ``fab_clk``
+     - 600
+     - 600
+   * - ``scan_in``, ``scan_out`` in mode ``shift``
+     - either, at 10 ns
+     - 3000
+     - 3000
+
+The reset ports have no budget against a clock. Each is bounded to 1,000 ps
+from the port to the synchronizer stages, and has no hold check.
+
+The hand-off SDC (see Hand-off views) gives these budgets against the clock
+pin of one register whose arrival is the mean, with propagated clocks. That
+pin changes from build to build.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+For the ports to work without retiming, ``dsp_clk`` must reach the
+equalizer's and the detectors' port registers at the block's mean arrival.
+Across the block, the insertion delay from the ``dsp_clk`` port to every flop
+and macro must be at most 595 ps, and the skew within 100 ps. The flat figures
+below come from ``make clock-report`` on both netlists and SPEFs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS, TT, FF (ps)
+     - Limit
+     - top-final-1 on lane-final-4
+     - Top on the lane-final-5 trial
+   * - ``dsp_clk`` insertion, flat
+     - at most 595
+     - 409.7 to 579.3, 303.5 to 454.9, 240.8 to 385.9
+     - 410.3 to 518.1, 304.4 to 404.3, 241.8 to 338.5
+   * - ``dsp_clk`` skew, flat
+     - at most 100
+     - **169.6, 151.4, 145.0: missed**
+     - **107.8: missed**, 100.0, 96.8
+   * - ``dsp_clk`` mean arrival at the top's registers (the budgets' reference)
+     -
+     - 451.9 at SS, 267.8 at FF
+     - 438.6 at SS, 262.3 at FF
+   * - ``dsp_clk`` at the lanes' clock pins
+     -
+     - 228 to 238 at SS
+     - not reported
+   * - ``dsp_clk`` at the port registers alone (lane sample registers,
+       table-port output registers)
+     -
+     - **not reported by any run**
+     - **not reported by any run**
+   * - ``fab_clk`` insertion, flat
+     - no limit
+     - 156.6 to 176.2 at SS (skew 19.6)
+     - 155.7 to 171.1 at SS (skew 15.4)
+
+In top-final-1 the earliest sink is table macro 0, which is clocked 40 ps
+ahead of the registers by design, and the latest are lane registers. The trial
+removed that lead and put the lanes' macros deeper in their tree (see the
+lane-final-5 run record), and its latest sink is a table-port register of lane
+2.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.084 um M5 rectangle on the die edge, except
+``dsp_clk`` at the top (0.024 x 0.3 um). Neither level has pins on its east
+or west side. The pin placer orders the pins within each range by wire
+length, so groups that share a range interleave. The positions below were
+read from the final databases of top-final-1 and lane-final-4. The trials
+gave the same positions.
+
+Top
+~~~
+
+The origin is the south-west corner of the die. Lane ``N`` stands at
+x = 9.936 + 110.592 N, y = 7.29 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Rule
+     - x in top-final-1 (um)
+   * - ``dsp_clk``
+     - north
+     - the middle of the edge, placed alone
+     - 226.044
+   * - ``fab_clk``, ``dsp_rst_n``, ``fab_rst_n``
+     - north
+     - 200 um centred on the middle (126.044 to 326.044), at least 0.48 um
+       apart
+     - 229.692, 191.292, 206.172
+   * - ``ahb_*`` (97 pins)
+     - north
+     - as above
+     - 180.252 to 318.012
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (42 pins)
+     - north
+     - as above
+     - 126.492 to 325.692
+   * - ``laneN_smp_*`` (47 pins a lane), ``laneN_tbl_*`` (67 pins a lane)
+     - south
+     - in front of lane ``N``, from 2 um inside its west edge to 2 um inside
+       its east edge (11.936 + 110.592 N to 108.376 + 110.592 N), at least
+       0.48 um apart
+     - see the next table
+   * - ``VDD``
+     - M9 straps, full height
+     - 3.5 um wide, every 10 um
+     - 45 straps, the first from 5.044 to 8.544
+   * - ``VSS``
+     - M9 straps, full height
+     - 3.5 um wide, every 10 um, 5 um east of the VDD straps
+     - 44 straps, the first from 10.044 to 13.544
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - ``laneN_smp_*``, x in top-final-1 (um)
+     - ``laneN_tbl_*``, x in top-final-1 (um)
+   * - 0
+     - 13.212 to 94.812
+     - 68.892 to 107.772
+   * - 1
+     - 124.092 to 205.212
+     - 179.292 to 218.172
+   * - 2
+     - 241.212 to 317.532
+     - 233.532 to 279.612
+   * - 3
+     - 349.692 to 428.412
+     - 343.932 to 390.012
+
+The north pins lie at y = 198.906 to 198.99 um and the south pins at y = 0 to
+0.084 um. ``dsp_clk`` is placed before the other pins, and in top-final-1 its
+nearest neighbour is 0.192 um away. The M9 straps run from y = 1.071 to
+197.919 um. The top's abstract obstructs M1 to M9 over the whole block, so
+nothing can be routed over it.
+
+Lane abstract
+~~~~~~~~~~~~~
+
+The lane's origin is its south-west die corner, and its core is inset by
+1.08 um. Three kernel macros stand along the north core edge and three along
+the south edge, as a face-to-face pair and a single macro in each row. No pin
+is placed in front of a macro unit or its 1.08 um halo, which leaves three
+gaps on each edge. Pins are at least 0.192 um apart and at least 2 um from
+the corners. They are placed at the floorplan and again after the first
+global placement, so they move within their gaps from build to build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and gap (um)
+     - Rule
+     - Pins in lane-final-4 (x in um)
+   * - north, 2.0 to 17.056
+     - every port except ``smp_*`` and ``dsp_clk``
+     - ``kld_*``, ``ctl_adapt``, ``dsp_rst_n``, one ``kxp_data`` bit (2.028 to 17.004)
+   * - north, 49.976 to 64.872
+     - as above, and ``dsp_clk`` within 1 um of the centre of this gap, the
+       north gap nearest the middle
+     - ``dsp_clk`` at 58.284, ``kxp_*`` but two ``kxp_data`` bits,
+       ``upd_valid``, ``upd_hazard``, ``upd_saturated`` (50.028 to 64.812)
+   * - north, 83.384 to 98.44
+     - as above
+     - ``upd_error``, ``ctl_step``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``, one ``kxp_data`` bit (83.436 to 98.412)
+   * - south, 2.0 to 17.056
+     - ``smp_*`` only
+     - ``smp_phase``, ``smp_valid``, 24 ``smp_symbols`` bits (3.564 to 17.004)
+   * - south, 49.976 to 64.872
+     - as above
+     - six ``smp_sample`` bits (63.468 to 64.812)
+   * - south, 83.384 to 98.44
+     - as above
+     - eight ``smp_symbols`` bits, two ``smp_sample`` bits (83.436 to 85.164)
+
+North pins lie at y = 100.356 to 100.44 um and south pins at y = 0 to
+0.084 um. The supply pins are the lane's M6 straps, 0.288 um wide, running
+from x = 1.08 to 99.36 um: 19 VSS straps centred at y = 1.593 + 5.4 k and
+19 VDD straps at y = 1.977 + 5.4 k (k = 0 to 18). The abstract obstructs M1
+to M6, and the top reaches the lane from M7.
+
+Scan
+----
+
+Every flop is a scan flop except the asynchronous stages of the reset
+synchronizers. The chains are stitched by location after placement, and each
+stage inverts the shifted data, so a chain of odd length inverts from
+``scan_in`` to ``scan_out``. Lengths are from ``make scan-sim`` on the final
+netlists of lane-final-4 and top-final-1, which shifted a flush and a pattern
+through all 20 chains (18,988 scan flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Length (flops)
+     - ``scan_out`` against ``scan_in``
+   * - lane ``n`` chain ``j`` (0 to 15)
+     - ``scan_in[4n+j]``, ``scan_out[4n+j]``
+     - ``dsp_clk``
+     - 935 each
+     - inverted
+   * - 16, 17
+     - ``scan_in[16]``, ``scan_out[16]``, ``scan_in[17]``, ``scan_out[17]``
+     - ``dsp_clk``
+     - 1,259 each
+     - inverted
+   * - 18
+     - ``scan_in[18]``, ``scan_out[18]``
+     - ``dsp_clk``
+     - 1,260
+     - true
+   * - 19
+     - ``scan_in[19]``, ``scan_out[19]``
+     - ``fab_clk``
+     - 250
+     - true
+
+Shift runs at 100 MHz on both clocks (mode ``shift``, 10 ns), so the longest
+chain loads in 12.6 us. ``scan_en`` and ``test_mode`` are held at 1 for the
+whole shift, and ``test_mode`` for the whole test. ``scan_en`` is also the
+test enable of every clock gate. None of ``scan_en``, ``test_mode``,
+``scan_in`` and ``scan_out`` is registered inside the block. A register on
+``scan_en`` or ``test_mode`` outside the block must not sit on a chain
+either, because it would then be shifted itself (review finding R4).
+
+In mode ``shift`` the top has +238 ps of setup and +5 ps of hold
+(top-final-1), and the lane +4.97 ns and +1 ps (lane-final-4).
+
+The constraints define the modes ``func`` and ``shift`` only. The transition
+of ``scan_en`` at capture is timed in neither, because both hold it constant.
+
+Power and drop
+--------------
+
+Power is ``signoff``'s, at the typical corner (0.70 V), with the activity of
+the workload's sample run (``+test=workload`` between ``FIGURE
+virus_start_ns`` and ``virus_end_ns``, 48,639.5 to 51,141.8 ns). Every lane
+adapts on every cycle with full-scale error, the builder runs and the tables
+stream with ready held high. There is one supply, so the same current flows
+in VDD and VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+     - Basis
+   * - Four lanes
+     - 251.8
+     - 62.9 mW each, from the lane's own run (lane-final-4): kernel macros
+       42.1, sequential 7.2, combinational 7.8, clock 5.8
+   * - Table macros
+     - 21.4
+     - Liberty internal power (11.4 for the four) and the specified 2.5 mW
+       added to each
+   * - Top logic and clock tree
+     - 10.1
+     - Liberty
+   * - Block (top-final-1)
+     - 283.3
+     - 405 mA in each rail, 11.2 mA a bump on average
+   * - Block on the lane-final-5 trial
+     - 284.9
+     - lanes at 63.2 mW each
+
+These figures are estimates. The kernel macros count at their Liberty power
+(5.3 mW a macro) with the specified 1.5 mW added, 6.8 mW against the 1.5 mW
+given for analysis, so the macro current is 4.5 times the specified. The
+table macros likewise count at their Liberty power plus the specified 2.5 mW.
+The activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+Bumps
+~~~~~
+
+Each rail has bumps on a 50 um grid, and the VSS grid is offset from the VDD
+grid by 25 um in x and y. The sites are every 25 um, centred on the die, with
+every 16 um pad inside it. For this die that gives 18 columns from
+x = 13.544 um and 8 rows from y = 11.995 um. VDD takes the even columns of the
+even rows and VSS the odd columns of the odd rows, 36 bumps each.
+
+The analysis feeds each bump at eight source points on M9, four along each of
+two straps of the bump's net under the pad (x = bump ± 5 um, y = bump ± 2 um
+and ± 6 um), so 288 points a rail. ``scripts/bump_sources.py`` derives the
+points from the die outline, and ``flow/vce_top/pdn.tcl`` places the M9
+straps by the same rule. Note that in the built grid each M9 strap is centred
+1.75 um (half its width) west of bump ± 5 um, so every source point lies on
+the east edge of its strap, and the west strap under each pad sticks out of
+the pad by 0.5 um. This is open (see below).
+
+Drop
+~~~~
+
+The limit is 3% of the supply at 1.25 times the virus power, so 2.4% at the
+virus power. The lane has 0.5% of it, from its M6 pins to its cells, and the
+top 1.9%, from the bumps to the lane pins and the top's cells. The top's
+analysis takes each lane as one load at its own run's power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Power
+     - VDD
+     - VSS
+     - Limit
+   * - Lane
+     - lane-final-4
+     - 62.9 mW
+     - 0.423% (2.96 mV)
+     - 0.444% (3.11 mV)
+     - 0.5%
+   * - Lane
+     - lane-final-5 trial
+     - 63.2 mW
+     - 0.423%
+     - **0.555% (3.89 mV): missed**
+     - 0.5%
+   * - Top
+     - top-final-1
+     - 283.3 mW
+     - **3.59% (25.1 mV): missed**
+     - **2.58% (18.1 mV): missed**
+     - 1.9%
+   * - Top
+     - top on the lane-final-5 trial
+     - 284.9 mW
+     - **2.52% (17.6 mV): missed**
+     - **2.59% (18.2 mV): missed**
+     - 1.9%
+   * - Top at the floorplan (stand-in lane, stub netlist)
+     - top_floorplan_ir
+     - 190 mW (planning figures)
+     - 1.47% (10.27 mV)
+     - 1.69% (11.80 mV)
+     - 1.9%
+
+Added together, the worst figures of top-final-1 and lane-final-4 give 4.0% on
+VDD and 3.0% on VSS against 2.4%. No flat analysis of both levels was run.
+Every figure in this table is an estimate, for the reasons given under Power
+and drop.
+
+Macros and models
+-----------------
+
+The macros are the kit's fake memories. Their views are what timing and power
+rest on, and neither has a layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Views
+     - Simulation model
+   * - ``fakeregfile_64x64``
+     - kernel store, 64 words of 64 bits, one read and one write port
+     - 6 a lane, 24 in all
+     - platform LEF and one NLDM Liberty, typical only, used at every corner,
+       and no GDS
+     - ``sim/fakeregfile_64x64.v``, our own, which stops a simulation on a
+       read and a write of one word at one edge once both resets are done
+   * - ``fakeram_256x128``
+     - table store, 256 words of 128 bits, single port
+     - 4
+     - platform LEF and one NLDM Liberty, typical only, used at every corner,
+       and no GDS
+     - ``sim/fakeram_256x128.v``, our own
+
+Because the views are typical only, the macros' cell delays are derated by
+10% early and late, against 5% for the rest. In the lane the kernel macros'
+clock pins also carry 50 ps of hold uncertainty in place of 8 ps. Timing of
+paths through either macro is therefore an estimate, and so is every power
+and drop figure above.
+
+Hand-off views
+--------------
+
+``make LEVEL=vce_lane handoff`` and then ``make LEVEL=vce_top handoff`` write
+the views of each level into ``build/<level>/handoff``. The top is built on the
+lane's final views and its GDS. Each file is a copy of a stage output or is
+written from the final database ``8_final.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Written by
+   * - ``vce_top.gds``
+     - the top's layout with the lanes' GDS merged in, in which the table and
+       kernel macros stay empty cells
+     - stage ``finish``, in which KLayout streams ``final.def`` of
+       ``8_final.odb`` and merges the cells' and lanes' GDS
+       (``flow/common/merge_gds.py``)
+   * - ``vce_top.lef``
+     - abstract with the M5 signal pins, the M9 supply straps and obstructions
+       on M1 to M9
+     - stage ``views``, in its SS session, from ``8_final.odb``
+   * - ``vce_top_ss.lib``, ``vce_top_tt.lib``, ``vce_top_ff.lib``
+     - timing models of mode ``func``
+     - stage ``views``, one OpenROAD session a corner, from ``8_final.odb``
+       and its SPEF, with the SDC read without its driving cells
+   * - ``vce_top.v``
+     - netlist without fillers and taps
+     - stage ``finish``, from ``8_final.odb``
+   * - ``vce_top.spef``
+     - parasitics extracted with the platform's ``rcx_patterns.rules``
+     - stage ``finish``, in a session of its own, from ``8_final.odb``
+   * - ``vce_top.func.sdc``, ``vce_top.shift.sdc``
+     - each mode's constraints as the timer reads them on the final tree
+     - ``flow/common/handoff.tcl``, from ``8_final.odb`` and its SPEF
+   * - ``SHA256SUMS``
+     - checksums of the files above
+     - ``make handoff``
+
+The lane's hand-off holds the same files for ``vce_lane``. Each corner's
+Liberty is written in a session of its own, because with several corners
+loaded every view would get the slow corner's clock-to-output. The views
+leave out the driving cell, which would otherwise be counted into every arc.
+There is no Liberty view of mode ``shift``. The GDS has no layout for either
+macro, so the chip's own macro layouts must be merged in.
+
+Open items
+----------
+
+From ``signoff/pending`` and the README's Status, on top-final-1 and
+lane-final-4 unless noted:
+
+- ``vce_top`` gives SIGNOFF FAIL with 24 checks passed. The structure and
+  crossings failures were configuration gaps and now pass when run alone.
+- Static drop of the top: 3.59% on VDD and 2.58% on VSS against 1.9%. The VDD
+  peak lies in the first row above lane 1, whose rail falls on the lanes'
+  2.16 um grid keep-out and gets no via. On the trial the smaller keep-out
+  removed that peak (2.52%), and both rails now peak at the lanes, whose
+  current enters through the M7 straps over their pins.
+- Clock slew at TT: 79.6 ps against 60 ps on 52 of 4,036 clock pins in the
+  north band, in both modes. Smaller leaf clusters on the trial did not cure it
+  (138 ps).
+- Output slew at SS: 86 pins over 0.32 ns, worst 0.42 ns on the table-load
+  outputs, which drive the wire down the lane channel to the south edge. Port
+  buffers at the south edge on the trial moved the long wire to their inputs,
+  and the slew stayed as it was.
+- Port buffers: 92 ports (AHB inputs and table-load outputs) meet logic with no
+  buffer. The trial's port buffers pass this check.
+- Flat ``dsp_clk`` skew: 169.6 ps at SS against 100 ps. The trial brought it
+  to 107.8 ps at SS and 96.8 ps at FF, but its lane missed the drop at a macro
+  keep-out edge (0.555% on VSS), and it is not adopted.
+- Flat hold across the hierarchy: -117.8 ps at SS with the port budgets and
+  -78.6 ps register to register. The flat session clocks the lane register at
+  238 ps where the trunk and the lane tree give about 430 ps, which is not
+  explained, so these figures are not trusted either way.
+- Clock arrival at the port registers alone has not been reported by any run.
+- The M9 straps sit 1.75 um west of the positions that the bump rule gives,
+  and the source points of the drop analysis lie on the straps' edges.
+- The ECO stage's retry on DRT-1231 and the clean-environment ``make
+  signoff`` have not run on a failing case or end to end. The lane of
+  make-signoff-1 was not identical to lane-final-4, for a reason not yet known.
+- Seven mutants of the lane's own draw survive without a better test, three of
+  the top's are known misses, and review case S3 is not forced by any bench
+  run (see :doc:`verification`, Known misses).
+- Power and drop rest on the fake macros' Liberty power with the specified
+  power added, and timing on typical-only macro views, so they are estimates.
+- The top's logic is larger than planned (see :doc:`specification`, Size).

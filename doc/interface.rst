@@ -1,14 +1,14 @@
 Esraj-VCE interface
 ===================
 
-This is what can be seen at the ports and registers of ``vce_top`` and of the
-partition ``vce_lane``. Numbers, formats and the behaviour behind each port
-are in :doc:`specification`.
+These are the ports and registers of ``vce_top`` and of its partition
+``vce_lane``. Numbers, formats and the behaviour behind each port are given in
+:doc:`specification`.
 
 Top-level ports
 ---------------
 
-North edge:
+The ports on the north edge are:
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +119,8 @@ North edge:
      -
      - chain outputs, numbered as ``scan_in``
 
-South edge, in front of lane ``N`` (``N`` = 0 to 3), all on ``dsp_clk``:
+Each lane ``N`` (``N`` = 0 to 3) has the following ports on the south edge,
+in front of the lane, all on ``dsp_clk``:
 
 .. list-table::
    :header-rows: 1
@@ -190,8 +191,8 @@ The minimum input and output delay is 0 ps on every port.
 Partition ports
 ---------------
 
-Every functional port of ``vce_lane`` is registered inside it. The test ports
-are not.
+Every functional port of ``vce_lane`` is registered inside the lane, and the
+test ports are not.
 
 .. list-table::
    :header-rows: 1
@@ -306,27 +307,27 @@ are ignored on write.
      - ``LANE_CTL[N]``
      - RW
      - fabric
-     - [0] ``adapt``, [7:4] ``step``; reset 0
+     - [0] ``adapt``, [7:4] ``step``, reset value 0
    * - 0x020
      - ``KLD_DATA_LO``
      - RW
      - fabric
-     - load beat bits 31:0; reset 0
+     - load beat bits 31:0, reset value 0
    * - 0x024
      - ``KLD_DATA_HI``
      - RW
      - fabric
-     - load beat bits 63:32; reset 0
+     - load beat bits 63:32, reset value 0
    * - 0x028
      - ``KLD_CMD``
      - WO
      - DSP
-     - [1:0] lane, [13:8] phase, [19:16] slice; sends one load beat
+     - [1:0] lane, [13:8] phase, [19:16] slice. A write sends one load beat
    * - 0x030
      - ``XP_CMD``
      - WO
      - DSP
-     - [1:0] lane, [13:8] phase, [19:16] slice; starts a readback
+     - [1:0] lane, [13:8] phase, [19:16] slice. A write starts a readback
    * - 0x034
      - ``XP_STATUS``
      - RO
@@ -389,14 +390,15 @@ Transfers
 ERROR responses
 ~~~~~~~~~~~~~~~
 
-These end with the two-cycle ERROR response of AHB-Lite, and change nothing:
+The following transfers end with the two-cycle ERROR response of AHB-Lite and
+change nothing:
 
-- an address outside the map;
-- ``hsize`` other than 2, or ``haddr[1:0]`` not zero;
+- an address outside the map
+- ``hsize`` other than 2, or ``haddr[1:0]`` not zero
 - any access to a DSP-side register while the DSP domain is in reset, and an
-  access that was waiting when the DSP reset asserted;
-- a ``KLD_CMD`` write while ``LANE_CTL[lane].adapt`` is 1;
-- a ``KLD_CMD`` or ``XP_CMD`` write whose slice is ``NUM_COEFFS/4`` or more.
+  access that was waiting when the DSP reset was asserted
+- a ``KLD_CMD`` write while ``LANE_CTL[lane].adapt`` is 1
+- a ``KLD_CMD`` or ``XP_CMD`` write whose slice is ``NUM_COEFFS/4`` or more
 
 IDLE and BUSY transfers end OKAY with no wait state. ``SEQ`` is treated as
 ``NONSEQ``.
@@ -412,34 +414,34 @@ Where requests meet
      - Outcome
    * - Kernel macro word
      - sample read and update write-back
-     - never at one edge: a sample of a phase in flight is a hazard and reads nothing
+     - Never at one edge, because a sample whose phase is in flight is a hazard and reads nothing.
    * - Kernel macro word
      - load write and update write-back
-     - never: loads are taken only in IDLE, after DRAIN
+     - Never, because loads are taken only in IDLE, after DRAIN.
    * - Kernel macro word
      - export direct read and load write
-     - never at one edge: the lane issues no direct read at a load write, and the top sends one at a time
+     - Never at one edge. The lane issues no direct read at a load write, and the top serves loads and exports one at a time.
    * - Kernel macro
      - export capture and update write-back of the same phase
-     - the export carries the kernel set after that write-back
+     - The export carries the kernel set after that write-back.
    * - Lane path
      - control, load beats, export requests
-     - taken in issue order; a load beat waits for ``kld_ready``
+     - Taken in issue order. A load beat waits for ``kld_ready``.
    * - Export collector
      - builder export and software readback
-     - one at a time; a waiting readback goes before the builder's next request
+     - One at a time. A waiting readback goes before the builder's next request.
    * - Table macro
      - builder write and stream read
-     - the write goes first, the read waits one cycle
+     - The write goes first and the read waits one cycle.
    * - Table phase
      - builder write and a running stream
-     - the builder writes only phases that the stream has sent
+     - The builder writes only phases that the stream has sent.
    * - Command handshake
      - two AHB accesses needing the DSP side
-     - the second waits on the bus until the first is answered
+     - The second waits on the bus until the first is answered.
    * - Any DSP-side access
      - ``dsp_rst_n``
-     - ERROR (see above)
+     - ERROR, as listed above.
    * - Command handshake
      - ``fab_rst_n``
-     - the command not yet taken is dropped; the bus transfer ends with the reset
+     - The command not yet taken is dropped, and the bus transfer ends with the reset.

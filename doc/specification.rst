@@ -616,3 +616,161 @@ flop. Each lane has four chains and the top four (three on ``dsp_clk``, one on
 gates take ``scan_en`` as their test enable. ``scan_en``, ``test_mode``,
 ``scan_in`` and ``scan_out`` are not registered, because a register on them
 would itself be shifted (review finding R4).
+
+Size
+----
+
+The plan gave the block about 116,000 placed cells, with four lanes of about
+26,000 each, for which ``NUM_COEFFS`` = 24 was chosen (lane-sizing), and 12,000
+for the top's logic. With ``NUM_COEFFS`` = 24 the runs give the counts below.
+Placed counts are taken at the placement stage of each run, and final counts
+include the clock tree, hold buffers and repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan
+     - Synthesized
+     - Placed
+     - Final
+     - Run
+   * - ``vce_lane``
+     - about 26,000
+     - 23,082
+     - 23,565
+     - 27,801
+     - lane-final-4
+   * - ``vce_top``
+     - 12,000
+     - 21,501
+     - 21,318
+     - 25,679
+     - top-final-1
+   * - Block, four lanes and the top
+     - about 116,000
+     - 113,829
+     - 115,578
+     - 136,883
+     - lane-final-4, top-final-1
+
+At placement the block meets its plan, but the top holds almost twice its
+share and each lane about 2,400 cells less than its own. The clock tree and
+hold repair then add 21,305 cells, and the final block is 18% over the plan.
+The trial lane-final-5, with the lane's macro clock taps deeper, has 28,596
+cells a lane and 26,118 at the top, 140,502 in all.
+
+We correct the planned sizes to these figures, with no padding and no
+function removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed
+     - Final
+   * - ``vce_lane``
+     - about 23,600
+     - 27,800 to 28,600
+   * - ``vce_top``
+     - about 21,300
+     - 25,700 to 26,100
+   * - Block
+     - about 116,000
+     - 137,000 to 141,000
+
+``signoff`` counts the logic without buffers and ties, and its size check
+passes at both levels, with 22,422 cells a lane (lane-final-4), 20,000 at the
+top and 109,688 over all levels (top-final-1).
+
+Top logic
+~~~~~~~~~
+
+To find where the top's cells go, we assigned every cell of the synthesized
+netlist of top-final-1 to the registers and macro pins that it feeds. A cell
+that feeds several units counts in equal parts to each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Logic
+     - Cells
+     - Content
+   * - ``vce_table_builder``
+     - 1,073
+     - 7,748
+     - 8,821
+     - eight patterns a cycle, each summed in carry-save trees from the
+       window coefficients and their multiples by 3, 9 and 27, with pipeline
+       registers between the stages
+   * - ``vce_table_port``, four
+     - 1,680
+     - 3,209
+     - 4,889
+     - per lane, two 128-bit word slots, a 64-bit skid register and the
+       64-bit output register, which keep ``tbl_ready`` off the macro's read
+       path (top-place-3)
+   * - ``vce_status``
+     - 626
+     - 3,161
+     - 3,787
+     - sixteen saturating 32-bit counters with their adders, and the
+       snapshot for a read
+   * - ``vce_cdc`` and the DSP-side read
+     - 229
+     - 1,297
+     - 1,526
+     - held command and response data, and the read multiplexer in front of
+       the response register
+   * - ``vce_ahb_regs``
+     - 159
+     - 642
+     - 801
+     -
+   * - ``vce_kernel_io``, four
+     - 81
+     - 491
+     - 572
+     -
+   * - ``vce_export_collector``
+     - 213
+     - 310
+     - 523
+     -
+   * - Logic to ports only, table store selects, ties
+     - 2
+     - 580
+     - 582
+     -
+   * - Total
+     - 4,063
+     - 17,438
+     - 21,501
+     -
+
+The table builder, the table ports and the status counters account for
+17,500 of the 21,501 cells. Placement then replaced the 1,499 buffers of the
+synthesized netlist with its own. The final 25,679 cells of top-final-1 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - Synthesized logic without its buffers
+     - 15,939
+   * - Registers and clock gates
+     - 4,063
+   * - Hold buffers, about 2,100 of them on the shift paths (``QN`` to ``SI``)
+     - 3,490
+   * - Repair buffers from placement and routing
+     - 1,453
+   * - Clock tree buffers and dummy loads
+     - 690
+   * - Other buffers and ties
+     - 44
+
+Each lane grows the same way, from 23,565 cells at placement to 27,801 with
+3,353 hold buffers and about 880 clock tree cells (lane-final-4).
