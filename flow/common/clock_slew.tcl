@@ -38,7 +38,7 @@ proc repair_clock_slew {target} {
         incr swapped
         continue
       }
-      if {$size < 0 || [llength $loads] < 4} {
+      if {$size < 0 || [llength $loads] < 2} {
         incr left
         continue
       }
