@@ -321,8 +321,8 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 
 # DETAILED PLACEMENT
+# No optimize_mirroring, see flow/common/place.tcl
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 global_connect
