@@ -165,8 +165,12 @@ The M1 and M2 rails are only 0.018 um wide, so most of the drop builds up
 along them between M5 straps. A rail that ends at a macro keep-out is fed
 from one side, and gets the extra strap pair beside the keep-out. A regular
 pair that lies against the keep-out gets few vias to the rails, so the extra
-pair then goes just beyond it. The M6 pitch and offsets that the top lands
-on are given in ``flow/README.rst``.
+pair then goes just beyond it. The grid's keep-out round a macro is half the
+placement halo (0.54 um), so that the core's M5 straps run on over the rail
+of the first placed row beside the macro. With both at 1.08 um that rail had
+no via, and the first high-current cell there dropped 0.555% on VSS
+(lane-final-5). The M6 pitch and offsets that the top lands on are given in
+``flow/README.rst``.
 
 The lane's share of the static drop is 0.5% of the supply. At the first
 placement we checked it with every data net toggling at 0.1 a cycle

@@ -52,10 +52,11 @@ Cause
 -----
 
 ``optimize_mirroring`` settles such ties by the order in which it visits
-nets of equal HPWL. That order follows the session's memory layout (in the
-tool's source the net boxes are kept in a hash table on the net's address
-and sorted by HPWL alone), and the layout moves with the strings that the
-session allocates, such as the absolute paths of the checkout. We reran the
+nets of equal HPWL. We take that order to follow the session's memory
+layout, which moves with the strings that the session allocates, such as
+the absolute paths of the checkout. The installed tool's source was not
+read, so this mechanism is not checked; the runs below show only that the
+path length decides the tie. We reran the
 placement stage from the clean checkout's ``4_scan.odb`` and stamps, at 8
 threads, in two further checkouts of the same commit whose absolute paths
 have 22 and 25 characters (the clean checkout's path also has 25):
