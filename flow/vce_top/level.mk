@@ -67,3 +67,9 @@ table-pins:
 # macros ship no GDS and stay empty cells in the stream.
 MACRO_GDS = $(CURDIR)/build/vce_lane/final.gds
 GDS_ALLOW_EMPTY = fakeram_256x128 fakeregfile_64x64
+
+# PICTURES
+# The lane's cells are drawn into each lane instance from the lane's own
+# picture of its final database (make LEVEL=vce_lane image CHECKPOINT=8_final.odb).
+BLOCK_SHAPES = vce_lane=$(CURDIR)/build/vce_lane/images/8_final.shapes
+export BLOCK_SHAPES
