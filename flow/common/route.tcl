@@ -18,17 +18,21 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # REPAIR AFTER GLOBAL ROUTE
-# Only when the routed estimate misses, since every move reroutes its nets.
-# The rerouted nets can miss again, so up to three rounds are run.
+# Only when the routed estimate comes within 5 ps of its margin, since every
+# move reroutes its nets. The rerouted nets can miss again, so up to three
+# rounds are run. The margins cover the difference between the global-route
+# estimate and extracted wires, which was 10 to 15 ps at the top.
+set setup_margin $::env(ROUTE_SETUP_MARGIN)
+set hold_margin [expr {$::env(HOLD_FLOOR) + $::env(ROUTE_HOLD_MARGIN)}]
 for {set round 1} {$round <= 3} {incr round} {
   set metrics [slack_metrics]
-  set setup_miss [expr {min([dict get $metrics setup_wns_ss], [dict get $metrics setup_wns_ff]) < 0}]
-  set hold_miss [expr {min([dict get $metrics hold_wns_ss], [dict get $metrics hold_wns_ff]) < $::env(HOLD_FLOOR)}]
+  set setup_miss [expr {min([dict get $metrics setup_wns_ss], [dict get $metrics setup_wns_ff]) < $setup_margin - 5}]
+  set hold_miss [expr {min([dict get $metrics hold_wns_ss], [dict get $metrics hold_wns_ff]) < $hold_margin - 5}]
   if {!$setup_miss && !$hold_miss} break
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_timing -hold -hold_margin [expr {$::env(HOLD_FLOOR) + 5}]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
   estimate_parasitics -global_routing

@@ -57,6 +57,12 @@ TABLE_CLOCK_LEAD = 0
 export LANE_CLOCK_TARGET TABLE_CLOCK_LEAD
 
 # ROUTING
+# Extracted timing came out 10 to 15 ps worse than the global-route estimate
+# (setup -5.2 ps at SS, hold -9.2 ps at FF after repair to 5 ps), and every
+# ECO on the routed top has met DRT-1231. The repair after global routing
+# therefore aims at 20 ps, so that the ECO stage has nothing to do.
+ROUTE_SETUP_MARGIN = 20
+ROUTE_HOLD_MARGIN = 20
 # Every table macro pin must be reached: a guide of its net on M4 or M5 and a routed wire.
 .PHONY: table-pins
 table-pins:
