@@ -58,12 +58,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-# New and resized cells keep a site free on each side. Packed tight against
-# routed neighbours, the hold buffers of make-signoff-1's ECO left 93 shorts
-# on M2 at their pins, which no reroute removed.
-set_placement_padding -global -left 1 -right 1
 detailed_placement
-set_placement_padding -global -left 0 -right 0
 foreach inst $locked { $inst setPlacementStatus PLACED }
 foreach inst [$block getInsts] {
   set name [$inst getName]
