@@ -38,7 +38,9 @@ proc repair_clock_slew {target} {
         incr swapped
         continue
       }
-      if {$size < 0 || [llength $loads] < 2} {
+      # A trunk to hardened blocks is matched by its placement, so it is
+      # only sized.
+      if {$size < 0 || [llength $loads] < 2 || [string match clkbuf_lane* [$inst getName]]} {
         incr left
         continue
       }

@@ -216,6 +216,35 @@ foreach iterm $table_pins {
   puts "[[$iterm getInst] getName] clocked from [[lindex $best 1] getName] through clkbuf_macro_$index"
   incr index
 }
+
+# OUTPUT STAGE FLAGS
+# The ungated registers of each table port's output stage (valid, last and
+# the skid flags) stand in the strip below the lane, four of them, and the
+# tree reached them over the channel 60 to 170 ps after the other registers
+# (479 to 583 ps at SS). They get a tap of their own beside them, fed from
+# the net that clocks the stage's clock gate, and are delayed below with the
+# table macros.
+foreach number {0 1 2 3} {
+  set gate [$block findInst u_table_port${number}.u_out_gate.u_icg]
+  if {$gate eq "NULL"} { error "no output clock gate in u_table_port$number" }
+  set source [[$gate findITerm CLK] getNet]
+  set flags {}
+  foreach name [list lane${number}_tbl_valid_reg lane${number}_tbl_last_reg \
+      u_table_port${number}.skid_valid_reg u_table_port${number}.skid_last_reg] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "no register $name" }
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    lappend flags $clock_pin
+  }
+  lassign [centre [lindex $flags 0]] x y
+  set net [add_buffer clkbuf_macro_$index $clock_cell $source $x $y]
+  foreach clock_pin $flags { $clock_pin connect $net }
+  lappend table_buffers [[$block findInst clkbuf_macro_$index] findITerm A]
+  lappend table_pins [lindex $flags 0]
+  puts "output stage flags of lane $number clocked from [$source getName] through clkbuf_macro_$index"
+  incr index
+}
 detailed_placement
 source $::env(FLOW_DIR)/common/clock_slew.tcl
 repair_clock_slew $::env(CLOCK_SLEW_TARGET)
