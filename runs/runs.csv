@@ -21,3 +21,4 @@ lane-final-4,vce_lane,24,final,43.2,0.0,1.2,0.0,0,0,27801,3674.9,53.3,12.1,63d74
 top-final-1,vce_top,24,final,13.8,0.0,2.4,0.0,0,0,25679,3544.8,56.2,9.8,ecbe0a803db2f3fc,lane views of lane-final-4; lane trunk at 230 ps; reset port delays without reference pin
 lane-final-5,vce_lane,24,final,35.4,0.0,5.0,0.0,0,0,28596,,53.9,,63d74c283ee5c235,trial: macro taps three levels down (CTS_MACRO_DEPTH 3); not adopted, VSS drop 0.555% (runs/lane-final-5.rst)
 lane-final-6,vce_lane,24,final,46.1,0.0,15.0,0.0,0,0,31123,3921.7,55.8,10.8,63d74c283ee5c235,"trial: slew repair and macro clock delay on a placement with mirroring; signoff PASS, own clock slew 6 pins over 60 ps at SS"
+top-final-2,vce_top,24,eco,-1.8,-3.3,-2.5,-2.5,0,139,26188,3623.7,56.3,9.5,62c6e2384b44b930,"validation of the output stage, tree-cell moves, slew repair and grid; ECO met DRT-1231, full reroute left 139 violations (runs/top-final-2.rst)"
