@@ -402,42 +402,62 @@ Clock tree, routing and sign-off
 --------------------------------
 
 The tree builder puts the 51 stage clock gates on a branch of their own and
-balances it against the free flops with 20 delay buffers. The macros' clock
+balances it against the free flops with delay buffers. The macros' clock
 pins are taken off the net first and hung on a buffer of their own beside
-each macro, two tree levels below the root, so that each macro is clocked
-ahead of its registers. Hold repair after the tree added 3,163 buffers, most
-of them on the input ports (a minimum budget of -20 ps against entry
-registers clocked up to 250 ps late) and on the shift paths. Clock nets route
-on M4 to M6, as the tree was estimated. Figures of lane-final-4:
+each macro, three tree levels below the root. Two more steps follow the
+tree (``flow/common/cts.tcl``):
+
+- Tree buffers whose loads see more than 50 ps at SS on the placement
+  estimate are sized up, and split where the largest buffer is still too
+  slow. The tree builder sizes for the Liberty limit, which left 103 clock
+  pins over 60 ps at SS, 168 ps at the macro taps.
+- Sized up, the macro taps clocked the macros 50 ps ahead of the earliest
+  register, which doubled the lane's clock spread. Delay buffers in front of
+  each tap bring its macro to that register.
+
+Hold is repaired with a margin of 15 ps after the tree, and the route and
+ECO stages repair it whenever it is below 10 ps at FF (``HOLD_FLOOR``),
+because flat timing at the top reads hold inside a lane a few ps worse than
+the lane alone. Clock nets route on M4 to M6, as the tree was estimated.
+Figures of lane-final-7:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - SS
+     - TT
      - FF
-   * - Mean insertion at the registers (``reports/final_clock.rpt``)
-     - 221.8 ps
-     - 130.9 ps
    * - Spread over registers and macro clock pins (``make clock-report``)
-     - 172.4 to 263.5 ps
-     - 91.5 to 156.9 ps
+     - 223.2 to 267.3 ps
+     - 163.2 to 199.7 ps
+     - 129.1 to 162.0 ps
+   * - Worst clock-tree pin slew, pins over 60 ps
+     - 68.0 ps, 6
+     - 48.4 ps, 0
+     - 39.9 ps, 0
    * - Setup and hold WNS (``signoff``)
-     - +43 ps, +17 ps
-     - +269 ps, +1 ps
+     - +41.5 ps, +33.0 ps
+     - 
+     - +265 ps, +9.3 ps
    * - Cells, utilization
-     - 27,801, 53.3%
+     - 31,075, 55.8%
+     -
      -
 
-``signoff run signoff/vce_lane.toml`` gives SIGNOFF PASS on this database.
+``signoff run signoff/vce_lane.toml`` gives SIGNOFF PASS on this database
+(runs/lane-final-7.rst).
 
 Not yet done
 ------------
 
 - The slices' registers are not fenced to their channel mouths: the placer
   keeps them near their macros, and timing met without guidance.
-- Hold at FF is met by 1 ps. The flat timing of the top judges it with the
-  top's wires on the lane ports.
+- Hold at FF is +9.3 ps, 0.7 ps short of the 10 ps floor. The flat timing
+  of the top judges it with the top's clock driver on the lane's pin.
+- Six macro tap outputs read 61.6 to 68.0 ps of slew at SS after routing,
+  over 60 ps. The slew repair saw them under its 50 ps target on the
+  placement estimate.
 - Shift-mode timing in the flow misses the registers behind clock gates,
   because OpenSTA passes no clock edge through a gate whose ``SE`` is held
   at 1, so the flow lists them and does not judge them. ``signoff`` times

@@ -283,24 +283,98 @@ fast corner in the function mode. After global routing every table macro
 pin must have a guide of its net on M4 or M5 and a routed wire, which
 ``flow/vce_top/route_check.tcl`` checks (``make LEVEL=vce_top table-pins``).
 
-``flow/vce_top/cts.tcl`` builds the tree. The lanes' and table macros' clock
-pins are taken off the net first. The lanes get a trunk of their own from
-the port: a root buffer, a splitter above the lanes and one branch buffer for
-each pair of lanes, placed symmetrically about the port, with delay buffers
-after the port until the lane pins reach ``LANE_CLOCK_TARGET`` (230 ps at
-SS). The register tree is then delayed to the lane pins plus the lane's own
-insertion, read from ``max_clock_tree_path`` of the lane's SS view, and each
-table macro gets a buffer of its own, clocked ``TABLE_CLOCK_LEAD`` (40 ps)
-ahead of the registers.
+Output stage
+~~~~~~~~~~~~
 
-In top-final-1 the lane pins came out at 228 to 238 ps and the register mean
-at 467 ps (SS, estimated wires). Routing ended with no overflow and no
-violation, and 1,068 of 1,068 table macro pins were reached. Setup and hold
-are met at the top's own level (+13 ps and +5 ps in ``signoff``). Across the
-hierarchy the flat skew is 170 ps at SS, against 100 ps: the table macros
-and the lanes' macros are clocked ahead on purpose, and the latest lane
-registers arrive at 579 ps. Both leads need to shrink, inside the lane as
-well as at the top (runs/top-final-1.rst).
+Each table port ends in an output register and a skid register for each of
+the 64 data bits, two clock gates and four flags (valid, last and the skid
+flags). ``flow/vce_top/output_stage.tcl`` places these 134 cells of each lane
+in the strip below the lane before global placement, each data bit under its
+own pin, and holds them there until detailed placement. The word slots stay
+beside the table macro, so the channel run is a register-to-register path
+that repair can buffer, and ``tbl_ready`` reaches only cells in the strip.
+With the stage in the north band, the outputs were driven down the channel
+and missed the 0.32 ns slew limit on 86 pins (top-final-1). Every port gets
+a buffer of its own (``buffer_ports``).
+
+Clock tree
+~~~~~~~~~~
+
+``flow/vce_top/cts.tcl`` builds the tree in these steps:
+
+#. The lanes' and table macros' clock pins are taken off the net, and the
+   tree builder builds the register tree with clusters of 20 sinks within
+   30 um.
+#. Each tree buffer and clock gate moves to its loads' centroid, leaves
+   first, or to its nearest load where the centroid lies on a macro. The
+   word slots of a table port lie on both sides of its macro, and branch
+   buffers legalized across the macro had given 138 ps of slew at TT on the
+   far sinks (top-final-1).
+#. The lanes get a trunk of their own: a root buffer, a splitter above the
+   lanes and one branch buffer for each pair of lanes, placed
+   symmetrically about the port.
+#. Each table macro, and the four flags of each output stage, get a tap
+   beside their clock pins. The flags were clocked 60 to 170 ps after the
+   other registers when the tree reached them over the channel
+   (top-final-2).
+#. Tree buffers whose loads see more than 50 ps at SS are sized up, and
+   split where the largest is still too slow. The trunk is only sized.
+#. Delay buffers after the port bring the lane pins to ``LANE_CLOCK_TARGET``
+   (200 ps at SS), the register tree to that plus the lane's own insertion
+   (``max_clock_tree_path`` of the lane's SS view), and each tap to the
+   registers' mean.
+
+The targets come from the lane's tree. The lane's registers and macros are
+clocked 223 to 267 ps after its pin at SS (lane-final-7), and its view gives
+221 ps, so with the lane pins at 200 ps the lanes' sinks lie at about 420
+to 470 ps, around the top's register mean.
+
+The repair after global routing aims at 20 ps of setup and hold at the top
+(``ROUTE_SETUP_MARGIN``, ``ROUTE_HOLD_MARGIN``), because extracted timing
+came out 10 to 15 ps worse than the estimate, and every ECO on the routed
+top met DRT-1231 (top-final-2).
+
+Flat timing
+-----------
+
+``make LEVEL=vce_top flat-timing`` times the top with the four lanes in
+place, as one netlist, in sta, in one session for each mode and corner. It
+reads the corner's Liberty, the top's netlist and the lane's, links
+``vce_top``, reads the top's SPEF and the lane's SPEF under each of
+``u_lane0`` to ``u_lane3`` (``read_spef -path``), and then the mode's SDC
+with the tree taken as built. The files are those that ``signoff`` exported
+and timed for each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist
+     - Parasitics
+   * - ``vce_top``
+     - ``build/signoff/vce_top/layout/final.v``
+     - ``build/signoff/vce_top/parasitics/<CORNER>.spef``
+   * - ``vce_lane``, under each lane instance
+     - ``build/signoff/vce_lane/layout/final.v``
+     - ``build/signoff/vce_lane/parasitics/<CORNER>.spef``
+
+A session must load one corner only. With several corners defined, each
+``read_spef -corner`` replaces the corner's parasitics, so only the last file
+read counts. The first flat runs were timed that way: only ``u_lane3`` had
+wires, which clocked ``u_lane2/kxp_data[33]_reg`` some 200 ps early and gave
+the hold miss of -78.6 ps of top-final-1.
+
+A session fails when a file is missing, a lane instance has no SPEF, a cell
+has no Liberty view, a net with a load is left without parasitics, a
+register has no clock arrival, an endpoint is unconstrained, sta prints a
+warning, or a report can't be parsed. In shift, OpenSTA passes no clock
+through a clock gate whose SE is held at 1, so the check holds ``scan_en``
+at the scan flops' SE pins instead of its port. The port budgets count from
+the register nearest the mean clock arrival, which in the flat session
+includes the lanes' registers, so they differ from those of the top's own
+sign-off. The top's clock report reads the same files, and
+``make LEVEL=vce_top flat-clock-agreement`` fails when the two scripts
+disagree on the clock arrival at the pins in ``FLAT_SPOT_PINS``.
 
 Open items
 ----------
