@@ -159,7 +159,7 @@ Findings
      - serious
      - After a withdrawal no new request goes to that lane for 16 cycles, and
        beats that start in that time belong to the withdrawn phase.
-     - The guard in vce_kernel_io. Bench ``missing_phase`` withdraws requests but does not force the same-cycle collision.
+     - The guard in vce_kernel_io. Bench ``collide`` (RTL only) lands a write-back one cycle before, in, and one and two cycles after the withdrawal edge, and checks the readback in each case.
    * - S4
      - After a DSP reset an ADC that uses only phases 0 to 7 never lets the
        builder finish its first pass, so the table is never complete.
