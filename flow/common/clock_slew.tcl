@@ -38,9 +38,12 @@ proc repair_clock_slew {target} {
         incr swapped
         continue
       }
-      # A trunk to hardened blocks is matched by its placement, so it is
-      # only sized.
-      if {$size < 0 || [llength $loads] < 2 || [string match clkbuf_lane* [$inst getName]]} {
+      # A trunk to hardened blocks is matched by its placement, and a delay
+      # chain by its length, so both are only sized. A split on the tree
+      # builder's delay chain at the top put a clone 70 um off the chain.
+      set name [$inst getName]
+      if {$size < 0 || [llength $loads] < 2 || [string match clkbuf_lane* $name] ||
+          [string match delaybuf_* $name] || [string match clkbuf_regs_delay_* $name]} {
         incr left
         continue
       }

@@ -36,7 +36,6 @@ foreach size $::env(CTS_BUFFERS) { lappend clock_buffers BUF${size}_$::env(PRIMA
 clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none
-repair_clock_nets
 set_propagated_clock [all_clocks]
 
 proc microns {value} { expr {double($value) / $::dbu} }
@@ -110,6 +109,9 @@ foreach entry [lsort -integer -index 0 $tree_cells] {
 }
 detailed_placement
 puts "tree cells moved to their loads: $moved of [llength $tree_cells]"
+
+# Long clock wires are buffered once the tree cells stand where they stay.
+repair_clock_nets
 
 proc add_buffer {name master input x y} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
@@ -217,33 +219,78 @@ foreach iterm $table_pins {
   incr index
 }
 
-# OUTPUT STAGE FLAGS
-# The ungated registers of each table port's output stage (valid, last and
-# the skid flags) stand in the strip below the lane, four of them, and the
-# tree reached them over the channel 60 to 170 ps after the other registers
-# (479 to 583 ps at SS). They get a tap of their own beside them, fed from
-# the net that clocks the stage's clock gate, and are delayed below with the
-# table macros.
+# STRIP BELOW THE LANES
+# The output stages stand in the strip below the lanes, and the placer
+# pulls some of the table ports' control registers there too (running,
+# requested). The tree reached them over the channel, 60 to 170 ps after
+# the other registers (top-final-2, make-signoff-2). Each lane's strip gets
+# two taps beside its cells, fed from the net that clocked the output
+# stage's clock gate: one for the registers clocked straight from the tree,
+# delayed below to the register mean, and one for the clock gates, delayed
+# until a register behind them reaches it.
+proc gated {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set master [[$driver getInst] getMaster]
+    if {[string match ICG* [$master getName]]} { return 1 }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
+proc register_behind {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "CLK"} { return $iterm }
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { set next [$output getNet] }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  error "no register behind [$gate getName]"
+}
+
+set lane_bottom [[[$block findInst u_lane0] getBBox] yMin]
 foreach number {0 1 2 3} {
+  set lane [[$block findInst u_lane$number] getBBox]
   set gate [$block findInst u_table_port${number}.u_out_gate.u_icg]
   if {$gate eq "NULL"} { error "no output clock gate in u_table_port$number" }
   set source [[$gate findITerm CLK] getNet]
-  set flags {}
-  foreach name [list lane${number}_tbl_valid_reg lane${number}_tbl_last_reg \
-      u_table_port${number}.skid_valid_reg u_table_port${number}.skid_last_reg] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "no register $name" }
+  set registers {}
+  set gates {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y >= $lane_bottom || $x < [$lane xMin] - [dbu 5.0] || $x > [$lane xMax] + [dbu 5.0]} continue
     set clock_pin [$inst findITerm CLK]
-    $clock_pin disconnect
-    lappend flags $clock_pin
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    if {[[$clock_pin getNet] getSigType] ne "CLOCK" || [gated [$clock_pin getNet]]} continue
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $clock_pin
+    } else {
+      lappend registers $clock_pin
+    }
   }
-  lassign [centre [lindex $flags 0]] x y
-  set net [add_buffer clkbuf_macro_$index $clock_cell $source $x $y]
-  foreach clock_pin $flags { $clock_pin connect $net }
-  lappend table_buffers [[$block findInst clkbuf_macro_$index] findITerm A]
-  lappend table_pins [lindex $flags 0]
-  puts "output stage flags of lane $number clocked from [$source getName] through clkbuf_macro_$index"
-  incr index
+  foreach group [list $registers $gates] kind {registers gates} {
+    if {![llength $group]} continue
+    set pin [lindex $group 0]
+    if {$kind eq "gates"} { set pin [register_behind [$pin getInst]] }
+    foreach clock_pin $group { $clock_pin disconnect }
+    lassign [centre [lindex $group 0]] x y
+    set net [add_buffer clkbuf_macro_$index $clock_cell $source $x $y]
+    foreach clock_pin $group { $clock_pin connect $net }
+    lappend table_buffers [[$block findInst clkbuf_macro_$index] findITerm A]
+    lappend table_pins $pin
+    puts "strip of lane $number: [llength $group] $kind clocked from [$source getName] through clkbuf_macro_$index"
+    incr index
+  }
 }
 detailed_placement
 source $::env(FLOW_DIR)/common/clock_slew.tcl
