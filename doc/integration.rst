@@ -11,12 +11,11 @@ block. These notes are for the chip team that places it beside the lane
 equalizers and the sequence detectors. Ports and registers are in
 :doc:`interface`, the function in :doc:`specification`.
 
-The block is not signed off yet. Unless a row says otherwise, figures come
-from the lane run lane-final-4 and the top run top-final-1, both built from
-commit 40823e2 with the RTL frozen at commit 21f7222. Some come from the
-trial lane-final-5 and the top built on it, which are not adopted. The final
-build will be redone, so pin positions are given as ranges per group with the
-rule that places them. Open items are listed at the end.
+The block is not signed off. Unless a row says otherwise, figures come from
+make-signoff-2, a ``make signoff`` from a clean checkout (lane lane-final-7,
+top top-final-3, commits 81b61cf to 9a4b0b9), with the RTL frozen at commit
+21f7222. Pin positions are given as ranges per group, with the rule that
+places them. Open items are listed at the end.
 
 Clocks and resets
 -----------------
@@ -159,39 +158,31 @@ below come from ``make clock-report`` on both netlists and SPEFs.
 
    * - Figure at SS, TT, FF (ps)
      - Limit
-     - top-final-1 on lane-final-4
-     - Top on the lane-final-5 trial
+     - make-signoff-2
    * - ``dsp_clk`` insertion, flat
      - at most 595
-     - 409.7 to 579.3, 303.5 to 454.9, 240.8 to 385.9
-     - 410.3 to 518.1, 304.4 to 404.3, 241.8 to 338.5
+     - 338.2 to 545.1, 258.6 to 420.4, 213.7 to 349.6
    * - ``dsp_clk`` skew, flat
      - at most 100
-     - **169.6, 151.4, 145.0: missed**
-     - **107.8: missed**, 100.0, 96.8
+     - **206.9, 161.8, 135.9: missed**
    * - ``dsp_clk`` mean arrival at the top's registers (the budgets' reference)
      -
-     - 451.9 at SS, 267.8 at FF
-     - 438.6 at SS, 262.3 at FF
+     - 396.0 at SS, 248.1 at FF (``reports/final_clock.rpt``)
+   * - ``dsp_clk`` at the top's port registers
+     - within 50 of their mean
+     - mean 396 at SS, **98.8 of skew: missed**
+   * - ``dsp_clk`` at the lane's port registers, from its pin
+     - within 50 of their mean
+     - mean 225.8 at SS, 14.0 of skew
    * - ``dsp_clk`` at the lanes' clock pins
      -
-     - 228 to 238 at SS
-     - not reported
-   * - ``dsp_clk`` at the port registers alone (lane sample registers,
-       table-port output registers)
-     -
-     - **not reported by any run**
-     - **not reported by any run**
-   * - ``fab_clk`` insertion, flat
-     - no limit
-     - 156.6 to 176.2 at SS (skew 19.6)
-     - 155.7 to 171.1 at SS (skew 15.4)
+     - 202 at SS (tree stage estimate)
 
-In top-final-1 the earliest sink is table macro 0, which is clocked 40 ps
-ahead of the registers by design, and the latest are lane registers. The trial
-removed that lead and put the lanes' macros deeper in their tree (see the
-lane-final-5 run record), and its latest sink is a table-port register of lane
-2.
+The port registers' figures are ``signoff``'s port skew items. The lanes'
+sinks lie at about 425 to 470 ps at SS, and the top's registers spread from
+315 to 510 ps: the output stages' registers behind their clock gates come
+early and a few control registers of the table ports late
+(runs/make-signoff-2.rst).
 
 Pins
 ----
@@ -388,22 +379,16 @@ in VDD and VSS.
      - Power (mW)
      - Basis
    * - Four lanes
-     - 251.8
-     - 62.9 mW each, from the lane's own run (lane-final-4): kernel macros
-       42.1, sequential 7.2, combinational 7.8, clock 5.8
-   * - Table macros
-     - 21.4
-     - Liberty internal power (11.4 for the four) and the specified 2.5 mW
-       added to each
-   * - Top logic and clock tree
-     - 10.1
-     - Liberty
-   * - Block (top-final-1)
-     - 283.3
-     - 405 mA in each rail, 11.2 mA a bump on average
-   * - Block on the lane-final-5 trial
-     - 284.9
-     - lanes at 63.2 mW each
+     - 256.3
+     - 64.1 mW each, from the lane's own run (lane-final-7), 42.1 mW of it
+       kernel macros
+   * - Table macros and top logic
+     - 32.2
+     - the top's own run, Liberty, with the specified 2.5 mW added to each
+       table macro
+   * - Block (top-final-3)
+     - 288.5
+     - 412 mA in each rail, 11.5 mA a bump on average
 
 These figures are estimates. The kernel macros count at their Liberty power
 (5.3 mW a macro) with the specified 1.5 mW added, 6.8 mW against the 1.5 mW
@@ -421,14 +406,11 @@ every 16 um pad inside it. For this die that gives 18 columns from
 x = 13.544 um and 8 rows from y = 11.995 um. VDD takes the even columns of the
 even rows and VSS the odd columns of the odd rows, 36 bumps each.
 
-The analysis feeds each bump at eight source points on M9, four along each of
-two straps of the bump's net under the pad (x = bump ± 5 um, y = bump ± 2 um
-and ± 6 um), so 288 points a rail. ``scripts/bump_sources.py`` derives the
-points from the die outline, and ``flow/vce_top/pdn.tcl`` places the M9
-straps by the same rule. Note that in the built grid each M9 strap is centred
-1.75 um (half its width) west of bump ± 5 um, so every source point lies on
-the east edge of its strap, and the west strap under each pad sticks out of
-the pad by 0.5 um. This is open (see below).
+The analysis feeds each bump at 16 source points on M9, eight along each of
+two straps of the bump's net under the pad (x = bump ± 5 um, y = bump ± 1, 3,
+5 and 7 um), so 576 points a rail. ``scripts/bump_sources.py`` derives the
+points from the die outline, and ``flow/vce_top/pdn.tcl`` centres the M9
+straps by the same rule.
 
 Drop
 ~~~~
@@ -448,38 +430,23 @@ analysis takes each lane as one load at its own run's power.
      - VSS
      - Limit
    * - Lane
-     - lane-final-4
-     - 62.9 mW
+     - lane-final-7
+     - 64.1 mW
      - 0.423% (2.96 mV)
-     - 0.444% (3.11 mV)
-     - 0.5%
-   * - Lane
-     - lane-final-5 trial
-     - 63.2 mW
-     - 0.423%
-     - **0.555% (3.89 mV): missed**
+     - 0.397% (2.78 mV)
      - 0.5%
    * - Top
-     - top-final-1
-     - 283.3 mW
-     - **3.59% (25.1 mV): missed**
-     - **2.58% (18.1 mV): missed**
-     - 1.9%
-   * - Top
-     - top on the lane-final-5 trial
-     - 284.9 mW
-     - **2.52% (17.6 mV): missed**
-     - **2.59% (18.2 mV): missed**
-     - 1.9%
-   * - Top at the floorplan (stand-in lane, stub netlist)
-     - top_floorplan_ir
-     - 190 mW (planning figures)
-     - 1.47% (10.27 mV)
-     - 1.69% (11.80 mV)
+     - top-final-3
+     - 288.5 mW
+     - 1.781% (12.46 mV)
+     - 1.657% (11.60 mV)
      - 1.9%
 
-Added together, the worst figures of top-final-1 and lane-final-4 give 4.0% on
-VDD and 3.0% on VSS against 2.4%. No flat analysis of both levels was run.
+Added together, the worst figures give 2.20% on VDD and 2.05% on VSS against
+2.4% at the virus power (2.75% and 2.57% at 1.25 times it, against 3%). No
+flat analysis of both levels was run. The top's analysis takes each lane's
+current in at the middle of its M6 pins, which puts the top's worst points
+at the lanes' middles (doc/physical_top.rst).
 Every figure in this table is an estimate, for the reasons given under Power
 and drop.
 
@@ -568,41 +535,26 @@ macro, so the chip's own macro layouts must be merged in.
 Open items
 ----------
 
-From ``signoff/pending`` and the README's Status, on top-final-1 and
-lane-final-4 unless noted:
+From ``signoff/pending`` and the README's Status, on make-signoff-2
+(lane-final-7 and top-final-3) unless noted:
 
-- ``vce_top`` gives SIGNOFF FAIL with 24 checks passed. The structure and
-  crossings failures were configuration gaps and now pass when run alone.
-- Static drop of the top: 3.59% on VDD and 2.58% on VSS against 1.9%. The VDD
-  peak lies in the first row above lane 1, whose rail falls on the lanes'
-  2.16 um grid keep-out and gets no via. On the trial the smaller keep-out
-  removed that peak (2.52%), and both rails now peak at the lanes, whose
-  current enters through the M7 straps over their pins.
-- Clock slew at TT: 79.6 ps against 60 ps on 52 of 4,036 clock pins in the
-  north band, in both modes. Smaller leaf clusters on the trial did not cure it
-  (138 ps).
-- Output slew at SS: 86 pins over 0.32 ns, worst 0.42 ns on the table-load
-  outputs, which drive the wire down the lane channel to the south edge. Port
-  buffers at the south edge on the trial moved the long wire to their inputs,
-  and the slew stayed as it was.
-- Port buffers: 92 ports (AHB inputs and table-load outputs) meet logic with no
-  buffer. The trial's port buffers pass this check.
-- Flat ``dsp_clk`` skew: 169.6 ps at SS against 100 ps. The trial brought it
-  to 107.8 ps at SS and 96.8 ps at FF, but its lane missed the drop at a macro
-  keep-out edge (0.555% on VSS), and it is not adopted.
-- Flat hold across the hierarchy: -117.8 ps at SS with the port budgets and
-  -78.6 ps register to register. The flat session clocks the lane register at
-  238 ps where the trunk and the lane tree give about 430 ps, which is not
-  explained, so these figures are not trusted either way.
-- Clock arrival at the port registers alone has not been reported by any run.
-- The M9 straps sit 1.75 um west of the positions that the bump rule gives,
-  and the source points of the drop analysis lie on the straps' edges.
-- The ECO stage's retry on DRT-1231 and the clean-environment ``make
-  signoff`` have not run on a failing case or end to end. The lane of
-  make-signoff-1 was not identical to lane-final-4, for a reason not yet known.
-- Seven mutants of the lane's own draw survive without a better test, three of
-  the top's are known misses, and review case S3 is not forced by any bench
-  run (see :doc:`verification`, Known misses).
+- ``vce_top`` gives SIGNOFF FAIL with 24 checks passed. It fails drc on the
+  width of its M7 supply straps (1.8 um against the deck's 640 nm), port skew
+  (98.8 ps at SS against 50 ps) and slew on the channel wires from the word
+  slots to the output stage (152 pins over 0.32 ns at SS).
+- Flat ``dsp_clk`` skew: 206.9 ps at SS against 100 ps, with insertion within
+  595 ps (338.2 to 545.1 ps). The lanes alone spread 44.1 ps; the top's tree
+  does not yet hold its registers together.
+- Clock slew over 60 ps at SS: six macro tap outputs in each lane (68.0 ps)
+  and 65 pins of the top (236 ps at a long-wire buffer in the strip below
+  the lanes).
+- Flat setup at SS: -18.0 ps from ``u_lane3/kxp_slice[2]_reg`` to the table
+  builder, a path that the lane's and the top's own timing each pass.
+- Hold inside the lane is +9.3 ps at FF, short of the 10 ps that the lane
+  keeps for flat timing.
+- The ECO stage's retry on DRT-1231 runs end to end but left violations on
+  the two tops that needed it. The top now aims its routing repair at 20 ps,
+  so that no ECO runs.
 - Power and drop rest on the fake macros' Liberty power with the specified
   power added, and timing on typical-only macro views, so they are estimates.
 - The top's logic is larger than planned (see :doc:`specification`, Size).

@@ -639,26 +639,28 @@ include the clock tree, hold buffers and repair.
      - about 26,000
      - 23,082
      - 23,565
-     - 27,801
-     - lane-final-4
+     - 31,075
+     - lane-final-7
    * - ``vce_top``
      - 12,000
      - 21,501
-     - 21,318
-     - 25,679
-     - top-final-1
+     - 22,134
+     - 29,001
+     - make-signoff-2
    * - Block, four lanes and the top
      - about 116,000
      - 113,829
-     - 115,578
-     - 136,883
-     - lane-final-4, top-final-1
+     - 116,394
+     - 153,301
+     - make-signoff-2
 
 At placement the block meets its plan, but the top holds almost twice its
-share and each lane about 2,400 cells less than its own. The clock tree and
-hold repair then add 21,305 cells, and the final block is 18% over the plan.
-The trial lane-final-5, with the lane's macro clock taps deeper, has 28,596
-cells a lane and 26,118 at the top, 140,502 in all.
+share and each lane about 2,400 cells less than its own. The clock tree,
+the slew repair and hold repair then add 36,907 cells, and the final block is
+32% over the plan. Most of the growth is hold buffers: the lane keeps 10 ps
+of hold at FF for flat timing, and the top's repair after global routing
+aims at 20 ps (doc/physical.rst, doc/physical_top.rst). The earlier runs
+lane-final-4 and top-final-1 ended at 27,801 and 25,679 cells.
 
 We correct the planned sizes to these figures, with no padding and no
 function removed:
@@ -671,13 +673,13 @@ function removed:
      - Final
    * - ``vce_lane``
      - about 23,600
-     - 27,800 to 28,600
+     - about 31,000
    * - ``vce_top``
-     - about 21,300
-     - 25,700 to 26,100
+     - about 22,100
+     - about 29,000
    * - Block
-     - about 116,000
-     - 137,000 to 141,000
+     - about 116,400
+     - about 153,000
 
 ``signoff`` counts the logic without buffers and ties, and its size check
 passes at both levels, with 22,422 cells a lane (lane-final-4), 20,000 at the

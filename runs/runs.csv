@@ -22,3 +22,6 @@ top-final-1,vce_top,24,final,13.8,0.0,2.4,0.0,0,0,25679,3544.8,56.2,9.8,ecbe0a80
 lane-final-5,vce_lane,24,final,35.4,0.0,5.0,0.0,0,0,28596,,53.9,,63d74c283ee5c235,trial: macro taps three levels down (CTS_MACRO_DEPTH 3); not adopted, VSS drop 0.555% (runs/lane-final-5.rst)
 lane-final-6,vce_lane,24,final,46.1,0.0,15.0,0.0,0,0,31123,3921.7,55.8,10.8,63d74c283ee5c235,"trial: slew repair and macro clock delay on a placement with mirroring; signoff PASS, own clock slew 6 pins over 60 ps at SS"
 top-final-2,vce_top,24,eco,-1.8,-3.3,-2.5,-2.5,0,139,26188,3623.7,56.3,9.5,62c6e2384b44b930,"validation of the output stage, tree-cell moves, slew repair and grid; ECO met DRT-1231, full reroute left 139 violations (runs/top-final-2.rst)"
+lane-final-7,vce_lane,24,final,41.5,0.0,9.3,0.0,0,0,31075,3918.6,55.8,10.8,63d74c283ee5c235,make-signoff-2's lane: SIGNOFF PASS; own clock report 6 pins over 60 ps at SS (runs/lane-final-7.rst)
+top-final-3,vce_top,24,final,15.0,0.0,2.8,0.0,0,0,29001,3829.0,56.5,8.6,bd3d4301098601e6,"make-signoff-2's top: SIGNOFF FAIL on M7 width, port skew and channel slew; IR 1.78%/1.66% (runs/make-signoff-2.rst)"
+top-final-4,vce_top,24,final,33.2,0.0,1.3,0.0,0,0,30118,3907.5,56.6,8.7,bd3d4301098601e6,"working-tree top with strip taps and no splits on delay chains: flat skew 180.2 ps at SS, 324 ps clock slew at a repair buffer (runs/make-signoff-2.rst)"

@@ -2,31 +2,31 @@ name,figure,value
 vce_lane,bench_updates_per_lane_cycle,1
 vce_lane,bench_virus_end_ns,51141.8
 vce_lane,bench_virus_start_ns,48639.5
-vce_lane,cell_area_um2,3674.92
+vce_lane,cell_area_um2,3918.62
 vce_lane,core_area_um2,9658.96
 vce_lane,die_area_um2,10088.2
 vce_lane,excepted_endpoints,0
 vce_lane,exceptions,2
-vce_lane,hold_slack_ns,0.001233
+vce_lane,hold_slack_ns,0.009339
 vce_lane,period_ns,1
-vce_lane,power_mw,62.9406
-vce_lane,setup_slack_ns,0.043172
+vce_lane,power_mw,64.0703
+vce_lane,setup_slack_ns,0.041545
 vce_lane,synth_cells,23082
 vce_lane,timed_endpoints,16170
-vce_lane,wire_length_um,155395
+vce_lane,wire_length_um,160488
 vce_top,bench_updates_per_lane_cycle,1
 vce_top,bench_virus_end_ns,51141.8
 vce_top,bench_virus_start_ns,48639.5
-vce_top,cell_area_um2,3544.78
+vce_top,cell_area_um2,3828.99
 vce_top,core_area_um2,88559.3
 vce_top,die_area_um2,89961
 vce_top,excepted_endpoints,3346
 vce_top,exceptions,15
-vce_top,hold_slack_ns,0.005182
+vce_top,hold_slack_ns,0.00284
 vce_top,max_delays_ns,1
 vce_top,period_ns,1
-vce_top,power_mw,283.265
-vce_top,setup_slack_ns,0.013229
+vce_top,power_mw,288.471
+vce_top,setup_slack_ns,0.015019
 vce_top,synth_cells,21501
 vce_top,timed_endpoints,19034
-vce_top,wire_length_um,352879
+vce_top,wire_length_um,343470

@@ -99,3 +99,13 @@ Notes on the settings:
 Not checked here: the analysis is on the floorplan, before placement, with the
 top logic spread evenly, so the top's own hot spots are not in it. The
 adopted grid is judged by ``signoff`` on the routed top.
+
+After make-signoff-2
+--------------------
+
+Sign-off read 1.78% and 1.66% on the routed top with grid C, within 0.03
+points of this analysis, but its deck limits M7 to 0.64 um, which the
+technology LEF does not say (runs/make-signoff-2.rst). The same floorplan
+analysis with M7 straps of 0.64 um at a 2.16 um pitch, 59% of the layer,
+gives 1.51% on VDD and 1.62% on VSS. It is not yet in the flow, since no
+routed build has checked it.
