@@ -379,11 +379,17 @@ disagree on the clock arrival at the pins in ``FLAT_SPOT_PINS``.
 Open items
 ----------
 
-- Static drop on the virus load: 3.59% on VDD and 2.58% on VSS against
-  1.9%. The VDD peak lies in the first row above a lane, whose rail falls on
-  the 2.16 um grid keep-out round the lanes and gets no via. The grid's
-  keep-out is to be half the placement halo.
-- Port buffers at the top's AHB and table-load ports, and the output slew on
-  the table-load wires.
-- Clock slew at TT in the north band (79.6 ps against 60 ps).
-- Flat clock skew and flat hold, above.
+From make-signoff-2 (runs/make-signoff-2.rst):
+
+- M7 supply straps of at most 0.64 um, which the kit's deck requires and the
+  technology LEF does not state. Straps of 0.64 um at a 2.16 um pitch drop
+  1.51% and 1.62% in the floorplan analysis.
+- The top's clock tree. The flat skew is 206.9 ps at SS, and the top's own
+  registers spread from 315 to 510 ps after routing. The steps that run after
+  the tree builder move, size, split and tap its cells without balancing the
+  tree again, and a buffer that ``repair_clock_nets`` put on a 100 um branch
+  in the strip below the lanes gives 236 ps of slew.
+- Port skew at the top's port registers, 98.8 ps at SS against 50 ps, from
+  the same tree.
+- Slew on the channel wires from the word slots to the output stage, 152
+  pins over 0.32 ns at SS once extracted.
