@@ -39,10 +39,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # MACRO CLOCK TAPS
-# Each macro gets a clock buffer of its own beside its clock pins, fed from the
+# Each macro clock pin gets a clock buffer of its own beside it, fed from the
 # tree net CTS_MACRO_DEPTH buffers below the root that is nearest to it. The
 # macro is then clocked ahead of its registers, which leaves hold margin at
 # its inputs and costs setup only where there are some 600 ps to spare.
+# One tap for both pins of a macro gave 68 ps of slew at SS once routed
+# (lane-final-7), where the estimate had shown under 50 ps.
 proc tree_nets {root depth} {
   set nets [list $root]
   for {set level 0} {$level < $depth} {incr level} {
@@ -65,7 +67,7 @@ proc tree_nets {root depth} {
 set taps {}
 foreach item $macro_clock_pins {
   lassign $item iterm root_name
-  dict lappend taps [list [[$iterm getInst] getName] $root_name] $iterm
+  dict lappend taps [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $root_name] $iterm
 }
 set index 0
 dict for {key iterms} $taps {

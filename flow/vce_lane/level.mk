@@ -30,3 +30,6 @@ CTS_MACRO_DEPTH := 3
 # alone, so the lane keeps 10 ps at FF after routing.
 HOLD_MARGIN := 15
 HOLD_FLOOR := 10
+# Extraction took 6 ps of hold from the global-route estimate (lane-final-7:
+# 9.3 ps at FF), so the repair after global routing aims at 20 ps.
+ROUTE_HOLD_MARGIN := 10
