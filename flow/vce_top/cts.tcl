@@ -30,6 +30,52 @@ foreach inst [$block getInsts] {
 puts "taken off the tree: [llength $lane_pins] lane and [llength $table_pins] table macro clock pins"
 if {[llength $lane_pins] != 4} { error "expected four lane clock pins" }
 
+proc microns {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# STRIP BELOW THE LANES
+# The output stages stand in the strip below the lanes, 110 um and more from
+# the rest of the top's registers. In the tree builder's tree their clock
+# gates and flags came 100 to 170 ps after the other registers, on branches
+# that ran along the strip past two lanes (top-final-2 to top-final-4). They
+# get a trunk of their own below the lane trunk instead. Registers there
+# leave the net now. Clock gates stay on it, so that the builder builds the
+# trees below them, and move once it is done.
+set lane_boxes [lmap number {0 1 2 3} { [$block findInst u_lane$number] getBBox }]
+set lane_bottom [[lindex $lane_boxes 0] yMin]
+proc nearest_lane {x} {
+  set best 0
+  foreach centre $::lane_centres_x number {0 1 2 3} {
+    if {abs($x - $centre) < abs($x - [lindex $::lane_centres_x $best])} { set best $number }
+  }
+  return $best
+}
+set lane_centres_x [lmap box $lane_boxes { expr {([$box xMin] + [$box xMax]) / 2} }]
+set strip_registers [dict create]
+set strip_gates [dict create]
+foreach iterm [[$block findNet dsp_clk] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [centre $iterm] x y
+  if {$y >= $lane_bottom} continue
+  set lane [nearest_lane $x]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend strip_gates $lane $iterm
+  } else {
+    dict lappend strip_registers $lane $iterm
+    $iterm disconnect
+  }
+}
+foreach lane {0 1 2 3} {
+  if {![dict exists $strip_gates $lane] || ![dict exists $strip_registers $lane]} { error "no output stage below lane $lane" }
+  puts "strip below lane $lane: [llength [dict get $strip_registers $lane]] registers and [llength [dict get $strip_gates $lane]] clock gates"
+}
+
 # CLOCK TREE
 set clock_buffers {}
 foreach size $::env(CTS_BUFFERS) { lappend clock_buffers BUF${size}_$::env(PRIMARY) }
@@ -38,13 +84,46 @@ clock_tree_synthesis -root_buf [lindex $clock_buffers end] -buf_list $clock_buff
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -apply_ndr none
 set_propagated_clock [all_clocks]
 
-proc microns {value} { expr {double($value) / $::dbu} }
-proc dbu {value} { expr {round($value * $::dbu)} }
-proc centre {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+# The strip's clock gates leave the builder's tree, and the branches that
+# served only them go with them.
+proc tree_cell {inst} {
+  set name [[$inst getMaster] getName]
+  expr {[string match BUF* $name] || [string match INV* $name]}
 }
+foreach lane {0 1 2 3} {
+  foreach iterm [dict get $strip_gates $lane] { $iterm disconnect }
+}
+set removed 0
+for {set round 0} {$round < 20} {incr round} {
+  set dead {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![tree_cell [$driver getInst]]} continue
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]] ? $iterm : ""} }] ""]
+    if {![llength $loads]} { lappend dead $net }
+  }
+  if {![llength $dead]} break
+  foreach net $dead {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal]} { odb::dbInst_destroy $inst; incr removed }
+    }
+    set driver [[$net getFirstOutput] getInst]
+    odb::dbNet_destroy $net
+    odb::dbInst_destroy $driver
+    incr removed
+  }
+}
+puts "tree cells and dummy loads removed with the strip's clock gates: $removed"
 
+proc clock_output {inst} {
+  set name [[$inst getMaster] getName]
+  if {[string match BUF* $name] || [string match INV* $name]} { return [$inst findITerm Y] }
+  if {[string match ICG* $name]} { return [$inst findITerm GCLK] }
+  return ""
+}
 # TREE CELLS OVER THE TABLE MACROS
 # The word slots of a table port lie on both sides of its macro, so the
 # middle of their box, where the placer put the slots' clock gate and the
@@ -125,55 +204,89 @@ proc add_buffer {name master input x y} {
 }
 
 # A delay buffer is put between net and the given loads.
-proc add_delay {name net loads x y} {
+proc add_delay {name net loads x y {cell ""}} {
+  if {$cell eq ""} { set cell $::clock_cell }
   foreach iterm $loads { $iterm disconnect }
-  set output [add_buffer $name $::clock_cell $net $x $y]
+  set output [add_buffer $name $cell $net $x $y]
   foreach iterm $loads { $iterm connect $output }
   return [[$::block findInst $name] findITerm A]
 }
 
-# Mean of the early and late arrival at SS, in ps, as the port budgets count it.
-proc arrival {iterm} {
-  sta::worst_slack_cmd max
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  sta::time_sta_ui [dict get $times dsp_clk ss]
-}
-
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
-
-proc register_mean {} {
-  set values {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] dsp_clk] {
-    lappend values [sta::time_sta_ui [dict get $corners ss]]
-  }
-  mean $values
-}
 
 # LANE TRUNK
 # The lanes get a trunk of their own from the port: a splitter above the
-# lanes, under the port, and one branch buffer for each pair of lanes, placed
-# symmetrically about the port so that the four pins are matched.
+# lanes, under the port, one branch buffer for each pair of lanes, placed
+# symmetrically about the port so that the four pins are matched, and a
+# driver at each lane pin. A wire of 56 um and more had given 106 to 137 ps
+# of slew at the lanes' first buffers (top-final-4), so every run of the
+# trunk has a repeater at least every 40 um.
+proc trunk_run {name net from to cell} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set steps [expr {max(1, int(ceil([microns [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] / 40.0)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / $steps}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / $steps}]
+    set suffix [expr {$step == $steps ? "" : "_$step"}]
+    set net [add_buffer $name$suffix $cell $net $x $y]
+    if {$step == 1} { set ::first_buffer [$::block findInst $name$suffix] }
+  }
+  return $net
+}
+
 set port_net [$block findNet dsp_clk]
 set port_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [$port_box yMin]
-set lane_centres [lmap iterm $lane_pins { centre $iterm }]
 set lane_pins [lmap pair [lsort -integer -index 0 [lmap iterm $lane_pins { list [lindex [centre $iterm] 0] $iterm }]] { lindex $pair 1 }]
+set lane_centres [lmap iterm $lane_pins { centre $iterm }]
 set pin_y [lindex [lindex $lane_centres 0] 1]
 set strip_y [expr {$pin_y + [dbu 4.0]}]
-set xs [lsort -integer [lmap centre $lane_centres { lindex $centre 0 }]]
+set xs [lmap centre $lane_centres { lindex $centre 0 }]
 set left [expr {$port_x - ([lindex $xs 0] + [lindex $xs 1]) / 2}]
 set right [expr {([lindex $xs 2] + [lindex $xs 3]) / 2 - $port_x}]
 set reach [expr {($left + $right) / 2}]
+set half [expr {(([lindex $xs 1] - [lindex $xs 0]) + ([lindex $xs 3] - [lindex $xs 2])) / 4}]
+set trunk_cell [lindex $clock_buffers end]
 
-set root_net [add_buffer clkbuf_lane_root [lindex $clock_buffers end] $port_net $port_x [expr {$port_y - [dbu 8.0]}]]
-set split_net [add_buffer clkbuf_lane_split [lindex $clock_buffers end] $root_net $port_x $strip_y]
-set branch_nets [list \
-  [add_buffer clkbuf_lane_west [lindex $clock_buffers 1] $split_net [expr {$port_x - $reach}] $strip_y] \
-  [add_buffer clkbuf_lane_east [lindex $clock_buffers 1] $split_net [expr {$port_x + $reach}] $strip_y]]
-foreach iterm $lane_pins index {0 0 1 1} { $iterm connect [lindex $branch_nets $index] }
+set root_net [add_buffer clkbuf_lane_root $trunk_cell $port_net $port_x [expr {$port_y - [dbu 8.0]}]]
 set lane_trunk [[$block findInst clkbuf_lane_root] findITerm A]
+set split_net [trunk_run clkbuf_lane_split $root_net [list $port_x [expr {$port_y - [dbu 8.0]}]] \
+  [list $port_x $strip_y] $trunk_cell]
+foreach side {west east} sign {-1 1} pair {{0 1} {2 3}} {
+  set branch_x [expr {$port_x + $sign * $reach}]
+  set branch_net [trunk_run clkbuf_lane_$side $split_net [list $port_x $strip_y] [list $branch_x $strip_y] $trunk_cell]
+  foreach lane $pair lane_sign {-1 1} {
+    set pin_x [expr {$branch_x + $lane_sign * $half}]
+    set net [trunk_run clkbuf_lane_$lane $branch_net [list $branch_x $strip_y] [list $pin_x $strip_y] $trunk_cell]
+    [lindex $lane_pins $lane] connect $net
+  }
+}
+
+# STRIP TRUNK
+# The strip's trunk leaves the lane splitter, runs down the channel between
+# lanes 1 and 2, and splits in the strip like the lane trunk above. Each
+# lane's strip then gets two taps, one for its registers and one for its
+# clock gates.
+set channel_x [expr {([[lindex $lane_boxes 1] xMax] + [[lindex $lane_boxes 2] xMin]) / 2}]
+set strip_centre_y [expr {([[$block getCoreArea] yMin] + $lane_bottom) / 2}]
+set strip_net [trunk_run clkbuf_lane_strip $split_net [list $port_x $strip_y] [list $channel_x $strip_centre_y] $trunk_cell]
+set strip_root $first_buffer
+foreach side {west east} sign {-1 1} pair {{0 1} {2 3}} {
+  set branch_x [expr {$channel_x + $sign * $reach}]
+  set branch_net [trunk_run clkbuf_lane_strip_$side $strip_net [list $channel_x $strip_centre_y] \
+    [list $branch_x $strip_centre_y] $trunk_cell]
+  foreach lane $pair {
+    foreach kind {registers gates} {
+      set pins [dict get [set strip_$kind] $lane]
+      set x [expr {round([mean [lmap iterm $pins { lindex [centre $iterm] 0 }]])}]
+      set y [expr {round([mean [lmap iterm $pins { lindex [centre $iterm] 1 }]])}]
+      set net [trunk_run clkbuf_strip_${kind}_$lane $branch_net [list $branch_x $strip_centre_y] [list $x $y] $trunk_cell]
+      foreach iterm $pins { $iterm connect $net }
+    }
+  }
+}
 
 # TABLE MACRO TAPS
 # As in the common stage, each table macro gets a clock buffer beside its pin,
@@ -197,7 +310,6 @@ proc tree_nets {root depth} {
   return $nets
 }
 
-set table_buffers {}
 set index 0
 foreach iterm $table_pins {
   lassign [centre $iterm] x y
@@ -214,153 +326,187 @@ foreach iterm $table_pins {
   }
   set net [add_buffer clkbuf_macro_$index $clock_cell [lindex $best 1] $x $y]
   $iterm connect $net
-  lappend table_buffers [[$block findInst clkbuf_macro_$index] findITerm A]
   puts "[[$iterm getInst] getName] clocked from [[lindex $best 1] getName] through clkbuf_macro_$index"
   incr index
 }
 
-# STRIP BELOW THE LANES
-# The output stages stand in the strip below the lanes, and the placer
-# pulls some of the table ports' control registers there too (running,
-# requested). The tree reached them over the channel, 60 to 170 ps after
-# the other registers (top-final-2, make-signoff-2). Each lane's strip gets
-# two taps beside its cells, fed from the net that clocked the output
-# stage's clock gate: one for the registers clocked straight from the tree,
-# delayed below to the register mean, and one for the clock gates, delayed
-# until a register behind them reaches it.
-proc gated {net} {
-  for {set depth 0} {$depth < 20} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return 0 }
-    set master [[$driver getInst] getMaster]
-    if {[string match ICG* [$master getName]]} { return 1 }
-    set net [[[$driver getInst] findITerm A] getNet]
-    if {$net eq "NULL"} { return 0 }
-  }
-  return 0
-}
-
-proc register_behind {gate} {
-  set net [[$gate findITerm GCLK] getNet]
-  for {set depth 0} {$depth < 20} {incr depth} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[[$iterm getMTerm] getName] eq "CLK"} { return $iterm }
-      set output [[$iterm getInst] findITerm Y]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} { set next [$output getNet] }
-    }
-    if {$next eq ""} break
-    set net $next
-  }
-  error "no register behind [$gate getName]"
-}
-
-set lane_bottom [[[$block findInst u_lane0] getBBox] yMin]
-foreach number {0 1 2 3} {
-  set lane [[$block findInst u_lane$number] getBBox]
-  set gate [$block findInst u_table_port${number}.u_out_gate.u_icg]
-  if {$gate eq "NULL"} { error "no output clock gate in u_table_port$number" }
-  set source [[$gate findITerm CLK] getNet]
-  set registers {}
-  set gates {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$y >= $lane_bottom || $x < [$lane xMin] - [dbu 5.0] || $x > [$lane xMax] + [dbu 5.0]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    if {[[$clock_pin getNet] getSigType] ne "CLOCK" || [gated [$clock_pin getNet]]} continue
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend gates $clock_pin
-    } else {
-      lappend registers $clock_pin
-    }
-  }
-  foreach group [list $registers $gates] kind {registers gates} {
-    if {![llength $group]} continue
-    set pin [lindex $group 0]
-    if {$kind eq "gates"} { set pin [register_behind [$pin getInst]] }
-    foreach clock_pin $group { $clock_pin disconnect }
-    lassign [centre [lindex $group 0]] x y
-    set net [add_buffer clkbuf_macro_$index $clock_cell $source $x $y]
-    foreach clock_pin $group { $clock_pin connect $net }
-    lappend table_buffers [[$block findInst clkbuf_macro_$index] findITerm A]
-    lappend table_pins $pin
-    puts "strip of lane $number: [llength $group] $kind clocked from [$source getName] through clkbuf_macro_$index"
-    incr index
-  }
-}
 detailed_placement
 source $::env(FLOW_DIR)/common/clock_slew.tcl
 repair_clock_slew $::env(CLOCK_SLEW_TARGET)
 
+# CLOCK WIRES
+# The slew repair only sizes the tree builder's delay chain, whose last
+# buffer drives the first branches of the clock gates' tree along the north
+# edge, up to 160 um apart (151 ps of slew at SS). A net still over the
+# target gets a chain of repeaters to each load more than 40 um away, the
+# first beside the driver.
+estimate_parasitics -placement
+set chains 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [clock_output [$driver getInst]] eq ""} continue
+  set worst 0.0
+  set far {}
+  lassign [[$driver getInst] getLocation] x0 y0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    lassign [centre $iterm] x y
+    if {abs($x - $x0) + abs($y - $y0) > [dbu 40.0]} { lappend far $iterm }
+  }
+  if {$worst <= $::env(CLOCK_SLEW_TARGET) || ![llength $far]} continue
+  foreach iterm $far {
+    $iterm disconnect
+    set start [add_buffer clkbuf_wire_$chains $trunk_cell $net $x0 $y0]
+    $iterm connect [trunk_run clkbuf_wire_${chains}_run $start [list $x0 $y0] [centre $iterm] $trunk_cell]
+    incr chains
+  }
+}
+puts "clock wires: $chains repeater chains"
+detailed_placement
+
 # LATENCY TARGETS
-# The lane pins are brought to LANE_CLOCK_TARGET at SS, and the top's
-# registers to that plus the lane's own insertion delay, read from the
-# max_clock_tree_path of its SS view. The table macros are clocked
-# TABLE_CLOCK_LEAD ahead of the registers. Each step adds one buffer right
-# after the port or tap, so a target is met to within one buffer's delay.
-set lane_insertion ""
+# Every sink of the top is brought to the lanes' mean sink arrival at SS,
+# late, as the flat clock report counts it. The lane's own insertion is the
+# middle of its SS view's clock tree paths plus LANE_RAMP_DELAY, which the
+# view leaves out: the view is timed from an ideal ramp at the lane's clock
+# pin, and in place the trunk's slower ramp makes every path longer.
+set lane_low ""
+set lane_high ""
 foreach lib $::env(MACRO_LIBS_SS) {
   if {![string match *vce_lane* $lib]} continue
   set fh [open $lib]
   set text [read $fh]
   close $fh
-  regexp {pin\("dsp_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> lane_insertion
+  regexp {pin\("dsp_clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> lane_low
+  regexp {pin\("dsp_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> lane_high
 }
-if {$lane_insertion eq ""} { error "no max_clock_tree_path on dsp_clk in the lane's SS view" }
-set lane_target $::env(LANE_CLOCK_TARGET)
-set register_target [expr {$lane_target + $lane_insertion}]
-puts [format "lane insertion %.1f ps, lane pin target %.1f ps, register target %.1f ps" \
-  $lane_insertion $lane_target $register_target]
+if {$lane_low eq "" || $lane_high eq ""} { error "no clock tree paths on dsp_clk in the lane's SS view" }
+set lane_insertion [expr {($lane_low + $lane_high) / 2 + $::env(LANE_RAMP_DELAY)}]
 
-proc lane_mean {} { mean [lmap iterm $::lane_pins { arrival $iterm }] }
+proc late {iterm} {
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+proc lane_target {} {
+  estimate_parasitics -placement
+  expr {[mean [lmap iterm $::lane_pins { late $iterm }]] + $::lane_insertion}
+}
 
-# Registers first, so that the port net's load stays the same while the
-# lane trunk is timed, then the registers again against the new lane figure.
-proc delay_registers {target} {
-  set count [llength [lsearch -all [lmap inst [$::block getInsts] { $inst getName }] clkbuf_regs_delay_*]]
-  while {[set now [register_mean]] < $target - 10.0} {
-    set loads {}
-    foreach iterm [$::port_net getITerms] {
-      if {[$iterm isInputSignal] && $iterm ne $::lane_trunk} { lappend loads $iterm }
+# The tree below each root is walked from the port, and each tree cell gets
+# the earliest, latest and mean late arrival of the dsp_clk sinks below it
+# (register and macro clock pins), in ::span.
+proc walk {inst} {
+  set ::kids($inst) {}
+  set ::direct($inst) 0
+  set arrivals {}
+  set net [[clock_output $inst] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] getName] eq "vce_lane" || [string match clkload* [$load getName]]} continue
+      if {[clock_output $load] ne ""} {
+        lappend ::kids($inst) $load
+        lassign [walk $load] early late
+        lappend arrivals $early $late
+      } else {
+        lappend arrivals [late $iterm]
+        incr ::direct($inst)
+      }
     }
-    add_delay clkbuf_regs_delay_$count $::port_net $loads $::port_x [expr {$::port_y - [dbu 4.0]}]
-    estimate_parasitics -placement
-    incr count
-    if {$count > 40} { error "the register tree does not reach $target ps" }
   }
-  puts [format "register tree: %d delay buffers, register mean %.1f ps" $count $now]
-  return $now
+  if {![llength $arrivals]} { set arrivals [list $::target] }
+  set ::span($inst) [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+  return $::span($inst)
+}
+proc tree_roots {} {
+  set roots {}
+  foreach iterm [$::port_net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $::lane_trunk} { lappend roots [$iterm getInst] }
+  }
+  lappend roots $::strip_root
+}
+proc walk_tree {} {
+  estimate_parasitics -placement
+  array unset ::span
+  array unset ::kids
+  set spans [lmap root [tree_roots] { walk $root }]
+  list [tcl::mathfunc::min {*}[lmap span $spans { lindex $span 0 }]] \
+       [tcl::mathfunc::max {*}[lmap span $spans { lindex $span 1 }]]
 }
 
-delay_registers $register_target
+# The lane pins first, then the whole register tree from the port, so that
+# its latest leaf meets the lanes. Where that leaf is already later, the
+# lane trunk is delayed instead.
 set count 0
-while {[set now [lane_mean]] < $lane_target - 10.0} {
+while {[mean [lmap iterm $lane_pins { late $iterm }]] < $::env(LANE_CLOCK_TARGET) - 10.0} {
   set lane_trunk [add_delay clkbuf_lane_delay_$count $port_net [list $lane_trunk] \
-    $port_x [expr {$port_y - [dbu 6.0]}]]
+    $port_x [expr {$port_y - [dbu 6.0]}] $trunk_cell]
   estimate_parasitics -placement
   incr count
-  if {$count > 20} { error "the lane trunk does not reach $lane_target ps" }
+  if {$count > 20} { error "the lane trunk does not reach $::env(LANE_CLOCK_TARGET) ps" }
 }
-puts [format "lane trunk: %d delay buffers, lane pins at %.1f ps" $count $now]
-set register_now [delay_registers [expr {$now + $lane_insertion}]]
-
-set table_target [expr {$register_now - $::env(TABLE_CLOCK_LEAD)}]
-foreach tap $table_buffers pin $table_pins {
-  set count 0
-  set name [[$tap getInst] getName]
-  while {[set time [arrival $pin]] < $table_target - 10.0} {
-    lassign [[$tap getInst] getLocation] x y
-    set tap [add_delay ${name}_delay_$count [$tap getNet] [list $tap] $x $y]
-    estimate_parasitics -placement
-    incr count
-    if {$count > 20} { error "$name does not reach $table_target ps" }
+set target [lane_target]
+lassign [walk_tree] earliest latest
+while {$latest > $target + 5.0} {
+  set lane_trunk [add_delay clkbuf_lane_delay_$count $port_net [list $lane_trunk] \
+    $port_x [expr {$port_y - [dbu 6.0]}] $trunk_cell]
+  incr count
+  if {$count > 20} { error "the lane trunk does not reach the latest sink" }
+  set target [lane_target]
+  lassign [walk_tree] earliest latest
+}
+set root_count 0
+while {$latest < $target - 15.0} {
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && $iterm ne $lane_trunk} { lappend loads $iterm }
   }
-  puts [format "%s: %d delay buffers, table clock at %.1f ps" $name $count $time]
+  add_delay clkbuf_regs_delay_$root_count $port_net $loads $port_x [expr {$port_y - [dbu 4.0]}] $trunk_cell
+  incr root_count
+  if {$root_count > 20} { error "the register tree does not reach $target ps" }
+  set target [lane_target]
+  lassign [walk_tree] earliest latest
 }
+puts [format "lane trunk %d and register tree %d delay buffers: target %.1f ps, sinks %.1f to %.1f ps" \
+  $count $root_count $target $earliest $latest]
+
+# Early subtrees then get delay buffers in front of their root, one a round,
+# at the highest tree cell whose sinks all lie 25 ps or more before the
+# target. Below that, a cell that drives only sinks is delayed while their
+# mean lies more than 12 ps before it.
+proc delay_early {inst} {
+  lassign $::span($inst) early late average
+  if {$early >= $::target - 12.0} return
+  if {![llength $::kids($inst)]} {
+    if {$average < $::target - 12.0} { lappend ::early $inst }
+    return
+  }
+  if {$late < $::target - 25.0} {
+    lappend ::early $inst
+    return
+  }
+  foreach kid $::kids($inst) { delay_early $kid }
+}
+set pad_count 0
+for {set round 1} {$round <= 15} {incr round} {
+  lassign [walk_tree] earliest latest
+  set early {}
+  foreach root [tree_roots] { delay_early $root }
+  puts [format "tree balancing, round %d: sinks %.1f to %.1f ps, %d subtrees delayed" $round $earliest $latest [llength $early]]
+  if {![llength $early]} break
+  foreach inst $early {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    lassign [centre $input] x y
+    add_delay clkbuf_pad_$pad_count [$input getNet] [list $input] $x $y
+    incr pad_count
+  }
+}
+puts [format "tree balancing: %d delay buffers, sinks %.1f to %.1f ps, target %.1f ps" \
+  $pad_count $earliest $latest $target]
 detailed_placement
 estimate_parasitics -placement
 

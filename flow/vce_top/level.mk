@@ -46,15 +46,21 @@ ir-floorplan:
 	python3 $(CURDIR)/scripts/ir_map.py $(BUILD_DIR)/ir_floorplan $(BUILD_DIR)/ir_floorplan/drop_map.png
 
 # CLOCK TREE
-# The lanes and the table macros come off the tree builder's net, and the
-# top's own tree stage gives the lanes a trunk of their own (targets in ps at SS).
+# The lanes, the table macros and the output stages come off the tree
+# builder's net and get trunks and taps of their own. Every sink is then
+# brought to the lanes' mean sink arrival (targets in ps at SS, late).
+# LANE_RAMP_DELAY is what the lane's SS view leaves out of its clock tree
+# paths, because the view is timed from an ideal ramp at its clock pin. The
+# lane alone, driven by a BUFx4, clocks its sinks 223.2 to 267.3 ps after
+# its pin (lane-final-7), against 174.0 to 228.9 ps in the view. The top's
+# trunk drives each lane pin from a larger buffer beside it.
 CTS_TCL = $(FLOW_DIR)/vce_top/cts.tcl
 CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 30
 MACRO_CLOCK_PINS = clk dsp_clk
 LANE_CLOCK_TARGET = 200
-TABLE_CLOCK_LEAD = 0
-export LANE_CLOCK_TARGET TABLE_CLOCK_LEAD
+LANE_RAMP_DELAY = 40
+export LANE_CLOCK_TARGET LANE_RAMP_DELAY
 
 # ROUTING
 # Extracted timing came out 10 to 15 ps worse than the global-route estimate
@@ -63,6 +69,11 @@ export LANE_CLOCK_TARGET TABLE_CLOCK_LEAD
 # therefore aims at 20 ps, so that the ECO stage has nothing to do.
 ROUTE_SETUP_MARGIN = 20
 ROUTE_HOLD_MARGIN = 20
+# The word slots' data runs down the channels to the output stage, and those
+# wires read up to 45% slower once extracted than on the global-route
+# estimate (416 ps at SS against the 320 ps limit, make-signoff-2), so
+# repair after global routing aims at 40% below the limit.
+ROUTE_SLEW_MARGIN = 40
 # Every table macro pin must be reached: a guide of its net on M4 or M5 and a routed wire.
 .PHONY: table-pins
 table-pins:

@@ -26,10 +26,12 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5
-# M7 to M9 are sized for the lanes' current (doc/physical_top.rst). The top
-# routes its signals on M2 to M6, so M7 is two thirds power. M8 straps are
-# at the layer's maximum width, and M9 straps at its wide-metal spacing.
-add_pdn_stripe -grid core -layer M7 -width 1.8 -spacing 0.9 -pitch 5.4 -offset 1.0
+# M7 to M9 are sized for the lanes' current (doc/physical_top.rst). The
+# kit's deck allows M7 at most 640 nm wide and not at an even multiple of
+# 32 nm, which the technology LEF does not say, so M7 straps are 608 nm at
+# the M5 pitch. M8 straps are at the layer's maximum width, and M9 straps at
+# its wide-metal spacing.
+add_pdn_stripe -grid core -layer M7 -width 0.608 -spacing 0.472 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2 - $m9_width}] \
     -pitch $m9_pitch -offset $m9_offset -starts_with POWER
