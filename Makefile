@@ -73,8 +73,10 @@ CTS_CLUSTER_SIZE = 30
 CTS_CLUSTER_DIAMETER = 50
 CTS_MACRO_DEPTH = 2
 CTS_MACRO_BUFFER = x4
-# Clock slew must stay under 60 ps at SS once routed.
-CLOCK_SLEW_TARGET = 50
+# Clock slew must stay under 60 ps at SS once routed, which read up to 10 ps
+# over the placement estimate (lane-final-8: 61.7 ps on a net estimated at
+# 51.7 ps).
+CLOCK_SLEW_TARGET = 45
 SETUP_MARGIN = 10
 HOLD_MARGIN = 6
 HOLD_FLOOR = 0

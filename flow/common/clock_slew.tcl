@@ -1,13 +1,14 @@
 # CLOCK SLEW REPAIR
 # The tree builder sizes for the Liberty slew limit, far above the 60 ps
-# that the clock tree must meet at SS. Each tree buffer whose loads see
-# more than the target at the slow corner is swapped for the next size up.
+# that the clock tree must meet at SS. Each tree buffer or clock gate whose
+# loads see more than the target at the slow corner is swapped for the next
+# size up.
 # Where the largest buffer is still too slow, the wire is the cause, so half
 # of the loads, those on the far side of the driver, move to a second buffer
 # beside them. Parents are checked again in the next round, since both steps
 # load them more.
 proc repair_clock_slew {target} {
-  set ladder {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+  set ladders {{BUFx4 BUFx8 BUFx12f BUFx16f BUFx24} {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}}
   set suffix _$::env(PRIMARY)
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -32,17 +33,23 @@ proc repair_clock_slew {target} {
         set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       }
       if {$worst <= $target} continue
-      set size [lsearch -exact $ladder [string map [list $suffix ""] [[$inst getMaster] getName]]]
+      set size -1
+      foreach ladder $ladders {
+        set size [lsearch -exact $ladder [string map [list $suffix ""] [[$inst getMaster] getName]]]
+        if {$size >= 0} break
+      }
       if {$size >= 0 && $size < [llength $ladder] - 1} {
         $inst swapMaster [$db findMaster [lindex $ladder [expr {$size + 1}]]$suffix]
         incr swapped
         continue
       }
       # A trunk to hardened blocks is matched by its placement, and a delay
-      # chain by its length, so both are only sized. A split on the tree
-      # builder's delay chain at the top put a clone 70 um off the chain.
+      # chain by its length, so both are only sized, as are clock gates. A
+      # split on the tree builder's delay chain at the top put a clone 70 um
+      # off the chain.
       set name [$inst getName]
       if {$size < 0 || [llength $loads] < 2 || [string match clkbuf_lane* $name] ||
+          [string match ICG* [[$inst getMaster] getName]] ||
           [string match delaybuf_* $name] || [string match clkbuf_regs_delay_* $name]} {
         incr left
         continue
