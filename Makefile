@@ -125,12 +125,12 @@ scan_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/comm
 place_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/place.tcl $(FLOW_DIR)/common/dft.tcl $(PINS_TCL) $(PLACE_HOLD_TCL) \
   $(SDC_SHIFT) $(FLOW_DIR)/common/mode.tcl,$(scan_KEY) $(SCAN_CHAINS) $(SCAN_NOT_LAST) $(PLACE_DENSITY) $(BUFFER_PORTS) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
-cts_KEY := $(call key,$(COMMON_OR) $(CTS_TCL) $(FLOW_DIR)/common/clock_slew.tcl $(FLOW_DIR)/common/mode.tcl $(SDC_SHIFT),$(place_KEY) \
+cts_KEY := $(call key,$(COMMON_OR) $(CTS_TCL) $(FLOW_DIR)/common/clock_slew.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl $(SDC_SHIFT),$(place_KEY) \
   $(MACRO_CLOCK_PINS) $(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
   $(CTS_MACRO_DEPTH) $(CTS_MACRO_BUFFER) $(CLOCK_SLEW_TARGET) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LANE_CLOCK_TARGET) $(LANE_RAMP_DELAY))
-route_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/route.tcl $(FLOW_DIR)/common/mode.tcl,$(cts_KEY) \
+route_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/route.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl,$(cts_KEY) \
   $(ROUTE_ADJUSTMENT) $(MIN_CLOCK_LAYER) $(HOLD_FLOOR) $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN))
-eco_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/mode.tcl,$(route_KEY))
+eco_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl,$(route_KEY))
 finish_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/finish.tcl $(FLOW_DIR)/common/merge_gds.py \
   $(FLOW_DIR)/common/mode.tcl $(MACRO_GDS),$(eco_KEY) $(FILL_CELLS) $(GDS_ALLOW_EMPTY) $(SC_GDS))
 # The views come from the final database. CI takes them from placement

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/hold.tcl
 
 read_checkpoint 5_place.odb
 set_flow_dont_use
@@ -164,7 +165,7 @@ report_stage cts_tree
 # between estimated and extracted wires, and for flat timing at the top.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+repair_hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 
 # DETAILED PLACEMENT

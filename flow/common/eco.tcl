@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/hold.tcl
 
 read_checkpoint 7_route.odb
 set_flow_dont_use
@@ -46,7 +47,7 @@ foreach inst [$block getInsts] {
 # ones.
 global_route -start_incremental
 if {$setup_miss} { repair_timing -setup -setup_margin 0 -repair_tns 100 }
-if {$hold_miss} { repair_timing -hold -hold_margin [expr {$::env(HOLD_FLOOR) + 5}] }
+if {$hold_miss} { repair_hold -hold_margin [expr {$::env(HOLD_FLOOR) + 5}] }
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/hold.tcl
 
 read_checkpoint 6_cts.odb
 set_flow_dont_use
@@ -38,7 +39,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $slew_margin -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt
   estimate_parasitics -global_routing

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/hold.tcl
 
 read_checkpoint 5_place.odb
 set_flow_dont_use
@@ -474,9 +475,11 @@ puts [format "lane trunk %d and register tree %d delay buffers: target %.1f ps, 
   $count $root_count $target $earliest $latest]
 
 # Early subtrees then get delay buffers in front of their root, one a round,
-# at the highest tree cell whose sinks all lie 25 ps or more before the
-# target. Below that, a cell that drives only sinks is delayed while their
-# mean lies more than 12 ps before it.
+# at the highest tree cell whose sinks all lie 35 ps or more before the
+# target. A delay buffer in front of a large tree buffer adds up to 30 ps,
+# and at 25 ps the latest sink overshot the target by 18 ps (top-final-5).
+# Below that, a cell that drives only sinks is delayed while their mean lies
+# more than 12 ps before it.
 proc delay_early {inst} {
   lassign $::span($inst) early late average
   if {$early >= $::target - 12.0} return
@@ -484,7 +487,7 @@ proc delay_early {inst} {
     if {$average < $::target - 12.0} { lappend ::early $inst }
     return
   }
-  if {$late < $::target - 25.0} {
+  if {$late < $::target - 35.0} {
     lappend ::early $inst
     return
   }
@@ -539,7 +542,7 @@ report_stage cts_tree
 # TIMING REPAIR
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
+repair_hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 
 # DETAILED PLACEMENT
