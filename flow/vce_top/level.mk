@@ -63,6 +63,10 @@ LANE_RAMP_DELAY = 40
 export LANE_CLOCK_TARGET LANE_RAMP_DELAY
 
 # ROUTING
+# Clock nets route on M5 to M7, on which the tree is estimated. On M4 and
+# up, a leaf estimated under 40 ps ran along M4 past a table macro and gave
+# 100 ps of slew at SS (top-final-5).
+MIN_CLOCK_LAYER = M5
 # Extracted timing came out 10 to 15 ps worse than the global-route estimate
 # (setup -5.2 ps at SS, hold -9.2 ps at FF after repair to 5 ps), and every
 # ECO on the routed top has met DRT-1231. The repair after global routing
