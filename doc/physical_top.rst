@@ -160,9 +160,9 @@ Power grid
      - over each table macro
    * - M7
      - vertical
-     - 1.8
-     - 5.4
-     - 67%
+     - 0.608
+     - 2.16
+     - 56%
      - whole core, over the lanes landing on the lane's M6 straps
    * - M8
      - horizontal
@@ -180,9 +180,8 @@ Power grid
 The lane's supply pins are its M6 straps (0.288 um wide, a VDD and a VSS strap
 every 5.4 um, running the width of its core, as given in
 ``flow/README.rst``). Every M7 strap crosses all of them, so each lane strap
-is reached every 5.4 um along its length. We use the same 5.4 um pitch for
-M7 so that the mesh over a lane is square. The lane grid stops at M6, and the
-top's grid has no M5 or M6 over a lane.
+is reached every 2.16 um along its length. The lane grid stops at M6, and
+the top's grid has no M5 or M6 over a lane.
 
 Via arrays between M6 and M7 use a cut pitch of 0.34 x 0.08 um and those
 between M8 and M9 0.114 um, because pdngen's default arrays break the V6 and V8
@@ -200,10 +199,13 @@ lane's middle (75 of 92 mA in runs/top-grid-1.rst), and then spreads on M8
 and M9 to the bumps. The widths follow from that path:
 
 - M7 carries each lane's current from those vias to M8, over a few um. At
-  0.544 um the block dropped 2.54% and 2.59%, at 1.2 um 2.00% and 1.95%, and
-  at 1.8 um 1.75% and 1.63% (floorplan analysis, 63 mW a lane). The top's
-  signals used 0.9% of M7 in top-final-1, so two thirds of the layer go to
-  supply.
+  0.544 um every 5.4 um the block dropped 2.54% and 2.59%, and at 1.8 um
+  1.75% and 1.63% (floorplan analysis, 63 mW a lane). The kit's deck allows
+  M7 at most 640 nm wide and at no even multiple of 32 nm (M7.W.2, M7.W.3),
+  which the technology LEF does not state, so the 1.8 um straps failed drc
+  in make-signoff-2. The straps are now 0.608 um, a VDD and a VSS strap
+  every 2.16 um, which covers 56% of the layer and drops 1.50% and 1.51% in
+  the floorplan analysis. The top's signals used 0.9% of M7 in top-final-1.
 - M8 takes the current across to the M9 straps of the nearest bump columns,
   10 to 25 um away. It is at the layer's maximum width of 2.0 um, with the
   1.0 um wide-metal spacing between a VDD and a VSS strap.
@@ -302,37 +304,62 @@ Clock tree
 
 ``flow/vce_top/cts.tcl`` builds the tree in these steps:
 
-#. The lanes' and table macros' clock pins are taken off the net, and the
-   tree builder builds the register tree with clusters of 20 sinks within
-   30 um.
+#. The lanes' and table macros' clock pins, and the registers of the output
+   stages below the lanes, are taken off the net. The tree builder builds
+   the register tree with clusters of 20 sinks within 30 um. The output
+   stages' clock gates stay on the net while the builder builds the trees
+   behind them, and are taken off afterwards, with any branch that served
+   only them.
 #. Each tree buffer and clock gate moves to its loads' centroid, leaves
    first, or to its nearest load where the centroid lies on a macro. The
    word slots of a table port lie on both sides of its macro, and branch
    buffers legalized across the macro had given 138 ps of slew at TT on the
    far sinks (top-final-1).
-#. The lanes get a trunk of their own: a root buffer, a splitter above the
-   lanes and one branch buffer for each pair of lanes, placed
-   symmetrically about the port.
-#. Each table macro, and the four flags of each output stage, get a tap
-   beside their clock pins. The flags were clocked 60 to 170 ps after the
-   other registers when the tree reached them over the channel
-   (top-final-2).
+#. The lanes get a trunk of their own: a root buffer under the port, a
+   splitter above the lanes, one branch buffer for each pair of lanes placed
+   symmetrically about the port, and a driver beside each lane pin. Every
+   run of the trunk has a repeater at least every 40 um.
+#. A strip trunk leaves the lane splitter, runs down the channel between
+   lanes 1 and 2 and splits below the lanes in the same way. It ends in two
+   taps a lane, one for the output stage's registers and one for its clock
+   gates.
+#. Each table macro gets a tap beside its clock pin, fed from the register
+   tree ``CTS_MACRO_DEPTH`` buffers below its root.
 #. Tree buffers whose loads see more than 50 ps at SS are sized up, and
-   split where the largest is still too slow. The trunk is only sized.
+   split where the largest is still too slow. Trunks and the builder's delay
+   chain are only sized, and a net that is still too slow gets a chain of
+   repeaters to each load more than 40 um away.
 #. Delay buffers after the port bring the lane pins to ``LANE_CLOCK_TARGET``
-   (200 ps at SS), the register tree to that plus the lane's own insertion
-   (``max_clock_tree_path`` of the lane's SS view), and each tap to the
-   registers' mean.
+   (200 ps at SS) and the register tree's latest sink to the lanes' mean
+   sink arrival. Every subtree that is early as a whole then gets delay
+   buffers in front of its root, until every leaf's mean lies within 12 ps
+   of that target.
 
-The targets come from the lane's tree. The lane's registers and macros are
-clocked 223 to 267 ps after its pin at SS (lane-final-7), and its view gives
-221 ps, so with the lane pins at 200 ps the lanes' sinks lie at about 420
-to 470 ps, around the top's register mean.
+All targets are late arrivals at SS, as the flat clock report counts them.
+The lanes' mean sink arrival is the mean of the lane pins' arrival plus the
+middle of the lane view's clock tree paths (174.0 and 228.9 ps in
+lane-final-7) plus ``LANE_RAMP_DELAY``. The view is timed from an ideal
+ramp at the lane's clock pin. The lane alone, driven by a BUFx4, clocks its
+sinks 223.2 to 267.3 ps after its pin, so ``LANE_RAMP_DELAY`` is 40 ps with
+a larger driver beside the pin.
+
+The earlier trees missed for reasons that these steps remove. The builder
+put the output stages' flags, 110 um below the rest, on branches that ran
+along the strip past two lanes, 100 to 170 ps after the other registers,
+and one such branch gave 324 ps of slew (top-final-4). The lane trunk drove
+two lane pins from each branch buffer over 56 um, which gave 106 to 137 ps
+of slew at the lanes' first buffers. Steps after the builder moved, sized
+and split its cells without balancing the tree again, so the top's sinks
+spread over 131 ps at SS before routing and 170 ps after.
 
 The repair after global routing aims at 20 ps of setup and hold at the top
 (``ROUTE_SETUP_MARGIN``, ``ROUTE_HOLD_MARGIN``), because extracted timing
 came out 10 to 15 ps worse than the estimate, and every ECO on the routed
-top met DRT-1231 (top-final-2).
+top met DRT-1231 (top-final-2). It also repairs every slew within 40% of its
+limit (``ROUTE_SLEW_MARGIN``). The word slots' data runs down the channels to
+the output stages, and those wires read up to 1.45 times slower once
+extracted than on the global-route estimate (416 ps at SS against the
+320 ps limit in make-signoff-2, after repair to 288 ps).
 
 Flat timing
 -----------

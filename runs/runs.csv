@@ -25,3 +25,7 @@ top-final-2,vce_top,24,eco,-1.8,-3.3,-2.5,-2.5,0,139,26188,3623.7,56.3,9.5,62c6e
 lane-final-7,vce_lane,24,final,41.5,0.0,9.3,0.0,0,0,31075,3918.6,55.8,10.8,63d74c283ee5c235,make-signoff-2's lane: SIGNOFF PASS; own clock report 6 pins over 60 ps at SS (runs/lane-final-7.rst)
 top-final-3,vce_top,24,final,15.0,0.0,2.8,0.0,0,0,29001,3829.0,56.5,8.6,bd3d4301098601e6,"make-signoff-2's top: SIGNOFF FAIL on M7 width, port skew and channel slew; IR 1.78%/1.66% (runs/make-signoff-2.rst)"
 top-final-4,vce_top,24,final,33.2,0.0,1.3,0.0,0,0,30118,3907.5,56.6,8.7,bd3d4301098601e6,"working-tree top with strip taps and no splits on delay chains: flat skew 180.2 ps at SS, 324 ps clock slew at a repair buffer (runs/make-signoff-2.rst)"
+lane-final-8,vce_lane,24,final,25.6,0.0,14.7,0.0,0,0,32388,4014.5,56.8,10.4,63d74c283ee5c235,"per-pin macro taps and 20 ps hold repair after global routing: hold +14.7 ps at FF, macro taps under 60 ps; own clock slew 3 pins over 60 ps at SS (61.7 ps at an ICGx2 net); signoff FAIL only on record (cell area +2.4%)"
+lane-final-9,vce_lane,24,final,25.6,0.0,14.7,0.0,0,0,32427,4017.5,56.8,10.3,63d74c283ee5c235,"clock gates sized by the slew repair, target 45 ps: own clock report PASS at every corner and mode (skew 43.3 ps, slew 52.6 ps at SS); signoff PASS (runs/lane-final-9.rst)"
+lane-final-10,vce_lane,24,final,14.6,0.0,11.2,0.0,0,0,28696,3868.1,55.3,11.7,63d74c283ee5c235,"delay cells for hold repair: 55.3% utilization, hold +11.6 ps at FF, setup +14.6 ps; signoff PASS and every own check (runs/lane-final-10.rst)"
+top-final-5,vce_top,24,final,17.7,0.0,0.4,0.0,0,0,29438,3978.8,56.7,8.6,1b44408d68041b87,"trunks for lanes and output stages, tree balanced to the lanes, M7 at 0.608 um: signoff fails only on stale pending rows, lane record and top record; flat skew 115.6 ps at SS (100 ps slew at a leaf routed on M4) (runs/top-final-5.rst)"

@@ -2,18 +2,18 @@ name,figure,value
 vce_lane,bench_updates_per_lane_cycle,1
 vce_lane,bench_virus_end_ns,51141.8
 vce_lane,bench_virus_start_ns,48639.5
-vce_lane,cell_area_um2,3918.62
+vce_lane,cell_area_um2,3868.12
 vce_lane,core_area_um2,9658.96
 vce_lane,die_area_um2,10088.2
 vce_lane,excepted_endpoints,0
 vce_lane,exceptions,2
-vce_lane,hold_slack_ns,0.009339
+vce_lane,hold_slack_ns,0.011612
 vce_lane,period_ns,1
-vce_lane,power_mw,64.0703
-vce_lane,setup_slack_ns,0.041545
+vce_lane,power_mw,63.0917
+vce_lane,setup_slack_ns,0.014567
 vce_lane,synth_cells,23082
 vce_lane,timed_endpoints,16170
-vce_lane,wire_length_um,160488
+vce_lane,wire_length_um,156962
 vce_top,bench_updates_per_lane_cycle,1
 vce_top,bench_virus_end_ns,51141.8
 vce_top,bench_virus_start_ns,48639.5
