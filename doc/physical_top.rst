@@ -112,9 +112,12 @@ Pins are on M5 on both edges (M4 on the sides, which hold none), at least
 Routing
 -------
 
-Top signals use M2 to M7 (M1 only inside the cells). The lanes obstruct M1 to
-M6 over their area, so signals cross a lane on M7 or run in the channels. M8
-and M9 hold only the supply straps.
+Top signals use M2 to M7 (M1 only inside the cells), and clock nets M5 to
+M7, the layers on which the tree is estimated. With clock nets from M4 up, a
+leaf estimated under 40 ps ran along M4 past a table macro and gave 100 ps of
+slew at SS (top-final-5). The lanes obstruct M1 to M6 over their area, so
+signals cross a lane on M7 or run in the channels. M8 and M9 hold only the
+supply straps.
 
 Power grid
 ----------
@@ -304,6 +307,10 @@ Clock tree
 
 ``flow/vce_top/cts.tcl`` builds the tree in these steps:
 
+#. Word slots that the placer put on the far side of their table macro
+   (82 of port 1's 256 and 10 of port 2's in top-final-6) are mirrored about
+   the macro to the side that holds its pins, so that no tree behind a slot
+   clock gate crosses a macro.
 #. The lanes' and table macros' clock pins, and the registers of the output
    stages below the lanes, are taken off the net. The tree builder builds
    the register tree with clusters of 20 sinks within 30 um. The output

@@ -10,6 +10,34 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_cell BUF$::env(CTS_MACRO_BUFFER)_$::env(PRIMARY)
 
+# WORD SLOTS
+# Each table port's word slots must stand on the side of its macro that
+# holds the macro's pins. The placer put some on the far side (82 of port
+# 1's 256, 10 of port 2's), and the trees of their clock gates then crossed
+# the macro and gave 100 to 107 ps of clock slew at SS (top-final-5,
+# top-final-6). Those registers are mirrored about the macro to the pin side
+# before the tree is built.
+set moved_slots 0
+foreach number {0 1 2 3} {
+  set macro [$block findInst u_table_store$number.u_ram.u_ram]
+  set box [$macro getBBox]
+  set pins_west [expr {[$macro getOrient] eq "R0"}]
+  foreach inst [$block getInsts] {
+    if {![string match "u_table_port${number}.slot*" [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    if {$pins_west && $x >= [$box xMax]} {
+      $inst setLocation [expr {[$box xMin] - ($x - [$box xMax]) - $width}] $y
+      incr moved_slots
+    } elseif {!$pins_west && $x + $width <= [$box xMin]} {
+      $inst setLocation [expr {[$box xMax] + ([$box xMin] - $x - $width)}] $y
+      incr moved_slots
+    }
+  }
+}
+detailed_placement
+puts "word slots moved to their macro's pin side: $moved_slots"
+
 # MACRO CLOCK PINS
 # Lanes and table macros are taken off the net before the tree is built. With
 # the lanes on it, the tree builder balanced their Liberty insertion delay with
