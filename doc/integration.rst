@@ -12,9 +12,10 @@ equalizers and the sequence detectors. Ports and registers are in
 :doc:`interface`, the function in :doc:`specification`.
 
 The block is not signed off. Unless a row says otherwise, figures come from
-make-signoff-2, a ``make signoff`` from a clean checkout (lane lane-final-7,
-top top-final-3, commits 81b61cf to 9a4b0b9), with the RTL frozen at commit
-21f7222. Pin positions are given as ranges per group, with the rule that
+make-signoff-3, a ``make signoff`` from a clean checkout of commit 452e4d1
+(lane lane-final-10, top as top-final-6), with the RTL frozen at commit
+21f7222. Rows marked top-final-7 come from the working tree's build of
+commit 25eb791, which moves the table ports' word slots. Pin positions are given as ranges per group, with the rule that
 places them. Open items are listed at the end.
 
 Clocks and resets
@@ -158,31 +159,30 @@ below come from ``make clock-report`` on both netlists and SPEFs.
 
    * - Figure at SS, TT, FF (ps)
      - Limit
-     - make-signoff-2
+     - Measured
    * - ``dsp_clk`` insertion, flat
      - at most 595
-     - 338.2 to 545.1, 258.6 to 420.4, 213.7 to 349.6
+     - 432.5 to 490.8, 324.7 to 370.6, 262.7 to 302.8 (top-final-7);
+       451.3 to 580.1 at SS in make-signoff-3
    * - ``dsp_clk`` skew, flat
      - at most 100
-     - **206.9, 161.8, 135.9: missed**
+     - 58.3, 45.9, 40.0 (top-final-7); **128.8, 105.2, 89.9: missed** in
+       make-signoff-3
    * - ``dsp_clk`` mean arrival at the top's registers (the budgets' reference)
      -
-     - 396.0 at SS, 248.1 at FF (``reports/final_clock.rpt``)
+     - 463.7 at SS, 275.6 at FF
    * - ``dsp_clk`` at the top's port registers
      - within 50 of their mean
-     - mean 396 at SS, **98.8 of skew: missed**
+     - 32.2 of skew at SS
    * - ``dsp_clk`` at the lane's port registers, from its pin
      - within 50 of their mean
-     - mean 225.8 at SS, 14.0 of skew
-   * - ``dsp_clk`` at the lanes' clock pins
-     -
-     - 202 at SS (tree stage estimate)
+     - mean 220.3 at SS, 12.7 of skew
 
-The port registers' figures are ``signoff``'s port skew items. The lanes'
-sinks lie at about 425 to 470 ps at SS, and the top's registers spread from
-315 to 510 ps: the output stages' registers behind their clock gates come
-early and a few control registers of the table ports late
-(runs/make-signoff-2.rst).
+The port registers' figures are ``signoff``'s port skew items. In
+top-final-7 the lanes' sinks and the top's lie together within 432.5 to
+490.8 ps at SS. In make-signoff-3 the word slots of table port 2 reached
+580 ps, because the tree behind their clock gate crossed the table macro
+(runs/top-final-6.rst).
 
 Pins
 ----
@@ -356,8 +356,8 @@ test enable of every clock gate. None of ``scan_en``, ``test_mode``,
 ``scan_en`` or ``test_mode`` outside the block must not sit on a chain
 either, because it would then be shifted itself (review finding R4).
 
-In mode ``shift`` the top has +238 ps of setup and +5 ps of hold
-(top-final-1), and the lane +4.97 ns and +1 ps (lane-final-4).
+In mode ``shift`` the top has +91.6 ps of setup and +2.9 ps of hold, and
+the lane +4.85 ns and +11.6 ps (make-signoff-3).
 
 The constraints define the modes ``func`` and ``shift`` only. The transition
 of ``scan_en`` at capture is timed in neither, because both hold it constant.
@@ -379,16 +379,16 @@ in VDD and VSS.
      - Power (mW)
      - Basis
    * - Four lanes
-     - 256.3
-     - 64.1 mW each, from the lane's own run (lane-final-7), 42.1 mW of it
+     - 252.4
+     - 63.1 mW each, from the lane's own run (lane-final-10), 42.1 mW of it
        kernel macros
    * - Table macros and top logic
-     - 32.2
+     - 33.3
      - the top's own run, Liberty, with the specified 2.5 mW added to each
        table macro
-   * - Block (top-final-3)
-     - 288.5
-     - 412 mA in each rail, 11.5 mA a bump on average
+   * - Block (make-signoff-3)
+     - 285.7
+     - 408 mA in each rail, 11.3 mA a bump on average
 
 These figures are estimates. The kernel macros count at their Liberty power
 (5.3 mW a macro) with the specified 1.5 mW added, 6.8 mW against the 1.5 mW
@@ -430,20 +430,20 @@ analysis takes each lane as one load at its own run's power.
      - VSS
      - Limit
    * - Lane
-     - lane-final-7
-     - 64.1 mW
+     - lane-final-10
+     - 63.1 mW
      - 0.423% (2.96 mV)
      - 0.397% (2.78 mV)
      - 0.5%
    * - Top
-     - top-final-3
-     - 288.5 mW
-     - 1.781% (12.46 mV)
-     - 1.657% (11.60 mV)
+     - make-signoff-3
+     - 285.7 mW
+     - 1.503% (10.52 mV)
+     - 1.508% (10.56 mV)
      - 1.9%
 
-Added together, the worst figures give 2.20% on VDD and 2.05% on VSS against
-2.4% at the virus power (2.75% and 2.57% at 1.25 times it, against 3%). No
+Added together, the worst figures give 1.93% on VDD and 1.91% on VSS against
+2.4% at the virus power (2.41% and 2.38% at 1.25 times it, against 3%). No
 flat analysis of both levels was run. The top's analysis takes each lane's
 current in at the middle of its M6 pins, which puts the top's worst points
 at the lanes' middles (doc/physical_top.rst).
@@ -535,26 +535,22 @@ macro, so the chip's own macro layouts must be merged in.
 Open items
 ----------
 
-From ``signoff/pending`` and the README's Status, on make-signoff-2
-(lane-final-7 and top-final-3) unless noted:
+From ``signoff/pending`` and the README's Status:
 
-- ``vce_top`` gives SIGNOFF FAIL with 24 checks passed. It fails drc on the
-  width of its M7 supply straps (1.8 um against the deck's 640 nm), port skew
-  (98.8 ps at SS against 50 ps) and slew on the channel wires from the word
-  slots to the output stage (152 pins over 0.32 ns at SS).
-- Flat ``dsp_clk`` skew: 206.9 ps at SS against 100 ps, with insertion within
-  595 ps (338.2 to 545.1 ps). The lanes alone spread 44.1 ps; the top's tree
-  does not yet hold its registers together.
-- Clock slew over 60 ps at SS: six macro tap outputs in each lane (68.0 ps)
-  and 65 pins of the top (236 ps at a long-wire buffer in the strip below
-  the lanes).
-- Flat setup at SS: -18.0 ps from ``u_lane3/kxp_slice[2]_reg`` to the table
-  builder, a path that the lane's and the top's own timing each pass.
-- Hold inside the lane is +9.3 ps at FF, short of the 10 ps that the lane
-  keeps for flat timing.
+- ``vce_top`` gives SIGNOFF FAIL in make-signoff-3 on one item, clock slew at
+  TT at two word slots of table port 2 (69.5 ps against 60 ps). Commit
+  25eb791 removes the cause; its top (top-final-7) has not been through
+  ``signoff``.
+- Flat setup at SS misses by 82.3 ps in top-final-7 (17.0 ps in
+  make-signoff-3) on kernel load paths into ``u_lane0``. The lane's hold
+  repair put delay cells on its ``kld_data`` inputs, which slow down far
+  more with the edge that the top's wire delivers than with the lane's own
+  input model. The lane's view does not show it.
+- Clock slew at the root of ``fab_clk``'s tree, 83.7 ps at SS in
+  top-final-7, where the port drives it over 76 um.
 - The ECO stage's retry on DRT-1231 runs end to end but left violations on
-  the two tops that needed it. The top now aims its routing repair at 20 ps,
-  so that no ECO runs.
+  the two tops that needed it. The top aims its routing repair at 20 ps, so
+  that no ECO runs.
 - Power and drop rest on the fake macros' Liberty power with the specified
   power added, and timing on typical-only macro views, so they are estimates.
 - The top's logic is larger than planned (see :doc:`specification`, Size).

@@ -413,17 +413,18 @@ disagree on the clock arrival at the pins in ``FLAT_SPOT_PINS``.
 Open items
 ----------
 
-From make-signoff-2 (runs/make-signoff-2.rst):
+make-signoff-2's drc, port skew and channel slew misses are gone since
+top-final-5 (runs/top-final-5.rst). Left, on top-final-7 (commit 25eb791,
+runs/top-final-7.rst):
 
-- M7 supply straps of at most 0.64 um, which the kit's deck requires and the
-  technology LEF does not state. Straps of 0.64 um at a 2.16 um pitch drop
-  1.51% and 1.62% in the floorplan analysis.
-- The top's clock tree. The flat skew is 206.9 ps at SS, and the top's own
-  registers spread from 315 to 510 ps after routing. The steps that run after
-  the tree builder move, size, split and tap its cells without balancing the
-  tree again, and a buffer that ``repair_clock_nets`` put on a 100 um branch
-  in the strip below the lanes gives 236 ps of slew.
-- Port skew at the top's port registers, 98.8 ps at SS against 50 ps, from
-  the same tree.
-- Slew on the channel wires from the word slots to the output stage, 152
-  pins over 0.32 ns at SS once extracted.
+- The root of ``fab_clk``'s tree is 76 um from its port and is driven by the
+  port itself, 83.7 ps of slew at SS. A buffer beside the port is the fix
+  that follows.
+- Flat setup at SS misses by up to 82.3 ps on kernel load paths into
+  ``u_lane0``. The lane's hold repair put ``HB4xp67`` delay cells on its
+  ``kld_data`` inputs, and with the slow edge of the top's long wire the
+  first takes 360 ps instead of about 130 ps. The lane's view does not show
+  this, so the top's own timing passes.
+- Insertion at SS reaches 491 ps in top-final-7 and 580 ps in top-final-6,
+  against 595 ps. The tree builder's delay chain and our balancing bring
+  every sink to the lanes, so any late leaf raises the whole block.

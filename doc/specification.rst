@@ -639,28 +639,29 @@ include the clock tree, hold buffers and repair.
      - about 26,000
      - 23,082
      - 23,565
-     - 31,075
-     - lane-final-7
+     - 28,696
+     - lane-final-10
    * - ``vce_top``
      - 12,000
      - 21,501
      - 22,134
-     - 29,001
-     - make-signoff-2
+     - 27,891
+     - make-signoff-3
    * - Block, four lanes and the top
      - about 116,000
      - 113,829
      - 116,394
-     - 153,301
-     - make-signoff-2
+     - 142,675
+     - make-signoff-3
 
 At placement the block meets its plan, but the top holds almost twice its
 share and each lane about 2,400 cells less than its own. The clock tree,
-the slew repair and hold repair then add 36,907 cells, and the final block is
-32% over the plan. Most of the growth is hold buffers: the lane keeps 10 ps
+the slew repair and hold repair then add 26,281 cells, and the final block is
+23% over the plan. Most of the growth is hold repair: the lane keeps 10 ps
 of hold at FF for flat timing, and the top's repair after global routing
-aims at 20 ps (doc/physical.rst, doc/physical_top.rst). The earlier runs
-lane-final-4 and top-final-1 ended at 27,801 and 25,679 cells.
+aims at 20 ps (doc/physical.rst, doc/physical_top.rst). With buffers alone
+for hold, make-signoff-2 ended at 153,301 cells; hold repair now uses the
+platform's delay cells too.
 
 We correct the planned sizes to these figures, with no padding and no
 function removed:
@@ -673,13 +674,13 @@ function removed:
      - Final
    * - ``vce_lane``
      - about 23,600
-     - about 31,000
+     - about 28,700
    * - ``vce_top``
      - about 22,100
-     - about 29,000
+     - about 27,900
    * - Block
      - about 116,400
-     - about 153,000
+     - about 142,700
 
 ``signoff`` counts the logic without buffers and ties, and its size check
 passes at both levels, with 22,422 cells a lane (lane-final-4), 20,000 at the

@@ -68,3 +68,6 @@ checks:
    SLVT share 11.70% (limit 28.0%)
    chains {'dsp_clk': [935, 935, 935, 935]}, 3740 scan flops
    floorplan and scan targets met
+
+.. image:: lane-final-10.png
+   :alt: The routed lane, its cells coloured by slice

@@ -30,3 +30,5 @@ lane-final-9,vce_lane,24,final,25.6,0.0,14.7,0.0,0,0,32427,4017.5,56.8,10.3,63d7
 lane-final-10,vce_lane,24,final,14.6,0.0,11.2,0.0,0,0,28696,3868.1,55.3,11.7,63d74c283ee5c235,"delay cells for hold repair: 55.3% utilization, hold +11.6 ps at FF, setup +14.6 ps; signoff PASS and every own check (runs/lane-final-10.rst)"
 top-final-5,vce_top,24,final,17.7,0.0,0.4,0.0,0,0,29438,3978.8,56.7,8.6,1b44408d68041b87,"trunks for lanes and output stages, tree balanced to the lanes, M7 at 0.608 um: signoff fails only on stale pending rows, lane record and top record; flat skew 115.6 ps at SS (100 ps slew at a leaf routed on M4) (runs/top-final-5.rst)"
 top-final-6,vce_top,24,final,31.7,0.0,3.0,0.0,0,0,27891,3975.9,56.7,9.4,81ac8c94bb1e02dc,"delay cells for hold, clock on M5 to M7: flat skew 128.8 ps at SS from the word slots of u_table_port2, whose clock tree crosses its table macro; flat setup -17.0 ps at SS (runs/top-final-6.rst)"
+top-final-7,vce_top,24,final,27.7,0.0,3.1,0.0,0,0,27806,3995.0,56.7,9.1,81ac8c94bb1e02dc,word slots on their macro's pin side: flat skew 58.3/45.9/40.0 ps at SS/TT/FF; fab_clk root slew 83.7 ps; flat setup -82.3 ps at SS through delay cells at the lane's kld_data inputs (runs/top-final-7.rst)
+make-signoff-3-top,vce_top,24,final,31.7,0.0,3.0,0.0,0,0,27891,3975.9,56.7,9.4,81ac8c94bb1e02dc,"make-signoff-3 on 452e4d1 (clean checkout), identical to top-final-6: signoff FAIL only on clock slew at TT, 2 word slot pins of u_table_port2 (runs/make-signoff-3.rst)"
