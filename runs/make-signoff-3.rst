@@ -22,10 +22,15 @@ repeats the recorded figures exactly.
    top_scan_sim             pass    555 s  SCAN SHIFT PASS
    top_slvt                 pass      8 s  SLVT SHARE PASS
    top_clock                FAIL    270 s  CLOCK REPORT FAIL
+   flat_timing              FAIL    503 s  FLAT TIMING FAIL
+   flat_clock               pass      0 s  FLAT CLOCK AGREEMENT PASS
+   reset_xcheck             pass      2 s  RESET XCHECK PASS
+   own_selftest             pass     83 s
+   MAKE SIGNOFF FAIL: see build/signoff/summary.txt
 
-The flat timing ran next and failed on setup at SS (-17.0 ps, the same
-figures as on the flow's files of top-final-6). The flat clock agreement,
-reset x-check and self-tests had not ended when this record was written.
+The flat timing failed on setup at SS, -17.0 ps from
+``u_table_builder.written[0][15]_reg`` to ``u_lane0/ctl_adapt_q_reg``, the
+same figures as on the flow's files of top-final-6.
 
 The top's one ``signoff`` miss:
 
