@@ -14,8 +14,9 @@ equalizers and the sequence detectors. Ports and registers are in
 The block is not signed off. Unless a row says otherwise, figures come from
 make-signoff-3, a ``make signoff`` from a clean checkout of commit 452e4d1
 (lane lane-final-10, top as top-final-6), with the RTL frozen at commit
-21f7222. Rows marked top-final-7 come from the working tree's build of
-commit 25eb791, which moves the table ports' word slots. Pin positions are given as ranges per group, with the rule that
+21f7222. Rows marked top-final-8 come from the working tree's build of the
+landed scripts, which move the table ports' word slots and buffer the clock
+ports. Pin positions are given as ranges per group, with the rule that
 places them. Open items are listed at the end.
 
 Clocks and resets
@@ -162,11 +163,11 @@ below come from ``make clock-report`` on both netlists and SPEFs.
      - Measured
    * - ``dsp_clk`` insertion, flat
      - at most 595
-     - 432.5 to 490.8, 324.7 to 370.6, 262.7 to 302.8 (top-final-7);
+     - 464.3 to 521.0, 349.4 to 394.6, 283.2 to 321.9 (top-final-8);
        451.3 to 580.1 at SS in make-signoff-3
    * - ``dsp_clk`` skew, flat
      - at most 100
-     - 58.3, 45.9, 40.0 (top-final-7); **128.8, 105.2, 89.9: missed** in
+     - 56.7, 45.2, 38.7 (top-final-8); **128.8, 105.2, 89.9: missed** in
        make-signoff-3
    * - ``dsp_clk`` mean arrival at the top's registers (the budgets' reference)
      -
@@ -179,8 +180,8 @@ below come from ``make clock-report`` on both netlists and SPEFs.
      - mean 220.3 at SS, 12.7 of skew
 
 The port registers' figures are ``signoff``'s port skew items. In
-top-final-7 the lanes' sinks and the top's lie together within 432.5 to
-490.8 ps at SS. In make-signoff-3 the word slots of table port 2 reached
+top-final-8 the lanes' sinks and the top's lie together within 464.3 to
+521.0 ps at SS. In make-signoff-3 the word slots of table port 2 reached
 580 ps, because the tree behind their clock gate crossed the table macro
 (runs/top-final-6.rst).
 
@@ -541,13 +542,13 @@ From ``signoff/pending`` and the README's Status:
   TT at two word slots of table port 2 (69.5 ps against 60 ps). Commit
   25eb791 removes the cause; its top (top-final-7) has not been through
   ``signoff``.
-- Flat setup at SS misses by 82.3 ps in top-final-7 (17.0 ps in
-  make-signoff-3) on kernel load paths into ``u_lane0``. The lane's hold
+- Flat setup at SS misses by 100.4 ps in top-final-8 (17.0 ps in
+  make-signoff-3) on kernel load paths into ``u_lane0`` and ``u_lane1``. The lane's hold
   repair put delay cells on its ``kld_data`` inputs, which slow down far
   more with the edge that the top's wire delivers than with the lane's own
   input model. The lane's view does not show it.
-- Clock slew at the root of ``fab_clk``'s tree, 83.7 ps at SS in
-  top-final-7, where the port drives it over 76 um.
+- The landed scripts' top (top-final-8) passes the flat clock report at
+  every corner and mode, but has not been through ``signoff``.
 - The ECO stage's retry on DRT-1231 runs end to end but left violations on
   the two tops that needed it. The top aims its routing repair at 20 ps, so
   that no ECO runs.

@@ -414,17 +414,15 @@ Open items
 ----------
 
 make-signoff-2's drc, port skew and channel slew misses are gone since
-top-final-5 (runs/top-final-5.rst). Left, on top-final-7 (commit 25eb791,
-runs/top-final-7.rst):
+top-final-5 (runs/top-final-5.rst), and the flat clock report passes in
+top-final-8 (runs/top-final-8.rst). Left:
 
-- The root of ``fab_clk``'s tree is 76 um from its port and is driven by the
-  port itself, 83.7 ps of slew at SS. A buffer beside the port is the fix
-  that follows.
-- Flat setup at SS misses by up to 82.3 ps on kernel load paths into
-  ``u_lane0``. The lane's hold repair put ``HB4xp67`` delay cells on its
-  ``kld_data`` inputs, and with the slow edge of the top's long wire the
-  first takes 360 ps instead of about 130 ps. The lane's view does not show
-  this, so the top's own timing passes.
-- Insertion at SS reaches 491 ps in top-final-7 and 580 ps in top-final-6,
+- Flat setup at SS misses by up to 100.4 ps on kernel load paths into
+  ``u_lane0`` and ``u_lane1``. The lane's hold repair put ``HB4xp67`` delay
+  cells on its ``kld_data`` inputs, and with the slow edge of the top's long
+  wire the first takes some 360 ps instead of about 130 ps. The lane's view
+  does not show this, so the top's own timing passes.
+- Insertion at SS reaches 521 ps in top-final-8 and 580 ps in top-final-6,
   against 595 ps. The tree builder's delay chain and our balancing bring
   every sink to the lanes, so any late leaf raises the whole block.
+- The landed scripts' top has not been through ``signoff``.

@@ -32,3 +32,4 @@ top-final-5,vce_top,24,final,17.7,0.0,0.4,0.0,0,0,29438,3978.8,56.7,8.6,1b44408d
 top-final-6,vce_top,24,final,31.7,0.0,3.0,0.0,0,0,27891,3975.9,56.7,9.4,81ac8c94bb1e02dc,"delay cells for hold, clock on M5 to M7: flat skew 128.8 ps at SS from the word slots of u_table_port2, whose clock tree crosses its table macro; flat setup -17.0 ps at SS (runs/top-final-6.rst)"
 top-final-7,vce_top,24,final,27.7,0.0,3.1,0.0,0,0,27806,3995.0,56.7,9.1,81ac8c94bb1e02dc,word slots on their macro's pin side: flat skew 58.3/45.9/40.0 ps at SS/TT/FF; fab_clk root slew 83.7 ps; flat setup -82.3 ps at SS through delay cells at the lane's kld_data inputs (runs/top-final-7.rst)
 make-signoff-3-top,vce_top,24,final,31.7,0.0,3.0,0.0,0,0,27891,3975.9,56.7,9.4,81ac8c94bb1e02dc,"make-signoff-3 on 452e4d1 (clean checkout), identical to top-final-6: signoff FAIL only on clock slew at TT, 2 word slot pins of u_table_port2 (runs/make-signoff-3.rst)"
+top-final-8,vce_top,24,final,22.3,0.0,5.0,0.0,0,0,27904,4002.7,56.7,9.2,81ac8c94bb1e02dc,"buffer beside each far clock port: own clock report PASS at every corner and mode (skew 56.7 ps, slew 56.3 ps at SS); flat setup -100.4 ps at SS through delay cells at the lanes' kld_data inputs (runs/top-final-8.rst)"

@@ -359,6 +359,28 @@ foreach iterm $table_pins {
   incr index
 }
 
+# CLOCK PORTS
+# fab_clk's port drove the root of its register tree 76 um away, through the
+# port's own driver, and gave 84 ps of slew at SS (top-final-7). A clock port
+# with a load more than 40 um away drives a buffer beside it, which drives
+# all the port's loads.
+foreach clock [all_clocks] {
+  set term [$block findBTerm [get_full_name [get_property $clock sources]]]
+  set net [$term getNet]
+  set box [[lindex [$term getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
+  set far 0
+  foreach iterm $loads {
+    lassign [centre $iterm] load_x load_y
+    if {abs($load_x - $x) + abs($load_y - $y) > [dbu 40.0]} { set far 1 }
+  }
+  if {!$far} continue
+  add_delay clkbuf_port_[$net getName] $net $loads $x [expr {$y - [dbu 4.0]}] $trunk_cell
+  puts "clock port [$net getName]: a buffer beside the port drives its [llength $loads] loads"
+}
+
 detailed_placement
 source $::env(FLOW_DIR)/common/clock_slew.tcl
 repair_clock_slew $::env(CLOCK_SLEW_TARGET)

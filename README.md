@@ -19,29 +19,29 @@ commit 452e4d1 (make-signoff-3) the lane gives SIGNOFF PASS and passes every
 own check. The top passes 27 of `signoff`'s checks and fails one: clock slew
 at TT on two word-slot registers of table port 2 (69.5 ps against 60 ps).
 Our flat clock report and flat timing of the whole block also fail there.
-The later commit 25eb791 removes the cause of the slew and skew misses, and
-its top (top-final-7, built in the working tree and not yet through
-`signoff`) meets the flat skew at every corner, but misses flat setup by
-82.3 ps at SS on paths into a lane. Open items are under Status and in
-`signoff/pending`.
+The later commits remove the causes of the slew and skew misses: their top
+(top-final-8, built in the working tree at the landed commit and not yet
+through `signoff`) passes our flat clock report at every corner and mode,
+but misses flat setup by 100.4 ps at SS on paths into the lanes. Open items
+are under Status and in `signoff/pending`.
 
 ## Targets
 
 Figures come from make-signoff-3 (commit 452e4d1, lane lane-final-10, top
-identical to top-final-6) unless a row names top-final-7 (commit 25eb791,
-working tree, files of the flow). Runs are recorded in `runs/runs.csv` and
+identical to top-final-6) unless a row names top-final-8 (the landed
+commit's scripts, working tree, files of the flow). Runs are recorded in `runs/runs.csv` and
 `runs/signoff.csv`. Timing is `signoff`'s, on extracted parasitics, unless a
 row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | lane +14.6 ps; top +31.7 ps. Flat across the hierarchy **-17.0 ps at SS: missed** (make-signoff-3), **-82.3 ps** (top-final-7), both into a lane's input registers | make-signoff-3, top-final-7 |
+| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | lane +14.6 ps; top +31.7 ps. Flat across the hierarchy **-17.0 ps at SS: missed** (make-signoff-3), **-100.4 ps** (top-final-8), both into a lane's input registers | make-signoff-3, top-final-8 |
 | Fabric clock | 500 MHz, asynchronous | within the top's +31.7 ps, which covers both clocks | make-signoff-3 |
 | Hold at SS and FF, 8 ps uncertainty | no violation | lane +11.6 ps (FF); top +2.9 ps (FF); flat +4.3 ps at SS, +2.9 ps at FF | make-signoff-3 |
 | Scan shift, mode `shift` | 100 MHz | `signoff` slack passes in `shift` at both levels; scan shift simulation through all 20 chains passes | make-signoff-3 |
-| Insertion delay, DSP clock port to every flop and macro, flat | at most 595 ps | 432.5 to 490.8 ps at SS, 262.7 to 302.8 ps at FF (top-final-7); 451.3 to 580.1 ps at SS (make-signoff-3) | `make clock-report` |
-| Clock skew, flat | at most 100 ps | 58.3 ps at SS, 45.9 ps at TT, 40.0 ps at FF (top-final-7); **128.8, 105.2, 89.9 ps: missed** in make-signoff-3 (lane alone 44.3 ps) | `make clock-report` |
-| Clock slew, every clock-tree pin | 60 ps (`signoff` at TT at register clock pins; ours at every corner and pin) | lane 50.4 ps at SS; top **83.7 ps at SS at the root of `fab_clk`'s tree: missed** (top-final-7); make-signoff-3 **69.5 ps at TT at two word slots: `signoff` fails** | make-signoff-3, top-final-7 |
+| Insertion delay, DSP clock port to every flop and macro, flat | at most 595 ps | 464.3 to 521.0 ps at SS, 283.2 to 321.9 ps at FF (top-final-8); 451.3 to 580.1 ps at SS (make-signoff-3) | `make clock-report` |
+| Clock skew, flat | at most 100 ps | 56.7 ps at SS, 45.2 ps at TT, 38.7 ps at FF (top-final-8); **128.8, 105.2, 89.9 ps: missed** in make-signoff-3 (lane alone 44.3 ps) | `make clock-report` |
+| Clock slew, every clock-tree pin | 60 ps (`signoff` at TT at register clock pins; ours at every corner and pin) | lane 50.4 ps at SS; top 56.3 ps at SS (top-final-8); make-signoff-3 **69.5 ps at TT at two word slots: `signoff` fails** | make-signoff-3, top-final-8 |
 | Port skew at port registers | at most 50 ps | lane 12.7 ps; top 32.2 ps (SS) | make-signoff-3 |
 | Throughput | 1 update per lane per cycle | 1.0 (`FIGURE updates_per_lane_cycle`) | bench `+test=workload` |
 | Port budgets (sample 450 ps, table load 500 ps, AHB 800/900 ps) | in the SDC of both modes | `signoff` sdc and constrained pass at both levels | make-signoff-3 |
@@ -82,10 +82,11 @@ Closed:
   share (runs/make-signoff-3.rst, runs/top-final-5.rst).
 - Repeatability: the clean checkout's final databases of both levels are
   byte-identical to the working tree's builds of the same commit.
-- Flat `dsp_clk` skew within 100 ps at every corner and mode in top-final-7
-  (58.3 ps at SS): the output stages have a trunk of their own, every
-  subtree is balanced to the lanes' sinks, and no slot clock tree crosses a
-  table macro (doc/physical_top.rst, runs/top-final-7.rst).
+- Our flat clock report passes at every corner and mode in top-final-8
+  (skew 56.7 ps and slew 56.3 ps at SS): the output stages have a trunk of
+  their own, every subtree is balanced to the lanes' sinks, no slot clock
+  tree crosses a table macro, and far clock ports drive a buffer beside
+  them (doc/physical_top.rst, runs/top-final-7.rst, runs/top-final-8.rst).
 - IR maps per rail for both levels from make-signoff-3, with the workload
   window that produced them (runs/vce_lane_ir.png, runs/vce_top_ir.png,
   runs/make-signoff-3.rst).
@@ -94,18 +95,19 @@ Open:
 
 - `vce_top` is not signed off. make-signoff-3 (452e4d1) fails `signoff`'s
   clock slew at TT on two word slots of port 2 (69.5 ps), whose clock tree
-  crossed the table macro. Commit 25eb791 fixes the cause; its top
-  (top-final-7) has not been through `signoff`.
-- Flat setup at SS: -82.3 ps in top-final-7 (-17.0 ps in make-signoff-3) on
-  kernel load paths into `u_lane0`. The lane's hold repair put `HB4xp67`
-  delay cells on its `kld_data` inputs, and with the slow edge of the top's
-  wire the first takes 360 ps instead of about 130 ps. The lane's view does
-  not show it, so the top's own timing passes (runs/top-final-7.rst).
-- Clock slew at the root of `fab_clk`'s tree, 83.7 ps at SS in top-final-7:
-  the port drives it over 76 um. A buffer beside the port is the next fix.
-- The flat clock report's skew target has now been met once (top-final-7)
-  after five misses (trial 107.8 ps, top-final-3 206.9, top-final-4 180.2,
-  top-final-5 115.6, top-final-6 128.8 ps at SS), each with its record.
+  crossed the table macro. The landed commits fix the cause; their top
+  (top-final-8) has not been through `signoff`, nor through a clean
+  `make signoff`.
+- Flat setup at SS: -100.4 ps in top-final-8 (-82.3 ps in top-final-7,
+  -17.0 ps in make-signoff-3) on kernel load paths into `u_lane0` and
+  `u_lane1`. The lane's hold repair put `HB4xp67` delay cells on its
+  `kld_data` inputs, and with the slow edge of the top's wire the first
+  takes some 360 ps instead of about 130 ps. The lane's view does not show
+  it, so the top's own timing passes (runs/top-final-7.rst).
+- The flat clock skew missed 100 ps in five attempts (trial 107.8 ps,
+  top-final-3 206.9, top-final-4 180.2, top-final-5 115.6, top-final-6
+  128.8 ps at SS) before top-final-7 and top-final-8 met it; each has its
+  record.
 - The ECO stage's retry on DRT-1231 runs end to end, but on the two routed
   tops where it was needed it ended with 93 and 139 violations
   (runs/top-final-2.rst). The top aims its repair after global routing at
