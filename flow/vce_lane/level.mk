@@ -33,3 +33,9 @@ HOLD_FLOOR := 10
 # Extraction took 6 ps of hold from the global-route estimate (lane-final-7:
 # 9.3 ps at FF), so the repair after global routing aims at 20 ps.
 ROUTE_HOLD_MARGIN := 10
+
+# VIEWS
+# The top must deliver edges of at most 60 ps at the lane's data inputs. The
+# hold cells there (HB4xp67) take about 8 ps longer at 60 ps than at the 17 ps
+# that signoff's BUFx4 driver gives (doc/physical.rst, Lane views).
+VIEW_INPUT_SLEW := 60
