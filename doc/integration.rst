@@ -12,11 +12,11 @@ equalizers and the sequence detectors. Ports and registers are in
 :doc:`interface`, the function in :doc:`specification`.
 
 The block is not signed off. Unless a row says otherwise, figures come from
-make-signoff-3, a ``make signoff`` from a clean checkout of commit 452e4d1
-(lane lane-final-10, top as top-final-6), with the RTL frozen at commit
-21f7222. Rows marked top-final-8 come from the working tree's build of the
-landed scripts, which move the table ports' word slots and buffer the clock
-ports. Pin positions are given as ranges per group, with the rule that
+make-signoff-4, a ``make signoff`` from a clean checkout of commit 3b0b8cf,
+in which ``signoff`` passes at both levels, with the RTL frozen at commit
+21f7222. Rows marked top-final-10 come from the working tree's build of the
+landed scripts, whose ECO stage repairs the top to 20 ps of setup. Pin
+positions are given as ranges per group, with the rule that
 places them. Open items are listed at the end.
 
 Clocks and resets
@@ -163,27 +163,22 @@ below come from ``make clock-report`` on both netlists and SPEFs.
      - Measured
    * - ``dsp_clk`` insertion, flat
      - at most 595
-     - 464.3 to 521.0, 349.4 to 394.6, 283.2 to 321.9 (top-final-8);
-       451.3 to 580.1 at SS in make-signoff-3
+     - 481.9 to 545.2, 362.2 to 411.0, 293.3 to 336.5
    * - ``dsp_clk`` skew, flat
      - at most 100
-     - 56.7, 45.2, 38.7 (top-final-8); **128.8, 105.2, 89.9: missed** in
-       make-signoff-3
+     - 63.3, 48.8, 43.2
    * - ``dsp_clk`` mean arrival at the top's registers (the budgets' reference)
      -
-     - 463.7 at SS, 275.6 at FF
+     - 463.7 at SS, 275.6 at FF (make-signoff-3)
    * - ``dsp_clk`` at the top's port registers
      - within 50 of their mean
-     - 32.2 of skew at SS
+     - 28.9 of skew at SS
    * - ``dsp_clk`` at the lane's port registers, from its pin
      - within 50 of their mean
      - mean 220.3 at SS, 12.7 of skew
 
-The port registers' figures are ``signoff``'s port skew items. In
-top-final-8 the lanes' sinks and the top's lie together within 464.3 to
-521.0 ps at SS. In make-signoff-3 the word slots of table port 2 reached
-580 ps, because the tree behind their clock gate crossed the table macro
-(runs/top-final-6.rst).
+The port registers' figures are ``signoff``'s port skew items. The lanes'
+sinks and the top's lie together within 481.9 to 545.2 ps at SS.
 
 Pins
 ----
@@ -384,12 +379,12 @@ in VDD and VSS.
      - 63.1 mW each, from the lane's own run (lane-final-10), 42.1 mW of it
        kernel macros
    * - Table macros and top logic
-     - 33.3
+     - 33.7
      - the top's own run, Liberty, with the specified 2.5 mW added to each
        table macro
-   * - Block (make-signoff-3)
-     - 285.7
-     - 408 mA in each rail, 11.3 mA a bump on average
+   * - Block (make-signoff-4)
+     - 286.1
+     - 409 mA in each rail, 11.4 mA a bump on average
 
 These figures are estimates. The kernel macros count at their Liberty power
 (5.3 mW a macro) with the specified 1.5 mW added, 6.8 mW against the 1.5 mW
@@ -437,8 +432,8 @@ analysis takes each lane as one load at its own run's power.
      - 0.397% (2.78 mV)
      - 0.5%
    * - Top
-     - make-signoff-3
-     - 285.7 mW
+     - make-signoff-4
+     - 286.1 mW
      - 1.503% (10.52 mV)
      - 1.508% (10.56 mV)
      - 1.9%
@@ -530,6 +525,10 @@ The lane's hand-off holds the same files for ``vce_lane``. Each corner's
 Liberty is written in a session of its own, because with several corners
 loaded every view would get the slow corner's clock-to-output. The views
 leave out the driving cell, which would otherwise be counted into every arc.
+Every data input of the lane's views carries a ``max_transition`` of 60 ps,
+because its setup and hold are taken at an ideal edge, and the hold cells
+behind some inputs slow down steeply with a slower one (see
+:doc:`physical`, Views).
 There is no Liberty view of mode ``shift``. The GDS has no layout for either
 macro, so the chip's own macro layouts must be merged in.
 
@@ -538,20 +537,14 @@ Open items
 
 From ``signoff/pending`` and the README's Status:
 
-- ``vce_top`` gives SIGNOFF FAIL in make-signoff-3 on one item, clock slew at
-  TT at two word slots of table port 2 (69.5 ps against 60 ps). Commit
-  25eb791 removes the cause; its top (top-final-7) has not been through
-  ``signoff``.
-- Flat setup at SS misses by 100.4 ps in top-final-8 (17.0 ps in
-  make-signoff-3) on kernel load paths into ``u_lane0`` and ``u_lane1``. The lane's hold
-  repair put delay cells on its ``kld_data`` inputs, which slow down far
-  more with the edge that the top's wire delivers than with the lane's own
-  input model. The lane's view does not show it.
-- The landed scripts' top (top-final-8) passes the flat clock report at
-  every corner and mode, but has not been through ``signoff``.
-- The ECO stage's retry on DRT-1231 runs end to end but left violations on
-  the two tops that needed it. The top aims its routing repair at 20 ps, so
-  that no ECO runs.
+- Our clock report fails at one repeater input of the top's tree, 75.2 ps
+  at SS and 71.7 ps at TT against 60 ps, where the router took the wire
+  over a table macro on a detour. ``signoff``'s clock checks pass, and
+  skew and insertion meet at every corner and mode.
+- The landed scripts' top (top-final-10) passes flat timing and every
+  ``signoff`` check but ``record`` (its setup slack differs from
+  make-signoff-4's) in the working tree, and has not been through a clean
+  ``make signoff``.
 - Power and drop rest on the fake macros' Liberty power with the specified
   power added, and timing on typical-only macro views, so they are estimates.
 - The top's logic is larger than planned (see :doc:`specification`, Size).

@@ -460,6 +460,28 @@ estimated. Figures of lane-final-10:
 cells and 12 ps less setup slack, because the delay cells that mend hold
 also lie on paths that are near their setup limit.
 
+Views
+-----
+
+The top reads the lane as a LEF abstract and one Liberty view a corner, each
+written from the final database in a session of its own, with the SDC's
+driving cells left out (``flow/common/views.tcl``). OpenSTA's
+``write_timing_model`` gives every input a scalar setup and hold constraint,
+taken at an ideal edge, and no ``max_transition``. The top therefore had no
+limit at the lane's inputs. In top-final-8 it delivered edges of up to
+815 ps there, on ``kld_data`` nets that one register drives to all four
+lanes, and 419 of the 920 lane pins saw more than 150 ps. The hold cells
+behind those pins (``HB4xp67``) then took 371 ps in place of 141, and flat
+timing missed setup by 100.4 ps, which neither level showed alone.
+
+Every input of the view but the clock now carries a ``max_transition`` of
+60 ps (``VIEW_INPUT_SLEW``), which the top's repair meets. At 60 ps an
+``HB4xp67`` at SS takes about 8 ps longer than at the 17 ps that the
+``BUFx4`` driver of the lane's own sign-off gives, and the lane's closest
+input path (``kxp_phase[4]``) keeps 15.5 ps at 17 ps. The view's setup is
+still taken at an ideal edge, so the top reads these paths up to that much
+too early. Flat timing reads the real edges.
+
 Not yet done
 ------------
 

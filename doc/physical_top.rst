@@ -360,10 +360,22 @@ and split its cells without balancing the tree again, so the top's sinks
 spread over 131 ps at SS before routing and 170 ps after.
 
 The repair after global routing aims at 20 ps of setup and hold at the top
-(``ROUTE_SETUP_MARGIN``, ``ROUTE_HOLD_MARGIN``), because extracted timing
-came out 10 to 15 ps worse than the estimate, and every ECO on the routed
-top met DRT-1231 (top-final-2). It also repairs every slew within 40% of its
-limit (``ROUTE_SLEW_MARGIN``). The word slots' data runs down the channels to
+(``ROUTE_SETUP_MARGIN``, and ``HOLD_FLOOR`` plus ``ROUTE_HOLD_MARGIN``),
+because extracted timing came out 10 to 15 ps worse than the estimate. It
+also repairs every slew within 40% of its limit (``ROUTE_SLEW_MARGIN``).
+
+The ECO stage then repairs the extracted timing where setup at SS is below
+20 ps (``SETUP_FLOOR``) or hold at FF below 5 ps (``HOLD_FLOOR``). The top
+reads the paths between a lane and its own logic on the lane's views, and
+flat timing read one of them 16 ps worse (top-final-9: +4.6 ps in the top,
+-11.2 ps flat), so the top keeps that margin. Its detailed routing reroutes
+the nets of new and moved cells, and also every kept net whose wire ends
+exactly on a gcell edge inside a pin shape. The router cuts wires at those
+edges, and such a pin is left in a routing window without its access point,
+which stopped make-signoff-1 and top-final-2 with DRT-1231 on nets that the
+ECO had not touched (runs/eco-1231.rst). A failed detailed routing is not
+retried in the same session, because the router keeps the failed run's
+state. The word slots' data runs down the channels to
 the output stages, and those wires read up to 1.45 times slower once
 extracted than on the global-route estimate (416 ps at SS against the
 320 ps limit in make-signoff-2, after repair to 288 ps).
@@ -413,16 +425,17 @@ disagree on the clock arrival at the pins in ``FLAT_SPOT_PINS``.
 Open items
 ----------
 
-make-signoff-2's drc, port skew and channel slew misses are gone since
-top-final-5 (runs/top-final-5.rst), and the flat clock report passes in
-top-final-8 (runs/top-final-8.rst). Left:
+make-signoff-4 passes ``signoff`` at both levels, and top-final-10, with
+the ECO's repair, also passes flat timing (runs/make-signoff-4.rst,
+runs/top-final-10.rst). Left:
 
-- Flat setup at SS misses by up to 100.4 ps on kernel load paths into
-  ``u_lane0`` and ``u_lane1``. The lane's hold repair put ``HB4xp67`` delay
-  cells on its ``kld_data`` inputs, and with the slow edge of the top's long
-  wire the first takes some 360 ps instead of about 130 ps. The lane's view
-  does not show this, so the top's own timing passes.
-- Insertion at SS reaches 521 ps in top-final-8 and 580 ps in top-final-6,
-  against 595 ps. The tree builder's delay chain and our balancing bring
-  every sink to the lanes, so any late leaf raises the whole block.
-- The landed scripts' top has not been through ``signoff``.
+- One repeater chain of the tree (``clkbuf_wire_9``) crosses table macro 2
+  low down, where the signals between the lanes and the north band fill M6
+  (39 to 41 nets in each 6 um over the macro, against about 44 tracks that
+  its grid leaves). The global route took it straight, and the detailed
+  router took it 54 um up and back, which gives 75.2 ps of slew at SS at
+  the next repeater. Chains routed above that band met the slew, but their
+  extra length raised the balancing target and the skew (runs/top-final-10.rst).
+- Insertion at SS reaches 545.2 ps in make-signoff-4, against 595 ps. The
+  tree builder's delay chain and our balancing bring every sink to the
+  lanes, so any late leaf raises the whole block.

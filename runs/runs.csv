@@ -33,3 +33,10 @@ top-final-6,vce_top,24,final,31.7,0.0,3.0,0.0,0,0,27891,3975.9,56.7,9.4,81ac8c94
 top-final-7,vce_top,24,final,27.7,0.0,3.1,0.0,0,0,27806,3995.0,56.7,9.1,81ac8c94bb1e02dc,word slots on their macro's pin side: flat skew 58.3/45.9/40.0 ps at SS/TT/FF; fab_clk root slew 83.7 ps; flat setup -82.3 ps at SS through delay cells at the lane's kld_data inputs (runs/top-final-7.rst)
 make-signoff-3-top,vce_top,24,final,31.7,0.0,3.0,0.0,0,0,27891,3975.9,56.7,9.4,81ac8c94bb1e02dc,"make-signoff-3 on 452e4d1 (clean checkout), identical to top-final-6: signoff FAIL only on clock slew at TT, 2 word slot pins of u_table_port2 (runs/make-signoff-3.rst)"
 top-final-8,vce_top,24,final,22.3,0.0,5.0,0.0,0,0,27904,4002.7,56.7,9.2,81ac8c94bb1e02dc,"buffer beside each far clock port: own clock report PASS at every corner and mode (skew 56.7 ps, slew 56.3 ps at SS); flat setup -100.4 ps at SS through delay cells at the lanes' kld_data inputs (runs/top-final-8.rst)"
+top-final-9,vce_top,24,final,4.6,0.0,0.5,0.0,0,0,28853,4083.7,56.8,9.1,141adc1f26616d24,"lane views with a 60 ps max_transition on data inputs: lane pins at most 37.5 ps (815 ps before); flat setup -11.2 ps at SS (lane 3 to the table builder; +4.6 ps in the top); clock slew 75.2 ps at SS on a chain routed 54 um up and back over table macro 2 (runs/top-final-9.rst)"
+top-final-9-eco,vce_top,24,eco,19.2,0.0,-25.8,-1662.9,0,0,28855,4084.3,56.8,9.1,141adc1f26616d24,"trial: a repeater on each routed clock wire over 55 ps at SS; it delayed half the register tree, hold -25.8 ps at FF; dropped (runs/top-final-9.rst)"
+make-signoff-4-top,vce_top,24,final,4.6,0.0,0.5,0.0,0,0,28853,4083.7,56.8,9.1,141adc1f26616d24,"make-signoff-4 on 3b0b8cf (clean checkout), same figures as top-final-9: SIGNOFF PASS at both levels; own clock report (75.2 ps slew) and flat timing (-11.2 ps) fail (runs/make-signoff-4.rst)"
+top-final-10,vce_top,24,final,34.5,0.0,11.2,0.0,0,0,28855,4084.0,56.8,9.1,141adc1f26616d24,"ECO floors (setup 20 ps, hold 5 ps) and the ECO fix for DRT-1231: flat timing PASS at every mode and corner (+11.2 ps setup at SS, +11.2 ps hold at FF); signoff passes all but record (setup differs from make-signoff-4's); clock slew 75.2 ps at SS unchanged (runs/top-final-10.rst)"
+top-trial-chains-1,vce_top,24,final,21.0,0.0,6.5,0.0,0,0,29042,4116.0,56.9,8.9,141adc1f26616d24,"trial: clock chains crossing a table macro routed above the lane signals' band, and chains on nets over 38 ps: clock slew 51.4 ps at SS, but balancing target 569.3 ps and flat skew 124.2 ps at SS (runs/top-final-10.rst)"
+eco-1231,vce_top,24,eco,10.2,,4.2,,0,0,,,,,,"make-signoff-1's routed top through the ECO stage with the gcell-edge fix: 51 cells changed, detailed route 136, 10, 2, 0 violations (runs/eco-1231.rst)"
+top-trial-macro-adjust,vce_top,24,route,,,,,not finished,not routed,,,,,141adc1f26616d24,"trial: global-route adjustment 0.5 on M5 and M6 over the table macros; GRT-0113 underflow, overflow still at 42 extra iterations; stopped (runs/top-final-9.rst)"

@@ -15,7 +15,7 @@ set_global_routing_layer_adjustment $layers $::env(ROUTE_ADJUSTMENT)
 # The stage passes the routed database on unchanged when the extracted
 # timing is met.
 set metrics [slack_metrics]
-set setup_miss [expr {min([dict get $metrics setup_wns_ss], [dict get $metrics setup_wns_ff]) < 0}]
+set setup_miss [expr {min([dict get $metrics setup_wns_ss], [dict get $metrics setup_wns_ff]) < $::env(SETUP_FLOOR)}]
 set hold_miss [expr {min([dict get $metrics hold_wns_ss], [dict get $metrics hold_wns_ff]) < $::env(HOLD_FLOOR)}]
 if {!$setup_miss && !$hold_miss} {
   puts "extracted timing met, no ECO"
@@ -46,7 +46,7 @@ foreach inst [$block getInsts] {
 # Unchanged cells are locked, so that legalization moves only new and resized
 # ones.
 global_route -start_incremental
-if {$setup_miss} { repair_timing -setup -setup_margin 0 -repair_tns 100 }
+if {$setup_miss} { repair_timing -setup -setup_margin $::env(SETUP_FLOOR) -repair_tns 100 }
 if {$hold_miss} { repair_hold -hold_margin [expr {$::env(HOLD_FLOOR) + 5}] }
 set changed {}
 set locked {}
@@ -79,32 +79,58 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
   }
 }
+
+# KEPT WIRES ENDING ON PINS
+# The router cuts its wires at gcell edges. A kept wire that ends on an edge
+# inside a pin shape (the M2 bars of the scan flops) stops the next run with
+# DRT-1231, because the window beyond the edge then holds the pin without its
+# access point, so these nets are routed again as well.
+set grid [$block getGCellGrid]
+foreach x [$grid getGridX] { set edge_x($x) 1 }
+foreach y [$grid getGridY] { set edge_y($y) 1 }
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $nets [$net getName]]} continue
+  set ends {}
+  set shapes [odb::dbWirePathItr]
+  $shapes begin [$net getWire]
+  while {[$shapes getNextPath $path]} {
+    while {[$shapes getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} continue
+      set layer [$shape getTechLayer]
+      foreach x [list [$shape xMin] [$shape xMax]] {
+        if {[info exists edge_x($x)]} { lappend ends [list $layer $x [$shape yMin] $x [$shape yMax]] }
+      }
+      foreach y [list [$shape yMin] [$shape yMax]] {
+        if {[info exists edge_y($y)]} { lappend ends [list $layer [$shape xMin] $y [$shape xMax] $y] }
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      foreach end $ends {
+        lassign $end end_layer x0 y0 x1 y1
+        if {$end_layer eq $layer && [$rect xMin] < $x1 && $x0 < [$rect xMax] && [$rect yMin] < $y1 && $y0 < [$rect yMax]} {
+          puts "[$net getName] is routed again, its wire ends on [$iterm getName] at a gcell edge"
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+  }
+}
+
 dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-# The router can stop with DRT-1231 on a pin that the ECO did not touch,
-# whose old wire blocks the pin's access. Rerouting only that net left 93
-# violations on the rerouted table port (make-signoff-1's database), so every
-# signal net then loses its wires, and the block is routed again along its
-# guides.
-for {set attempt 1} {1} {incr attempt} {
-  utl::redirectStringBegin
-  set failed [catch {detailed_route -droute_end_iter 64 -output_drc $build/reports/eco_drc.rpt -verbose 1} message]
-  set text [utl::redirectStringEnd]
-  puts -nonewline $text
-  if {!$failed} break
-  if {$attempt == 2 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
-    error "detailed route failed: $message"
-  }
-  puts "DRT-1231 on $pin: routing every signal net again"
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
+# A failed detailed_route is not retried in the same session, because the
+# router keeps the failed run's state (93 violations that no iteration removed
+# in make-signoff-1).
+detailed_route -droute_end_iter 64 -output_drc $build/reports/eco_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 
 global_connect

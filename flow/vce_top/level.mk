@@ -68,16 +68,26 @@ export LANE_CLOCK_TARGET LANE_RAMP_DELAY
 # 100 ps of slew at SS (top-final-5).
 MIN_CLOCK_LAYER = M5
 # Extracted timing came out 10 to 15 ps worse than the global-route estimate
-# (setup -5.2 ps at SS, hold -9.2 ps at FF after repair to 5 ps), and every
-# ECO on the routed top has met DRT-1231. The repair after global routing
-# therefore aims at 20 ps, so that the ECO stage has nothing to do.
+# (setup -5.2 ps at SS, hold -9.2 ps at FF after repair to 5 ps), so the
+# repair after global routing aims at 20 ps of setup and, over HOLD_FLOOR,
+# of hold.
 ROUTE_SETUP_MARGIN = 20
-ROUTE_HOLD_MARGIN = 20
+ROUTE_HOLD_MARGIN = 15
 # The word slots' data runs down the channels to the output stage, and those
 # wires read up to 45% slower once extracted than on the global-route
 # estimate (416 ps at SS against the 320 ps limit, make-signoff-2), so
 # repair after global routing aims at 40% below the limit.
 ROUTE_SLEW_MARGIN = 40
+
+# ECO
+# Flat timing reads the paths between the lanes and the top up to 16 ps worse
+# than the top does on the lanes' views (top-final-9: -11.2 ps flat on a path
+# the top read at +4.6 ps), so the ECO stage repairs setup below 20 ps.
+# Hold at FF came out at +0.5 ps after routing (top-final-9), so the ECO
+# also repairs hold below 5 ps.
+SETUP_FLOOR = 20
+HOLD_FLOOR = 5
+
 # Every table macro pin must be reached: a guide of its net on M4 or M5 and a routed wire.
 .PHONY: table-pins
 table-pins:
