@@ -14,8 +14,8 @@ equalizers and the sequence detectors. Ports and registers are in
 The block is not signed off. Unless a row says otherwise, figures come from
 make-signoff-4, a ``make signoff`` from a clean checkout of commit 3b0b8cf,
 in which ``signoff`` passes at both levels, with the RTL frozen at commit
-21f7222. Rows marked top-final-10 come from the working tree's build of the
-landed scripts, whose ECO stage repairs the top to 20 ps of setup. Pin
+21f7222. The landed scripts' top (top-final-11) passes our clock report and flat
+timing (runs/top-final-11.rst). Pin
 positions are given as ranges per group, with the rule that
 places them. Open items are listed at the end.
 
@@ -537,14 +537,11 @@ Open items
 
 From ``signoff/pending`` and the README's Status:
 
-- Our clock report fails at one repeater input of the top's tree, 75.2 ps
-  at SS and 71.7 ps at TT against 60 ps, where the router took the wire
-  over a table macro on a detour. ``signoff``'s clock checks pass, and
-  skew and insertion meet at every corner and mode.
-- The landed scripts' top (top-final-10) passes flat timing and every
-  ``signoff`` check but ``record`` (its setup slack differs from
-  make-signoff-4's) in the working tree, and has not been through a clean
-  ``make signoff``.
+- make-signoff-4 misses our clock report at the top (75.2 ps of slew at one
+  repeater input) and flat timing (-11.2 ps at SS). The landed scripts'
+  top (top-final-11) passes both at every corner and mode in a working
+  tree, but has not been through ``signoff`` nor a clean ``make signoff``.
+- Insertion at SS reaches 580.2 ps in top-final-11, against 595 ps.
 - Power and drop rest on the fake macros' Liberty power with the specified
   power added, and timing on typical-only macro views, so they are estimates.
 - The top's logic is larger than planned (see :doc:`specification`, Size).

@@ -335,7 +335,14 @@ Clock tree
 #. Tree buffers whose loads see more than 50 ps at SS are sized up, and
    split where the largest is still too slow. Trunks and the builder's delay
    chain are only sized, and a net that is still too slow gets a chain of
-   repeaters to each load more than 40 um away.
+   repeaters to each load more than 40 um away. A load whose chain would
+   cross a table macro within 30 um of the macros' lower edge gets a chain
+   even when its net is fast enough, and that chain crosses above the band,
+   with its repeaters spread at most 40 um apart along the whole path. The
+   signals between the lanes and the north band fill M6 over the macros
+   there (39 to 41 nets in each 6 um, against about 44 tracks that a
+   macro's grid leaves). A chain crossing in that band was routed 54 um up
+   and back and gave 75.2 ps of slew at SS (top-final-9).
 #. Delay buffers after the port bring the lane pins to ``LANE_CLOCK_TARGET``
    (200 ps at SS) and the register tree's latest sink to the lanes' mean
    sink arrival. Every subtree that is early as a whole then gets delay
@@ -365,10 +372,11 @@ because extracted timing came out 10 to 15 ps worse than the estimate. It
 also repairs every slew within 40% of its limit (``ROUTE_SLEW_MARGIN``).
 
 The ECO stage then repairs the extracted timing where setup at SS is below
-20 ps (``SETUP_FLOOR``) or hold at FF below 5 ps (``HOLD_FLOOR``). The top
-reads the paths between a lane and its own logic on the lane's views, and
-flat timing read one of them 16 ps worse (top-final-9: +4.6 ps in the top,
--11.2 ps flat), so the top keeps that margin. Its detailed routing reroutes
+its floor (``SETUP_FLOOR``, 45 ps at the top) or hold at FF below 5 ps
+(``HOLD_FLOOR``). The top reads the paths out of a lane on the lane's view,
+whose clock-to-output starts at the lane's clock pin with an ideal ramp, and
+flat timing read one of them 35 ps worse (top-final-11 before its ECO:
++21.6 ps in the top, -13.4 ps flat), so the top keeps that margin. Its detailed routing reroutes
 the nets of new and moved cells, and also every kept net whose wire ends
 exactly on a gcell edge inside a pin shape. The router cuts wires at those
 edges, and such a pin is left in a routing window without its access point,
@@ -425,17 +433,17 @@ disagree on the clock arrival at the pins in ``FLAT_SPOT_PINS``.
 Open items
 ----------
 
-make-signoff-4 passes ``signoff`` at both levels, and top-final-10, with
-the ECO's repair, also passes flat timing (runs/make-signoff-4.rst,
-runs/top-final-10.rst). Left:
+make-signoff-4 passes ``signoff`` at both levels but misses our clock
+report and flat timing at the top. top-final-11, the landed scripts' top,
+passes both at every corner and mode in a working tree
+(runs/make-signoff-4.rst, runs/top-final-11.rst). Left:
 
-- One repeater chain of the tree (``clkbuf_wire_9``) crosses table macro 2
-  low down, where the signals between the lanes and the north band fill M6
-  (39 to 41 nets in each 6 um over the macro, against about 44 tracks that
-  its grid leaves). The global route took it straight, and the detailed
-  router took it 54 um up and back, which gives 75.2 ps of slew at SS at
-  the next repeater. Chains routed above that band met the slew, but their
-  extra length raised the balancing target and the skew (runs/top-final-10.rst).
-- Insertion at SS reaches 545.2 ps in make-signoff-4, against 595 ps. The
+- top-final-11 has not been through ``signoff`` nor a clean
+  ``make signoff``.
+- Insertion at SS reaches 580.2 ps in top-final-11, against 595 ps. The
   tree builder's delay chain and our balancing bring every sink to the
-  lanes, so any late leaf raises the whole block.
+  latest branch, so a longer chain raises the whole block (by 33 ps here).
+- The top reads paths out of the lanes up to 35 ps early on the lanes'
+  views, and the ECO's setup floor of 45 ps covers it. A view whose
+  clock-to-output includes the ramp at the lane's clock pin would remove
+  the need.

@@ -97,3 +97,7 @@ table port 1 (464.8 ps) while that port's word slots reached 589.0 ps. Its
 flat timing passed (+4.1 ps at SS, +6.5 ps at FF). A first version that put
 a repeater at every corner of the path raised the target to 586.0 ps and
 was stopped after the tree.
+
+A second trial chains only the loads whose chain would cross a macro in
+that band. It met the slew and the skew, and is top-final-11
+(runs/top-final-11.rst).

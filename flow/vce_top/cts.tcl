@@ -391,6 +391,67 @@ repair_clock_slew $::env(CLOCK_SLEW_TARGET)
 # edge, up to 160 um apart (151 ps of slew at SS). A net still over the
 # target gets a chain of repeaters to each load more than 40 um away, the
 # first beside the driver.
+#
+# The signals between the lanes and the north band fill M6 over the table
+# macros up to about 30 um above their lower edge. A chain that crossed a
+# table macro there found no track and was routed 54 um up and back
+# (top-final-9). A chain that must cross a table macro's columns therefore
+# does so at least 30 um above the macros' lower edge.
+set table_boxes {}
+set clear_y 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set box [$inst getBBox]
+  lappend table_boxes [list [expr {[$box xMin] - [dbu 2.0]}] [expr {[$box xMax] + [dbu 2.0]}]]
+  set clear_y [expr {max($clear_y, [$box yMin] + [dbu 30.0])}]
+}
+
+proc chain_corners {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set crossing 0
+  foreach columns $::table_boxes {
+    lassign $columns left right
+    if {min($x0, $x1) < $right && max($x0, $x1) > $left} { set crossing 1 }
+  }
+  if {!$crossing || min($y0, $y1) >= $::clear_y} { return [list $from $to] }
+  set y [expr {max($y0, $y1, $::clear_y)}]
+  return [list $from [list $x0 $y] [list $x1 $y] $to]
+}
+
+# Repeaters at most 40 um apart along the path through the corners, so that
+# a short leg gets no repeater of its own.
+proc chain_run {name net corners cell} {
+  set lengths {}
+  set total 0
+  for {set leg 1} {$leg < [llength $corners]} {incr leg} {
+    lassign [lindex $corners [expr {$leg - 1}]] x0 y0
+    lassign [lindex $corners $leg] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend lengths $length
+    incr total $length
+  }
+  set steps [expr {max(1, int(ceil([microns $total] / 40.0)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set along [expr {double($total) * $step / $steps}]
+    set leg 0
+    while {$leg < [llength $lengths] - 1 && $along > [lindex $lengths $leg]} {
+      set along [expr {$along - [lindex $lengths $leg]}]
+      incr leg
+    }
+    lassign [lindex $corners $leg] x0 y0
+    lassign [lindex $corners [expr {$leg + 1}]] x1 y1
+    set fraction [expr {[lindex $lengths $leg] > 0 ? $along / [lindex $lengths $leg] : 1.0}]
+    set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
+    set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+    set suffix [expr {$step == $steps ? "" : "_$step"}]
+    set net [add_buffer $name$suffix $cell $net $x $y]
+  }
+  return $net
+}
+# A far load whose chain must cross a table macro low down is chained even
+# when its net is under the target. One such net, estimated under 45 ps,
+# crossed table macro 1 and read 62.4 ps once routed (top-final-9).
 estimate_parasitics -placement
 set chains 0
 foreach net [$block getNets] {
@@ -407,11 +468,14 @@ foreach net [$block getNets] {
     lassign [centre $iterm] x y
     if {abs($x - $x0) + abs($y - $y0) > [dbu 40.0]} { lappend far $iterm }
   }
-  if {$worst <= $::env(CLOCK_SLEW_TARGET) || ![llength $far]} continue
+  if {$worst <= $::env(CLOCK_SLEW_TARGET)} {
+    set far [lmap iterm $far { expr {[llength [chain_corners [list $x0 $y0] [centre $iterm]]] > 2 ? $iterm : [continue]} }]
+  }
   foreach iterm $far {
     $iterm disconnect
     set start [add_buffer clkbuf_wire_$chains $trunk_cell $net $x0 $y0]
-    $iterm connect [trunk_run clkbuf_wire_${chains}_run $start [list $x0 $y0] [centre $iterm] $trunk_cell]
+    set corners [chain_corners [list $x0 $y0] [centre $iterm]]
+    $iterm connect [chain_run clkbuf_wire_${chains}_run $start $corners $trunk_cell]
     incr chains
   }
 }

@@ -80,12 +80,14 @@ ROUTE_HOLD_MARGIN = 15
 ROUTE_SLEW_MARGIN = 40
 
 # ECO
-# Flat timing reads the paths between the lanes and the top up to 16 ps worse
-# than the top does on the lanes' views (top-final-9: -11.2 ps flat on a path
-# the top read at +4.6 ps), so the ECO stage repairs setup below 20 ps.
+# Flat timing reads the paths from the lanes into the top up to 35 ps worse
+# than the top does on the lanes' views, whose clock-to-output leaves out the
+# ramp at the lane's clock pin (top-final-11 before its ECO: -13.4 ps flat on
+# a path the top read at +21.6 ps). The ECO stage therefore repairs setup
+# below 45 ps.
 # Hold at FF came out at +0.5 ps after routing (top-final-9), so the ECO
 # also repairs hold below 5 ps.
-SETUP_FLOOR = 20
+SETUP_FLOOR = 45
 HOLD_FLOOR = 5
 
 # Every table macro pin must be reached: a guide of its net on M4 or M5 and a routed wire.

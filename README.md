@@ -19,30 +19,32 @@ clean checkout of commit 3b0b8cf, `signoff` gives SIGNOFF PASS for both
 `vce_lane` and `vce_top`, and every own check of the lane passes. Two own
 checks of the top fail there: the flat clock report, on the slew at one
 repeater input (75.2 ps at SS against 60 ps), and flat timing (setup
--11.2 ps at SS). The landed commit removes the flat timing miss: its top,
-top-final-10, built in the working tree, passes flat timing in every mode
-and corner and every `signoff` check but `record`, whose setup slack is
-30 ps above the figure that make-signoff-4 recorded. The clock slew miss
-stands and is listed in `signoff/pending`. Open items are under Status.
+-11.2 ps at SS). The landed commit removes both misses: its top,
+top-final-11, built in a working tree, passes our flat clock report and
+flat timing at every mode and corner. It has not been through `signoff`;
+its build before the last ECO repair passed every `signoff` check but
+`record`, which compares it with make-signoff-4's figures. Open items are
+under Status and in `signoff/pending`.
 
 ## Targets
 
 Figures come from make-signoff-4 (commit 3b0b8cf, lane identical to
 lane-final-10, top identical to top-final-9) unless a row names
-top-final-10, the landed commit's top, which differs from it by the ECO
-stage's repair (two hold buffers and three resized cells). Runs are recorded in
+top-final-11, the landed commit's top (working tree, files of the flow),
+whose clock chains avoid the table macros' lower band and whose ECO repairs
+setup to 45 ps. Runs are recorded in
 `runs/runs.csv` and `runs/signoff.csv`. Timing is `signoff`'s, on extracted
 parasitics, unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | lane +14.6 ps; top +4.6 ps (make-signoff-4), +34.5 ps (top-final-10). Flat across the hierarchy +11.2 ps (top-final-10); **-11.2 ps at SS: missed** in make-signoff-4 | make-signoff-4, top-final-10 |
+| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | lane +14.6 ps; top +4.6 ps (make-signoff-4), +48.8 ps (top-final-11, flow). Flat across the hierarchy +17.2 ps (top-final-11); **-11.2 ps at SS: missed** in make-signoff-4 | make-signoff-4, top-final-11 |
 | Fabric clock | 500 MHz, asynchronous | within the top's slack, which covers both clocks | make-signoff-4 |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane +11.6 ps (FF); top +0.5 ps (make-signoff-4), +11.2 ps (top-final-10); flat +11.2 ps at FF (top-final-10) | make-signoff-4, top-final-10 |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane +11.6 ps (FF); top +0.5 ps (make-signoff-4), +6.3 ps (top-final-11, flow); flat +6.2 ps at FF (top-final-11) | make-signoff-4, top-final-11 |
 | Scan shift, mode `shift` | 100 MHz | `signoff` slack passes in `shift` at both levels; scan shift simulation through all 20 chains passes | make-signoff-4 |
-| Insertion delay, DSP clock port to every flop and macro, flat | at most 595 ps | 481.9 to 545.2 ps at SS, 362.2 to 411.0 ps at TT, 293.3 to 336.5 ps at FF | `make clock-report`, make-signoff-4 |
-| Clock skew, flat | at most 100 ps | 63.3 ps at SS, 48.8 ps at TT, 43.2 ps at FF (lane alone 44.3 ps) | `make clock-report`, make-signoff-4 |
-| Clock slew, every clock-tree pin | 60 ps (`signoff` at TT at register clock pins; ours at every corner and pin) | lane 50.4 ps at SS; top: `signoff` 40.3 ps at TT at register clock pins; ours **75.2 ps at SS, 71.7 ps at TT at one repeater input: missed** | make-signoff-4 |
+| Insertion delay, DSP clock port to every flop and macro, flat | at most 595 ps | 509.1 to 580.2 ps at SS, 383.1 to 435.8 ps at TT, 311.0 to 352.3 ps at FF (top-final-11); 481.9 to 545.2 ps at SS (make-signoff-4) | `make clock-report` |
+| Clock skew, flat | at most 100 ps | 71.0 ps at SS, 52.6 ps at TT, 41.3 ps at FF (top-final-11); 63.3 ps at SS (make-signoff-4); lane alone 44.3 ps | `make clock-report` |
+| Clock slew, every clock-tree pin | 60 ps (`signoff` at TT at register clock pins; ours at every corner and pin) | lane 50.4 ps at SS; top 49.3 ps at SS (top-final-11); make-signoff-4: `signoff` 40.3 ps at TT, ours **75.2 ps at SS at one repeater input: missed** | make-signoff-4, top-final-11 |
 | Port skew at port registers | at most 50 ps | lane 12.7 ps; top 28.9 ps (SS) | make-signoff-4 |
 | Throughput | 1 update per lane per cycle | 1.0 (`FIGURE updates_per_lane_cycle`) | bench `+test=workload` |
 | Port budgets (sample 450 ps, table load 500 ps, AHB 800/900 ps) | in the SDC of both modes | `signoff` sdc and constrained pass at both levels | make-signoff-4 |
@@ -80,11 +82,13 @@ Closed:
   (55.3%), clock report at every corner and mode (skew 44.3 ps, slew
   50.4 ps at SS), hold +11.6 ps at FF against the 10 ps that it keeps for
   flat timing (runs/lane-final-10.rst).
-- Flat timing passes at every corner and mode on top-final-10 (setup
-  +11.2 ps at SS, hold +11.2 ps at FF): the lane's views hold the top to
-  60 ps edges at the lane inputs (they had reached 815 ps), and the ECO
-  stage repairs the top to 20 ps of setup and 5 ps of hold
-  (runs/top-final-9.rst, runs/top-final-10.rst).
+- Flat timing and our flat clock report pass at every corner and mode on
+  top-final-11 (setup +17.2 ps at SS, hold +6.2 ps at FF; skew 71.0 ps,
+  slew 49.3 ps, insertion up to 580.2 ps at SS). The lane's views hold the
+  top to 60 ps edges at the lane inputs (they had reached 815 ps), clock
+  chains cross the table macros above the band that the lane signals fill,
+  and the ECO stage repairs the top to 45 ps of setup and 5 ps of hold
+  (runs/top-final-9.rst, runs/top-final-10.rst, runs/top-final-11.rst).
 - The ECO stage's DRT-1231: the router cuts wires at gcell edges, and a
   kept wire ending on such an edge inside a pin leaves that pin without an
   access point. Those nets are now rerouted with the ECO's own, and
@@ -92,24 +96,20 @@ Closed:
 - Repeatability: the clean checkout's final databases of both levels are
   byte-identical to, or have the same figures as, the working tree's
   builds of the same commit (make-signoff-3, make-signoff-4).
-- Flat clock skew and insertion meet at every corner and mode
-  (make-signoff-4: 63.3 ps and 545.2 ps at SS).
 - IR maps per rail for both levels from make-signoff-3, with the workload
   window that produced them (runs/vce_lane_ir.png, runs/vce_top_ir.png,
   runs/make-signoff-3.rst). make-signoff-4 gave the same drop figures.
 
 Open:
 
-- Our clock report fails at the top on one repeater input, 75.2 ps at SS
-  and 71.7 ps at TT against 60 ps. The detailed router took that chain's
-  wire 54 um up and back over table macro 2, whose lower 20 um of M6 the
-  signals between the lanes and the north band fill. Chains routed above
-  that band removed the slew, but raised the balancing target and gave
-  124.2 ps of skew (runs/top-final-10.rst). It stands in `signoff/pending`.
-- top-final-10 (the landed commit's scripts) has not been through a clean
-  `make signoff`. Its working-tree build passes flat timing and every
-  `signoff` check but `record`, which compares it with make-signoff-4's
-  figures (setup +34.5 ps against +4.6 ps recorded).
+- The landed commit has not been through a clean `make signoff`, and its
+  top (top-final-11) not through `signoff`. make-signoff-4, the last clean
+  run, misses our clock report (75.2 ps of slew at one repeater input) and
+  flat timing (-11.2 ps at SS); both rows stay in `signoff/pending` until a
+  clean run passes them. `runs/signoff.csv` holds make-signoff-4's figures,
+  so `record` fails on a working-tree build until a clean run records.
+- Insertion at SS reaches 580.2 ps in top-final-11, 14.8 ps under the limit:
+  the longer clock chains raised the balancing target by 33 ps.
 - The flat clock skew missed 100 ps in five attempts (trial 107.8 ps,
   top-final-3 206.9, top-final-4 180.2, top-final-5 115.6, top-final-6
   128.8 ps at SS) before top-final-7 met it; each has its record.
