@@ -9,15 +9,18 @@ model's data. Long random stimulus comes from a xorshift generator that the
 bench and the model share, so the case files stay small. ``model/test_model.py``
 checks the model against cases worked by hand from the specification.
 
-Two runs need to see or set state inside ``vce_top``, which signoff's bench
-must not do. ``tb/run_bench.sh`` builds them a second time with
-``tb/vce_top_probe.sv`` as the top. The probe wraps the bench, watches the
-kernel I/O and lane signals at every falling edge of ``dsp_clk``, and writes
-the status counters. Bench and probe share ``vce_probe_pkg`` in the bench
-file, and every probe operation fails in a build without the probe. These runs
-carry ``+probe`` in ``tb/plusargs.txt``. They run on RTL only: signoff's bench
-allows twelve runs and no reference into ``dut``, so neither CI, signoff's
-gate-level runs nor its mutants execute them.
+Some runs need to see or set state inside ``vce_top``, which signoff's bench
+must not do. ``tb/run_bench.sh`` builds the bench a second time with
+``tb/vce_top_probe.sv`` as the top, and runs there every entry of
+``tb/plusargs.txt`` that carries ``+probe``. The probe wraps the bench,
+watches the kernel I/O and lane signals at every falling edge of ``dsp_clk``,
+writes the status counters, and checks the length of DRAIN at the lanes' ports.
+Bench and probe share ``vce_probe_pkg`` in the bench file, and every probe
+operation fails in a build without the probe. ``collide`` and ``saturate``
+need the probe and run on RTL only: signoff's bench allows twelve runs and no
+reference into ``dut``, so neither signoff's bench, its gate-level runs nor its
+mutants execute them. ``load_adapt`` and ``counters`` carry ``+probe`` for the
+DRAIN check alone, and signoff runs them on the plain bench.
 
 Runs
 ----
@@ -40,11 +43,11 @@ Runs
    * - ``rst_both`` (two seeds)
      - both resets together from a random start
      - R1, R5
-   * - ``load_adapt``
+   * - ``load_adapt`` (probe)
      - loads and readbacks while ``ctl_adapt`` toggles, a load while adapting
        ends with ERROR, write-back captures on every lane and slice at step
        15, then 20 readbacks captured at a write-back with steps 0 to 13
-       (see below)
+       (see below), and the length of every DRAIN
      - R3, S1, m5
    * - ``missing_phase``
      - a phase that never returns, a lane with no samples, only phases 0 to 7
@@ -62,10 +65,10 @@ Runs
        a DSP reset mid-stream, a table after a kernel load, the builder held
        behind a running stream
      - m4, S5
-   * - ``counters``
-     - status counters against the model, read during traffic too, and ten
+   * - ``counters`` (probe)
+     - status counters against the model, read during traffic too, ten
        ``adapt`` writes that must each admit the same number of samples (see
-       below)
+       below), and the length of every DRAIN
      - m6
    * - ``ahb``
      - ERROR cases, unsupported transfers, IDLE and BUSY, ``hready`` held low
@@ -113,6 +116,32 @@ model. The specification allows eight cycles after the handshake, and the
 lane already adapts by the time ``STATUS[1]`` reads low, so no bound that the
 fabric can see is tight enough.
 
+DRAIN length
+~~~~~~~~~~~~
+
+A DRAIN shorter than eight cycles shows only at the lane's own ports, so the
+probe reads ``dsp_rst_n``, ``ctl_adapt``, ``kld_valid`` and ``kld_ready`` of
+every lane instance at each falling edge of ``dsp_clk``. It names nothing
+inside the lane, only ports that a lane netlist keeps. The lane
+registers ``ctl_adapt`` before its state logic sees it, so it enters DRAIN at
+the second rising edge after ``ctl_adapt`` falls at its port at the earliest,
+and ``kld_ready`` is low in all eight DRAIN cycles. The check therefore fails
+when ``kld_ready`` is high at any of the ten falling edges from the first one
+with ``ctl_adapt`` low. The specification does not fix the cycle in which
+``kld_ready`` rises after DRAIN, so this is a lower bound, and a DRAIN of
+seven cycles already breaks it.
+
+The specification gives no cycle for leaving IDLE either. A lane is taken to
+be adapting once ``ctl_adapt`` has been high at its port for 16 cycles with no
+load beat taken, and only a fall after that is checked. A DSP reset at the
+lane's port ends the check. Each probe run prints the number of DRAINs checked
+on every lane: 10 a lane in ``load_adapt``, and 3, 3, 13 and 3 in
+``counters``.
+
+The check is in the probe and not in the bench, because signoff's design check
+fails (``bench/inside``) on any name under ``dut`` in the bench, the lane's
+ports included.
+
 Review case S3
 ~~~~~~~~~~~~~~
 
@@ -159,8 +188,8 @@ table after a full build pass. Four attempts hit the withdrawal edge.
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
-Each new check was run once on a corrupted copy of its case files, which was
-not kept.
+Each new check was run once on a corrupted copy of its case files or of the
+lane RTL, which was not kept.
 
 .. list-table::
    :header-rows: 1
@@ -182,6 +211,12 @@ not kept.
    * - ``counters`` admission
      - the first attempt offered 41 samples, then in a second copy none
      - 9 failures (34 against 35), then ``did not rise`` and 9 failures
+   * - DRAIN length
+     - ``state == DRAIN`` made constant 1 in the lane's drain counter (draw
+       100), then in a second copy DRAIN ended at count 6 (seven cycles)
+     - 30 failures in ``load_adapt``, 15 in ``counters``, 1 in ``collide`` and
+       6 in ``saturate`` (``kld_ready`` high 4, 6 or 8 cycles after the fall),
+       then failures at 9 cycles. The runs without the probe passed both times
 
 Mutation and coverage
 ---------------------
@@ -190,7 +225,8 @@ Mutation and coverage
 and replaces those that a proof shows to change no output. The figures below
 come from ``signoff run signoff/vce_top.toml --only
 lock,design,bench,coverage,mutants`` and ``signoff run signoff/vce_lane.toml
---only design,bench,coverage,mutants`` on the current bench. Both passed.
+--only design,bench,coverage,mutants`` on the current bench, with the DRAIN
+check in the probe. Both passed.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +267,10 @@ cycle at which it adapts after ``adapt`` rises. The admission check in
   A sample right after a reset cannot show it either, because a lane stays in
   IDLE after a DSP reset until the builder has completed a pass;
 - draw 100 (``state == DRAIN`` stuck at 1 in the drain counter) makes DRAIN
-  last one to eight cycles. The lane's ``kld_ready`` shows it, but the top
-  cannot (see the known misses).
+  last one to eight cycles. The lane's ``kld_ready`` shows it, and the DRAIN
+  check fails ``load_adapt`` and ``counters`` on the probe build. The bench
+  that signoff runs cannot read the lane's ports, so its mutants still miss it
+  (see the known misses).
 
 The top's survivors are the same as before these runs were added, and both
 are slice stage gates held open as in draws 24 and 28 (draw 92 at stage 4 of
@@ -265,9 +303,11 @@ Known misses
 ------------
 
 - DRAIN shortened from eight cycles to as few as one (lane draw 100) is not
-  visible from the top. The crossing delay already holds any load beat back
-  past the last write-back, and a second control value reaches the lane only
-  after the full eight cycles.
+  visible from the top's ports. The crossing delay already holds any load beat
+  back past the last write-back, and a second control value reaches the lane
+  only after the full eight cycles. The DRAIN check sees it at the lanes' ports
+  on the probe build, on RTL only, so signoff's mutants and gate-level runs do
+  not.
 - ``collide`` and ``saturate`` run on RTL only, through ``tb/run_bench.sh``.
   CI, signoff's gate-level runs and its mutants do not execute them.
 - Counter saturation is reached by depositing values into the counters, not

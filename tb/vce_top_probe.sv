@@ -49,6 +49,67 @@ module vce_top_probe;
 
   `undef VCE_WATCH
 
+  // DRAIN LENGTH
+  // Lane ports only, so the watch also holds on a lane netlist. The lane
+  // registers ctl_adapt, so it enters DRAIN two edges after ctl_adapt falls at
+  // its port at the earliest, and kld_ready stays low for ten falling edges
+  // from the first with ctl_adapt low. The rise may come later, so this is a
+  // lower bound, and a DRAIN of seven cycles already breaks it. Leaving IDLE
+  // has no fixed cycle either, so a lane counts as adapting only after 16
+  // cycles of ctl_adapt high with no beat taken.
+  localparam int DRAIN_LOW = 10;
+  localparam int ADAPT_SETTLED = 16;
+
+  int adapt_cycles [4] = '{default: 0};  // ctl_adapt high with no beat taken
+  int low_left [4] = '{default: 0};      // falling edges at which kld_ready must still be low
+  int drains [4] = '{default: 0};
+
+  task automatic watch_drain(input int lane, input logic reset_n, input logic adapt, input logic valid,
+                             input logic ready);
+    if (!bench.judge || reset_n !== 1'b1) begin
+      adapt_cycles[lane] = 0;
+      low_left[lane] = 0;
+      return;
+    end
+    if (low_left[lane] == 0 && adapt === 1'b0 && adapt_cycles[lane] >= ADAPT_SETTLED) begin
+      low_left[lane] = DRAIN_LOW;
+      drains[lane]++;
+    end
+    if (low_left[lane] > 0) begin
+      if (ready !== 1'b0) begin
+        bench.fail($sformatf("lane %0d kld_ready high %0d cycles after ctl_adapt fell, before DRAIN ran eight cycles",
+                             lane, DRAIN_LOW - low_left[lane]));
+        low_left[lane] = 0;
+      end else begin
+        low_left[lane]--;
+      end
+      adapt_cycles[lane] = 0;
+    end else if (adapt === 1'b1 && !(valid === 1'b1 && ready === 1'b1)) begin
+      adapt_cycles[lane]++;
+    end else begin
+      adapt_cycles[lane] = 0;
+    end
+  endtask
+
+  `define VCE_DRAIN(N) \
+    watch_drain(N, bench.dut.u_lane``N.dsp_rst_n, bench.dut.u_lane``N.ctl_adapt, \
+                bench.dut.u_lane``N.kld_valid, bench.dut.u_lane``N.kld_ready)
+
+  always @(negedge bench.dsp_clk) begin
+    `VCE_DRAIN(0);
+    `VCE_DRAIN(1);
+    `VCE_DRAIN(2);
+    `VCE_DRAIN(3);
+  end
+
+  `undef VCE_DRAIN
+
+  initial begin
+    wait (!bench.running);
+    $display("drain watch: %0d, %0d, %0d and %0d DRAINs on lanes 0 to 3", drains[0], drains[1], drains[2],
+             drains[3]);
+  end
+
   // COUNTER DEPOSIT
   // Written between two rising edges, so the next count starts from the value.
   always @(negedge bench.dsp_clk) begin
