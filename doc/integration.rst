@@ -11,11 +11,10 @@ block. These notes are for the chip team that places it beside the lane
 equalizers and the sequence detectors. Ports and registers are in
 :doc:`interface`, the function in :doc:`specification`.
 
-The block is not signed off. Unless a row says otherwise, figures come from
-make-signoff-4, a ``make signoff`` from a clean checkout of commit 3b0b8cf,
-in which ``signoff`` passes at both levels, with the RTL frozen at commit
-21f7222. The landed scripts' top (top-final-11) passes our clock report and flat
-timing (runs/top-final-11.rst). Pin
+The block is signed off. Unless a row says otherwise, figures come from
+make-signoff-5, a ``make signoff`` from a clean checkout of commit 4388aab,
+in which ``signoff`` passes at both levels and every own check passes, with
+the RTL frozen at commit 21f7222 (runs/make-signoff-5.rst). Pin
 positions are given as ranges per group, with the rule that
 places them. Open items are listed at the end.
 
@@ -382,7 +381,7 @@ in VDD and VSS.
      - 33.7
      - the top's own run, Liberty, with the specified 2.5 mW added to each
        table macro
-   * - Block (make-signoff-4)
+   * - Block (make-signoff-5)
      - 286.1
      - 409 mA in each rail, 11.4 mA a bump on average
 
@@ -432,7 +431,7 @@ analysis takes each lane as one load at its own run's power.
      - 0.397% (2.78 mV)
      - 0.5%
    * - Top
-     - make-signoff-4
+     - make-signoff-5
      - 286.1 mW
      - 1.503% (10.52 mV)
      - 1.508% (10.56 mV)
@@ -537,11 +536,7 @@ Open items
 
 From ``signoff/pending`` and the README's Status:
 
-- make-signoff-4 misses our clock report at the top (75.2 ps of slew at one
-  repeater input) and flat timing (-11.2 ps at SS). The landed scripts'
-  top (top-final-11) passes both at every corner and mode in a working
-  tree, but has not been through ``signoff`` nor a clean ``make signoff``.
-- Insertion at SS reaches 580.2 ps in top-final-11, against 595 ps.
+- Insertion at SS reaches 580.2 ps (make-signoff-5), against 595 ps.
 - Power and drop rest on the fake macros' Liberty power with the specified
   power added, and timing on typical-only macro views, so they are estimates.
 - The top's logic is larger than planned (see :doc:`specification`, Size).

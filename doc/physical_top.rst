@@ -433,16 +433,13 @@ disagree on the clock arrival at the pins in ``FLAT_SPOT_PINS``.
 Open items
 ----------
 
-make-signoff-4 passes ``signoff`` at both levels but misses our clock
-report and flat timing at the top. top-final-11, the landed scripts' top,
-passes both at every corner and mode in a working tree
-(runs/make-signoff-4.rst, runs/top-final-11.rst). Left:
+make-signoff-5, a clean ``make signoff`` of the top-final-11 scripts, passes
+``signoff`` at both levels and every own check, with a final database
+byte-identical to top-final-11 (runs/make-signoff-5.rst). Left:
 
-- top-final-11 has not been through ``signoff`` nor a clean
-  ``make signoff``.
-- Insertion at SS reaches 580.2 ps in top-final-11, against 595 ps. The
-  tree builder's delay chain and our balancing bring every sink to the
-  latest branch, so a longer chain raises the whole block (by 33 ps here).
+- Insertion at SS reaches 580.2 ps, against 595 ps. The tree builder's
+  delay chain and our balancing bring every sink to the latest branch, so a
+  longer chain raises the whole block (by 33 ps in top-final-11).
 - The top reads paths out of the lanes up to 35 ps early on the lanes'
   views, and the ECO's setup floor of 45 ps covers it. A view whose
   clock-to-output includes the ramp at the lane's clock pin would remove

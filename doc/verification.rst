@@ -293,11 +293,9 @@ because before that the macro ports carry the registers' power-up state.
 ``rst_both`` drives random stimulus into the unreset design for 20 to 60
 cycles, so a check armed by idle cycles alone was not enough.
 
-With the extended ``load_adapt`` and ``counters``, ``signoff run ... --only
-gatesim`` passed 24 of 24 items at each level, on the netlists then in
-``build/``. It ran before the last two bench changes, the capture check in
-``collide`` and the check that the admission count rises at all, and was not
-repeated after them.
+In make-signoff-5 (commit 4388aab), ``gatesim`` passed 24 of 24 items at
+each level on that run's synthesized and final netlists, with the bench as it
+is now apart from the probe's DRAIN check, which signoff does not build.
 
 Known misses
 ------------

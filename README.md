@@ -12,53 +12,46 @@ levels, and streams it to the lane's sequence detector. It is built in ASAP7 at
 `fakeram_256x128` table macros, an AHB-Lite register port on a 500 MHz fabric
 clock).
 
-![The whole block after routing: four lanes with their cells coloured by slice, the table macros and the top's units in the north band, the output stages in the strip below the lanes (top-final-7)](runs/vce_top_block.png)
+![The whole block after routing: four lanes with their cells coloured by slice, the table macros and the top's units in the north band, the output stages in the strip below the lanes (make-signoff-5)](runs/vce_top_block.png)
 
-The design is **not signed off**. In make-signoff-4, a `make signoff` from a
-clean checkout of commit 3b0b8cf, `signoff` gives SIGNOFF PASS for both
-`vce_lane` and `vce_top`, and every own check of the lane passes. Two own
-checks of the top fail there: the flat clock report, on the slew at one
-repeater input (75.2 ps at SS against 60 ps), and flat timing (setup
--11.2 ps at SS). The landed commit removes both misses: its top,
-top-final-11, built in a working tree, passes our flat clock report and
-flat timing at every mode and corner. It has not been through `signoff`;
-its build before the last ECO repair passed every `signoff` check but
-`record`, which compares it with make-signoff-4's figures. Open items are
-under Status and in `signoff/pending`.
+The design is signed off. make-signoff-5, a `make signoff` from a clean
+checkout of commit 4388aab, gives SIGNOFF PASS for both `vce_lane` and
+`vce_top`, and every own check passes: scan shift through all 20 chains,
+four-state reset, flat timing and our flat clock report at every corner and
+mode, SLVT share and the lane's floorplan (runs/make-signoff-5.rst). Later
+commits change only the testbench's probe build, the project's own checks and
+documents, as listed under Status.
 
 ## Targets
 
-Figures come from make-signoff-4 (commit 3b0b8cf, lane identical to
-lane-final-10, top identical to top-final-9) unless a row names
-top-final-11, the landed commit's top (working tree, files of the flow),
-whose clock chains avoid the table macros' lower band and whose ECO repairs
-setup to 45 ps. Runs are recorded in
+Figures come from make-signoff-5 (commit 4388aab, lane identical to
+lane-final-10, top identical to top-final-11). Runs are recorded in
 `runs/runs.csv` and `runs/signoff.csv`. Timing is `signoff`'s, on extracted
 parasitics, unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | lane +14.6 ps; top +4.6 ps (make-signoff-4), +48.8 ps (top-final-11, flow). Flat across the hierarchy +17.2 ps (top-final-11); **-11.2 ps at SS: missed** in make-signoff-4 | make-signoff-4, top-final-11 |
-| Fabric clock | 500 MHz, asynchronous | within the top's slack, which covers both clocks | make-signoff-4 |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane +11.6 ps (FF); top +0.5 ps (make-signoff-4), +6.3 ps (top-final-11, flow); flat +6.2 ps at FF (top-final-11) | make-signoff-4, top-final-11 |
-| Scan shift, mode `shift` | 100 MHz | `signoff` slack passes in `shift` at both levels; scan shift simulation through all 20 chains passes | make-signoff-4 |
-| Insertion delay, DSP clock port to every flop and macro, flat | at most 595 ps | 509.1 to 580.2 ps at SS, 383.1 to 435.8 ps at TT, 311.0 to 352.3 ps at FF (top-final-11); 481.9 to 545.2 ps at SS (make-signoff-4) | `make clock-report` |
-| Clock skew, flat | at most 100 ps | 71.0 ps at SS, 52.6 ps at TT, 41.3 ps at FF (top-final-11); 63.3 ps at SS (make-signoff-4); lane alone 44.3 ps | `make clock-report` |
-| Clock slew, every clock-tree pin | 60 ps (`signoff` at TT at register clock pins; ours at every corner and pin) | lane 50.4 ps at SS; top 49.3 ps at SS (top-final-11); make-signoff-4: `signoff` 40.3 ps at TT, ours **75.2 ps at SS at one repeater input: missed** | make-signoff-4, top-final-11 |
-| Port skew at port registers | at most 50 ps | lane 12.7 ps; top 28.9 ps (SS) | make-signoff-4 |
+| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | lane +14.6 ps; top +48.8 ps; flat across the hierarchy +17.2 ps (`make flat-timing`) | make-signoff-5 |
+| Fabric clock | 500 MHz, asynchronous | within the top's slack, which covers both clocks | make-signoff-5 |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane +11.6 ps (FF); top +6.3 ps (FF); flat +6.3 ps at FF (+6.2 ps in `shift`) | make-signoff-5 |
+| Scan shift, mode `shift` | 100 MHz | `signoff` slack passes in `shift` at both levels; scan shift simulation through all 20 chains passes | make-signoff-5 |
+| Insertion delay, DSP clock port to every flop and macro, flat | at most 595 ps | 509.1 to 580.2 ps at SS, 383.1 to 435.8 ps at TT, 311.0 to 352.3 ps at FF | `make clock-report`, make-signoff-5 |
+| Clock skew, flat | at most 100 ps | 71.0 ps at SS, 52.6 ps at TT, 41.3 ps at FF; lane alone 44.3 ps at SS | `make clock-report`, make-signoff-5 |
+| Clock slew, every clock-tree pin | 60 ps (`signoff` at TT at register clock pins; ours at every corner and pin) | lane 50.4 ps at SS; top 49.3 ps at SS, flat, 0 of 29,540 pins over; `signoff` 43.4 ps (top) | make-signoff-5 |
+| Port skew at port registers | at most 50 ps | lane 12.7 ps; top 25.8 ps (SS) | make-signoff-5 |
 | Throughput | 1 update per lane per cycle | 1.0 (`FIGURE updates_per_lane_cycle`) | bench `+test=workload` |
-| Port budgets (sample 450 ps, table load 500 ps, AHB 800/900 ps) | in the SDC of both modes | `signoff` sdc and constrained pass at both levels | make-signoff-4 |
-| SLVT share | at most 28% of cells | lane 11.7%; top 9.1% | `make slvt`, make-signoff-4 |
-| Cells | about 116,000 | 116,968 placed (4 x 23,565 + 22,708); 143,637 on the final databases (4 x 28,696 + 28,853). The top's logic is about twice the 12,000 planned (doc/specification.rst, Size) | make-signoff-4 |
+| Port budgets (sample 450 ps, table load 500 ps, AHB 800/900 ps) | in the SDC of both modes | `signoff` sdc and constrained pass at both levels | make-signoff-5 |
+| SLVT share | at most 28% of cells | lane 11.7%; top 9.1% | `make slvt`, make-signoff-5 |
+| Cells | about 116,000 | 116,968 placed (4 x 23,565 + 22,708); 143,719 on the final databases (4 x 28,696 + 28,935). The top's logic is about twice the 12,000 planned (doc/specification.rst, Size) | make-signoff-5 |
 | SRAM macros | 6 to 10 per partition | 24 `fakeregfile_64x64` (NUM_COEFFS 24) and 4 `fakeram_256x128` | runs/lane-sizing.rst |
-| Partition outline and utilization | square, 54% | 100.44 um square (10,088 um2, at most 10,300), 55.3% | make-signoff-4 |
-| Block outline | about 2.5:1 | 452.1 x 199.0 um (89,961 um2, at most 92,000), 2.27:1: the upright table macros need the height (doc/physical_top.rst) | make-signoff-4 |
-| Channels between partitions | at most 12 um | 10.15 um | make-signoff-4 |
-| Routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | as specified; `signoff` routing passes at both levels | make-signoff-4 |
-| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x (3% at 1.25 x in all) | lane 0.423% VDD, 0.397% VSS at 63.1 mW; top 1.503% VDD, 1.508% VSS at 286.1 mW. Estimates: macro power is Liberty's plus the specified figure | make-signoff-4 |
-| DRC, LVS | clean, no class beyond a stock block's | clean at both levels; LVS passes at both (the kit has no LVS deck: metal traced to the cells' pins) | make-signoff-4 |
-| Electrical (slew, capacitance, port buffers) | 0.32 ns slew; lane data inputs 60 ps | `signoff` electrical passes at both levels; lane inputs at most 37.5 ps at SS (top-final-9) | make-signoff-4 |
-| Coverage | 90% of lines and branches | top bench 99.0% lines, 98.7% branches; lane 100%, 100% (`signoff` coverage passes at both levels in make-signoff-4) | CI, make-signoff-3 |
+| Partition outline and utilization | square, 54% | 100.44 um square (10,088 um2, at most 10,300), 55.3% | make-signoff-5 |
+| Block outline | about 2.5:1 | 452.1 x 199.0 um (89,961 um2, at most 92,000), 2.27:1: the upright table macros need the height (doc/physical_top.rst) | make-signoff-5 |
+| Channels between partitions | at most 12 um | 10.15 um | make-signoff-5 |
+| Routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | as specified; `signoff` routing passes at both levels | make-signoff-5 |
+| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x (3% at 1.25 x in all) | lane 0.423% VDD, 0.397% VSS at 63.1 mW; top 1.503% VDD, 1.508% VSS at 286.1 mW. Estimates: macro power is Liberty's plus the specified figure | make-signoff-5 |
+| DRC, LVS | clean, no class beyond a stock block's | clean at both levels; LVS passes at both (the kit has no LVS deck: metal traced to the cells' pins) | make-signoff-5 |
+| Electrical (slew, capacitance, port buffers) | 0.32 ns slew; lane data inputs 60 ps | `signoff` electrical passes at both levels; lane inputs at most 37.5 ps at SS (top-final-9) | make-signoff-5 |
+| Coverage | 90% of lines and branches | top bench 99.0% lines, 98.7% branches; lane 100%, 100% | make-signoff-5 |
 
 ## Status
 
@@ -74,18 +67,16 @@ Closed:
   bench, coverage and mutants on every landing.
 - The flow of both levels from synthesis to GDS and the hand-off views
   (`make handoff`), and `make signoff`, which ran end to end from a clean
-  checkout (runs/make-signoff-4.rst).
-- `signoff` gives SIGNOFF PASS at both levels in one clean `make signoff`
-  (make-signoff-4): drc, lvs, IR drop, slack in both modes, port skew,
-  clocks, electrical and the rest.
-- `vce_lane`: every own check passes: scan shift, SLVT share, floorplan
-  (55.3%), clock report at every corner and mode (skew 44.3 ps, slew
-  50.4 ps at SS), hold +11.6 ps at FF against the 10 ps that it keeps for
-  flat timing (runs/lane-final-10.rst).
-- Flat timing and our flat clock report pass at every corner and mode on
-  top-final-11 (setup +17.2 ps at SS, hold +6.2 ps at FF; skew 71.0 ps,
-  slew 49.3 ps, insertion up to 580.2 ps at SS). The lane's views hold the
-  top to 60 ps edges at the lane inputs (they had reached 815 ps), clock
+  checkout and passed every step (runs/make-signoff-5.rst).
+- `signoff` gives SIGNOFF PASS at both levels in make-signoff-5: drc, lvs,
+  IR drop, slack in both modes, port skew, clocks, electrical and the rest.
+- Our own checks pass in make-signoff-5: scan shift through every chain of
+  both levels, SLVT share, the lane's floorplan (55.3%), four-state reset,
+  flat timing at every mode and corner (setup +17.2 ps at SS, hold +6.3 ps
+  at FF), and the flat clock report at every corner and mode (skew 71.0 ps,
+  slew 49.3 ps, insertion up to 580.2 ps at SS). `signoff/pending` has no
+  row left.
+- The lane's views hold the top to 60 ps edges at the lane inputs, clock
   chains cross the table macros above the band that the lane signals fill,
   and the ECO stage repairs the top to 45 ps of setup and 5 ps of hold
   (runs/top-final-9.rst, runs/top-final-10.rst, runs/top-final-11.rst).
@@ -93,31 +84,30 @@ Closed:
   kept wire ending on such an edge inside a pin leaves that pin without an
   access point. Those nets are now rerouted with the ECO's own, and
   make-signoff-1's case routes clean (runs/eco-1231.rst).
-- Repeatability: the clean checkout's final databases of both levels are
-  byte-identical to, or have the same figures as, the working tree's
-  builds of the same commit (make-signoff-3, make-signoff-4).
+- Repeatability: make-signoff-5's final databases of both levels are
+  byte-identical to the working tree's builds of the same scripts
+  (lane-final-10, top-final-11).
 - IR maps per rail for both levels from make-signoff-3, with the workload
   window that produced them (runs/vce_lane_ir.png, runs/vce_top_ir.png,
-  runs/make-signoff-3.rst). make-signoff-4 gave the same drop figures.
+  runs/make-signoff-3.rst). make-signoff-4 and make-signoff-5 gave the same
+  drop figures.
+- Lane mutant draw 100 (DRAIN shortened) is caught by a check on the lanes'
+  ports in the probe build, which `tb/run_bench.sh` and CI run; `signoff`'s
+  mutants still count it as a survivor (doc/verification.rst).
 
 Open:
 
-- The landed commit has not been through a clean `make signoff`, and its
-  top (top-final-11) not through `signoff`. make-signoff-4, the last clean
-  run, misses our clock report (75.2 ps of slew at one repeater input) and
-  flat timing (-11.2 ps at SS); both rows stay in `signoff/pending` until a
-  clean run passes them. `runs/signoff.csv` holds make-signoff-4's figures,
-  so `record` fails on a working-tree build until a clean run records.
-- Insertion at SS reaches 580.2 ps in top-final-11, 14.8 ps under the limit:
-  the longer clock chains raised the balancing target by 33 ps.
-- The flat clock skew missed 100 ps in five attempts (trial 107.8 ps,
-  top-final-3 206.9, top-final-4 180.2, top-final-5 115.6, top-final-6
-  128.8 ps at SS) before top-final-7 met it; each has its record.
+- Insertion at SS reaches 580.2 ps, 14.8 ps under the limit: the longer
+  clock chains raised the balancing target by 33 ps.
+- The top reads paths out of the lanes up to 35 ps early on the lanes'
+  views, and the ECO's 45 ps setup floor covers it. A view whose
+  clock-to-output includes the ramp at the lane's clock pin would remove the
+  need.
 - The figures for power and drop rest on the fake macros' Liberty power with
   the specified macro power added on top, and on typical-only macro timing,
   so they are estimates.
 - Sign-off's `lock` check has nothing to compare in a clone outside the
-  project's own folder (N/A in make-signoff-4); `signoff lock` passes in the
+  project's own folder (N/A in make-signoff-5); `signoff lock` passes in the
   project's checkout.
 
 ## Use
