@@ -297,7 +297,9 @@ signoff:
 	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" \
 	  PYTHON_EXE="$$PYTHON_EXE" TMPDIR="$${TMPDIR:-/tmp}" flow/signoff.sh
 
-# Utilization, outline, macros, keep-outs and pins of the final database
+# The final database against the floorplan: the lane's utilization, outline,
+# macros, keep-outs, pins and chains, or the top's outline, lanes, table
+# macros, pin edges and routing layers
 check-final: finish
 	python3 scripts/check_floorplan.py --level $(LEVEL) --build $(BUILD_DIR) --odb 8_final.odb \
 	  $(if $(filter vce_lane,$(LEVEL)),--util-min 52 --util-max 56)

@@ -64,15 +64,15 @@ Macros
      - Orientation
    * - ``u_lane0`` to ``u_lane3``
      - ``vce_lane``
-     - (9.936 + 117.936 N, 7.29)
+     - (9.936 + 110.592 N, 7.29)
      - R0
    * - table macro of lane 0, 1
      - ``fakeram_256x128``
-     - (55.728, 121.44), (173.664, 121.44)
+     - (51.84, 113.904), (162.432, 113.904)
      - MY
    * - table macro of lane 2, 3
      - ``fakeram_256x128``
-     - (291.6, 121.44), (409.536, 121.44)
+     - (273.024, 113.904), (383.616, 113.904)
      - R0
 
 The table macros stand upright. Their 267 signal pins are M4 squares on one
@@ -80,7 +80,7 @@ side edge, and M4 runs horizontally with on-grid wires only, so a turned macro
 would leave its pins without tracks. Each macro is centred over its own lane,
 flush with the north core edge, with its pin edge towards the middle of the
 die, where the builder sits. Its y origin is a multiple of the M4 pitch
-(0.048 um), which puts every pin on an M4 track. The gap of 6.15 um between a
+(0.048 um), which puts every pin on an M4 track. The gap of 4.01 um between a
 lane's top and its macro's halo keeps rows for the kernel I/O beside the lane's
 north pins.
 
@@ -387,6 +387,36 @@ state. The word slots' data runs down the channels to
 the output stages, and those wires read up to 1.45 times slower once
 extracted than on the global-route estimate (416 ps at SS against the
 320 ps limit in make-signoff-2, after repair to 288 ps).
+
+Floorplan check
+---------------
+
+``make LEVEL=vce_top check-final`` (``scripts/check_floorplan.py``) holds the
+final database to the plan above and fails on any of these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Outline
+     - width to height from 2.27:1 (the deviation recorded under Outline) to
+       the specification's 2.5:1, with the die area reported only
+   * - Lanes
+     - ``u_lane0`` to ``u_lane3``, R0 and fixed, from west to east with equal
+       bottoms on the first whole row above 6 um, channels at most 12 um
+   * - Table macros
+     - R0 or MY, each over its own lane and above the lanes' top
+   * - Pins
+     - every lane port on the south edge within its range above, every other
+       signal port on the north edge in the 200 um centred on the middle
+   * - Layers
+     - ``MAX_ROUTING_LAYER`` is M7, and no signal net has a wire or pin above
+       M7
+
+The scan chains of the top run through the lanes and are checked by the scan
+shift simulation instead. ``make own-checks-selftest`` moves ``u_lane2`` 5 um
+east in a copy of the database and expects the check to fail on its channel.
 
 Flat timing
 -----------

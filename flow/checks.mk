@@ -15,6 +15,7 @@ latest_db = $(firstword $(wildcard $(foreach stage,$(OWN_STAGES),$(CURDIR)/build
 latest_spef = $(wildcard $(basename $(call latest_db,$(1))).spef)
 OWN_DB = $(call latest_db,$(LEVEL))
 LANE_DB = $(call latest_db,vce_lane)
+TOP_DB = $(call latest_db,vce_top)
 
 # Liberty by corner. The macros have one view for all corners, and the lane
 # has none here: the flat sessions read its netlist instead.
@@ -173,9 +174,9 @@ own-checks: reset-xcheck scan-sim slvt clock-report
 
 # SELF TEST
 # Each check must refuse a bad input: a lost reset, too many SLVT cells, a
-# clock slew over the SDC's limit, a cut chain and a read and
-# write of one kernel macro word at one edge. The cut
-# must fail its own chain alone, so the other chains must pass.
+# clock slew over the SDC's limit, a cut chain, a read and
+# write of one kernel macro word at one edge and a top whose lane channel is
+# too wide. The cut must fail its own chain alone, so the other chains must pass.
 own-checks-selftest: $(TOP_NETLIST) $(LANE_NETLIST) flat-timing-selftest
 	@mkdir -p $(OWN_DIR)/selftest
 	sed '/^      tbl_valid  <= 1.b0;$$/d' rtl/top/vce_table_port.sv > $(OWN_DIR)/selftest/vce_table_port.sv
@@ -199,6 +200,13 @@ own-checks-selftest: $(TOP_NETLIST) $(LANE_NETLIST) flat-timing-selftest
 	  tests/cases/own_checks/macro_collision_tb.sv
 	vvp -n $(OWN_DIR)/selftest/macro_collision > $(OWN_DIR)/selftest/macro_collision.log 2>&1; test $$? -ne 0
 	grep -q 'read and write of word 9 at one edge' $(OWN_DIR)/selftest/macro_collision.log
+	@test -n "$(TOP_DB)" || { echo "ERROR: no database in build/vce_top"; exit 1; }
+	@mkdir -p $(OWN_DIR)/selftest/lane_moved
+	DB=$(TOP_DB) OUT=$(OWN_DIR)/selftest/lane_moved/8_final.odb $(OWN_OPENROAD) tests/cases/own_checks/lane_moved.tcl \
+	  > $(OWN_DIR)/selftest/lane_moved.log 2>&1
+	python3 scripts/check_floorplan.py --level vce_top --build $(OWN_DIR)/selftest/lane_moved \
+	  --odb 8_final.odb >> $(OWN_DIR)/selftest/lane_moved.log 2>&1; test $$? -ne 0
+	grep -q '^FAIL channel between u_lane1 and u_lane2 is 15.152 um, over 12.0 um$$' $(OWN_DIR)/selftest/lane_moved.log
 	@echo "OWN CHECKS SELFTEST PASS: every check refused its bad input"
 
 # The flat timing must refuse a missing file, a lane instance without its SPEF,

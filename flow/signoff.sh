@@ -45,6 +45,7 @@ step lane_clock make LEVEL=vce_lane clock-report
 # The top's levels check reads the lane's run in build/signoff/vce_lane.
 step top_build make LEVEL=vce_top handoff
 step top_table_pins make LEVEL=vce_top table-pins
+step top_floorplan make LEVEL=vce_top check-final
 step top_signoff signoff run signoff/vce_top.toml -j "$cores" --record
 step top_scan_sim make LEVEL=vce_top scan-sim
 step top_slvt make LEVEL=vce_top slvt

@@ -12,6 +12,19 @@ NORTH_FACES = {"MY": "R0"}
 SOUTH_FACES = {"R180": "MX"}
 PIN_EDGE_RIGHT = {"MY", "R180"}
 
+# TOP TARGETS
+# The specification asks for about 2.5:1. The upright table macros need a
+# taller north band, so 2.27:1 is the recorded deviation (doc/physical_top.rst,
+# Outline). A block squarer than that is a new deviation.
+TOP_RATIO_MIN = 2.27
+TOP_RATIO_MAX = 2.5
+TOP_CHANNEL_MAX_UM = 12.0                 # channels between partitions (README.md, Targets)
+TOP_LIFT_UM = 6.0                         # lanes stand on the first whole row above this
+TOP_PORT_INSET_UM = 2.0                   # lane ports stay this far inside their lane's edges
+TOP_NORTH_RANGE_UM = 200.0                # north ports, centred on the middle of the edge
+TOP_MAX_LAYER = "M7"
+TOP_NORTH_PORTS = r"ahb_\w+|dsp_clk|fab_clk|dsp_rst_n|fab_rst_n|scan_\w+|test_mode"
+
 
 class Failure(Exception):
     pass
@@ -19,7 +32,7 @@ class Failure(Exception):
 
 def parse_args():
     parser = argparse.ArgumentParser(
-        description="Hold a placed partition and the flow's settings to the floorplan and scan targets.")
+        description="Hold a level's database and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--level", required=True)
     parser.add_argument("--build", required=True, help="build/<level>")
     parser.add_argument("--odb", default="5_place.odb")
@@ -365,12 +378,213 @@ class Checker:
         self.check_pins(macros, require_env("PIN_LAYER_V"), max_layer)
         self.check_layers(max_layer)
         self.check_chains(chains)
+        return self.report()
+
+    def report(self):
         for note in self.notes:
             print(note)
         for error in self.errors:
             print(f"FAIL {error}")
         print(f"{len(self.errors)} failed" if self.errors else "floorplan and scan targets met")
         return 1 if self.errors else 0
+
+
+# The top's scan chains pass through the lanes and are checked by the scan
+# shift simulation instead.
+class TopChecker(Checker):
+    # Lanes and table macros are numbered by the first number in the instance
+    # name, as the floorplan numbers them.
+    def by_number(self, master):
+        found = {}
+        for inst in self.block.getInsts():
+            if inst.getMaster().getName() != master:
+                continue
+            match = re.search(r"\d+", inst.getName())
+            if match is None:
+                self.fail(f"{inst.getName()} has no lane number")
+                continue
+            number = int(match.group())
+            if number in found:
+                self.fail(f"two {master} instances for lane {number}: {found[number].getName()} and {inst.getName()}")
+            found[number] = inst
+        if sorted(found) != [0, 1, 2, 3]:
+            raise Failure(f"{master} instances are numbered {sorted(found)}, not lanes 0 to 3")
+        return found
+
+    # OUTLINE
+    def check_outline(self):
+        width, height = self.um(self.die.dx()), self.um(self.die.dy())
+        ratio = width / height
+        self.notes.append(f"die {width:.3f} x {height:.3f} um, {width * height:.0f} um2, "
+                          f"ratio {ratio:.3f}:1 (allowed {TOP_RATIO_MIN} to {TOP_RATIO_MAX})")
+        if not TOP_RATIO_MIN <= ratio <= TOP_RATIO_MAX:
+            self.fail(f"die ratio {ratio:.3f}:1 is outside {TOP_RATIO_MIN} to {TOP_RATIO_MAX}")
+
+    # LANES
+    def check_lanes(self):
+        lanes = self.by_number("vce_lane")
+        row = min(row.getSite().getHeight() for row in self.block.getRows())
+        for number, inst in lanes.items():
+            if inst.getName() != f"u_lane{number}":
+                self.fail(f"lane {number} is {inst.getName()}, expected u_lane{number}")
+            if inst.getOrient() != "R0":
+                self.fail(f"{inst.getName()} is {inst.getOrient()}, expected R0")
+            if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+                self.fail(f"{inst.getName()} is {inst.getPlacementStatus()}, not fixed")
+
+        bottoms = {inst.getBBox().yMin() for inst in lanes.values()}
+        if len(bottoms) != 1:
+            self.fail(f"lane bottoms differ: {', '.join(f'{self.um(y):.3f}' for y in sorted(bottoms))} um")
+        lift = min(bottoms) - self.core.yMin()
+        rows = lift / row
+        if rows != int(rows) or not TOP_LIFT_UM <= self.um(lift) < TOP_LIFT_UM + self.um(row):
+            self.fail(f"lanes stand {self.um(lift):.3f} um above the core edge, expected the first "
+                      f"whole number of {self.um(row)} um rows above {TOP_LIFT_UM} um")
+
+        channels = []
+        for number in range(3):
+            west, east = lanes[number].getBBox(), lanes[number + 1].getBBox()
+            channel = self.um(east.xMin() - west.xMax())
+            channels.append(channel)
+            if channel < 0:
+                self.fail(f"u_lane{number + 1} is not east of u_lane{number}")
+            elif channel > TOP_CHANNEL_MAX_UM:
+                self.fail(f"channel between u_lane{number} and u_lane{number + 1} is {channel:.3f} um, "
+                          f"over {TOP_CHANNEL_MAX_UM} um")
+        self.notes.append("lanes " + ", ".join(
+            f"{inst.getName()} {inst.getOrient()} {inst.getPlacementStatus()} at "
+            f"({self.um(inst.getBBox().xMin()):.3f}, {self.um(inst.getBBox().yMin()):.3f})"
+            for inst in lanes.values()))
+        self.notes.append(f"lanes stand {self.um(lift):.3f} um ({rows:.0f} rows) above the core edge, "
+                          f"channels {', '.join(f'{c:.3f}' for c in channels)} um (at most {TOP_CHANNEL_MAX_UM})")
+        return lanes
+
+    # TABLE MACROS
+    def check_tables(self, lanes):
+        tables = self.by_number("fakeram_256x128")
+        lane_top = max(inst.getBBox().yMax() for inst in lanes.values())
+        placed = []
+        for number, inst in sorted(tables.items()):
+            box, lane = inst.getBBox(), lanes[number].getBBox()
+            if inst.getOrient() not in ("R0", "MY"):
+                self.fail(f"{inst.getName()} is {inst.getOrient()}, not upright (R0 or MY)")
+            if box.xMax() <= lane.xMin() or box.xMin() >= lane.xMax():
+                self.fail(f"{inst.getName()} spans x {self.um(box.xMin()):.3f} to {self.um(box.xMax()):.3f}, "
+                          f"not over u_lane{number}")
+            if box.yMin() < lane_top:
+                self.fail(f"{inst.getName()} starts at y {self.um(box.yMin()):.3f}, below the lanes' top "
+                          f"{self.um(lane_top):.3f}")
+            placed.append(f"lane {number} {inst.getOrient()} at ({self.um(box.xMin()):.3f}, {self.um(box.yMin()):.3f})")
+        self.notes.append("table macros " + ", ".join(placed))
+
+    # PINS
+    def check_top_pins(self, lanes):
+        middle = (self.die.xMin() + self.die.xMax()) / 2
+        half_range = TOP_NORTH_RANGE_UM / 2 * self.dbu
+        inset = TOP_PORT_INSET_UM * self.dbu
+        counts = {"south": 0, "north": 0}
+        wrong_edge, outside = [], []
+        for bterm in self.block.getBTerms():
+            name = bterm.getName()
+            if bterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            lane = re.match(r"lane(\d+)_", name)
+            if lane and int(lane.group(1)) in lanes:
+                wanted = "south"
+                box = lanes[int(lane.group(1))].getBBox()
+                low, high, place = box.xMin() + inset, box.xMax() - inset, f"in front of u_lane{lane.group(1)}"
+            elif re.fullmatch(TOP_NORTH_PORTS, name.split("[")[0]):
+                wanted = "north"
+                low, high, place = middle - half_range, middle + half_range, "within the middle of the edge"
+            else:
+                self.fail(f"port {name} belongs to no group of the floorplan")
+                continue
+            pins = bterm.getBPins()
+            if not pins:
+                self.fail(f"port {name} has no pin")
+                continue
+            for pin in pins:
+                for shape in pin.getBoxes():
+                    if shape.yMax() >= self.die.yMax():
+                        edge = "north"
+                    elif shape.yMin() <= self.die.yMin():
+                        edge = "south"
+                    else:
+                        wrong_edge.append(f"{name} on neither the north nor the south edge")
+                        continue
+                    if edge != wanted:
+                        wrong_edge.append(f"{name} on the {edge} edge, expected {wanted}")
+                        continue
+                    centre = (shape.xMin() + shape.xMax()) / 2
+                    if not low <= centre <= high:
+                        outside.append(f"{name} at x {self.um(centre):.3f}, {place} is "
+                                       f"{self.um(low):.3f} to {self.um(high):.3f}")
+                        continue
+                    counts[edge] += 1
+        if wrong_edge:
+            self.fail(f"{len(wrong_edge)} pins on the wrong edge, first: {wrong_edge[0]}")
+        if outside:
+            self.fail(f"{len(outside)} pins outside their range, first: {outside[0]}")
+        self.notes.append(f"pins {counts['south']} lane ports south in front of their lanes, "
+                          f"{counts['north']} ports north within the middle {TOP_NORTH_RANGE_UM:.0f} um")
+
+    # ROUTING LAYERS
+    def wire_layers(self, wire):
+        decoder = self.odb.dbWireDecoder()
+        decoder.begin(wire)
+        found = set()
+        while True:
+            opcode = decoder.next()
+            if opcode == decoder.END_DECODE:
+                return found
+            if opcode in (decoder.TECH_VIA, decoder.VIA):
+                via = decoder.getTechVia() if opcode == decoder.TECH_VIA else decoder.getVia()
+                found |= {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+            elif opcode in (decoder.PATH, decoder.JUNCTION, decoder.SHORT, decoder.VWIRE, decoder.RECT):
+                found.add(decoder.getLayer().getName())
+
+    def check_top_layers(self):
+        if require_env("MAX_ROUTING_LAYER") != TOP_MAX_LAYER:
+            self.fail(f"MAX_ROUTING_LAYER is {require_env('MAX_ROUTING_LAYER')}, the top allows {TOP_MAX_LAYER}")
+        layers = [layer.getName() for layer in self.db.getTech().getLayers() if layer.getType() == "ROUTING"]
+        top = layers.index(TOP_MAX_LAYER)
+        signal_layers, supply_layers, above = set(), set(), []
+        for net in self.block.getNets():
+            supply = net.getSigType() in ("POWER", "GROUND")
+            used = set()
+            if net.getWire() is not None:
+                used |= self.wire_layers(net.getWire())
+            for swire in net.getSWires():
+                for wire in swire.getWires():
+                    if wire.isVia():
+                        via = wire.getTechVia() or wire.getBlockVia()
+                        used |= {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                    else:
+                        used.add(wire.getTechLayer().getName())
+            used &= set(layers)
+            (supply_layers if supply else signal_layers).update(used)
+            if not supply and any(layers.index(name) > top for name in used):
+                above.append(net.getName())
+        for bterm in self.block.getBTerms():
+            if bterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for pin in bterm.getBPins():
+                for shape in pin.getBoxes():
+                    if layers.index(shape.getTechLayer().getName()) > top:
+                        self.fail(f"pin {bterm.getName()} on {shape.getTechLayer().getName()}, above {TOP_MAX_LAYER}")
+        if above:
+            self.fail(f"{len(above)} signal nets have wires above {TOP_MAX_LAYER}, first {above[0]}")
+        signal_names = " ".join(sorted(signal_layers, key=layers.index)) or "no layer"
+        supply_names = " ".join(sorted(supply_layers, key=layers.index)) or "no layer"
+        self.notes.append(f"signal wires on {signal_names}, supply wires on {supply_names}")
+
+    def run(self):
+        self.check_outline()
+        lanes = self.check_lanes()
+        self.check_tables(lanes)
+        self.check_top_pins(lanes)
+        self.check_top_layers()
+        return self.report()
 
 
 def main():
@@ -395,7 +609,7 @@ def main():
             return 1
         return 0 if lines[-1] == "floorplan and scan targets met" else 1
     try:
-        return Checker(args).run()
+        return (TopChecker if args.level == "vce_top" else Checker)(args).run()
     except Failure as failure:
         print(f"FAIL {failure}")
         print("1 failed")
