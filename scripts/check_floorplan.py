@@ -18,7 +18,7 @@ PIN_EDGE_RIGHT = {"MY", "R180"}
 # Outline). A block squarer than that is a new deviation.
 TOP_RATIO_MIN = 2.27
 TOP_RATIO_MAX = 2.5
-TOP_CHANNEL_MAX_UM = 12.0                 # channels between partitions (README.md, Targets)
+TOP_CHANNEL_MAX_UM = 12.0                 # channels between partitions, the specification limit
 TOP_LIFT_UM = 6.0                         # lanes stand on the first whole row above this
 TOP_PORT_INSET_UM = 2.0                   # lane ports stay this far inside their lane's edges
 TOP_NORTH_RANGE_UM = 200.0                # north ports, centred on the middle of the edge
