@@ -79,6 +79,18 @@ at FF). ``lock`` is not applicable in a clone outside the project's folder,
 as before, and passes in the project's checkout. The run recorded its figures
 in runs/signoff.csv, which this record commits.
 
+The top's floorplan check (``make LEVEL=vce_top check-final``) was added to
+``make signoff`` after this run, as step ``top_floorplan``. It was run by hand
+on this run's final database with the landed script and passed:
+
+.. code-block:: text
+
+   die 452.088 x 198.990 um, 89961 um2, ratio 2.272:1 (allowed 2.27 to 2.5)
+   lanes stand 6.210 um (23 rows) above the core edge, channels 10.152, 10.152, 10.152 um (at most 12.0)
+   pins 456 lane ports south in front of their lanes, 143 ports north within the middle 200 um
+   signal wires on M1 M2 M3 M4 M5 M6 M7, supply wires on M1 M2 M3 M4 M5 M6 M7 M8 M9
+   floorplan and scan targets met
+
 The README picture (runs/vce_top_block.png) was drawn from this run's final
 databases with ``make LEVEL=vce_lane image CHECKPOINT=8_final.odb`` and the
 same for ``vce_top``.
