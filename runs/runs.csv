@@ -44,3 +44,4 @@ top-trial-chains-2,vce_top,24,final,21.6,0.0,6.3,0.0,0,0,28935,4094.9,56.8,9.0,1
 top-final-11,vce_top,24,final,48.8,0.0,6.3,0.0,0,0,28935,4095.1,56.8,9.1,141adc1f26616d24,"chains above the band and ECO setup floor 45 ps: own clock report PASS at every corner and mode (skew 71.0 ps, slew 49.3 ps, insertion up to 580.2 ps at SS); flat timing PASS (+17.2 ps setup SS, +6.2 ps hold FF); signoff not run (runs/top-final-11.rst)"
 make-signoff-5-top,vce_top,24,final,48.8,0.0,6.3,0.0,0,0,28935,4095.1,56.8,9.1,141adc1f26616d24,"make-signoff-5 on 4388aab (clean checkout), database identical to top-final-11: SIGNOFF PASS at both levels and every own check passes, MAKE SIGNOFF PASS (runs/make-signoff-5.rst)"
 make-signoff-5-lane,vce_lane,24,final,14.6,0.0,11.2,0.0,0,0,28696,3868.1,55.3,11.7,63d74c283ee5c235,"make-signoff-5 on 4388aab (clean checkout), database identical to lane-final-10: SIGNOFF PASS and every own check (runs/make-signoff-5.rst)"
+make-signoff-6-top,vce_top,24,final,48.8,0.0,6.3,0.0,0,0,28935,4095.1,56.8,9.1,141adc1f26616d24,"make-signoff-6 on 1c39017 (clean checkout), adds the top floorplan step; databases identical to make-signoff-5: MAKE SIGNOFF PASS (runs/make-signoff-6.rst)"

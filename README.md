@@ -20,8 +20,9 @@ checkout of commit 4388aab, gives SIGNOFF PASS for both `vce_lane` and
 four-state reset, flat timing and our flat clock report at every corner and
 mode, SLVT share and the lane's floorplan (runs/make-signoff-5.rst). Later
 commits change only the testbench's probe build, the project's own checks and
-documents. The top's floorplan check, added to `make signoff` after that run,
-passes on its final database.
+documents. make-signoff-6, a clean `make signoff` of commit 1c39017, which
+adds the top's floorplan check as a step, passed every step with final
+databases byte-identical to make-signoff-5's (runs/make-signoff-6.rst).
 
 ## Targets
 
@@ -46,8 +47,8 @@ parasitics, unless a row says otherwise.
 | Cells | about 116,000 | 116,968 placed (4 x 23,565 + 22,708); 143,719 on the final databases (4 x 28,696 + 28,935). The top's logic is about twice the 12,000 planned (doc/specification.rst, Size) | make-signoff-5 |
 | SRAM macros | 6 to 10 per partition | 24 `fakeregfile_64x64` (NUM_COEFFS 24) and 4 `fakeram_256x128` | runs/lane-sizing.rst |
 | Partition outline and utilization | square, 54% | 100.44 um square (10,088 um2, at most 10,300), 55.3% | make-signoff-5 |
-| Block outline | about 2.5:1 | 452.1 x 199.0 um (89,961 um2, at most 92,000), 2.27:1: the upright table macros need the height (doc/physical_top.rst) | make-signoff-5, `make LEVEL=vce_top check-final` |
-| Channels between partitions | at most 12 um | 10.15 um | make-signoff-5, `make LEVEL=vce_top check-final` |
+| Block outline | about 2.5:1 | 452.1 x 199.0 um (89,961 um2, at most 92,000), 2.27:1: the upright table macros need the height (doc/physical_top.rst) | make-signoff-5, make-signoff-6 (`make LEVEL=vce_top check-final`) |
+| Channels between partitions | at most 12 um | 10.15 um | make-signoff-5, make-signoff-6 (`make LEVEL=vce_top check-final`) |
 | Routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | as specified; `signoff` routing passes at both levels | make-signoff-5 |
 | Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x (3% at 1.25 x in all) | lane 0.423% VDD, 0.397% VSS at 63.1 mW; top 1.503% VDD, 1.508% VSS at 286.1 mW. Estimates: macro power is Liberty's plus the specified figure | make-signoff-5 |
 | DRC, LVS | clean, no class beyond a stock block's | clean at both levels; LVS passes at both (the kit has no LVS deck: metal traced to the cells' pins) | make-signoff-5 |
@@ -79,8 +80,8 @@ Closed:
   row left.
 - The top's floorplan check holds the final database to the outline ratio,
   lane order and channels, upright table macros over their lanes, pin edges
-  and routing layers; it passes on make-signoff-5's database and fails on a
-  copy with a lane moved 5 um (`make own-checks-selftest`).
+  and routing layers; it passes in make-signoff-6 and fails on a copy with a
+  lane moved 5 um (`make own-checks-selftest`).
 - The lane's views hold the top to 60 ps edges at the lane inputs, clock
   chains cross the table macros above the band that the lane signals fill,
   and the ECO stage repairs the top to 45 ps of setup and 5 ps of hold
