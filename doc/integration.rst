@@ -11,10 +11,11 @@ block. These notes are for the chip team that places it beside the lane
 equalizers and the sequence detectors. Ports and registers are in
 :doc:`interface`, the function in :doc:`specification`.
 
-The block is signed off. Unless a row says otherwise, figures come from
-make-signoff-5, a ``make signoff`` from a clean checkout of commit 4388aab,
-in which ``signoff`` passes at both levels and every own check passes, with
-the RTL frozen at commit 21f7222 (runs/make-signoff-5.rst). Pin
+The block is signed off. Release 1.0 is the build of make-signoff-6, a
+``make signoff`` from a clean checkout of commit 1c39017 that passed every
+step, with the RTL frozen at commit 21f7222 (runs/make-signoff-6.rst). Its
+final databases are byte-identical to those of make-signoff-5 (commit
+4388aab). Unless a row says otherwise, figures come from release 1.0. Pin
 positions are given as ranges per group, with the rule that
 places them. Open items are listed at the end.
 
@@ -152,7 +153,8 @@ For the ports to work without retiming, ``dsp_clk`` must reach the
 equalizer's and the detectors' port registers at the block's mean arrival.
 Across the block, the insertion delay from the ``dsp_clk`` port to every flop
 and macro must be at most 595 ps, and the skew within 100 ps. The flat figures
-below come from ``make clock-report`` on both netlists and SPEFs.
+below come from ``make clock-report`` on both netlists and SPEFs of release
+1.0 (make-signoff-6), and the others from its ``signoff`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -162,22 +164,22 @@ below come from ``make clock-report`` on both netlists and SPEFs.
      - Measured
    * - ``dsp_clk`` insertion, flat
      - at most 595
-     - 481.9 to 545.2, 362.2 to 411.0, 293.3 to 336.5
+     - 509.1 to 580.2, 383.1 to 435.8, 311.0 to 352.3
    * - ``dsp_clk`` skew, flat
      - at most 100
-     - 63.3, 48.8, 43.2
+     - 71.0, 52.6, 41.3
    * - ``dsp_clk`` mean arrival at the top's registers (the budgets' reference)
      -
-     - 463.7 at SS, 275.6 at FF (make-signoff-3)
+     - 509.6 at SS, 306.7 at FF
    * - ``dsp_clk`` at the top's port registers
      - within 50 of their mean
-     - 28.9 of skew at SS
+     - 25.8 of skew at SS
    * - ``dsp_clk`` at the lane's port registers, from its pin
      - within 50 of their mean
      - mean 220.3 at SS, 12.7 of skew
 
 The port registers' figures are ``signoff``'s port skew items. The lanes'
-sinks and the top's lie together within 481.9 to 545.2 ps at SS.
+sinks and the top's lie together within 509.1 to 580.2 ps at SS.
 
 Pins
 ----
@@ -186,8 +188,8 @@ Every signal pin is a 0.024 x 0.084 um M5 rectangle on the die edge, except
 ``dsp_clk`` at the top (0.024 x 0.3 um). Neither level has pins on its east
 or west side. The pin placer orders the pins within each range by wire
 length, so groups that share a range interleave. The positions below were
-read from the final databases of top-final-1 and lane-final-4. The trials
-gave the same positions.
+read from the final databases of release 1.0 (make-signoff-6). The signal
+pins stand where they stood in top-final-1 and lane-final-4.
 
 Top
 ~~~
@@ -201,7 +203,7 @@ x = 9.936 + 110.592 N, y = 7.29 um.
    * - Ports
      - Edge
      - Rule
-     - x in top-final-1 (um)
+     - x (um)
    * - ``dsp_clk``
      - north
      - the middle of the edge, placed alone
@@ -227,19 +229,19 @@ x = 9.936 + 110.592 N, y = 7.29 um.
      - see the next table
    * - ``VDD``
      - M9 straps, full height
-     - 3.5 um wide, every 10 um
-     - 45 straps, the first from 5.044 to 8.544
+     - 4.0 um wide, every 10 um
+     - 45 straps, the first from 6.544 to 10.544
    * - ``VSS``
      - M9 straps, full height
-     - 3.5 um wide, every 10 um, 5 um east of the VDD straps
-     - 44 straps, the first from 10.044 to 13.544
+     - 4.0 um wide, every 10 um, 5 um east of the VDD straps
+     - 44 straps, the first from 11.544 to 15.544
 
 .. list-table::
    :header-rows: 1
 
    * - Lane
-     - ``laneN_smp_*``, x in top-final-1 (um)
-     - ``laneN_tbl_*``, x in top-final-1 (um)
+     - ``laneN_smp_*``, x (um)
+     - ``laneN_tbl_*``, x (um)
    * - 0
      - 13.212 to 94.812
      - 68.892 to 107.772
@@ -254,8 +256,8 @@ x = 9.936 + 110.592 N, y = 7.29 um.
      - 343.932 to 390.012
 
 The north pins lie at y = 198.906 to 198.99 um and the south pins at y = 0 to
-0.084 um. ``dsp_clk`` is placed before the other pins, and in top-final-1 its
-nearest neighbour is 0.192 um away. The M9 straps run from y = 1.071 to
+0.084 um. ``dsp_clk`` is placed before the other pins, and its nearest
+neighbour is 0.192 um away. The M9 straps run from y = 1.071 to
 197.919 um. The top's abstract obstructs M1 to M9 over the whole block, so
 nothing can be routed over it.
 
@@ -275,7 +277,7 @@ global placement, so they move within their gaps from build to build.
 
    * - Edge and gap (um)
      - Rule
-     - Pins in lane-final-4 (x in um)
+     - Pins (x in um)
    * - north, 2.0 to 17.056
      - every port except ``smp_*`` and ``dsp_clk``
      - ``kld_*``, ``ctl_adapt``, ``dsp_rst_n``, one ``kxp_data`` bit (2.028 to 17.004)
@@ -311,7 +313,7 @@ Every flop is a scan flop except the asynchronous stages of the reset
 synchronizers. The chains are stitched by location after placement, and each
 stage inverts the shifted data, so a chain of odd length inverts from
 ``scan_in`` to ``scan_out``. Lengths are from ``make scan-sim`` on the final
-netlists of lane-final-4 and top-final-1, which shifted a flush and a pattern
+netlists of release 1.0 (make-signoff-6), which shifted a flush and a pattern
 through all 20 chains (18,988 scan flops).
 
 .. list-table::
@@ -351,8 +353,8 @@ test enable of every clock gate. None of ``scan_en``, ``test_mode``,
 ``scan_en`` or ``test_mode`` outside the block must not sit on a chain
 either, because it would then be shifted itself (review finding R4).
 
-In mode ``shift`` the top has +91.6 ps of setup and +2.9 ps of hold, and
-the lane +4.85 ns and +11.6 ps (make-signoff-3).
+In mode ``shift`` the top has +100.1 ps of setup and +6.3 ps of hold, and
+the lane +4.85 ns and +11.6 ps (``signoff`` in release 1.0).
 
 The constraints define the modes ``func`` and ``shift`` only. The transition
 of ``scan_en`` at capture is timed in neither, because both hold it constant.
@@ -360,7 +362,8 @@ of ``scan_en`` at capture is timed in neither, because both hold it constant.
 Power and drop
 --------------
 
-Power is ``signoff``'s, at the typical corner (0.70 V), with the activity of
+Power is ``signoff``'s in release 1.0 (make-signoff-6), at the typical
+corner (0.70 V), with the activity of
 the workload's sample run (``+test=workload`` between ``FIGURE
 virus_start_ns`` and ``virus_end_ns``, 48,639.5 to 51,141.8 ns). Every lane
 adapts on every cycle with full-scale error, the builder runs and the tables
@@ -375,19 +378,19 @@ in VDD and VSS.
      - Basis
    * - Four lanes
      - 252.4
-     - 63.1 mW each, from the lane's own run (lane-final-10), 42.1 mW of it
-       kernel macros
+     - 63.1 mW each, from the lane's own sign-off, 42.1 mW of it kernel
+       macros
    * - Table macros and top logic
      - 33.7
      - the top's own run, Liberty, with the specified 2.5 mW added to each
        table macro
-   * - Block (make-signoff-5)
+   * - Block
      - 286.1
      - 409 mA in each rail, 11.4 mA a bump on average
 
 These figures are estimates. The kernel macros count at their Liberty power
-(5.3 mW a macro) with the specified 1.5 mW added, 6.8 mW against the 1.5 mW
-given for analysis, so the macro current is 4.5 times the specified. The
+(5.5 mW a macro) with the specified 1.5 mW added, 7.0 mW against the 1.5 mW
+given for analysis, so the macro current is 4.7 times the specified. The
 table macros likewise count at their Liberty power plus the specified 2.5 mW.
 The activity comes from a simulation without cell delays, so glitch power is
 left out.
@@ -413,7 +416,8 @@ Drop
 The limit is 3% of the supply at 1.25 times the virus power, so 2.4% at the
 virus power. The lane has 0.5% of it, from its M6 pins to its cells, and the
 top 1.9%, from the bumps to the lane pins and the top's cells. The top's
-analysis takes each lane as one load at its own run's power.
+analysis takes each lane as one load at its own run's power. The table gives
+``signoff``'s figures for release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -425,19 +429,19 @@ analysis takes each lane as one load at its own run's power.
      - VSS
      - Limit
    * - Lane
-     - lane-final-10
+     - make-signoff-6
      - 63.1 mW
      - 0.423% (2.96 mV)
      - 0.397% (2.78 mV)
      - 0.5%
    * - Top
-     - make-signoff-5
+     - make-signoff-6
      - 286.1 mW
      - 1.503% (10.52 mV)
      - 1.508% (10.56 mV)
      - 1.9%
 
-Added together, the worst figures give 1.93% on VDD and 1.91% on VSS against
+Added together, the worst figures give 1.93% on VDD and 1.90% on VSS against
 2.4% at the virus power (2.41% and 2.38% at 1.25 times it, against 3%). No
 flat analysis of both levels was run. The top's analysis takes each lane's
 current in at the middle of its M6 pins, which puts the top's worst points
@@ -536,7 +540,8 @@ Open items
 
 From ``signoff/pending`` and the README's Status:
 
-- Insertion at SS reaches 580.2 ps (make-signoff-5), against 595 ps.
+- Insertion at SS reaches 580.2 ps in release 1.0 (make-signoff-6), against
+  595 ps.
 - Power and drop rest on the fake macros' Liberty power with the specified
   power added, and timing on typical-only macro views, so they are estimates.
 - The top's logic is larger than planned (see :doc:`specification`, Size).

@@ -11,7 +11,9 @@ the lane on M7. The top's own plan is in :doc:`physical_top`, and the flow
 that builds both levels is described in ``flow/README.rst``.
 
 Figures in this note come from the run records in ``runs/``, named in
-brackets. Each record names the synthesis key of the RTL it ran on.
+brackets. Each record names the synthesis key of the RTL it ran on. Figures
+of the released lane come from release 1.0 (make-signoff-6), whose lane
+database is byte-identical to lane-final-10's.
 
 Synthesis
 ---------
@@ -24,8 +26,9 @@ of full and half adders, the update add became a ripple of 41 ``FAx1`` and
 ``HAxp5`` cells and the lane missed setup by 759 ps after global placement
 (lane-addmap-1), although it had 26% fewer cells. Register names are kept
 (``g_slice[7].u_slice.e_step_q[7]_reg``) for equivalence and the scan reports.
-SLVT cells are 13.8% of the placed cells, against a limit of 28%. We did not
-try keeping the slices' hierarchy, since the flat netlist met timing.
+SLVT cells are 11.7% of the lane's cells in release 1.0, against a limit of
+28%. We did not try keeping the slices' hierarchy, since the flat netlist met
+timing.
 
 Floorplan
 ---------
@@ -44,7 +47,7 @@ growth for scan flops, the clock tree, hold buffers and repair:
      - Area at 24 (um2)
      - Area at 32 (um2)
    * - Standard cells after synthesis
-     - 2,913
+     - 2,913 (lane-place-6)
      - 4,028 (lane-synth-1)
    * - Growth of 28%
      - 816
@@ -197,11 +200,15 @@ run, and the grid above was sized on it (runs/lane-final-4.rst):
      - as above, extras past a pair at the keep-out, 1.35 um over the macros
      - 0.423%
      - 0.444%
+   * - release 1.0 (make-signoff-6)
+     - as above, grid keep-out at half the placement halo
+     - 0.423%
+     - 0.397%
 
-The lane draws 62.9 mW on that window. The kernel macros' Liberty gives 5.3
-mW a macro, and ``macro_mw`` adds the 1.5 mW that the requirements give for
-analysis, so 42.1 mW of the total is macro power and the figures are
-pessimistic.
+The lane drew 62.9 mW on that window in lane-final-4 and draws 63.1 mW in
+release 1.0. The kernel macros' Liberty gives 5.5 mW a macro there, and
+``macro_mw`` adds the 1.5 mW that the requirements give for analysis, so
+42.1 mW of the total is macro power and the figures are pessimistic.
 
 Constraints
 -----------
@@ -301,8 +308,8 @@ near the north edge. ``SDFH`` has only ``QN``, so the data inverts at every
 stage. Synthesis drives each ``scan_out`` bit from a tie through a buffer.
 The stitch removes both and puts a ``BUFx2`` of its own between the last
 flop's ``QN`` and the port. The lane has no reset synchronizer, since ``dsp_rst_n`` arrives
-synchronized and is registered once. The chains hold 935 flops each
-(lane-place-6).
+synchronized and is registered once. The chains hold 935 flops each in
+release 1.0.
 
 Placement
 ---------
@@ -394,9 +401,9 @@ Placement adds about 2% to the synthesized count, and each slice about 4,750
 cells. At placement 24 and 28 lie 2,448 below and 2,415 above 26,000. The
 clock tree and hold repair add cells to both, so on the final database 24 is
 the nearer, and ``NUM_COEFFS`` is now 24 in the package. The sizing run at 24
-had a 99.36 um core and +70.5 ps of setup slack; the lane at 98.28 um has
-+82.3 ps. The first synthesis at 32, on earlier RTL, gave 32,558 cells
-(lane-synth-1).
+had a 99.36 um core and +70.5 ps of setup slack, and lane-place-6, at
+98.28 um, had +82.3 ps. The first synthesis at 32, on earlier RTL, gave
+32,558 cells (lane-synth-1).
 
 Clock tree, routing and sign-off
 --------------------------------
@@ -411,7 +418,8 @@ steps follow the tree (``flow/common/cts.tcl``):
 - Tree buffers and clock gates whose loads see more than 45 ps at SS on the
   placement estimate are sized up, and buffers are split where the largest
   is still too slow. The tree builder sizes for the Liberty limit, which
-  left 103 clock pins over 60 ps at SS, 168 ps at the macro taps. Routed
+  left 103 clock pins over 60 ps at SS, 168 ps at the macro taps
+  (lane-final-6). Routed
   slew reads up to 10 ps over the estimate: a clock gate estimated at
   51.7 ps gave 61.7 ps (lane-final-8), when the target was 50 ps and gates
   were not sized.
@@ -429,7 +437,7 @@ which its dont-use list bars with every other ``*xp*`` cell
 (``flow/common/hold.tcl``). With buffers alone the lane held about 7,900
 ``BUFx2`` hold buffers, 14% of its cell area, and stood at 56.8%
 utilization (lane-final-9). Clock nets route on M4 to M6, as the tree was
-estimated. Figures of lane-final-10:
+estimated. Figures of release 1.0 (make-signoff-6):
 
 .. list-table::
    :header-rows: 1
@@ -456,9 +464,11 @@ estimated. Figures of lane-final-10:
      -
 
 ``signoff run signoff/vce_lane.toml`` gives SIGNOFF PASS on this database
-(runs/lane-final-10.rst). Against lane-final-7 the lane has 2,379 fewer
-cells and 12 ps less setup slack, because the delay cells that mend hold
-also lie on paths that are near their setup limit.
+(runs/make-signoff-6.rst, and runs/lane-final-10.rst for the change that
+made it). Against lane-final-7 the lane has 2,379 fewer cells and 27 ps less
+setup slack, because the cells that mend hold, now to 20 ps after global
+routing and with delay cells, also lie on paths that are near their setup
+limit.
 
 Views
 -----
@@ -477,10 +487,10 @@ timing missed setup by 100.4 ps, which neither level showed alone.
 Every input of the view but the clock now carries a ``max_transition`` of
 60 ps (``VIEW_INPUT_SLEW``), which the top's repair meets. At 60 ps an
 ``HB4xp67`` at SS takes about 8 ps longer than at the 17 ps that the
-``BUFx4`` driver of the lane's own sign-off gives, and the lane's closest
-input path (``kxp_phase[4]``) keeps 15.5 ps at 17 ps. The view's setup is
-still taken at an ideal edge, so the top reads these paths up to that much
-too early. Flat timing reads the real edges.
+``BUFx4`` driver of the lane's own sign-off gives, and in release 1.0 the
+lane's closest input path (``kxp_phase[4]``) keeps 15.5 ps at 17 ps. The
+view's setup is still taken at an ideal edge, so the top reads these paths
+up to that much too early. Flat timing reads the real edges.
 
 Not yet done
 ------------

@@ -13,7 +13,8 @@ Outline
 -------
 
 The lane is square, and its size is read from its LEF. The sizes below are
-those of the 100.44 x 100.44 um lane at ``NUM_COEFFS`` 24.
+those of the 100.44 x 100.44 um lane at ``NUM_COEFFS`` 24, as built in
+release 1.0 (make-signoff-6).
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +61,7 @@ Macros
 
    * - Instance
      - Master
-     - Origin (um)
+     - Origin in release 1.0 (um)
      - Orientation
    * - ``u_lane0`` to ``u_lane3``
      - ``vce_lane``
@@ -101,7 +102,7 @@ Pins
      - in front of lane N, 2 um inside its edges
    * - ``dsp_clk``
      - north
-     - the middle of the edge (240.83)
+     - the middle of the edge (226.044)
    * - AHB, ``fab_clk``, resets, scan and test ports
      - north
      - 200 um centred on the middle
@@ -193,8 +194,9 @@ spacing rules. The M9 straps are the grid's pins.
 Sizing for the lanes' current
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane draws about 63 mW at the virus load (its own sign-off run), which is
-90 mA a rail at 0.7 V, and the whole block about 285 mW, or 11 mA a bump.
+In release 1.0 (make-signoff-6) each lane draws 63.1 mW at the virus load
+(its own sign-off run), which is 90 mA a rail at 0.7 V, and the whole block
+286.1 mW, or 11.4 mA a bump.
 Sign-off's drop analysis takes a lane's current into the top's grid at the
 middle of each of its M6 supply pins, which run the width of the lane. So
 most of each lane's current rises through the three M7 straps nearest the
@@ -203,12 +205,14 @@ and M9 to the bumps. The widths follow from that path:
 
 - M7 carries each lane's current from those vias to M8, over a few um. At
   0.544 um every 5.4 um the block dropped 2.54% and 2.59%, and at 1.8 um
-  1.75% and 1.63% (floorplan analysis, 63 mW a lane). The kit's deck allows
-  M7 at most 640 nm wide and at no even multiple of 32 nm (M7.W.2, M7.W.3),
-  which the technology LEF does not state, so the 1.8 um straps failed drc
-  in make-signoff-2. The straps are now 0.608 um, a VDD and a VSS strap
-  every 2.16 um, which covers 56% of the layer and drops 1.50% and 1.51% in
-  the floorplan analysis. The top's signals used 0.9% of M7 in top-final-1.
+  1.75% and 1.63% (floorplan analysis, 63 mW a lane, runs/top-grid-1.rst).
+  The kit's deck allows M7 at most 640 nm wide and at no even multiple of
+  32 nm (M7.W.2, M7.W.3), which the technology LEF does not state, so the
+  1.8 um straps failed drc in make-signoff-2. The straps are now 0.608 um,
+  a VDD and a VSS strap every 2.16 um, which covers 56% of the layer. With
+  them the floorplan analysis of top-final-5 gave 1.50% and 1.51%, and
+  sign-off gives 1.503% and 1.508% in release 1.0. The top's signals used
+  0.9% of M7 in top-final-1.
 - M8 takes the current across to the M9 straps of the nearest bump columns,
   10 to 25 um away. It is at the layer's maximum width of 2.0 um, with the
   1.0 um wide-metal spacing between a VDD and a VSS strap.
@@ -340,9 +344,9 @@ Clock tree
    even when its net is fast enough, and that chain crosses above the band,
    with its repeaters spread at most 40 um apart along the whole path. The
    signals between the lanes and the north band fill M6 over the macros
-   there (39 to 41 nets in each 6 um, against about 44 tracks that a
-   macro's grid leaves). A chain crossing in that band was routed 54 um up
-   and back and gave 75.2 ps of slew at SS (top-final-9).
+   there (39 to 41 nets in each 6 um in top-final-9, against about 44
+   tracks that a macro's grid leaves). A chain crossing in that band was
+   routed 54 um up and back and gave 75.2 ps of slew at SS (top-final-9).
 #. Delay buffers after the port bring the lane pins to ``LANE_CLOCK_TARGET``
    (200 ps at SS) and the register tree's latest sink to the lanes' mean
    sink arrival. Every subtree that is early as a whole then gets delay
@@ -353,9 +357,9 @@ All targets are late arrivals at SS, as the flat clock report counts them.
 The lanes' mean sink arrival is the mean of the lane pins' arrival plus the
 middle of the lane view's clock tree paths (174.0 and 228.9 ps in
 lane-final-7) plus ``LANE_RAMP_DELAY``. The view is timed from an ideal
-ramp at the lane's clock pin. The lane alone, driven by a BUFx4, clocks its
-sinks 223.2 to 267.3 ps after its pin, so ``LANE_RAMP_DELAY`` is 40 ps with
-a larger driver beside the pin.
+ramp at the lane's clock pin. In lane-final-7 the lane alone, driven by a
+BUFx4, clocked its sinks 223.2 to 267.3 ps after its pin, so
+``LANE_RAMP_DELAY`` is 40 ps with a larger driver beside the pin.
 
 The earlier trees missed for reasons that these steps remove. The builder
 put the output stages' flags, 110 um below the rest, on branches that ran
@@ -414,9 +418,11 @@ final database to the plan above and fails on any of these:
      - ``MAX_ROUTING_LAYER`` is M7, and no signal net has a wire or pin above
        M7
 
-The scan chains of the top run through the lanes and are checked by the scan
-shift simulation instead. ``make own-checks-selftest`` moves ``u_lane2`` 5 um
-east in a copy of the database and expects the check to fail on its channel.
+In release 1.0 (make-signoff-6) the check passes, with a ratio of 2.272:1
+and channels of 10.152 um. The scan chains of the top run through the lanes
+and are checked by the scan shift simulation instead.
+``make own-checks-selftest`` moves ``u_lane2`` 5 um east in a copy of the
+database and expects the check to fail on its channel.
 
 Flat timing
 -----------
@@ -463,14 +469,16 @@ disagree on the clock arrival at the pins in ``FLAT_SPOT_PINS``.
 Open items
 ----------
 
-make-signoff-5, a clean ``make signoff`` of the top-final-11 scripts, passes
-``signoff`` at both levels and every own check, with a final database
-byte-identical to top-final-11 (runs/make-signoff-5.rst). Left:
+Release 1.0 is the build of make-signoff-6, a clean ``make signoff`` of
+commit 1c39017 that passed every step. Its final databases are
+byte-identical to those of make-signoff-5, and the top's to top-final-11's
+(runs/make-signoff-6.rst). Left:
 
-- Insertion at SS reaches 580.2 ps, against 595 ps. The tree builder's
-  delay chain and our balancing bring every sink to the latest branch, so a
-  longer chain raises the whole block (by 33 ps in top-final-11).
+- Insertion at SS reaches 580.2 ps in release 1.0, against 595 ps. The
+  tree builder's delay chain and our balancing bring every sink to the
+  latest branch, so a longer chain raises the whole block (by 33 ps in
+  top-final-11).
 - The top reads paths out of the lanes up to 35 ps early on the lanes'
-  views, and the ECO's setup floor of 45 ps covers it. A view whose
-  clock-to-output includes the ramp at the lane's clock pin would remove
-  the need.
+  views (top-final-11), and the ECO's setup floor of 45 ps covers it. A
+  view whose clock-to-output includes the ramp at the lane's clock pin would
+  remove the need.

@@ -622,9 +622,9 @@ Size
 
 The plan gave the block about 116,000 placed cells, with four lanes of about
 26,000 each, for which ``NUM_COEFFS`` = 24 was chosen (lane-sizing), and 12,000
-for the top's logic. With ``NUM_COEFFS`` = 24 the runs give the counts below.
-Placed counts are taken at the placement stage of each run, and final counts
-include the clock tree, hold buffers and repair.
+for the top's logic. With ``NUM_COEFFS`` = 24, release 1.0 (make-signoff-6)
+gives the counts below. Placed counts are taken at the placement stage, and
+final counts include the clock tree, hold buffers and repair.
 
 .. list-table::
    :header-rows: 1
@@ -640,24 +640,24 @@ include the clock tree, hold buffers and repair.
      - 23,082
      - 23,565
      - 28,696
-     - lane-final-10
+     - make-signoff-6
    * - ``vce_top``
      - 12,000
      - 21,501
-     - 22,134
-     - 27,891
-     - make-signoff-3
+     - 22,708
+     - 28,935
+     - make-signoff-6
    * - Block, four lanes and the top
      - about 116,000
      - 113,829
-     - 116,394
-     - 142,675
-     - make-signoff-3
+     - 116,968
+     - 143,719
+     - make-signoff-6
 
 At placement the block meets its plan, but the top holds almost twice its
 share and each lane about 2,400 cells less than its own. The clock tree,
-the slew repair and hold repair then add 26,281 cells, and the final block is
-23% over the plan. Most of the growth is hold repair: the lane keeps 10 ps
+the slew repair and hold repair then add 26,751 cells, and the final block is
+24% over the plan. Most of the growth is hold repair: the lane keeps 10 ps
 of hold at FF for flat timing, and the top's repair after global routing
 aims at 20 ps (doc/physical.rst, doc/physical_top.rst). With buffers alone
 for hold, make-signoff-2 ended at 153,301 cells; hold repair now uses the
@@ -676,15 +676,15 @@ function removed:
      - about 23,600
      - about 28,700
    * - ``vce_top``
-     - about 22,100
-     - about 27,900
+     - about 22,700
+     - about 28,900
    * - Block
-     - about 116,400
-     - about 142,700
+     - about 117,000
+     - about 143,700
 
 ``signoff`` counts the logic without buffers and ties, and its size check
-passes at both levels, with 22,422 cells a lane (lane-final-4), 20,000 at the
-top and 109,688 over all levels (top-final-1).
+passes at both levels in release 1.0, with 22,422 cells a lane, 20,000 at
+the top and 109,688 over all levels.
 
 Top logic
 ~~~~~~~~~

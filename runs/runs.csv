@@ -45,3 +45,5 @@ top-final-11,vce_top,24,final,48.8,0.0,6.3,0.0,0,0,28935,4095.1,56.8,9.1,141adc1
 make-signoff-5-top,vce_top,24,final,48.8,0.0,6.3,0.0,0,0,28935,4095.1,56.8,9.1,141adc1f26616d24,"make-signoff-5 on 4388aab (clean checkout), database identical to top-final-11: SIGNOFF PASS at both levels and every own check passes, MAKE SIGNOFF PASS (runs/make-signoff-5.rst)"
 make-signoff-5-lane,vce_lane,24,final,14.6,0.0,11.2,0.0,0,0,28696,3868.1,55.3,11.7,63d74c283ee5c235,"make-signoff-5 on 4388aab (clean checkout), database identical to lane-final-10: SIGNOFF PASS and every own check (runs/make-signoff-5.rst)"
 make-signoff-6-top,vce_top,24,final,48.8,0.0,6.3,0.0,0,0,28935,4095.1,56.8,9.1,141adc1f26616d24,"make-signoff-6 on 1c39017 (clean checkout), adds the top floorplan step; databases identical to make-signoff-5: MAKE SIGNOFF PASS (runs/make-signoff-6.rst)"
+release-1.0-lane,vce_lane,24,final,14.6,0.0,11.2,0.0,0,0,28696,3868.1,55.3,11.7,63d74c283ee5c235,"signoff --release on make-signoff-6's database (1c39017): SIGNOFF PASS (runs/release-1.0.rst)"
+release-1.0-top,vce_top,24,final,48.8,0.0,6.3,0.0,0,0,28935,4095.1,56.8,9.1,141adc1f26616d24,"signoff --release on make-signoff-6's database (1c39017): SIGNOFF PASS after a repeat, the first run read SDC files edited during it (runs/release-1.0.rst)"

@@ -12,55 +12,55 @@ levels, and streams it to the lane's sequence detector. It is built in ASAP7 at
 `fakeram_256x128` table macros, an AHB-Lite register port on a 500 MHz fabric
 clock).
 
-![The whole block after routing: four lanes with their cells coloured by slice, the table macros and the top's units in the north band, the output stages in the strip below the lanes (make-signoff-5)](runs/vce_top_block.png)
+![The whole block after routing: four lanes with their cells coloured by slice, the table macros and the top's units in the north band, the output stages in the strip below the lanes (release 1.0)](runs/vce_top_block.png)
 
-The design is signed off. make-signoff-5, a `make signoff` from a clean
-checkout of commit 4388aab, gives SIGNOFF PASS for both `vce_lane` and
-`vce_top`, and every own check passes: scan shift through all 20 chains,
-four-state reset, flat timing and our flat clock report at every corner and
-mode, SLVT share and the lane's floorplan (runs/make-signoff-5.rst). Later
-commits change only the testbench's probe build, the project's own checks and
-documents. make-signoff-6, a clean `make signoff` of commit 1c39017, which
-adds the top's floorplan check as a step, passed every step with final
-databases byte-identical to make-signoff-5's (runs/make-signoff-6.rst).
+Release 1.0 is signed off. It is the build of commit 1c39017 by
+make-signoff-6, a `make signoff` from a clean checkout that passed every
+step, and `signoff run --release` gives SIGNOFF PASS for both `vce_lane` and
+`vce_top` on it (runs/release-1.0.rst).
 
 ## Targets
 
-Figures come from make-signoff-5 (commit 4388aab, lane identical to
-lane-final-10, top identical to top-final-11). Runs are recorded in
-`runs/runs.csv` and `runs/signoff.csv`. Timing is `signoff`'s, on extracted
-parasitics, unless a row says otherwise.
+Figures come from release 1.0: make-signoff-6, a clean `make signoff` of
+commit 1c39017, whose final databases are byte-identical to those of
+make-signoff-5 (commit 4388aab), which recorded the sign-off figures. Runs
+are recorded in `runs/runs.csv` and `runs/signoff.csv`. Timing is
+`signoff`'s, on extracted parasitics, unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | lane +14.6 ps; top +48.8 ps; flat across the hierarchy +17.2 ps (`make flat-timing`) | make-signoff-5 |
-| Fabric clock | 500 MHz, asynchronous | within the top's slack, which covers both clocks | make-signoff-5 |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane +11.6 ps (FF); top +6.3 ps (FF); flat +6.3 ps at FF (+6.2 ps in `shift`) | make-signoff-5 |
-| Scan shift, mode `shift` | 100 MHz | `signoff` slack passes in `shift` at both levels; scan shift simulation through all 20 chains passes | make-signoff-5 |
-| Insertion delay, DSP clock port to every flop and macro, flat | at most 595 ps | 509.1 to 580.2 ps at SS, 383.1 to 435.8 ps at TT, 311.0 to 352.3 ps at FF | `make clock-report`, make-signoff-5 |
-| Clock skew, flat | at most 100 ps | 71.0 ps at SS, 52.6 ps at TT, 41.3 ps at FF; lane alone 44.3 ps at SS | `make clock-report`, make-signoff-5 |
-| Clock slew, every clock-tree pin | 60 ps (`signoff` at TT at register clock pins; ours at every corner and pin) | lane 50.4 ps at SS; top 49.3 ps at SS, flat, 0 of 29,540 pins over; `signoff` 43.4 ps (top) | make-signoff-5 |
-| Port skew at port registers | at most 50 ps | lane 12.7 ps; top 25.8 ps (SS) | make-signoff-5 |
+| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | lane +14.6 ps; top +48.8 ps; flat across the hierarchy +17.2 ps (`make flat-timing`) | release 1.0 |
+| Fabric clock | 500 MHz, asynchronous | within the top's slack, which covers both clocks | release 1.0 |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane +11.6 ps (FF); top +6.3 ps (FF); flat +6.3 ps at FF (+6.2 ps in `shift`) | release 1.0 |
+| Scan shift, mode `shift` | 100 MHz | `signoff` slack passes in `shift` at both levels; scan shift simulation through all 20 chains passes | release 1.0 |
+| Insertion delay, DSP clock port to every flop and macro, flat | at most 595 ps | 509.1 to 580.2 ps at SS, 383.1 to 435.8 ps at TT, 311.0 to 352.3 ps at FF | `make clock-report`, release 1.0 |
+| Clock skew, flat | at most 100 ps | 71.0 ps at SS, 52.6 ps at TT, 41.3 ps at FF; lane alone 44.3 ps at SS | `make clock-report`, release 1.0 |
+| Clock slew, every clock-tree pin | 60 ps (`signoff` at TT at register clock pins; ours at every corner and pin) | lane 50.4 ps at SS; top 49.3 ps at SS, flat, 0 of 29,540 pins over; `signoff` 43.4 ps (top) | release 1.0 |
+| Port skew at port registers | at most 50 ps | lane 12.7 ps; top 25.8 ps (SS) | release 1.0 |
 | Throughput | 1 update per lane per cycle | 1.0 (`FIGURE updates_per_lane_cycle`) | bench `+test=workload` |
-| Port budgets (sample 450 ps, table load 500 ps, AHB 800/900 ps) | in the SDC of both modes | `signoff` sdc and constrained pass at both levels | make-signoff-5 |
-| SLVT share | at most 28% of cells | lane 11.7%; top 9.1% | `make slvt`, make-signoff-5 |
-| Cells | about 116,000 | 116,968 placed (4 x 23,565 + 22,708); 143,719 on the final databases (4 x 28,696 + 28,935). The top's logic is about twice the 12,000 planned (doc/specification.rst, Size) | make-signoff-5 |
+| Port budgets (sample 450 ps, table load 500 ps, AHB 800/900 ps) | in the SDC of both modes | `signoff` sdc and constrained pass at both levels | release 1.0 |
+| SLVT share | at most 28% of cells | lane 11.7%; top 9.1% | `make slvt`, release 1.0 |
+| Cells | about 116,000 | 116,968 placed (4 x 23,565 + 22,708); 143,719 on the final databases (4 x 28,696 + 28,935). The top's logic is about twice the 12,000 planned (doc/specification.rst, Size) | release 1.0 |
 | SRAM macros | 6 to 10 per partition | 24 `fakeregfile_64x64` (NUM_COEFFS 24) and 4 `fakeram_256x128` | runs/lane-sizing.rst |
-| Partition outline and utilization | square, 54% | 100.44 um square (10,088 um2, at most 10,300), 55.3% | make-signoff-5 |
-| Block outline | about 2.5:1 | 452.1 x 199.0 um (89,961 um2, at most 92,000), 2.27:1: the upright table macros need the height (doc/physical_top.rst) | make-signoff-5, make-signoff-6 (`make LEVEL=vce_top check-final`) |
-| Channels between partitions | at most 12 um | 10.15 um | make-signoff-5, make-signoff-6 (`make LEVEL=vce_top check-final`) |
-| Routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | as specified; `signoff` routing passes at both levels | make-signoff-5 |
-| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x (3% at 1.25 x in all) | lane 0.423% VDD, 0.397% VSS at 63.1 mW; top 1.503% VDD, 1.508% VSS at 286.1 mW. Estimates: macro power is Liberty's plus the specified figure | make-signoff-5 |
-| DRC, LVS | clean, no class beyond a stock block's | clean at both levels; LVS passes at both (the kit has no LVS deck: metal traced to the cells' pins) | make-signoff-5 |
-| Electrical (slew, capacitance, port buffers) | 0.32 ns slew; lane data inputs 60 ps | `signoff` electrical passes at both levels; lane inputs at most 37.5 ps at SS (top-final-9) | make-signoff-5 |
-| Coverage | 90% of lines and branches | top bench 99.0% lines, 98.7% branches; lane 100%, 100% | make-signoff-5 |
+| Partition outline and utilization | square, 54% | 100.44 um square (10,088 um2, at most 10,300), 55.3% | release 1.0 |
+| Block outline | about 2.5:1 | 452.1 x 199.0 um (89,961 um2, at most 92,000), 2.27:1: the upright table macros need the height (doc/physical_top.rst) | release 1.0 (`make LEVEL=vce_top check-final`) |
+| Channels between partitions | at most 12 um | 10.15 um | release 1.0 (`make LEVEL=vce_top check-final`) |
+| Routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | as specified; `signoff` routing passes at both levels | release 1.0 |
+| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x (3% at 1.25 x in all) | lane 0.423% VDD, 0.397% VSS at 63.1 mW; top 1.503% VDD, 1.508% VSS at 286.1 mW. Estimates: macro power is Liberty's plus the specified figure | release 1.0 |
+| DRC, LVS | clean, no class beyond a stock block's | clean at both levels; LVS passes at both (the kit has no LVS deck: metal traced to the cells' pins) | release 1.0 |
+| Electrical (slew, capacitance, port buffers) | 0.32 ns slew; lane data inputs 60 ps | `signoff` electrical passes at both levels | release 1.0 |
+| Coverage | 90% of lines and branches | top bench 99.0% lines, 98.7% branches; lane 100%, 100% | release 1.0 |
 
 ## Status
 
-RTL is frozen at commit 21f7222 (runs/rtl-freeze.rst). No RTL change was
-made since.
+Release 1.0 is commit 1c39017 as built by make-signoff-6
+(runs/release-1.0.rst). `signoff run --release` gives SIGNOFF PASS at both
+levels on that build, in the project's checkout, and `make handoff` wrote
+the views that the record lists with their checksums. Commits after 1c39017
+add records and documents only. RTL is frozen at commit 21f7222
+(runs/rtl-freeze.rst), and no RTL change was made since.
 
-Closed:
+Closed at release 1.0:
 
 - Specification, interface, integration notes and review table (`doc/`),
   bit-exact model (`model/`), full RTL of both levels, and the
@@ -69,19 +69,17 @@ Closed:
   bench, coverage and mutants on every landing.
 - The flow of both levels from synthesis to GDS and the hand-off views
   (`make handoff`), and `make signoff`, which ran end to end from a clean
-  checkout and passed every step (runs/make-signoff-5.rst).
-- `signoff` gives SIGNOFF PASS at both levels in make-signoff-5: drc, lvs,
-  IR drop, slack in both modes, port skew, clocks, electrical and the rest.
-- Our own checks pass in make-signoff-5: scan shift through every chain of
-  both levels, SLVT share, the lane's floorplan (55.3%), four-state reset,
-  flat timing at every mode and corner (setup +17.2 ps at SS, hold +6.3 ps
-  at FF), and the flat clock report at every corner and mode (skew 71.0 ps,
-  slew 49.3 ps, insertion up to 580.2 ps at SS). `signoff/pending` has no
-  row left.
-- The top's floorplan check holds the final database to the outline ratio,
+  checkout and passed every step (runs/make-signoff-6.rst).
+- `signoff` gives SIGNOFF PASS at both levels, also with the release bars:
+  drc, lvs, IR drop, slack in both modes, port skew, clocks, electrical,
+  `lock` and the rest.
+- Our own checks pass: scan shift through every chain of both levels, SLVT
+  share, the lane's floorplan (55.3%), the top's floorplan (outline ratio,
   lane order and channels, upright table macros over their lanes, pin edges
-  and routing layers; it passes in make-signoff-6 and fails on a copy with a
-  lane moved 5 um (`make own-checks-selftest`).
+  and routing layers), four-state reset, flat timing at every mode and
+  corner (setup +17.2 ps at SS, hold +6.3 ps at FF), and the flat clock
+  report at every corner and mode (skew 71.0 ps, slew 49.3 ps, insertion up
+  to 580.2 ps at SS). `signoff/pending` has no row.
 - The lane's views hold the top to 60 ps edges at the lane inputs, clock
   chains cross the table macros above the band that the lane signals fill,
   and the ECO stage repairs the top to 45 ps of setup and 5 ps of hold
@@ -90,31 +88,30 @@ Closed:
   kept wire ending on such an edge inside a pin leaves that pin without an
   access point. Those nets are now rerouted with the ECO's own, and
   make-signoff-1's case routes clean (runs/eco-1231.rst).
-- Repeatability: make-signoff-5's final databases of both levels are
-  byte-identical to the working tree's builds of the same scripts
-  (lane-final-10, top-final-11).
-- IR maps per rail for both levels from make-signoff-3, with the workload
-  window that produced them (runs/vce_lane_ir.png, runs/vce_top_ir.png,
-  runs/make-signoff-3.rst). make-signoff-4 and make-signoff-5 gave the same
-  drop figures.
+- Repeatability: make-signoff-5 and make-signoff-6 gave byte-identical final
+  databases, also identical to the working tree's builds of the same
+  scripts (lane-final-10, top-final-11).
+- IR maps per rail for both levels, with the workload window that produced
+  them, drawn from the release runs (runs/vce_lane_ir.png,
+  runs/release-1.0-top-ir.png).
 - Lane mutant draw 100 (DRAIN shortened) is caught by a check on the lanes'
   ports in the probe build, which `tb/run_bench.sh` and CI run; `signoff`'s
   mutants still count it as a survivor (doc/verification.rst).
 
-Open:
+Open at release 1.0:
 
 - Insertion at SS reaches 580.2 ps, 14.8 ps under the limit: the longer
   clock chains raised the balancing target by 33 ps.
-- The top reads paths out of the lanes up to 35 ps early on the lanes'
-  views, and the ECO's 45 ps setup floor covers it. A view whose
-  clock-to-output includes the ramp at the lane's clock pin would remove the
-  need.
+- The Liberty views of both levels take every arc at an ideal clock edge,
+  and nothing compares them with the layout. The top reads paths out of the
+  lanes up to 35 ps early on the lanes' views, and the ECO's 45 ps setup
+  floor covers it. There is no view of mode `shift`.
 - The figures for power and drop rest on the fake macros' Liberty power with
   the specified macro power added on top, and on typical-only macro timing,
   so they are estimates.
 - Sign-off's `lock` check has nothing to compare in a clone outside the
-  project's own folder (N/A in make-signoff-5); `signoff lock` passes in the
-  project's checkout.
+  project's own folder (N/A in make-signoff-6); `signoff lock` and the
+  release runs pass it in the project's checkout.
 
 ## Use
 
