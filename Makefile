@@ -60,6 +60,15 @@ SCAN_CHAINS =
 SCAN_NOT_LAST =
 SCAN_EXCLUDE =
 PLACE_DENSITY = 0.62
+VIEW_CLOCK_PORTS = dsp_clk
+VIEW_CLOCK_SLEWS = 10 25 40
+VIEW_DATA_SLEWS = 5 20 40 60
+VIEW_INPUT_SLEW = 60
+VIEW_OUTPUT_CAP =
+# The SDC's output load, at which the views' output arrivals are measured
+VIEW_OUTPUT_LOAD = 5
+VIEW_MODES = func shift
+VIEW_CORNERS = ss ff tt
 BUFFER_PORTS = 0
 PLACE_HOLD_TCL =
 MACRO_HALO = 1.08
@@ -107,7 +116,7 @@ export SDC_FUNC SDC_SHIFT FLOORPLAN_TCL PDN_TCL PINS_TCL
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER PIN_LAYER_H PIN_LAYER_V
 export SCAN_CHAINS SCAN_NOT_LAST SCAN_EXCLUDE PLACE_DENSITY BUFFER_PORTS PLACE_HOLD_TCL MACRO_HALO TAP_DISTANCE CORNERS KERNEL_MACRO
 export PRIMARY MACRO_CLOCK_PINS CTS_WIRE_LAYER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
-export VIEW_INPUT_SLEW CTS_MACRO_DEPTH CTS_MACRO_BUFFER CLOCK_SLEW_TARGET SETUP_MARGIN HOLD_MARGIN HOLD_FLOOR ROUTE_ADJUSTMENT SETUP_FLOOR ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN FILL_CELLS SC_GDS
+export VIEW_INPUT_SLEW VIEW_CLOCK_SLEWS VIEW_DATA_SLEWS VIEW_OUTPUT_LOAD CTS_MACRO_DEPTH CTS_MACRO_BUFFER CLOCK_SLEW_TARGET SETUP_MARGIN HOLD_MARGIN HOLD_FLOOR ROUTE_ADJUSTMENT SETUP_FLOOR ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SLEW_MARGIN FILL_CELLS SC_GDS
 
 # STAGE KEYS
 # A stage's key hashes the content of its inputs, its settings and the key of
@@ -142,8 +151,9 @@ VIEWS_CHECKPOINT_place := 5_place.odb
 VIEWS_CHECKPOINT_finish := 8_final.odb
 VIEWS_CHECKPOINT = $(VIEWS_CHECKPOINT_$(VIEWS_FROM))
 export VIEWS_CHECKPOINT
-views_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/views.tcl $(SDC_FUNC),$($(VIEWS_FROM)_KEY) $(VIEWS_FROM) \
-  $(VIEW_INPUT_SLEW))
+views_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/characterise.tcl \
+  $(FLOW_DIR)/common/merge_views.py $(SDC_FUNC) $(SDC_SHIFT) $(BLOCK_HANDOFF_FILES),$($(VIEWS_FROM)_KEY) $(VIEWS_FROM) $(VIEW_INPUT_SLEW) $(VIEW_OUTPUT_CAP) $(VIEW_OUTPUT_LOAD) $(VIEW_CLOCK_SLEWS) $(VIEW_DATA_SLEWS) \
+  $(VIEW_CLOCK_PORTS) $(VIEW_MODES) $(VIEW_CORNERS))
 
 STAGES := synth floorplan pdn scan place cts route eco finish views
 STAMP = $(BUILD_DIR)/stamps/$(1).$($(1)_KEY)
@@ -229,13 +239,37 @@ $(call STAMP,finish): | $(call STAMP,eco)
 	@touch $@
 
 # Each corner's view comes from a session of its own, from the SDC without
-# its driving cells.
+# its driving cells. These are the views that the parent is built on.
+# The hand-off views (views/handoff) are characterised at every pair of
+# clock and data edge, one session for each mode and corner, side by side
+# for the corners of a mode, and merged into a late and an early view.
+VIEW_THREADS := 4
+view_name = $(TOP)$(if $(filter shift,$(1)),_shift)_$(2)
+view_points = $(foreach c,$(VIEW_CLOCK_SLEWS),$(foreach d,$(VIEW_DATA_SLEWS),\
+  --point $(c):$(d):$(BUILD_DIR)/views/handoff/points/$(call view_name,$(1),$(2)_c$(c)_d$(d)).lib) \
+  --outputs $(c):$(BUILD_DIR)/views/handoff/points/$(call view_name,$(1),$(2)_c$(c)).outputs.tsv)
 $(call STAMP,views): | $(call STAMP,$(VIEWS_FROM))
 	$(call stage_begin,views)
-	@mkdir -p $(BUILD_DIR)/views
+	rm -rf $(BUILD_DIR)/views
+	@mkdir -p $(BUILD_DIR)/views/handoff
 	for corner in ss ff tt; do \
 	  CORNERS=$$corner $(OPENROAD) $(FLOW_DIR)/common/views.tcl 2>&1 | tee $(BUILD_DIR)/logs/views_$$corner.log || exit 1; \
 	done
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    VIEW_MODE=$$mode VIEW_SDC=$$( [ $$mode = func ] && echo $(SDC_FUNC) || echo $(SDC_SHIFT) ) CORNERS=$$corner \
+	      VIEWS_DIR=$(BUILD_DIR)/views/handoff THREADS=$(VIEW_THREADS) openroad -threads $(VIEW_THREADS) -no_init -no_splash \
+	      -exit $(FLOW_DIR)/common/characterise.tcl > $(BUILD_DIR)/logs/characterise_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  failed=0; for corner in $(VIEW_CORNERS); do wait -n || failed=1; done; \
+	  [ $$failed -eq 0 ] || { echo "views: a session of mode $$mode failed, see $(BUILD_DIR)/logs/characterise_$${mode}_*.log"; exit 1; }; \
+	done
+	@$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  python3 $(FLOW_DIR)/common/merge_views.py $(call view_points,$(mode),$(corner)) \
+	    --library $(call view_name,$(mode),$(corner)) --out $(BUILD_DIR)/views/handoff/$(call view_name,$(mode),$(corner)).lib \
+	    --early-out $(BUILD_DIR)/views/handoff/$(call view_name,$(mode),$(corner))_early.lib \
+	    --clock-ports $(VIEW_CLOCK_PORTS) --data-limit $(VIEW_INPUT_SLEW) \
+	    $(if $(VIEW_OUTPUT_CAP),--output-cap-limit $(VIEW_OUTPUT_CAP)) | tee -a $(BUILD_DIR)/logs/views_merge.log;))
 	@touch $@
 
 check: $(if $(NO_DEPS),,$(call STAMP,place))
@@ -281,7 +315,9 @@ handoff: views
 	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(BUILD_DIR)/8_final.spef $(HANDOFF_DIR)/$(TOP).spef
-	cp $(BUILD_DIR)/views/$(TOP).lef $(foreach c,ss ff tt,$(BUILD_DIR)/views/$(TOP)_$(c).lib) $(HANDOFF_DIR)/
+	cp $(BUILD_DIR)/views/$(TOP).lef $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  $(BUILD_DIR)/views/handoff/$(call view_name,$(mode),$(corner)).lib \
+	  $(BUILD_DIR)/views/handoff/$(call view_name,$(mode),$(corner))_early.lib)) $(HANDOFF_DIR)/
 	MODE=func SDC=$(SDC_FUNC) $(OPENROAD) $(FLOW_DIR)/common/handoff.tcl > $(BUILD_DIR)/logs/handoff_func.log 2>&1
 	MODE=shift SDC=$(SDC_SHIFT) $(OPENROAD) $(FLOW_DIR)/common/handoff.tcl > $(BUILD_DIR)/logs/handoff_shift.log 2>&1
 	cd $(HANDOFF_DIR) && sha256sum * > SHA256SUMS

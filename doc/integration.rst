@@ -508,9 +508,17 @@ written from the final database ``8_final.odb``.
        on M1 to M9
      - stage ``views``, in its SS session, from ``8_final.odb``
    * - ``vce_top_ss.lib``, ``vce_top_tt.lib``, ``vce_top_ff.lib``
-     - timing models of mode ``func``
-     - stage ``views``, one OpenROAD session a corner, from ``8_final.odb``
-       and its SPEF, with the SDC read without its driving cells
+     - late timing views of mode ``func``
+     - stage ``views``, one OpenROAD session a corner and mode, from
+       ``8_final.odb`` and its SPEF, with the SDC read without its driving
+       cells (``flow/common/views.tcl``, ``flow/common/merge_views.py``)
+   * - ``vce_top_ss_early.lib`` and the same for TT and FF
+     - early timing views of mode ``func``
+     - as above
+   * - ``vce_top_shift_ss.lib``, ``vce_top_shift_ss_early.lib`` and the same
+       for TT and FF
+     - late and early timing views of mode ``shift``
+     - as above
    * - ``vce_top.v``
      - netlist without fillers and taps
      - stage ``finish``, from ``8_final.odb``
@@ -524,16 +532,33 @@ written from the final database ``8_final.odb``.
      - checksums of the files above
      - ``make handoff``
 
-The lane's hand-off holds the same files for ``vce_lane``. Each corner's
-Liberty is written in a session of its own, because with several corners
-loaded every view would get the slow corner's clock-to-output. The views
-leave out the driving cell, which would otherwise be counted into every arc.
-Every data input of the lane's views carries a ``max_transition`` of 60 ps,
-because its setup and hold are taken at an ideal edge, and the hold cells
-behind some inputs slow down steeply with a slower one (see
-:doc:`physical`, Views).
-There is no Liberty view of mode ``shift``. The GDS has no layout for either
-macro, so the chip's own macro layouts must be merged in.
+The lane's hand-off holds the same files for ``vce_lane``.
+
+Timing views
+~~~~~~~~~~~~
+
+Each corner and mode has a late view and an early view. They differ only in
+their clock-to-output arcs, which give the latest and the earliest arrival
+at each output, so the chip must read the late view for late arrivals and
+the early view for early ones (``read_liberty -max`` and ``-min`` in
+OpenSTA). Read alone, the late view makes every hold check at an output
+optimistic. The views carry the block's own 5% OCV derates in every arc, so
+the chip must not derate the block's arcs again.
+
+Every arc is a table over the clock ramp at ``dsp_clk`` or ``fab_clk``
+(10, 25 and 40 ps), setup and hold also over the data edge at the input
+(5, 20, 40 and 60 ps), and clock-to-output over the output load. The chip's
+clock tree must deliver ``dsp_clk`` and ``fab_clk`` with a ramp of at most
+40 ps (10 to 90%) at every corner, and every data input with an edge of at
+most 60 ps, which the views state as each pin's ``max_transition``. Below
+10 ps of ramp or 5 ps of edge the tables are extended by their first
+segment. The views leave out any driving cell, so the ramp at the pin is all
+that they assume of the chip's driver.
+
+How the arcs are made and how closely they match the layout is described in
+:doc:`physical`, Views, and :doc:`verification`, Liberty views against the
+layout. The GDS has no layout for either macro, so the chip's own macro
+layouts must be merged in.
 
 Open items
 ----------
@@ -545,3 +570,10 @@ From ``signoff/pending`` and the README's Status:
 - Power and drop rest on the fake macros' Liberty power with the specified
   power added, and timing on typical-only macro views, so they are estimates.
 - The top's logic is larger than planned (see :doc:`specification`, Size).
+- The top's hand-off views miss the view check at the resets, which carry
+  no arc although the block adds up to 99.8 ps (SS) to the path that the
+  one-period bound covers, and at the scan ports of the ``fab_clk`` chain
+  and of the lane chains (up to 156.2 ps). Until they are mended, the chip
+  must leave 100 ps of the resets' bound to the block, and its timing of
+  the scan ports on the views may be off by up to 160 ps
+  (:doc:`verification`, Liberty views against the layout).

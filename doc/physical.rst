@@ -473,24 +473,65 @@ limit.
 Views
 -----
 
-The top reads the lane as a LEF abstract and one Liberty view a corner, each
-written from the final database in a session of its own, with the SDC's
-driving cells left out (``flow/common/views.tcl``). OpenSTA's
-``write_timing_model`` gives every input a scalar setup and hold constraint,
-taken at an ideal edge, and no ``max_transition``. The top therefore had no
-limit at the lane's inputs. In top-final-8 it delivered edges of up to
-815 ps there, on ``kld_data`` nets that one register drives to all four
-lanes, and 419 of the 920 lane pins saw more than 150 ps. The hold cells
-behind those pins (``HB4xp67``) then took 371 ps in place of 141, and flat
-timing missed setup by 100.4 ps, which neither level showed alone.
+The ``views`` stage writes two sets of views from the final database, each
+corner (and mode) in an OpenROAD session of its own, with the SDC's driving
+cells left out.
 
-Every input of the view but the clock now carries a ``max_transition`` of
-60 ps (``VIEW_INPUT_SLEW``), which the top's repair meets. At 60 ps an
-``HB4xp67`` at SS takes about 8 ps longer than at the 17 ps that the
-``BUFx4`` driver of the lane's own sign-off gives, and in release 1.0 the
-lane's closest input path (``kxp_phase[4]``) keeps 15.5 ps at 17 ps. The
-view's setup is still taken at an ideal edge, so the top reads these paths
-up to that much too early. Flat timing reads the real edges.
+The top is built and signed off on the first set, a LEF abstract and one
+Liberty view a corner from OpenSTA's ``write_timing_model``
+(``flow/common/views.tcl``). Every input but the clock carries a
+``max_transition`` of 60 ps (``VIEW_INPUT_SLEW``), which the top's repair
+meets. Before the limit, in top-final-8, the top delivered edges of up to
+815 ps on ``kld_data`` nets that one register drives to all four lanes, the
+hold cells behind those pins (``HB4xp67``) took 371 ps in place of 141, and
+flat timing missed setup by 100.4 ps, which neither level showed alone.
+
+These models are taken at an ideal clock edge and with no edge at the data
+pins, and ``make view-check`` finds them optimistic at every lane pin, by
+up to 52.6 ps at func SS (runs/views-1.rst). The hand-off views are therefore
+characterised (``flow/common/characterise.tcl``, merged by
+``flow/common/merge_views.py`` into ``views/handoff``):
+
+- **Edges.** A model is written at every clock ramp of ``VIEW_CLOCK_SLEWS``
+  (10, 25 and 40 ps at the clock pin) and every data edge of
+  ``VIEW_DATA_SLEWS`` (5, 20, 40 and 60 ps), and the merge makes tables over
+  both. In release 1.0 the top delivers 24.1 to 26.6 ps at the lane clock
+  pins at SS.
+- **Setup and hold.** The model takes the capture clock of a setup or hold
+  constraint from the same side of the OCV derate as the data, so its hold
+  constraints came out about 19 ps short of the session's own check
+  (``ctl_adapt`` at SS). Each setup and hold value is measured instead from
+  the worst path of its input and edge, with the input delay at 0 from the
+  clock edge at the port and no clock uncertainty. A port that only
+  ``set_max_delay`` bounds (the top's resets) gets no constraint arc.
+- **Clock to output.** The model's one table read below the session's own
+  earliest arrival (``upd_valid`` at SS: 332.4 ps against 342.8 ps early and
+  395.4 ps late). A Liberty arc has one value for late and early, and the
+  lane's late and early arrivals lie up to 26 ps apart even without derates,
+  because the kit's cells have different pin capacitances for the two. The
+  merge therefore writes a late view and an early one
+  (``vce_lane_ss.lib``, ``vce_lane_ss_early.lib``), each the model's table
+  over load shifted by the measured latest or earliest arrival at the SDC's
+  5 fF. A parent reads the late view with ``-max`` and the early one with
+  ``-min``.
+- **Output load.** The tables hold for a load close to the pin. With a long
+  wire behind it, the lane's output buffer and its own wire to the pin form
+  one RC net that no table models: ``u_lane0/upd_valid``, with 29 fF on it
+  in release 1.0, reached its load about 35 ps later in flat timing than on
+  the view. Every output of the hand-off views carries a ``max_capacitance``
+  of 5 fF (``VIEW_OUTPUT_CAP``) and a pin capacitance of 0, since the tables
+  are over the load outside the pin.
+- **Derates.** Setup, hold and arrivals are measured with the lane's 5% OCV
+  derates, so the views carry them and a parent must not derate them again.
+- **Shift.** Mode ``shift`` gets views of its own (``vce_lane_shift_ss.lib``
+  and so on), written with ``scan_en`` held at the scan flops' SE pins, as
+  the flat timing holds it, so that OpenSTA clocks the flops behind the
+  clock gates.
+
+The top is not yet built on the hand-off views. A trial that did so
+(top-views-1) buffered the lane outputs for the 5 fF limit, but its clock
+tree came out 68 ps later than release 1.0's, over the insertion limit
+(runs/views-1.rst).
 
 Not yet done
 ------------

@@ -479,6 +479,8 @@ byte-identical to those of make-signoff-5, and the top's to top-final-11's
   latest branch, so a longer chain raises the whole block (by 33 ps in
   top-final-11).
 - The top reads paths out of the lanes up to 35 ps early on the lanes'
-  views (top-final-11), and the ECO's setup floor of 45 ps covers it. A
-  view whose clock-to-output includes the ramp at the lane's clock pin would
-  remove the need.
+  views (top-final-11), and the ECO's setup floor of 45 ps covers it. The
+  lane's hand-off views are characterised at the ramp and edges the top
+  delivers and checked against flat timing (:doc:`physical`, Views), but
+  the top is not yet built on them: a trial that was (top-views-1) raised
+  the clock tree's target from 552.6 to 620.3 ps at SS (runs/views-1.rst).

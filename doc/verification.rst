@@ -297,6 +297,118 @@ In make-signoff-5 (commit 4388aab), ``gatesim`` passed 24 of 24 items at
 each level on that run's synthesized and final netlists, with the bench as it
 is now apart from the probe's DRAIN check, which signoff does not build.
 
+Liberty views against the layout
+--------------------------------
+
+The top is timed on the lanes' Liberty views, and the chip will time the
+block on the top's views, so ``make LEVEL=vce_top view-check`` compares both
+with flat timing at every mode and corner. ``make LEVEL=vce_top flat-timing``
+runs it after the flat timing and fails with it.
+
+Both comparisons use one characterisation SDC, written from the mode's SDC
+by ``scripts/view_check_ports.tcl``: the mode's clocks, case analysis, load,
+exceptions and derates, a ramp at the clock ports, one data edge at every
+input, and input and output delays of 0 against each port's clock at the
+port. The mode's own budgets are left out, because they count from the
+registers' mean arrival, which the two sessions find on different registers
+(12.8 ps apart at the sample ports, func SS, release 1.0).
+
+- The lanes' views are checked in context. A flat session of the top's and
+  the lanes' netlists and SPEFs gives the worst setup and hold slack through
+  every lane pin but ``dsp_clk``. The top's netlist and SPEF are then timed
+  with the lanes bound to their late and early views, underated as the
+  mode's SDC leaves them, and each lane pin gets the same two figures
+  (``scripts/view_check_lanes.tcl``).
+- The top's views are checked at its ports. The same SDC is applied to the
+  flat design and to a wrapper around one instance of the top's late and
+  early views, underated, and the difference in slack at a port is the
+  view's error in setup, hold or clock-to-output.
+
+A view may be at most 3 ps optimistic and 15 ps pessimistic on any pin and
+check (``scripts/view_check.py``). A pin with a path in one session only, a
+session that stops, a missing file or table and an unparsed line all fail
+the check. Pins with no path in either session pass only where the mode
+holds them (``scan_en``, ``test_mode``). The supply pins are left out,
+because the views declare ``VDD`` and ``VSS`` as signal inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock ramp at ``dsp_clk`` and ``fab_clk``
+     - Data edge at the inputs
+     - Output load
+   * - SS
+     - 25 ps
+     - 20 ps
+     - 4 fF (SDC)
+   * - TT
+     - 20 ps
+     - 20 ps
+     - 4 fF (SDC)
+   * - FF
+     - 15 ps
+     - 20 ps
+     - 4 fF (SDC)
+
+``make own-checks-selftest`` writes a lane view as release 1.0 wrote them,
+at an ideal edge and with one table for late and early
+(``tests/cases/own_checks/ideal_view.tcl``), and expects the check to fail
+on the lane pins. It also expects a missing view and a flat table without
+one pin to fail.
+
+Results on release 1.0's databases (runs/views-1.rst), worst optimistic
+and worst pessimistic error in ps, view slack less flat slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Lane inputs, setup and hold
+     - Lane outputs
+     - Top inputs, setup and hold
+     - Top outputs
+   * - func SS
+     - +2.5 / -4.0, +3.1 / -1.5
+     - +83.4 / -57.2
+     - +140.7 / -0.5, +1.4 / -1.0
+     - +32.0 / -156.2
+   * - func TT
+     - +1.6 / -2.5, +3.0 / -0.9
+     - +51.6 / -45.4
+     - +107.1 / -1.7, +2.6 / -0.3
+     - +22.2 / -117.5
+   * - func FF
+     - +1.0 / -1.9, +2.4 / -0.5
+     - +46.7 / -42.8
+     - +87.8 / -1.9, +2.5 / -0.1
+     - +19.8 / -95.1
+
+Mode ``shift`` gives the same figures, except at the resets. The check
+fails at every mode and corner, on these pins:
+
+- The lane outputs, on which release 1.0's top hangs wires of up to 29 fF.
+  The hand-off views hold a parent to 5 fF (``max_capacitance``), but the
+  top is built on the earlier views, which set no limit, so the view reads
+  the arrival at the far end up to 83.4 ps early. 63 of the 344 lane
+  outputs are within the bounds in setup at func SS.
+- The top's resets, ``dsp_rst_n`` and ``fab_rst_n``. Only ``set_max_delay``
+  bounds them, so their views carry no arc, while the flat session times
+  the 58.6 to 99.8 ps inside the block against the bound. In mode
+  ``shift`` the lane's ``dsp_rst_n`` (up to 198.3 ps) misses the same way.
+- The scan ports of the ``fab_clk`` chain, ``scan_in[19]`` (up to
+  140.7 ps optimistic) and ``scan_out[19]`` (up to 156.2 ps pessimistic),
+  whose cause was not found, and the lane chains' ``scan_out`` ports of
+  the top, which the lanes drive over long wires as above.
+
+Every other pin is within the bounds but one: ``u_lane2/kxp_phase[3]`` is
+3.1 ps optimistic in hold at SS (3.0 ps at TT). At the top's sample, table
+and AHB ports the worst is +2.6 ps of hold.
+
+The ideal-edge lane view of the self test fails at func SS on every lane
+pin: the inputs are 17.4 to 30.9 ps optimistic in setup and 11.9 to 28.5 ps
+in hold, the outputs up to 52.6 ps in setup and 38.8 ps in hold.
+
 Known misses
 ------------
 

@@ -36,7 +36,7 @@ $(OWN_DIR)/netlist/%.v: own-force
 	@echo "$@ from $(call latest_db,$*)"
 
 .PHONY: own-force scan-sim reset-xcheck slvt clock-report flat-timing flat-clock-agreement own-checks \
-  own-checks-selftest flat-timing-selftest
+  own-checks-selftest flat-timing-selftest view-check view-check-selftest
 own-force:
 
 # SCAN SHIFT
@@ -153,6 +153,102 @@ flat-timing:
 	if [ $$worst -eq 0 ]; then echo "FLAT TIMING PASS"; else echo "FLAT TIMING FAIL"; fi; \
 	exit $$worst
 
+# VIEW CHECK
+# The lanes' views are timed in the top, and the top's views in a wrapper of
+# one instance, each pair read as late and early view. Both are compared pin
+# by pin with a flat session under one characterisation SDC: the mode's
+# clocks, load, case analysis, exceptions and derates, with every port
+# against its clock at the port, its delay 0, the clock ramp and the data
+# edge below. A view may be 3 ps optimistic and 15 ps pessimistic on any pin
+# and check.
+VIEW_CHECK_DIR = $(OWN_DIR)/view_check
+VIEW_CHECK_MODES := func shift
+VIEW_CHECK_CORNERS := ss tt ff
+VIEW_CHECK_CLOCK_SLEW_SS := 25
+VIEW_CHECK_CLOCK_SLEW_TT := 20
+VIEW_CHECK_CLOCK_SLEW_FF := 15
+VIEW_CHECK_DATA_SLEW := 20
+VIEW_CHECK_OPTIMISTIC := 3
+VIEW_CHECK_PESSIMISTIC := 15
+VIEW_CHECK_CLOCK_PINS := dsp_clk
+VIEW_CHECK_SUPPLY_PINS := VDD VSS           # declared as signal inputs in the views
+# Ports against the clock of their interface, first match
+VIEW_CHECK_PORT_CLOCKS := fab_clk {ahb_* scan_in[19] scan_out[19] fab_rst_n} dsp_clk *
+
+# The shell's mode and corner pick the views and the ramp.
+view_check_names = \
+  case $$corner in \
+    ss) libs="$(call own_libs,SS)"; spef="$(call flat_spef,SS)"; ramp=$(VIEW_CHECK_CLOCK_SLEW_SS);; \
+    tt) libs="$(call own_libs,TT)"; spef="$(call flat_spef,TT)"; ramp=$(VIEW_CHECK_CLOCK_SLEW_TT);; \
+    ff) libs="$(call own_libs,FF)"; spef="$(call flat_spef,FF)"; ramp=$(VIEW_CHECK_CLOCK_SLEW_FF);; esac; \
+  case $$mode in func) suffix=;; shift) suffix=_shift;; esac; \
+  lane=$(OWN_BUILD)/vce_lane/views/handoff/vce_lane$${suffix}_$$corner.lib; \
+  top=$(OWN_BUILD)/vce_top/views/handoff/vce_top$${suffix}_$$corner.lib; \
+  $(if $(LANE_VIEW_OVERRIDE),lane=$(LANE_VIEW_OVERRIDE);) \
+  name=$${mode}_$$corner; dir=$(VIEW_CHECK_DIR); sdc=$(CURDIR)/constraints/vce_top.$$mode.sdc
+
+# The flat session writes the characterisation SDC and the lane pins' table,
+# then the lanes' session reads that SDC, while the top's views are timed
+# beside them.
+view_check_sessions = \
+  $(view_check_names); \
+  ports="MODE=$$mode CORNER=$$corner OUT_DIR=$$dir TOP=vce_top SDC=$$sdc SUPPLY_PINS='$(VIEW_CHECK_SUPPLY_PINS)' \
+    CLOCK_SLEW=$$ramp DATA_SLEW=$(VIEW_CHECK_DATA_SLEW) PORT_CLOCKS='$(VIEW_CHECK_PORT_CLOCKS)'"; \
+  { eval "$$ports SIDE=flat LIBS='$$libs' NETLISTS='$(FLAT_NETLISTS)' BLOCK_INSTANCES='$(FLAT_BLOCKS)' SPEF='$$spef' \
+      BLOCK_CLOCK_PINS='$(VIEW_CHECK_CLOCK_PINS)' BLOCK_PIN_SLACKS=$$dir/$${name}_flat_pins.txt" \
+      timeout $(OWN_TIMEOUT) $(OWN_STA) scripts/view_check_ports.tcl > $$dir/$${name}_ports_flat.log 2>&1; \
+    echo $$? > $$dir/$${name}_ports_flat.rc; \
+    MODE=$$mode CORNER=$$corner OUT_DIR=$$dir TOP=vce_top NETLIST=$(call flat_netlist_$(FLAT_FROM),vce_top) \
+      LIBS="$$libs" BLOCK_VIEW=$$lane BLOCK_VIEW_EARLY=$${lane%.lib}_early.lib \
+      SPEF="$(call flat_spef_$(FLAT_FROM),vce_top,$$(echo $$corner | tr a-z A-Z))" \
+      SDC=$$sdc CHARACTERISATION_SDC=$$dir/$${name}_flat.sdc BLOCK_INSTANCES="$(FLAT_BLOCKS)" \
+      BLOCK_CLOCK_PINS="$(VIEW_CHECK_CLOCK_PINS)" BLOCK_SUPPLY_PINS="$(VIEW_CHECK_SUPPLY_PINS)" \
+      TABLE=$$dir/$${name}_lanes.txt timeout $(OWN_TIMEOUT) $(OWN_STA) scripts/view_check_lanes.tcl \
+      > $$dir/$${name}_lanes.log 2>&1; \
+    echo $$? > $$dir/$${name}_lanes.rc; } & \
+  eval "$$ports SIDE=view LIBS='$$libs' TOP_VIEW=$$top TOP_VIEW_EARLY=$${top%.lib}_early.lib" \
+    timeout $(OWN_TIMEOUT) $(OWN_STA) scripts/view_check_ports.tcl > $$dir/$${name}_ports_view.log 2>&1; \
+  echo $$? > $$dir/$${name}_ports_view.rc; \
+  wait
+
+# The modes and corners run VIEW_CHECK_JOBS at a time, each in two sessions
+# of OWN_THREADS. A session counts only with exit 0 and its closing line.
+VIEW_CHECK_JOBS := 3
+
+view-check:
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@rm -f $(VIEW_CHECK_DIR)/*.rc; running=0; \
+	for mode in $(VIEW_CHECK_MODES); do for corner in $(VIEW_CHECK_CORNERS); do \
+	  ( $(view_check_sessions) ) & \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge $(VIEW_CHECK_JOBS) ]; then wait -n; running=$$((running - 1)); fi; \
+	done; done; \
+	wait
+	@worst=0; : > $(VIEW_CHECK_DIR)/summary.txt; \
+	for mode in $(VIEW_CHECK_MODES); do for corner in $(VIEW_CHECK_CORNERS); do \
+	  $(view_check_names); \
+	  failed=0; \
+	  for session in lanes:LANE.VIEWS.DONE ports_view:PORT.TIMING.DONE ports_flat:PORT.TIMING.DONE; do \
+	    log=$$dir/$${name}_$${session%%:*}; \
+	    if ! { [ "$$(cat $$log.rc 2>/dev/null)" = 0 ] && grep -q "^$${session#*:}$$" $$log.log; }; then \
+	      echo "ERROR: $$name $${session%%:*} session (exit $$(cat $$log.rc 2>/dev/null)): $$(grep -m1 '^ERROR' $$log.log)"; failed=1; fi; \
+	  done; \
+	  python3 scripts/view_check.py --kind lane --label "$$mode $$corner lane views" --flat $$dir/$${name}_flat_pins.txt \
+	    --view $$dir/$${name}_lanes.txt --optimistic $(VIEW_CHECK_OPTIMISTIC) --pessimistic $(VIEW_CHECK_PESSIMISTIC) \
+	    --errors $$dir/$${name}_lane_errors.txt | tee -a $(VIEW_CHECK_DIR)/summary.txt || failed=1; \
+	  python3 scripts/view_check.py --kind top --label "$$mode $$corner top view" --flat $$dir/$${name}_flat_derated.txt \
+	    --view $$dir/$${name}_view_underated.txt --other $$dir/$${name}_view_derated.txt \
+	    --optimistic $(VIEW_CHECK_OPTIMISTIC) --pessimistic $(VIEW_CHECK_PESSIMISTIC) \
+	    --errors $$dir/$${name}_top_errors.txt | tee -a $(VIEW_CHECK_DIR)/summary.txt || failed=1; \
+	  if ! cmp -s $$dir/$${name}_flat.sdc $$dir/$${name}_view.sdc; then \
+	    echo "ERROR: $$name the two port sessions read different constraints"; failed=1; fi; \
+	  if [ $$failed -eq 0 ]; then verdict=PASS; else verdict=FAIL; worst=1; fi; \
+	  echo "$$mode $$corner  VIEW CHECK $$verdict: lane $$(basename $$lane), top $$(basename $$top), clock ramp $$ramp ps" \
+	    | tee -a $(VIEW_CHECK_DIR)/summary.txt; \
+	done; done; \
+	if [ $$worst -eq 0 ]; then echo "VIEW CHECK PASS"; else echo "VIEW CHECK FAIL"; fi | tee -a $(VIEW_CHECK_DIR)/summary.txt; \
+	exit $$worst
+
 # The flat timing and the top's clock report must give the same clock arrival
 # at every spot pin, mode and corner. Run both first.
 flat-clock-agreement:
@@ -229,3 +325,32 @@ flat-timing-selftest:
 	grep -qE '^ERROR: [0-9]+ loaded nets without parasitics by level \(u_lane2 [0-9]+\)' \
 	  $(FLAT_SELFTEST_LOG)/lane_one_net.log
 	@echo "FLAT TIMING SELFTEST PASS: a missing file, a missing lane SPEF and a lane SPEF of one net failed"
+	$(MAKE) --no-print-directory view-check-selftest
+
+# The view check must refuse a lane view written at an ideal clock edge (as
+# release 1.0 wrote them, one table for late and early), a missing view and a
+# flat table that lacks a pin.
+VIEW_SELFTEST_DIR = $(OWN_DIR)/selftest/view_check
+VIEW_SELFTEST_LIB = $(VIEW_SELFTEST_DIR)/ideal/vce_lane_ss.lib
+
+view-check-selftest:
+	@mkdir -p $(VIEW_SELFTEST_DIR)/ideal
+	$(MAKE) --no-print-directory LEVEL=vce_lane CORNERS=ss OUT=$(VIEW_SELFTEST_LIB) \
+	  SCRIPT=$(CURDIR)/tests/cases/own_checks/ideal_view.tcl run > $(VIEW_SELFTEST_DIR)/ideal_view.log 2>&1
+	cp $(VIEW_SELFTEST_LIB) $(VIEW_SELFTEST_DIR)/ideal/vce_lane_ss_early.lib
+	MODE=func CORNER=ss OUT_DIR=$(VIEW_SELFTEST_DIR) TOP=vce_top NETLIST=$(call flat_netlist_$(FLAT_FROM),vce_top) \
+	  LIBS="$(call own_libs,SS)" BLOCK_VIEW=$(VIEW_SELFTEST_DIR)/none.lib SPEF=$(call flat_spef_$(FLAT_FROM),vce_top,SS) \
+	  SDC=$(CURDIR)/constraints/vce_top.func.sdc BLOCK_INSTANCES="$(FLAT_BLOCKS)" BLOCK_CLOCK_PINS="$(VIEW_CHECK_CLOCK_PINS)" \
+	  BLOCK_SUPPLY_PINS="$(VIEW_CHECK_SUPPLY_PINS)" TABLE=$(VIEW_SELFTEST_DIR)/none.txt \
+	  $(OWN_STA) scripts/view_check_lanes.tcl > $(VIEW_SELFTEST_DIR)/missing_view.log 2>&1; test $$? -ne 0
+	grep -q '^ERROR: missing file .*/none.lib$$' $(VIEW_SELFTEST_DIR)/missing_view.log
+	$(MAKE) --no-print-directory view-check VIEW_CHECK_MODES=func VIEW_CHECK_CORNERS=ss VIEW_CHECK_DIR=$(VIEW_SELFTEST_DIR) \
+	  LANE_VIEW_OVERRIDE=$(VIEW_SELFTEST_LIB) > $(VIEW_SELFTEST_DIR)/ideal_edge.log 2>&1; test $$? -ne 0
+	grep -qE '^FAIL: func ss lane views: .* view (optimistic|pessimistic) by [0-9.]+ ps$$' $(VIEW_SELFTEST_DIR)/ideal_edge.log
+	grep -q '^VIEW CHECK FAIL$$' $(VIEW_SELFTEST_DIR)/ideal_edge.log
+	sed '2d' $(VIEW_SELFTEST_DIR)/func_ss_flat_pins.txt > $(VIEW_SELFTEST_DIR)/pin_lost.txt
+	python3 scripts/view_check.py --kind lane --label "pin lost" --flat $(VIEW_SELFTEST_DIR)/pin_lost.txt \
+	  --view $(VIEW_SELFTEST_DIR)/func_ss_lanes.txt --errors $(VIEW_SELFTEST_DIR)/pin_lost_errors.txt \
+	  > $(VIEW_SELFTEST_DIR)/pin_lost.log 2>&1; test $$? -ne 0
+	grep -q '^FAIL: pin lost: .* is in the view session only$$' $(VIEW_SELFTEST_DIR)/pin_lost.log
+	@echo "VIEW CHECK SELFTEST PASS: an ideal-edge lane view, a missing view and a lost pin failed"

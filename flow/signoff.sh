@@ -51,6 +51,7 @@ step top_scan_sim make LEVEL=vce_top scan-sim
 step top_slvt make LEVEL=vce_top slvt
 step top_clock make LEVEL=vce_top clock-report
 step flat_timing make LEVEL=vce_top flat-timing
+step view_check make LEVEL=vce_top view-check
 step flat_clock make LEVEL=vce_top flat-clock-agreement
 step reset_xcheck make LEVEL=vce_top reset-xcheck
 step own_selftest make LEVEL=vce_top own-checks-selftest

@@ -47,3 +47,4 @@ make-signoff-5-lane,vce_lane,24,final,14.6,0.0,11.2,0.0,0,0,28696,3868.1,55.3,11
 make-signoff-6-top,vce_top,24,final,48.8,0.0,6.3,0.0,0,0,28935,4095.1,56.8,9.1,141adc1f26616d24,"make-signoff-6 on 1c39017 (clean checkout), adds the top floorplan step; databases identical to make-signoff-5: MAKE SIGNOFF PASS (runs/make-signoff-6.rst)"
 release-1.0-lane,vce_lane,24,final,14.6,0.0,11.2,0.0,0,0,28696,3868.1,55.3,11.7,63d74c283ee5c235,"signoff --release on make-signoff-6's database (1c39017): SIGNOFF PASS (runs/release-1.0.rst)"
 release-1.0-top,vce_top,24,final,48.8,0.0,6.3,0.0,0,0,28935,4095.1,56.8,9.1,141adc1f26616d24,"signoff --release on make-signoff-6's database (1c39017): SIGNOFF PASS after a repeat, the first run read SDC files edited during it (runs/release-1.0.rst)"
+top-views-1,vce_top,24,cts,11.2,0.0,5.9,0.0,not routed,not routed,25896,3662.7,56.3,10.6,9597ad165cea6fe6,"trial: top on the lane's hand-off views (late and early), 5 fF limit at the lane outputs, SETUP_FLOOR 20, LANE_SINK_OFFSET 35; clock tree target 620.3 ps at SS against 552.6 in release 1.0, stopped at routing (runs/views-1.rst)"

@@ -39,3 +39,10 @@ ROUTE_HOLD_MARGIN := 10
 # hold cells there (HB4xp67) take about 8 ps longer at 60 ps than at the 17 ps
 # that signoff's BUFx4 driver gives (doc/physical.rst, Lane views).
 VIEW_INPUT_SLEW := 60
+# The views' clock-to-output holds for a load close to the pin. With a long
+# wire behind it, the lane's weak output buffer and its own wire to the pin
+# form one RC net, which the view cannot model: u_lane0/upd_valid, with 29 fF
+# on it in release 1.0, reached its load about 35 ps later in flat timing
+# than on the view. The hand-off views therefore hold a parent to the 5 fF
+# that the lane is signed off with.
+VIEW_OUTPUT_CAP := 5

@@ -90,6 +90,16 @@ ROUTE_SLEW_MARGIN = 40
 SETUP_FLOOR = 45
 HOLD_FLOOR = 5
 
+# VIEWS
+# The hand-off views are characterised on the lane's hand-off views.
+VIEW_CLOCK_PORTS = dsp_clk fab_clk
+VIEW_OUTPUT_LOAD = 4
+BLOCK_NAME = vce_lane
+BLOCK_HANDOFF_VIEWS = $(LANE_VIEWS)/handoff
+BLOCK_HANDOFF_FILES = $(foreach mode,_ _shift_,$(foreach corner,ss ff tt,$(foreach side,. _early.,\
+  $(BLOCK_HANDOFF_VIEWS)/vce_lane$(mode)$(corner)$(side)lib)))
+export BLOCK_NAME BLOCK_HANDOFF_VIEWS
+
 # Every table macro pin must be reached: a guide of its net on M4 or M5 and a routed wire.
 .PHONY: table-pins
 table-pins:

@@ -60,6 +60,12 @@ the views that the record lists with their checksums. Commits after 1c39017
 add records and documents only. RTL is frozen at commit 21f7222
 (runs/rtl-freeze.rst), and no RTL change was made since.
 
+Since release 1.0, the `views` stage also writes characterised hand-off
+views of both levels, late and early, for modes `func` and `shift`, and
+`make view-check` compares them with flat timing (runs/views-1.rst). The
+top is still built on the views it was built on in release 1.0, so the
+release databases stand. These changes are not released.
+
 Closed at release 1.0:
 
 - Specification, interface, integration notes and review table (`doc/`),
@@ -106,6 +112,22 @@ Open at release 1.0:
   and nothing compares them with the layout. The top reads paths out of the
   lanes up to 35 ps early on the lanes' views, and the ECO's 45 ps setup
   floor covers it. There is no view of mode `shift`.
+
+Open after release 1.0 (views-1, on release 1.0's databases):
+
+- The characterised views meet the view check (3 ps optimistic, 15 ps
+  pessimistic) at the lane inputs but one (3.1 ps) and at the top's sample,
+  table and AHB ports, but not yet everywhere. The lane outputs read up to
+  83.4 ps early, because release 1.0's top loads them with long wires that
+  the lane's hand-off views forbid (5 fF). The resets carry no arc for
+  their path inside the block (up to 99.8 ps at SS). The scan ports of the
+  `fab_clk` chain and the lanes' chain outputs miss by up to 156.2 ps.
+- The top is not yet built on the lanes' hand-off views: a trial that was
+  (top-views-1) raised the clock tree's target from 552.6 to 620.3 ps at
+  SS, over the insertion limit. The ECO's setup floor therefore stays at
+  45 ps, and release 1.1 is not made.
+- `make signoff` now runs the view check as a step, which fails on the
+  items above.
 - The figures for power and drop rest on the fake macros' Liberty power with
   the specified macro power added on top, and on typical-only macro timing,
   so they are estimates.
@@ -135,6 +157,7 @@ settings, and runs `signoff --early` on both levels. Other targets:
     make LEVEL=vce_top handoff          # the top, on the lane's final views
     make signoff                        # both levels, signoff and our own checks
     make LEVEL=vce_top flat-timing      # flat timing across the hierarchy
+    make LEVEL=vce_top view-check       # both levels' hand-off views against flat timing
     make LEVEL=vce_top clock-report     # flat clock insertion, skew and slew
     make LEVEL=vce_top check-final      # the top's outline, lanes, table macros, pin edges and layers
     make LEVEL=vce_top ir-floorplan     # drop analysis of the top's grid
