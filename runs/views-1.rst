@@ -87,7 +87,19 @@ against 33.4 ps in release 1.0. Before placement, with ideal clocks, the
 flow's sessions also read the early lane view's arcs as negative delays
 (``u_lane1/upd_error[7]``: -245.0 ps at SS), which standalone OpenSTA on the
 same files does not do. The trial was stopped at routing, and the top stays
-on the views it was built on until the tree is understood.
+on the views it was built on.
+
+The negative delays were traced afterwards. Before the tree, the clock net
+is one unbuffered net across the die, and the lane clock pins see a ramp
+of 2,991.2 ps at SS in the placement stage's session. The hand-off views' clock tables end at 40 ps,
+so OpenSTA extends them by their last segment to 2,991 ps, and the arcs and
+clock tree paths read there are meaningless (``u_lane1/upd_error[3]``:
+-322.9 ps, with the view read late alone). Placement and its repair were
+therefore driven by false timing (setup -191.8 ps at SS against -19.3 ps
+in release 1.0), which is the likely cause of the late register tree. The
+views written by ``write_timing_model`` alone have scalar clock arcs and
+are not affected. Holding the stages before the tree to an ideal clock
+ramp, or ending the clock tables flat, is the next step.
 
 Not run
 -------

@@ -124,8 +124,10 @@ Open after release 1.0 (views-1, on release 1.0's databases):
   `fab_clk` chain and the lanes' chain outputs miss by up to 156.2 ps.
 - The top is not yet built on the lanes' hand-off views: a trial that was
   (top-views-1) raised the clock tree's target from 552.6 to 620.3 ps at
-  SS, over the insertion limit. The ECO's setup floor therefore stays at
-  45 ps, and release 1.1 is not made.
+  SS, over the insertion limit. Before the tree the lane clock pins see a
+  2,991 ps ramp, far past the views' 40 ps tables, so placement was driven
+  by false timing (runs/views-1.rst). The ECO's setup floor therefore stays
+  at 45 ps, and release 1.1 is not made.
 - `make signoff` now runs the view check as a step, which fails on the
   items above.
 - The figures for power and drop rest on the fake macros' Liberty power with
