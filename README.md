@@ -56,8 +56,8 @@ are recorded in `runs/runs.csv` and `runs/signoff.csv`. Timing is
 Release 1.0 is commit 1c39017 as built by make-signoff-6
 (runs/release-1.0.rst). `signoff run --release` gives SIGNOFF PASS at both
 levels on that build, in the project's checkout, and `make handoff` wrote
-the views that the record lists with their checksums. Commits after 1c39017
-add records and documents only. RTL is frozen at commit 21f7222
+the views that the record lists with their checksums. The commits after
+1c39017 up to aaf5274 add records and documents only. RTL is frozen at commit 21f7222
 (runs/rtl-freeze.rst), and no RTL change was made since.
 
 Since release 1.0, the `views` stage also writes characterised hand-off
@@ -112,6 +112,12 @@ Open at release 1.0:
   and nothing compares them with the layout. The top reads paths out of the
   lanes up to 35 ps early on the lanes' views, and the ECO's 45 ps setup
   floor covers it. There is no view of mode `shift`.
+- The figures for power and drop rest on the fake macros' Liberty power with
+  the specified macro power added on top, and on typical-only macro timing,
+  so they are estimates.
+- Sign-off's `lock` check has nothing to compare in a clone outside the
+  project's own folder (N/A in make-signoff-6); `signoff lock` and the
+  release runs pass it in the project's checkout.
 
 Open after release 1.0 (views-1, on release 1.0's databases):
 
@@ -129,13 +135,7 @@ Open after release 1.0 (views-1, on release 1.0's databases):
   by false timing (runs/views-1.rst). The ECO's setup floor therefore stays
   at 45 ps, and release 1.1 is not made.
 - `make signoff` now runs the view check as a step, which fails on the
-  items above.
-- The figures for power and drop rest on the fake macros' Liberty power with
-  the specified macro power added on top, and on typical-only macro timing,
-  so they are estimates.
-- Sign-off's `lock` check has nothing to compare in a clone outside the
-  project's own folder (N/A in make-signoff-6); `signoff lock` and the
-  release runs pass it in the project's checkout.
+  items above; `signoff/pending` lists them as `vce_top_view_check`.
 
 ## Use
 
