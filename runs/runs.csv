@@ -48,3 +48,4 @@ make-signoff-6-top,vce_top,24,final,48.8,0.0,6.3,0.0,0,0,28935,4095.1,56.8,9.1,1
 release-1.0-lane,vce_lane,24,final,14.6,0.0,11.2,0.0,0,0,28696,3868.1,55.3,11.7,63d74c283ee5c235,"signoff --release on make-signoff-6's database (1c39017): SIGNOFF PASS (runs/release-1.0.rst)"
 release-1.0-top,vce_top,24,final,48.8,0.0,6.3,0.0,0,0,28935,4095.1,56.8,9.1,141adc1f26616d24,"signoff --release on make-signoff-6's database (1c39017): SIGNOFF PASS after a repeat, the first run read SDC files edited during it (runs/release-1.0.rst)"
 top-views-1,vce_top,24,cts,11.2,0.0,5.9,0.0,not routed,not routed,25896,3662.7,56.3,10.6,9597ad165cea6fe6,"trial: top on the lane's hand-off views (late and early), 5 fF limit at the lane outputs, SETUP_FLOOR 20, LANE_SINK_OFFSET 35; clock tree target 620.3 ps at SS against 552.6 in release 1.0, stopped at routing (runs/views-1.rst)"
+top-views-2,vce_top,24,place,-20.1,-234.2,-13.9,-482.6,not routed,not routed,23173,3254.5,55.9,11.6,3ab1068decbb530e,"trial: top placed on the lane's late hand-off views with the clock tables ended flat at 5,000 ps (merged by hand); placement times as release 1.0 (runs/views-1.rst)"

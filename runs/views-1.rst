@@ -98,8 +98,37 @@ clock tree paths read there are meaningless (``u_lane1/upd_error[3]``:
 therefore driven by false timing (setup -191.8 ps at SS against -19.3 ps
 in release 1.0), which is the likely cause of the late register tree. The
 views written by ``write_timing_model`` alone have scalar clock arcs and
-are not affected. Holding the stages before the tree to an ideal clock
-ramp, or ending the clock tables flat, is the next step.
+are not affected.
+
+A second trial (top-views-2) placed the top on the lane's late hand-off
+views with their clock tables ended flat, one more point at 5,000 ps that
+repeats the 40 ps values (merged by hand from the same measurements, not
+in the committed merge). Placement then times as in release 1.0, and its
+repair meets the 5 fF limit at the lane outputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After placement
+     - release 1.0
+     - top-views-1
+     - top-views-2
+   * - Setup WNS at SS
+     - -19.3 ps
+     - -191.8 ps
+     - -20.1 ps
+   * - Hold WNS at SS, FF
+     - +27.7 ps, -13.2 ps
+     - -204.6 ps, -194.2 ps
+     - +26.2 ps, -13.9 ps
+   * - Capacitance violations repaired
+     - 1
+     - 215
+     - 322, then 199 and 222
+
+The trial stopped after placement. Ending the clock tables flat in the
+merge, then building the top on the hand-off views through the tree, is
+the next step.
 
 Not run
 -------

@@ -132,8 +132,10 @@ Open after release 1.0 (views-1, on release 1.0's databases):
   (top-views-1) raised the clock tree's target from 552.6 to 620.3 ps at
   SS, over the insertion limit. Before the tree the lane clock pins see a
   2,991 ps ramp, far past the views' 40 ps tables, so placement was driven
-  by false timing (runs/views-1.rst). The ECO's setup floor therefore stays
-  at 45 ps, and release 1.1 is not made.
+  by false timing. With the tables ended flat, a second trial placed the
+  top as release 1.0 did (setup -20.1 ps at SS against -19.3 ps), but no
+  tree was built on it (runs/views-1.rst). The ECO's setup floor therefore
+  stays at 45 ps, and release 1.1 is not made.
 - `make signoff` now runs the view check as a step, which fails on the
   items above; `signoff/pending` lists them as `vce_top_view_check`.
 
