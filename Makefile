@@ -43,6 +43,9 @@ MACRO_LEFS =
 MACRO_LIBS_SS =
 MACRO_LIBS_FF = $(MACRO_LIBS_SS)
 MACRO_LIBS_TT = $(MACRO_LIBS_SS)
+MACRO_LIBS_EARLY_SS =
+MACRO_LIBS_EARLY_FF =
+MACRO_LIBS_EARLY_TT =
 SDC_FUNC = $(CURDIR)/constraints/$(LEVEL).func.sdc
 SDC_SHIFT = $(CURDIR)/constraints/$(LEVEL).shift.sdc
 FLOORPLAN_TCL = $(FLOW_DIR)/$(LEVEL)/floorplan.tcl
@@ -63,6 +66,9 @@ PLACE_DENSITY = 0.62
 VIEW_CLOCK_PORTS = dsp_clk
 VIEW_CLOCK_SLEWS = 10 25 40
 VIEW_DATA_SLEWS = 5 20 40 60
+# Clock tables end flat at this ramp, above the 2,991 ps that the top's
+# unbuffered lane clock nets show before its tree (top-views-1).
+VIEW_CLOCK_FLAT_TO = 5000
 VIEW_INPUT_SLEW = 60
 VIEW_OUTPUT_CAP =
 # The SDC's output load, at which the views' output arrivals are measured
@@ -109,7 +115,7 @@ CORNERS := ss ff
 
 export LEVEL THREADS FLOW_DIR BUILD_DIR PLATFORM_DIR TOP VCE_PKG RTL_FILES
 export LIB_SS LIB_FF LIB_TT SEQ_LIB_SS TECH_LEF SC_LEFS MACRO_LEFS
-export MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT
+export MACRO_LIBS_SS MACRO_LIBS_FF MACRO_LIBS_TT MACRO_LIBS_EARLY_SS MACRO_LIBS_EARLY_FF MACRO_LIBS_EARLY_TT
 export TIEHI_CELL TIELO_CELL MIN_BUF TAP_CELL PLACE_SITE
 export SYNTH_BLACKBOXES SYNTH_KEEP SYNTH_ADDER_MAP DONT_USE PNR_DONT_USE ABC_DRIVER ABC_LOAD CLOCK_PERIOD
 export SDC_FUNC SDC_SHIFT FLOORPLAN_TCL PDN_TCL PINS_TCL
@@ -137,7 +143,7 @@ place_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/place.tcl $(FLOW_DIR)/co
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 cts_KEY := $(call key,$(COMMON_OR) $(CTS_TCL) $(FLOW_DIR)/common/clock_slew.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl $(SDC_SHIFT),$(place_KEY) \
   $(MACRO_CLOCK_PINS) $(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
-  $(CTS_MACRO_DEPTH) $(CTS_MACRO_BUFFER) $(CLOCK_SLEW_TARGET) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LANE_CLOCK_TARGET) $(LANE_RAMP_DELAY))
+  $(CTS_MACRO_DEPTH) $(CTS_MACRO_BUFFER) $(CLOCK_SLEW_TARGET) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LANE_CLOCK_TARGET) $(LANE_TREE_OFFSET))
 route_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/route.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl,$(cts_KEY) \
   $(ROUTE_ADJUSTMENT) $(MIN_CLOCK_LAYER) $(HOLD_FLOOR) $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN))
 eco_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl,$(route_KEY) \
@@ -152,7 +158,7 @@ VIEWS_CHECKPOINT_finish := 8_final.odb
 VIEWS_CHECKPOINT = $(VIEWS_CHECKPOINT_$(VIEWS_FROM))
 export VIEWS_CHECKPOINT
 views_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/characterise.tcl \
-  $(FLOW_DIR)/common/merge_views.py $(SDC_FUNC) $(SDC_SHIFT) $(BLOCK_HANDOFF_FILES),$($(VIEWS_FROM)_KEY) $(VIEWS_FROM) $(VIEW_INPUT_SLEW) $(VIEW_OUTPUT_CAP) $(VIEW_OUTPUT_LOAD) $(VIEW_CLOCK_SLEWS) $(VIEW_DATA_SLEWS) \
+  $(FLOW_DIR)/common/merge_views.py $(SDC_FUNC) $(SDC_SHIFT) $(BLOCK_HANDOFF_FILES),$($(VIEWS_FROM)_KEY) $(VIEWS_FROM) $(VIEW_INPUT_SLEW) $(VIEW_OUTPUT_CAP) $(VIEW_OUTPUT_LOAD) $(VIEW_CLOCK_SLEWS) $(VIEW_DATA_SLEWS) $(VIEW_CLOCK_FLAT_TO) \
   $(VIEW_CLOCK_PORTS) $(VIEW_MODES) $(VIEW_CORNERS))
 
 STAGES := synth floorplan pdn scan place cts route eco finish views
@@ -239,10 +245,11 @@ $(call STAMP,finish): | $(call STAMP,eco)
 	@touch $@
 
 # Each corner's view comes from a session of its own, from the SDC without
-# its driving cells. These are the views that the parent is built on.
-# The hand-off views (views/handoff) are characterised at every pair of
-# clock and data edge, one session for each mode and corner, side by side
-# for the corners of a mode, and merged into a late and an early view.
+# its driving cells. views.tcl writes the LEF abstract and a first Liberty
+# model a corner, taken at an ideal clock edge. The hand-off views
+# (views/handoff), which the parent is built on, are characterised at every
+# pair of clock and data edge, one session for each mode and corner, side by
+# side for the corners of a mode, and merged into a late and an early view.
 VIEW_THREADS := 4
 view_name = $(TOP)$(if $(filter shift,$(1)),_shift)_$(2)
 view_points = $(foreach c,$(VIEW_CLOCK_SLEWS),$(foreach d,$(VIEW_DATA_SLEWS),\
@@ -268,7 +275,7 @@ $(call STAMP,views): | $(call STAMP,$(VIEWS_FROM))
 	  python3 $(FLOW_DIR)/common/merge_views.py $(call view_points,$(mode),$(corner)) \
 	    --library $(call view_name,$(mode),$(corner)) --out $(BUILD_DIR)/views/handoff/$(call view_name,$(mode),$(corner)).lib \
 	    --early-out $(BUILD_DIR)/views/handoff/$(call view_name,$(mode),$(corner))_early.lib \
-	    --clock-ports $(VIEW_CLOCK_PORTS) --data-limit $(VIEW_INPUT_SLEW) \
+	    --clock-ports $(VIEW_CLOCK_PORTS) --data-limit $(VIEW_INPUT_SLEW) --clock-flat-to $(VIEW_CLOCK_FLAT_TO) \
 	    $(if $(VIEW_OUTPUT_CAP),--output-cap-limit $(VIEW_OUTPUT_CAP)) | tee -a $(BUILD_DIR)/logs/views_merge.log;))
 	@touch $@
 

@@ -4,7 +4,11 @@
 set block_views [expr {[info exists ::env(BLOCK_HANDOFF_VIEWS)] ? $::env(BLOCK_HANDOFF_VIEWS) : ""}]
 if {$block_views ne ""} {
   set key [string toupper $::env(CORNERS)]
-  set ::env(MACRO_LIBS_$key) [lsearch -all -inline -not -glob $::env(MACRO_LIBS_$key) */$::env(BLOCK_NAME)_*.lib]
+  foreach list [list MACRO_LIBS_$key MACRO_LIBS_EARLY_$key] {
+    if {[info exists ::env($list)]} {
+      set ::env($list) [lsearch -all -inline -not -glob $::env($list) */$::env(BLOCK_NAME)_*.lib]
+    }
+  }
 }
 source $::env(FLOW_DIR)/common/open.tcl
 if {$block_views ne ""} {
@@ -62,6 +66,14 @@ if {$mode eq "shift"} {
   set_case_analysis 1 $enables
 }
 
+# FIRST TIMING UPDATE
+# The session is timed once at the SDC's load before any model is written.
+# Without this update, the arrivals measured after the models at kld_ready
+# (SS) were 373.4 ps with a 53.8 ps edge, where report_checks gives 390.4
+# and 92.7 ps at 5 fF, and the models' clock-to-output tables came out
+# 16 ps lower.
+sta::find_timing -full_update
+
 # CHARACTERISATION POINTS
 # write_timing_model takes the clock pin's ramp and the data inputs' edges
 # from the session, and writes one value for each. One model is written for
@@ -112,11 +124,11 @@ proc measure_constraints {file clock_of data_ports} {
             continue
           }
           set end [lindex $ends 0]
-          if {![$end is_check]} continue
           if {[$end is_path_delay]} {
             puts $stream [format "%s\t%s\t%s\t%s\tbounded" $name $clock_port $check $edge]
             continue
           }
+          if {![$end is_check]} continue
           set arrival [sta::time_sta_ui [$end data_arrival_time]]
           set required [sta::time_sta_ui [$end data_required_time]]
           set value [expr {$check eq "setup" ? $arrival - ($required - $period) : $required - $arrival}]
@@ -133,7 +145,11 @@ proc measure_constraints {file clock_of data_ports} {
 # model against 342.8 ps early and 395.4 ps late). The latest and the
 # earliest arrival at every output are therefore measured at each clock edge
 # at VIEW_OUTPUT_LOAD, and merge_views.py shifts the model's table over load
-# by each difference into a late and an early view. The load stays as the
+# by each difference into a late and an early view. The model's transition
+# tables leave out the block's own wire behind the pin (upd_error[3] at SS:
+# an INVx1 drives 6 fF of wire inside the lane and reaches the pin with
+# 179.6 ps at 5 fF, where the model gives 76.5 ps), so the edge at the pin
+# is measured too and shifts them alike. The load stays as the
 # parasitics were read, because a later set_load is timed wrongly until
 # they are read again.
 proc measure_outputs {file clock_of} {
@@ -147,7 +163,9 @@ proc measure_outputs {file clock_of} {
             -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
           if {![llength $ends]} continue
           set arrival [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
-          puts $stream [format "%s\t%s\t%s\t%s\t%s\t%.5f" $name $clock_port $side $edge $::env(VIEW_OUTPUT_LOAD) $arrival]
+          set slew [get_property $port slew_${side}_$edge]
+          puts $stream [format "%s\t%s\t%s\t%s\t%s\t%.5f\t%.5f" $name $clock_port $side $edge \
+            $::env(VIEW_OUTPUT_LOAD) $arrival $slew]
         }
       }
     }

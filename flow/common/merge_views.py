@@ -116,7 +116,7 @@ def read_constraints(path):
 
 
 def read_arrivals(path):
-    """Output arrivals by pin, clock pin, side and edge, then by load."""
+    """Output arrivals and edges by pin, clock pin, side and edge, then by load."""
     values = {}
     try:
         stream = open(path)
@@ -126,9 +126,9 @@ def read_arrivals(path):
         for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
             try:
-                if len(fields) != 6 or fields[2] not in ("max", "min") or fields[3] not in ("rise", "fall"):
+                if len(fields) != 7 or fields[2] not in ("max", "min") or fields[3] not in ("rise", "fall"):
                     raise ValueError
-                values.setdefault(tuple(fields[:4]), {})[float(fields[4])] = float(fields[5])
+                values.setdefault(tuple(fields[:4]), {})[float(fields[4])] = (float(fields[5]), float(fields[6]))
             except ValueError:
                 sys.exit(f"ERROR: {path}:{number}: unparsed line '{line.strip()}'")
     if not values:
@@ -161,6 +161,8 @@ def main():
     parser.add_argument("--data-limit", type=float, required=True, help="max_transition of the data inputs, ps")
     parser.add_argument("--output-cap-limit", type=float,
                         help="load, fF, that the parent may add to an output's own capacitance")
+    parser.add_argument("--clock-flat-to", type=float,
+                        help="ramp, ps, to which the clock tables hold their last characterised values")
     parser.add_argument("--tolerance", type=float, default=0.5,
                         help="ps by which an arc may vary along an edge that does not drive it")
     args = parser.parse_args()
@@ -187,6 +189,24 @@ def main():
         sys.exit("ERROR: at least two clock edges and two data edges are needed")
     grid = [[points[(clock, data)] for data in data_slews] for clock in clock_slews]
     base = grid[0][0]
+    characterised = list(clock_slews)
+
+    # Before the parent's tree is built its clock nets are unbuffered, and a
+    # clock pin can see a ramp of several ns. Timed there on tables that end
+    # at the last characterised ramp, the arcs are extrapolated into values
+    # far from any real edge, so the tables hold their last values out to
+    # --clock-flat-to. The max_transition of the clock pins stays at the last
+    # characterised ramp.
+    if args.clock_flat_to is not None:
+        last = clock_slews[-1]
+        if args.clock_flat_to <= last:
+            sys.exit(f"ERROR: --clock-flat-to {args.clock_flat_to:g} ps is not past the last clock edge, {last:g} ps")
+        grid.append(grid[-1])
+        for data in data_slews:
+            measured[(args.clock_flat_to, data)] = measured[(last, data)]
+        if arrivals:
+            arrivals[args.clock_flat_to] = arrivals[last]
+        clock_slews.append(args.clock_flat_to)
 
     templates = {}
     counts = {"constraint": 0, "clock": 0, "data": 0, "tree": 0, "output": 0}
@@ -287,8 +307,8 @@ def main():
                 and group.attribute("related_pin") in args.clock_ports)
 
     def output_arcs(pin, copies):
-        """The model's table over load, shifted at each clock edge by the difference
-        from the latest or earliest arrival measured at one load."""
+        """The model's tables over load, shifted at each clock edge by the difference
+        from the latest or earliest arrival and edge measured at one load."""
         group = copies[0][0]
         related = group.attribute("related_pin")
         lines = []
@@ -305,20 +325,22 @@ def main():
             if loads is None:
                 sys.exit(f"ERROR: {kind} of {pin} has no load index")
             rows = [same([values for _, values in row], f"{kind} of {pin}", args.tolerance) for row in tables]
-            if kind in ("cell_rise", "cell_fall"):
-                key = (pin, related, side, kind.split("_")[1])
-                shifted = []
-                for clock, row in zip(clock_slews, rows):
-                    measured_row = arrivals[clock].get(key)
-                    if not measured_row or len(measured_row) != 1:
-                        sys.exit(f"ERROR: no single {side} {key[3]} arrival of {pin} at clock {clock:g} ps")
-                    (load, arrival), = measured_row.items()
-                    offset = arrival - resample(loads, row, [load])[0]
-                    shifted.append([value + offset for value in row])
-                    used_arrivals.add(key)
-                rows = shifted
-            elif kind not in ("rise_transition", "fall_transition"):
+            if kind not in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
                 sys.exit(f"ERROR: unexpected {kind} in the {pin} arc")
+            # Arrival and edge at the pin, each shifted to its measured value
+            delay = kind.startswith("cell")
+            key = (pin, related, side, kind.split("_")[1] if delay else kind.split("_")[0])
+            shifted = []
+            for clock, row in zip(clock_slews, rows):
+                measured_row = arrivals[clock].get(key)
+                if not measured_row or len(measured_row) != 1:
+                    sys.exit(f"ERROR: no single {side} {key[3]} arrival of {pin} at clock {clock:g} ps")
+                (load, (arrival, slew)), = measured_row.items()
+                target = arrival if delay else slew
+                offset = target - resample(loads, row, [load])[0]
+                shifted.append([value + offset if delay else max(value + offset, 1.0) for value in row])
+                used_arrivals.add(key)
+            rows = shifted
             indent = item.indent
             lines.append(f"{indent}{kind}({template_name('clock', loads)}) {{")
             lines.append(f"{indent}  index_1(\"{text(clock_slews)}\");")
@@ -363,7 +385,7 @@ def main():
                     indent = item[:len(item) - len(item.lstrip())]
                     lines.append(f"{indent}max_capacitance : {args.output_cap_limit:g};")
                 if direction == "input" and item.strip().startswith("direction"):
-                    limit = max(clock_slews) if pin in args.clock_ports else args.data_limit
+                    limit = max(characterised) if pin in args.clock_ports else args.data_limit
                     indent = item[:len(item) - len(item.lstrip())]
                     lines.append(f"{indent}max_transition : {limit:g};")
                 continue
@@ -438,9 +460,11 @@ def main():
             continue
         with open(path, "w") as stream:
             stream.write("/* Written by flow/common/merge_views.py from write_timing_model models at clock edges of "
-                         + ", ".join(f"{clock:g}" for clock in clock_slews) + " ps and data edges of "
+                         + ", ".join(f"{clock:g}" for clock in characterised) + " ps"
+                         + (f" (clock tables held flat to {args.clock_flat_to:g} ps)" if args.clock_flat_to else "")
+                         + " and data edges of "
                          + ", ".join(f"{data:g}" for data in data_slews) + " ps, with setup, hold and the "
-                         + f"{side} output arrivals measured by flow/common/views.tcl */\n")
+                         + f"{side} output arrivals and edges measured by flow/common/characterise.tcl */\n")
             stream.write("\n".join(view) + "\n")
     if unmeasured_late:
         print(f"views: {args.out}: arcs left out that the session finds no path for: {', '.join(unmeasured_late)}")
