@@ -10,6 +10,13 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+# The lanes' hand-off views carry the lane's own derates in their arcs. Flat
+# timing reads the lanes as netlists, where no lane cell is found.
+set lane_views [get_lib_cells -quiet */vce_lane]
+if {[llength $lane_views]} {
+    set_timing_derate -cell_delay -early 1.0 $lane_views
+    set_timing_derate -cell_delay -late 1.0 $lane_views
+}
 
 # TEST CONTROLS
 # Held low in this mode. The flow reads this file with flow_sdc set and leaves them free, so that

@@ -355,11 +355,13 @@ Clock tree
 
 All targets are late arrivals at SS, as the flat clock report counts them.
 The lanes' mean sink arrival is the mean of the lane pins' arrival plus the
-middle of the lane view's clock tree paths (174.0 and 228.9 ps in
-lane-final-7) plus ``LANE_RAMP_DELAY``. The view is timed from an ideal
-ramp at the lane's clock pin. In lane-final-7 the lane alone, driven by a
-BUFx4, clocked its sinks 223.2 to 267.3 ps after its pin, so
-``LANE_RAMP_DELAY`` is 40 ps with a larger driver beside the pin.
+middle of the lane's hand-off view's clock tree paths, read at the mean
+ramp on the lane pins (172.4 to 177.7 ps and 227.3 to 232.5 ps over 10 to
+40 ps in release 1.0's lane), plus ``LANE_TREE_OFFSET``. Those paths fall
+short of the lane's sinks as flat timing counts them: in lane-final-7 the
+lane alone, driven by a BUFx4, clocked its sinks 223.2 to 267.3 ps after its
+pin. ``LANE_TREE_OFFSET`` is 35 ps, which keeps the target that release 1.0
+was built to on its older views (552.6 ps), whose flat clock report passed.
 
 The earlier trees missed for reasons that these steps remove. The builder
 put the output stages' flags, 110 um below the rest, on branches that ran
@@ -376,11 +378,11 @@ because extracted timing came out 10 to 15 ps worse than the estimate. It
 also repairs every slew within 40% of its limit (``ROUTE_SLEW_MARGIN``).
 
 The ECO stage then repairs the extracted timing where setup at SS is below
-its floor (``SETUP_FLOOR``, 45 ps at the top) or hold at FF below 5 ps
-(``HOLD_FLOOR``). The top reads the paths out of a lane on the lane's view,
-whose clock-to-output starts at the lane's clock pin with an ideal ramp, and
-flat timing read one of them 35 ps worse (top-final-11 before its ECO:
-+21.6 ps in the top, -13.4 ps flat), so the top keeps that margin. Its detailed routing reroutes
+its floor (``SETUP_FLOOR``, 20 ps at the top) or hold at FF below 5 ps
+(``HOLD_FLOOR``). The floor was 45 ps while the top was built on lane views
+taken at an ideal ramp on the lane's clock pin, which read one path out of a
+lane 35 ps better than flat timing (top-final-11 before its ECO: +21.6 ps in
+the top, -13.4 ps flat). Its detailed routing reroutes
 the nets of new and moved cells, and also every kept net whose wire ends
 exactly on a gcell edge inside a pin shape. The router cuts wires at those
 edges, and such a pin is left in a routing window without its access point,

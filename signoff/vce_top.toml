@@ -36,13 +36,18 @@ model = ["sim/vce_bench_pkg.sv", "sim/fakeregfile_64x64.v"]
 name = "vce_lane"
 lef = "build/vce_lane/views/vce_lane.lef"
 gds = "build/vce_lane/final.gds"
-lib = { slow = "build/vce_lane/views/vce_lane_ss.lib", typical = "build/vce_lane/views/vce_lane_tt.lib", fast = "build/vce_lane/views/vce_lane_ff.lib" }
+# The hand-off views: the late view at the slow and typical corners, the early
+# view at the fast corner, where hold binds.
+lib = { slow = "build/vce_lane/views/handoff/vce_lane_ss.lib", typical = "build/vce_lane/views/handoff/vce_lane_tt.lib", fast = "build/vce_lane/views/handoff/vce_lane_ff_early.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[timing]
+depth_derates = "the lanes are timed by their hand-off views, whose arcs were measured in the lane's own session with its 5% derates, so the top's SDC derates the lane cells by 1.0 to count them once"
 
 # PORT BUDGETS
 # The shift mode keeps the functional budgets, and the scan ports get their own.

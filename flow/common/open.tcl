@@ -9,14 +9,26 @@ suppress_message STA 1111
 suppress_message STA 1212
 suppress_message STA 1140
 suppress_message ODB 394
-# The standard cells go first, so that the session works in ps and fF.
+# The standard cells go first, so that the session works in ps and fF. A
+# macro view with an early twin (NAME_early.lib in MACRO_LIBS_EARLY_*) gives
+# the late arrivals, and the twin the early ones.
 set corners $::env(CORNERS)
 define_corners {*}$corners
 foreach corner $corners {
   set key [string toupper $corner]
+  set early_libs [expr {[info exists ::env(MACRO_LIBS_EARLY_$key)] ? $::env(MACRO_LIBS_EARLY_$key) : {}}]
+  set paired 0
   foreach lib [concat $::env(LIB_$key) $::env(MACRO_LIBS_$key)] {
-    read_liberty -corner $corner $lib
+    set twin [lsearch -inline -exact $early_libs [file rootname $lib]_early.lib]
+    if {$twin eq ""} {
+      read_liberty -corner $corner $lib
+    } else {
+      read_liberty -corner $corner -max $lib
+      read_liberty -corner $corner -min $twin
+      incr paired
+    }
   }
+  if {$paired != [llength $early_libs]} { error "an early view in MACRO_LIBS_EARLY_$key has no late view" }
 }
 
 proc read_netlist {} {

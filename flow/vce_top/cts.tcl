@@ -485,28 +485,50 @@ detailed_placement
 # LATENCY TARGETS
 # Every sink of the top is brought to the lanes' mean sink arrival at SS,
 # late, as the flat clock report counts it. The lane's own insertion is the
-# middle of its SS view's clock tree paths plus LANE_RAMP_DELAY, which the
-# view leaves out: the view is timed from an ideal ramp at the lane's clock
-# pin, and in place the trunk's slower ramp makes every path longer.
-set lane_low ""
-set lane_high ""
-foreach lib $::env(MACRO_LIBS_SS) {
-  if {![string match *vce_lane* $lib]} continue
-  set fh [open $lib]
-  set text [read $fh]
-  close $fh
-  regexp {pin\("dsp_clk"\).*?min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> lane_low
-  regexp {pin\("dsp_clk"\).*?max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text -> lane_high
+# middle of its SS view's clock tree paths, read at the mean ramp on the
+# lane pins, plus LANE_TREE_OFFSET.
+proc tree_path_table {text side} {
+  set pattern [string map [list SIDE $side] \
+    {pin\("dsp_clk"\).*?SIDE_clock_tree_path;\s*cell_rise\(\w+\)\s*\{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)}]
+  if {![regexp $pattern $text -> index values]} {
+    error "no $side clock tree path table on dsp_clk in the lane's SS view"
+  }
+  list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,]
 }
-if {$lane_low eq "" || $lane_high eq ""} { error "no clock tree paths on dsp_clk in the lane's SS view" }
-set lane_insertion [expr {($lane_low + $lane_high) / 2 + $::env(LANE_RAMP_DELAY)}]
+proc interpolate {table x} {
+  lassign $table index values
+  set last [expr {[llength $index] - 1}]
+  for {set i 0} {$i < $last - 1 && $x > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  set x0 [lindex $index $i]
+  set x1 [lindex $index [expr {$i + 1}]]
+  set y0 [lindex $values $i]
+  set y1 [lindex $values [expr {$i + 1}]]
+  set x [expr {min(max($x, [lindex $index 0]), [lindex $index $last])}]
+  expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+set lane_view [lsearch -inline -glob $::env(MACRO_LIBS_SS) */vce_lane_ss.lib]
+if {$lane_view eq ""} { error "no lane SS view in MACRO_LIBS_SS" }
+set stream [open $lane_view]
+set text [read $stream]
+close $stream
+set lane_tree [list [tree_path_table $text min] [tree_path_table $text max]]
+
+proc pin_of {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+proc lane_insertion {} {
+  set ramp [mean [lmap iterm $::lane_pins { get_property [pin_of $iterm] slew_max_rise }]]
+  lassign $::lane_tree low high
+  set ::lane_ramp $ramp
+  expr {([interpolate $low $ramp] + [interpolate $high $ramp]) / 2 + $::env(LANE_TREE_OFFSET)}
+}
 
 proc late {iterm} {
-  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+  get_property [pin_of $iterm] arrival_max_rise
 }
 proc lane_target {} {
   estimate_parasitics -placement
-  expr {[mean [lmap iterm $::lane_pins { late $iterm }]] + $::lane_insertion}
+  expr {[mean [lmap iterm $::lane_pins { late $iterm }]] + [lane_insertion]}
 }
 
 # The tree below each root is walked from the port, and each tree cell gets
@@ -585,8 +607,8 @@ while {$latest < $target - 15.0} {
   set target [lane_target]
   lassign [walk_tree] earliest latest
 }
-puts [format "lane trunk %d and register tree %d delay buffers: target %.1f ps, sinks %.1f to %.1f ps" \
-  $count $root_count $target $earliest $latest]
+puts [format "lane trunk %d and register tree %d delay buffers: target %.1f ps (lane pins' ramp %.1f ps), sinks %.1f to %.1f ps" \
+  $count $root_count $target $lane_ramp $earliest $latest]
 
 # Early subtrees then get delay buffers in front of their root, one a round,
 # at the highest tree cell whose sinks all lie 35 ps or more before the

@@ -9,15 +9,21 @@ RTL_FILES = $(VCE_PKG) $(filter-out $(VCE_PKG),$(wildcard $(CURDIR)/rtl/common/*
 SYNTH_BLACKBOXES =
 
 # MACROS AND LANE VIEWS
+# The lane comes in by its hand-off views, the late view for late arrivals
+# and the early one for early arrivals.
 LANE_VIEWS = $(CURDIR)/build/vce_lane/views
+LANE_HANDOFF = $(LANE_VIEWS)/handoff
 MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(LANE_VIEWS)/vce_lane.lef
 # The kernel macro's view serves vce_kernel_ram, which the top reads but does not use.
-MACRO_LIBS_SS = $(LIB_DIR)/fakeram_256x128.lib $(LANE_VIEWS)/vce_lane_ss.lib $(LIB_DIR)/fakeregfile_64x64.lib
-MACRO_LIBS_FF = $(LIB_DIR)/fakeram_256x128.lib $(LANE_VIEWS)/vce_lane_ff.lib $(LIB_DIR)/fakeregfile_64x64.lib
-MACRO_LIBS_TT = $(LIB_DIR)/fakeram_256x128.lib $(LANE_VIEWS)/vce_lane_tt.lib $(LIB_DIR)/fakeregfile_64x64.lib
+MACRO_LIBS_SS = $(LIB_DIR)/fakeram_256x128.lib $(LANE_HANDOFF)/vce_lane_ss.lib $(LIB_DIR)/fakeregfile_64x64.lib
+MACRO_LIBS_FF = $(LIB_DIR)/fakeram_256x128.lib $(LANE_HANDOFF)/vce_lane_ff.lib $(LIB_DIR)/fakeregfile_64x64.lib
+MACRO_LIBS_TT = $(LIB_DIR)/fakeram_256x128.lib $(LANE_HANDOFF)/vce_lane_tt.lib $(LIB_DIR)/fakeregfile_64x64.lib
+MACRO_LIBS_EARLY_SS = $(LANE_HANDOFF)/vce_lane_ss_early.lib
+MACRO_LIBS_EARLY_FF = $(LANE_HANDOFF)/vce_lane_ff_early.lib
+MACRO_LIBS_EARLY_TT = $(LANE_HANDOFF)/vce_lane_tt_early.lib
 TYPICAL_ONLY = fakeram_256x128
-LEVEL_INPUTS = $(LANE_VIEWS)/vce_lane.lef $(LANE_VIEWS)/vce_lane_ss.lib $(LANE_VIEWS)/vce_lane_ff.lib \
-               $(LANE_VIEWS)/vce_lane_tt.lib $(CURDIR)/scripts/bump_sources.py
+LEVEL_INPUTS = $(LANE_VIEWS)/vce_lane.lef $(foreach corner,ss ff tt,$(LANE_HANDOFF)/vce_lane_$(corner).lib \
+               $(LANE_HANDOFF)/vce_lane_$(corner)_early.lib) $(CURDIR)/scripts/bump_sources.py
 
 # FLOORPLAN AND GRID
 MACRO_HALO = 2.16
@@ -49,18 +55,21 @@ ir-floorplan:
 # The lanes, the table macros and the output stages come off the tree
 # builder's net and get trunks and taps of their own. Every sink is then
 # brought to the lanes' mean sink arrival (targets in ps at SS, late).
-# LANE_RAMP_DELAY is what the lane's SS view leaves out of its clock tree
-# paths, because the view is timed from an ideal ramp at its clock pin. The
-# lane alone, driven by a BUFx4, clocks its sinks 223.2 to 267.3 ps after
-# its pin (lane-final-7), against 174.0 to 228.9 ps in the view. The top's
-# trunk drives each lane pin from a larger buffer beside it.
+# The lane's own insertion is read from its SS view's clock tree paths at
+# the ramp on the lane pins, plus LANE_TREE_OFFSET. Those paths come out
+# short of the lane's sinks as flat timing counts them: the lane alone,
+# driven by a BUFx4, clocks its sinks 223.2 to 267.3 ps after its pin
+# (lane-final-7), where the hand-off view gives 177.7 to 232.5 ps at a
+# 40 ps ramp. The offset holds the target of release 1.0, whose flat clock
+# report passed: the middle of the view at the pins' ramp (about 203 ps)
+# plus 35 ps is within 1 ps of the 237.5 ps that release 1.0 was built to.
 CTS_TCL = $(FLOW_DIR)/vce_top/cts.tcl
 CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 30
 MACRO_CLOCK_PINS = clk dsp_clk
 LANE_CLOCK_TARGET = 200
-LANE_RAMP_DELAY = 40
-export LANE_CLOCK_TARGET LANE_RAMP_DELAY
+LANE_TREE_OFFSET = 35
+export LANE_CLOCK_TARGET LANE_TREE_OFFSET
 
 # ROUTING
 # Clock nets route on M5 to M7, on which the tree is estimated. On M4 and
@@ -80,14 +89,14 @@ ROUTE_HOLD_MARGIN = 15
 ROUTE_SLEW_MARGIN = 40
 
 # ECO
-# Flat timing reads the paths from the lanes into the top up to 35 ps worse
-# than the top does on the lanes' views, whose clock-to-output leaves out the
-# ramp at the lane's clock pin (top-final-11 before its ECO: -13.4 ps flat on
-# a path the top read at +21.6 ps). The ECO stage therefore repairs setup
-# below 45 ps.
+# The top now times the lanes on their hand-off views, which the view check
+# holds to flat timing within 3 ps, so the setup floor covers only the
+# extracted timing's spread from the ECO's session (it was 45 ps while the
+# lanes' views were taken at an ideal edge and read paths out of the lanes
+# up to 35 ps early, top-final-11).
 # Hold at FF came out at +0.5 ps after routing (top-final-9), so the ECO
 # also repairs hold below 5 ps.
-SETUP_FLOOR = 45
+SETUP_FLOOR = 20
 HOLD_FLOOR = 5
 
 # VIEWS
@@ -95,7 +104,7 @@ HOLD_FLOOR = 5
 VIEW_CLOCK_PORTS = dsp_clk fab_clk
 VIEW_OUTPUT_LOAD = 4
 BLOCK_NAME = vce_lane
-BLOCK_HANDOFF_VIEWS = $(LANE_VIEWS)/handoff
+BLOCK_HANDOFF_VIEWS = $(LANE_HANDOFF)
 BLOCK_HANDOFF_FILES = $(foreach mode,_ _shift_,$(foreach corner,ss ff tt,$(foreach side,. _early.,\
   $(BLOCK_HANDOFF_VIEWS)/vce_lane$(mode)$(corner)$(side)lib)))
 export BLOCK_NAME BLOCK_HANDOFF_VIEWS
