@@ -174,6 +174,13 @@ VIEW_CHECK_CLOCK_PINS := dsp_clk
 VIEW_CHECK_SUPPLY_PINS := VDD VSS           # declared as signal inputs in the views
 # Ports against the clock of their interface, first match
 VIEW_CHECK_PORT_CLOCKS := fab_clk {ahb_* scan_in[19] scan_out[19] fab_rst_n} dsp_clk *
+# The resets are bounded by set_max_delay -ignore_clock_latency alone, in
+# shift also through the lanes' dsp_rst_n pins (test_mode passes the ports
+# to the registers). A Liberty arc counts from the clock at the pin, so no
+# arc can carry such a bound: these pins are held to their bound in the
+# flat session and not compared.
+VIEW_CHECK_BOUNDED_PORTS := dsp_rst_n fab_rst_n
+VIEW_CHECK_BOUNDED_LANE_PINS_SHIFT := u_lane*/dsp_rst_n
 
 # The shell's mode and corner pick the views and the ramp.
 view_check_names = \
@@ -181,7 +188,8 @@ view_check_names = \
     ss) libs="$(call own_libs,SS)"; spef="$(call flat_spef,SS)"; ramp=$(VIEW_CHECK_CLOCK_SLEW_SS);; \
     tt) libs="$(call own_libs,TT)"; spef="$(call flat_spef,TT)"; ramp=$(VIEW_CHECK_CLOCK_SLEW_TT);; \
     ff) libs="$(call own_libs,FF)"; spef="$(call flat_spef,FF)"; ramp=$(VIEW_CHECK_CLOCK_SLEW_FF);; esac; \
-  case $$mode in func) suffix=;; shift) suffix=_shift;; esac; \
+  case $$mode in func) suffix=; bounded_lane=;; \
+    shift) suffix=_shift; bounded_lane='$(VIEW_CHECK_BOUNDED_LANE_PINS_SHIFT)';; esac; \
   lane=$(OWN_BUILD)/vce_lane/views/handoff/vce_lane$${suffix}_$$corner.lib; \
   top=$(OWN_BUILD)/vce_top/views/handoff/vce_top$${suffix}_$$corner.lib; \
   $(if $(LANE_VIEW_OVERRIDE),lane=$(LANE_VIEW_OVERRIDE);) \
@@ -235,11 +243,11 @@ view-check:
 	  done; \
 	  python3 scripts/view_check.py --kind lane --label "$$mode $$corner lane views" --flat $$dir/$${name}_flat_pins.txt \
 	    --view $$dir/$${name}_lanes.txt --optimistic $(VIEW_CHECK_OPTIMISTIC) --pessimistic $(VIEW_CHECK_PESSIMISTIC) \
-	    --errors $$dir/$${name}_lane_errors.txt | tee -a $(VIEW_CHECK_DIR)/summary.txt || failed=1; \
+	    --bounded "$$bounded_lane" --errors $$dir/$${name}_lane_errors.txt | tee -a $(VIEW_CHECK_DIR)/summary.txt || failed=1; \
 	  python3 scripts/view_check.py --kind top --label "$$mode $$corner top view" --flat $$dir/$${name}_flat_derated.txt \
 	    --view $$dir/$${name}_view_underated.txt --other $$dir/$${name}_view_derated.txt \
 	    --optimistic $(VIEW_CHECK_OPTIMISTIC) --pessimistic $(VIEW_CHECK_PESSIMISTIC) \
-	    --errors $$dir/$${name}_top_errors.txt | tee -a $(VIEW_CHECK_DIR)/summary.txt || failed=1; \
+	    --bounded '$(VIEW_CHECK_BOUNDED_PORTS)' --errors $$dir/$${name}_top_errors.txt | tee -a $(VIEW_CHECK_DIR)/summary.txt || failed=1; \
 	  if ! cmp -s $$dir/$${name}_flat.sdc $$dir/$${name}_view.sdc; then \
 	    echo "ERROR: $$name the two port sessions read different constraints"; failed=1; fi; \
 	  if [ $$failed -eq 0 ]; then verdict=PASS; else verdict=FAIL; worst=1; fi; \
@@ -328,8 +336,9 @@ flat-timing-selftest:
 	$(MAKE) --no-print-directory view-check-selftest
 
 # The view check must refuse a lane view written at an ideal clock edge (as
-# release 1.0 wrote them, one table for late and early), a missing view and a
-# flat table that lacks a pin.
+# release 1.0 wrote them, one table for late and early), a missing view, a
+# flat table that lacks a pin, a bounded pin past its bound and a bounded pin
+# that names nothing.
 VIEW_SELFTEST_DIR = $(OWN_DIR)/selftest/view_check
 VIEW_SELFTEST_LIB = $(VIEW_SELFTEST_DIR)/ideal/vce_lane_ss.lib
 
@@ -353,4 +362,12 @@ view-check-selftest:
 	  --view $(VIEW_SELFTEST_DIR)/func_ss_lanes.txt --errors $(VIEW_SELFTEST_DIR)/pin_lost_errors.txt \
 	  > $(VIEW_SELFTEST_DIR)/pin_lost.log 2>&1; test $$? -ne 0
 	grep -q '^FAIL: pin lost: .* is in the view session only$$' $(VIEW_SELFTEST_DIR)/pin_lost.log
-	@echo "VIEW CHECK SELFTEST PASS: an ideal-edge lane view, a missing view and a lost pin failed"
+	awk '$$1 == "dsp_rst_n" { $$3 = -5.0 } { print }' $(VIEW_SELFTEST_DIR)/func_ss_flat_derated.txt \
+	  > $(VIEW_SELFTEST_DIR)/bound_missed.txt
+	python3 scripts/view_check.py --kind top --label "bound missed" --flat $(VIEW_SELFTEST_DIR)/bound_missed.txt \
+	  --view $(VIEW_SELFTEST_DIR)/func_ss_view_underated.txt --bounded '$(VIEW_CHECK_BOUNDED_PORTS) no_such_reset' \
+	  --errors $(VIEW_SELFTEST_DIR)/bound_missed_errors.txt > $(VIEW_SELFTEST_DIR)/bound_missed.log 2>&1; test $$? -ne 0
+	grep -q '^FAIL: bound missed: dsp_rst_n: bounded pin misses its bound by 5.0 ps in the flat session$$' \
+	  $(VIEW_SELFTEST_DIR)/bound_missed.log
+	grep -q '^FAIL: bound missed: bounded pin no_such_reset matches no pin$$' $(VIEW_SELFTEST_DIR)/bound_missed.log
+	@echo "VIEW CHECK SELFTEST PASS: an ideal-edge lane view, a missing view, a lost pin, a missed bound and an unmatched bounded pin failed"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
 import sys
 from pathlib import Path
 
@@ -38,11 +39,15 @@ def read_table(path, held_column):
     return rows
 
 
-def compare(kind, flat, view, optimistic, pessimistic):
-    """Errors (view slack minus flat slack) by check, and the problems found."""
+def compare(kind, flat, view, optimistic, pessimistic, bounded=()):
+    """Errors (view slack minus flat slack) by check, the bounded pins' flat
+    setup slack, the untimed checks and the problems found."""
     problems = []
     errors = {label: [] for _, label in CHECKS[kind]}
     untimed = []
+    limited = []
+    bound_problems = [f'bounded pin {pattern} matches no pin' for pattern in bounded
+                      if not any(pin == pattern or fnmatch.fnmatchcase(pin, pattern) for pin in flat)]
     for pin in sorted(set(flat) - set(view)):
         problems.append(f'{pin} is in the flat session only')
     for pin in sorted(set(view) - set(flat)):
@@ -51,6 +56,16 @@ def compare(kind, flat, view, optimistic, pessimistic):
         direction = flat[pin]['direction']
         if view[pin]['direction'] != direction:
             problems.append(f'{pin} is an {direction} in the flat session and an {view[pin]["direction"]} on the view')
+            continue
+        # A bound without clock latency has no Liberty arc to match.
+        if any(pin == pattern or fnmatch.fnmatchcase(pin, pattern) for pattern in bounded):
+            flat_slack = flat[pin]['setup']
+            if flat_slack is None:
+                bound_problems.append(f'{pin}: bounded pin without a path in the flat session')
+            elif flat_slack < 0:
+                bound_problems.append(f'{pin}: bounded pin misses its bound by {-flat_slack:.1f} ps in the flat session')
+            else:
+                limited.append((flat_slack, pin))
             continue
         for check, label in CHECKS[kind]:
             if kind == 'top' and not label.startswith(direction):
@@ -73,7 +88,7 @@ def compare(kind, flat, view, optimistic, pessimistic):
                 problems.append(f'{pin} {label}: view pessimistic by {-error:.1f} ps')
     if not any(errors.values()):
         problems.append('no pin with a path in both sessions')
-    return errors, untimed, problems
+    return errors, limited, untimed, bound_problems + problems
 
 
 def worst_line(errors):
@@ -98,17 +113,21 @@ def main():
     parser.add_argument('--optimistic', type=float, default=3.0)
     parser.add_argument('--pessimistic', type=float, default=15.0)
     parser.add_argument('--errors', type=Path, required=True)
+    parser.add_argument('--bounded', default='',
+                        help='pins, glob patterns allowed, that set_max_delay -ignore_clock_latency alone bounds')
     args = parser.parse_args()
+    bounded = args.bounded.split()
 
     try:
         held_column = args.kind == 'lane'
         flat = read_table(args.flat, False)
         view = read_table(args.view, held_column)
-        errors, untimed, problems = compare(args.kind, flat, view, args.optimistic, args.pessimistic)
+        errors, limited, untimed, problems = compare(args.kind, flat, view, args.optimistic, args.pessimistic,
+                                                     bounded)
         other = None
         if args.other:
-            other, _, _ = compare(args.kind, flat, read_table(args.other, held_column),
-                                  args.optimistic, args.pessimistic)
+            other, _, _, _ = compare(args.kind, flat, read_table(args.other, held_column),
+                                     args.optimistic, args.pessimistic, bounded)
     except Failure as failure:
         print(f'ERROR: {args.label}: {failure}')
         print(f'{args.label}  FAIL')
@@ -124,6 +143,10 @@ def main():
     if other is not None:
         for label, rows in other.items():
             print(f'{args.label}  {label:<12} {worst_line(rows)}  [other derate]')
+    if limited:
+        slack, pin = min(limited)
+        print(f'{args.label}  bounded without clock latency, not compared: {len(limited)} pins, '
+              f'least flat slack {slack:.1f} ps at {pin}')
     if untimed:
         print(f'{args.label}  untimed in both sessions: {len(untimed)}, first {", ".join(untimed[:4])}')
     for problem in problems[:10]:

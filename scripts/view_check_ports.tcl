@@ -143,7 +143,8 @@ foreach {clock patterns} $::env(PORT_CLOCKS) {
     set port_name [get_full_name $port]
     if {$port_name in $assigned || $port_name in $::env(SUPPLY_PINS)} continue
     foreach pattern $patterns {
-      if {![string match $pattern $port_name]} continue
+      # A bus bit such as scan_in[19] is named exactly, since string match reads [19] as a class.
+      if {$port_name ne $pattern && ![string match $pattern $port_name]} continue
       lappend [expr {[get_property $port direction] eq "input" ? "inputs" : "outputs"}] $port_name
       lappend assigned $port_name
       break
@@ -159,6 +160,17 @@ puts $stream [join $exceptions \n]
 close $stream
 if {[catch {read_sdc $characterisation} message]} { fail "reading $characterisation: $message" }
 set_propagated_clock [all_clocks]
+
+# The SDC's set_load is timed wrongly until the parasitics are read again.
+if {$side eq "flat"} {
+  foreach item $::env(SPEF) {
+    if {[regexp {^([^=]+)=(.+)$} $item -> instance file]} {
+      if {[catch {read_spef -path $instance $file} message]} { fail "reading $file again for $instance: $message" }
+    } elseif {[catch {read_spef $item} message]} {
+      fail "reading $item again: $message"
+    }
+  }
+}
 
 # The flat side holds scan_en at the scan flops' SE pins in the shift mode,
 # as the flat timing does. The port keeps no input delay, so it starts no
