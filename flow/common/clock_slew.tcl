@@ -46,9 +46,12 @@ proc repair_clock_slew {target} {
       # A trunk to hardened blocks is matched by its placement, and a delay
       # chain by its length, so both are only sized, as are clock gates. A
       # split on the tree builder's delay chain at the top put a clone 70 um
-      # off the chain.
+      # off the chain. A clock port's buffer is only sized too, and the top's
+      # clock wires then chain its far loads: a split of it put the clone
+      # 76 um from the port with the register tree's delay chain behind it,
+      # 130 ps late (top-views-4).
       set name [$inst getName]
-      if {$size < 0 || [llength $loads] < 2 || [string match clkbuf_lane* $name] ||
+      if {$size < 0 || [llength $loads] < 2 || [string match clkbuf_lane* $name] || [string match clkbuf_port_* $name] ||
           [string match ICG* [[$inst getMaster] getName]] ||
           [string match delaybuf_* $name] || [string match clkbuf_regs_delay_* $name]} {
         incr left

@@ -153,6 +153,34 @@ proc clock_output {inst} {
   if {[string match ICG* $name]} { return [$inst findITerm GCLK] }
   return ""
 }
+# TABLE MACRO COLUMNS
+set table_boxes {}
+set clear_y 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+  set box [$inst getBBox]
+  lappend table_boxes [list [expr {[$box xMin] - [dbu 2.0]}] [expr {[$box xMax] + [dbu 2.0]}]]
+  set clear_y [expr {max($clear_y, [$box yMin] + [dbu 30.0])}]
+}
+
+# A path crosses the columns where it runs more than 4 um under them. A
+# register at the edge of table macro 2's columns, 1.7 um inside, was chained
+# over the band and back to its leaf 60 um away, came 620.8 ps after the port
+# where every other register was at 579.4 ps or earlier, and the whole block
+# was delayed to meet it (top-views-4).
+proc chain_corners {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set crossing 0
+  foreach columns $::table_boxes {
+    lassign $columns left right
+    if {min(max($x0, $x1), $right) - max(min($x0, $x1), $left) > [dbu 4.0]} { set crossing 1 }
+  }
+  if {!$crossing || min($y0, $y1) >= $::clear_y} { return [list $from $to] }
+  set y [expr {max($y0, $y1, $::clear_y)}]
+  return [list $from [list $x0 $y] [list $x1 $y] $to]
+}
+
 # TREE CELLS OVER THE TABLE MACROS
 # The word slots of a table port lie on both sides of its macro, so the
 # middle of their box, where the placer put the slots' clock gate and the
@@ -160,10 +188,18 @@ proc clock_output {inst} {
 # took them up to 35 um away (138 ps of slew at TT on the far sinks,
 # top-final-1). Each buffer and clock gate of the tree goes to its loads'
 # centroid instead, leaves first, or to its nearest load where the centroid
-# lies on a macro.
+# lies on a macro. The builder's delay buffers stay where it put them,
+# except those below the lanes' upper edge: one left in the channel between
+# lanes 1 and 2, where the builder had put it while the strip's clock gates
+# were on the tree, held its branch down there and clocked table port 0's
+# word slots 25 ps after every other register (top-views-4).
+set lane_top [tcl::mathfunc::max {*}[lmap box $lane_boxes { $box yMax }]]
 proc tree_output {inst} {
   set name [[$inst getMaster] getName]
   if {[string match clkbuf_* [$inst getName]]} { return [$inst findITerm Y] }
+  if {[string match delaybuf_* [$inst getName]] && [lindex [$inst getLocation] 1] < $::lane_top} {
+    return [$inst findITerm Y]
+  }
   if {[string match ICG* $name]} { return [$inst findITerm GCLK] }
   return ""
 }
@@ -207,6 +243,18 @@ foreach entry [lsort -integer -index 0 $tree_cells] {
     set nearest [lindex [lsort -integer -index 0 [lmap load $loads {
       list [expr {abs([lindex $load 0] - $x) + abs([lindex $load 1] - $y)}] {*}$load }]] 0]
     lassign [lrange $nearest 1 2] x y
+  }
+  # A branch cell above the leaves, with loads across a table macro's
+  # columns, stands high enough for its wires to cross them. One 4 um above
+  # the macros' lower edge reached the cmd gate's branch 71 um west only
+  # through a chain up and back (top-views-4).
+  if {[lindex $entry 0] >= 2 && $y < $clear_y && ![on_macro $x $clear_y]} {
+    foreach load $loads {
+      if {[llength [chain_corners [list $x $y] $load]] > 2} {
+        set y $clear_y
+        break
+      }
+    }
   }
   set box [$inst getBBox]
   set old_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -397,28 +445,6 @@ repair_clock_slew $::env(CLOCK_SLEW_TARGET)
 # table macro there found no track and was routed 54 um up and back
 # (top-final-9). A chain that must cross a table macro's columns therefore
 # does so at least 30 um above the macros' lower edge.
-set table_boxes {}
-set clear_y 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-  set box [$inst getBBox]
-  lappend table_boxes [list [expr {[$box xMin] - [dbu 2.0]}] [expr {[$box xMax] + [dbu 2.0]}]]
-  set clear_y [expr {max($clear_y, [$box yMin] + [dbu 30.0])}]
-}
-
-proc chain_corners {from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set crossing 0
-  foreach columns $::table_boxes {
-    lassign $columns left right
-    if {min($x0, $x1) < $right && max($x0, $x1) > $left} { set crossing 1 }
-  }
-  if {!$crossing || min($y0, $y1) >= $::clear_y} { return [list $from $to] }
-  set y [expr {max($y0, $y1, $::clear_y)}]
-  return [list $from [list $x0 $y] [list $x1 $y] $to]
-}
-
 # Repeaters at most 40 um apart along the path through the corners, so that
 # a short leg gets no repeater of its own.
 proc chain_run {name net corners cell} {
