@@ -497,6 +497,14 @@ characterised (``flow/common/characterise.tcl``, merged by
   ``VIEW_DATA_SLEWS`` (5, 20, 40 and 60 ps), and the merge makes tables over
   both. In release 1.0 the top delivers 24.1 to 26.6 ps at the lane clock
   pins at SS.
+- **Clock tables past 40 ps.** Before the parent's tree is built, its
+  lane clock nets are unbuffered and the lane pins see a ramp of 2,991 ps at
+  SS (top-views-1). Tables that end at 40 ps were extended there by their
+  last segment into meaningless arcs (-322.9 ps), and placement then
+  followed false paths (setup -191.8 ps at SS, against -19.3 ps in
+  release 1.0). The merge therefore holds every clock table at its 40 ps
+  values out to 5,000 ps (``VIEW_CLOCK_FLAT_TO``), and the clock pins'
+  ``max_transition`` stays at 40 ps.
 - **Setup and hold.** The model takes the capture clock of a setup or hold
   constraint from the same side of the OCV derate as the data, so its hold
   constraints came out about 19 ps short of the session's own check
@@ -514,6 +522,18 @@ characterised (``flow/common/characterise.tcl``, merged by
   over load shifted by the measured latest or earliest arrival at the SDC's
   5 fF. A parent reads the late view with ``-max`` and the early one with
   ``-min``.
+- **Edges at the outputs.** The model's transition tables leave out the
+  lane's own wire behind an output pin. ``upd_error[3]`` is driven by an
+  INVx1 through 6 fF of wire and reaches the pin with a 179.6 ps edge at
+  SS and 5 fF, where the model gives 76.5 ps. The edge at each output is
+  measured with the arrival, and the transition tables are shifted alike.
+- **First timing update.** The session is timed once at the SDC's load
+  before the first model is written. Without that, the arrivals and edges
+  measured afterwards at the outputs came out early and fast
+  (``kld_ready`` at SS: 373.4 ps with a 53.8 ps edge, where
+  ``report_checks`` gives 390.4 ps and 92.7 ps at 5 fF), and the models'
+  clock-to-output tables 16 ps low. The views of commit 44cc920 carry
+  those arrivals.
 - **Output load.** The tables hold for a load close to the pin. With a long
   wire behind it, the lane's output buffer and its own wire to the pin form
   one RC net that no table models: ``u_lane0/upd_valid``, with 29 fF on it

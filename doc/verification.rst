@@ -329,7 +329,20 @@ check (``scripts/view_check.py``). A pin with a path in one session only, a
 session that stops, a missing file or table and an unparsed line all fail
 the check. Pins with no path in either session pass only where the mode
 holds them (``scan_en``, ``test_mode``). The supply pins are left out,
-because the views declare ``VDD`` and ``VSS`` as signal inputs.
+because the views declare ``VDD`` and ``VSS`` as signal inputs. Both
+sessions read the parasitics again after the SDC, whose ``set_load`` is
+timed wrongly until then.
+
+The resets are not compared. The SDC bounds ``dsp_rst_n`` and
+``fab_rst_n`` by ``set_max_delay -ignore_clock_latency`` alone, and in mode
+``shift`` also every lane's ``dsp_rst_n`` pin, through which ``test_mode``
+passes the port to the registers. A Liberty arc counts from the clock at the
+pin, so no arc can carry a bound without clock latency, and the top's views
+have none for the resets. These pins (``VIEW_CHECK_BOUNDED_PORTS`` and
+``VIEW_CHECK_BOUNDED_LANE_PINS_SHIFT`` in ``flow/checks.mk``) must instead
+meet their bound in the flat session, and the check prints the least
+slack among them. A bounded pin without a flat path, or a name that matches
+no pin, fails.
 
 .. list-table::
    :header-rows: 1
@@ -354,8 +367,9 @@ because the views declare ``VDD`` and ``VSS`` as signal inputs.
 ``make own-checks-selftest`` writes a lane view as release 1.0 wrote them,
 at an ideal edge and with one table for late and early
 (``tests/cases/own_checks/ideal_view.tcl``), and expects the check to fail
-on the lane pins. It also expects a missing view and a flat table without
-one pin to fail.
+on the lane pins. It also expects a missing view, a flat table without one
+pin, a bounded reset 5 ps past its bound and a bounded name that matches no
+pin to fail.
 
 Results on release 1.0's databases (runs/views-1.rst), worst optimistic
 and worst pessimistic error in ps, view slack less flat slack:
