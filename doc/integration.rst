@@ -488,7 +488,7 @@ Hand-off views
 
 ``make LEVEL=vce_lane handoff`` and then ``make LEVEL=vce_top handoff`` write
 the views of each level into ``build/<level>/handoff``. The top is built on the
-lane's final views and its GDS. Each file is a copy of a stage output or is
+lane's hand-off views and its GDS. Each file is a copy of a stage output or is
 written from the final database ``8_final.odb``.
 
 .. list-table::
@@ -511,7 +511,8 @@ written from the final database ``8_final.odb``.
      - late timing views of mode ``func``
      - stage ``views``, one OpenROAD session a corner and mode, from
        ``8_final.odb`` and its SPEF, with the SDC read without its driving
-       cells (``flow/common/views.tcl``, ``flow/common/merge_views.py``)
+       cells (``flow/common/characterise.tcl``,
+       ``flow/common/merge_views.py``)
    * - ``vce_top_ss_early.lib`` and the same for TT and FF
      - early timing views of mode ``func``
      - as above
@@ -547,13 +548,21 @@ the chip must not derate the block's arcs again.
 
 Every arc is a table over the clock ramp at ``dsp_clk`` or ``fab_clk``
 (10, 25 and 40 ps), setup and hold also over the data edge at the input
-(5, 20, 40 and 60 ps), and clock-to-output over the output load. The chip's
-clock tree must deliver ``dsp_clk`` and ``fab_clk`` with a ramp of at most
-40 ps (10 to 90%) at every corner, and every data input with an edge of at
-most 60 ps, which the views state as each pin's ``max_transition``. Below
-10 ps of ramp or 5 ps of edge the tables are extended by their first
-segment. The views leave out any driving cell, so the ramp at the pin is all
-that they assume of the chip's driver.
+(5, 20, 40 and 60 ps), and clock-to-output and the output edge over the
+output load. The chip's clock tree must deliver ``dsp_clk`` and ``fab_clk``
+with a ramp of at most 40 ps (10 to 90%) at every corner, and every data
+input with an edge of at most 60 ps, which the views state as each pin's
+``max_transition``. Below 10 ps of ramp or 5 ps of edge the tables are
+extended by their first segment. Above 40 ps the clock tables hold their
+40 ps values up to 5,000 ps, so that a chip-level session before its own
+clock tree is built reads sensible arcs. The views leave out any driving
+cell, so the ramp at the pin is all that they assume of the chip's driver.
+
+The resets ``dsp_rst_n`` and ``fab_rst_n`` have no arc. The block's SDC
+bounds each from its port to 1,000 ps without clock latency, which a
+Liberty arc cannot express, so the chip must take the bound from the
+hand-off SDC and leave the block its own share of it (see Open items for
+the share measured so far).
 
 How the arcs are made and how closely they match the layout is described in
 :doc:`physical`, Views, and :doc:`verification`, Liberty views against the
@@ -570,10 +579,13 @@ From ``signoff/pending`` and the README's Status:
 - Power and drop rest on the fake macros' Liberty power with the specified
   power added, and timing on typical-only macro views, so they are estimates.
 - The top's logic is larger than planned (see :doc:`specification`, Size).
-- The top's hand-off views miss the view check at the resets, which carry
-  no arc although the block adds up to 99.8 ps (SS) to the path that the
-  one-period bound covers, and at the scan ports of the ``fab_clk`` chain
-  and of the lane chains (up to 156.2 ps). Until they are mended, the chip
-  must leave 100 ps of the resets' bound to the block, and its timing of
-  the scan ports on the views may be off by up to 160 ps
+- Release 1.0's hand-off views miss the view check at the resets and at
+  the scan ports of the ``fab_clk`` chain and of the lane chains (up to
+  156.2 ps). The ``fab_clk`` chain's misses were a fault of the check
+  (runs/views-2.rst). The top's views built since then (top-views-5, not
+  released) pass the check at TT and FF and miss it at SS by 0.2 ps
+  (``scan_out[8]``, early). The resets have no arc by design: the block
+  uses about 100 ps of their 1,000 ps bound in mode ``func`` and up to
+  895.2 ps in mode ``shift`` at SS (through ``test_mode``'s bypass to the
+  lanes' registers), and the chip must leave it that share
   (:doc:`verification`, Liberty views against the layout).

@@ -548,10 +548,13 @@ characterised (``flow/common/characterise.tcl``, merged by
   the flat timing holds it, so that OpenSTA clocks the flops behind the
   clock gates.
 
-The top is not yet built on the hand-off views. A trial that did so
-(top-views-1) buffered the lane outputs for the 5 fF limit, but its clock
-tree came out 68 ps later than release 1.0's, over the insertion limit
-(runs/views-1.rst).
+The top is built on the hand-off views (read late with ``-max`` and early
+with ``-min``) since commit 55cd50a (top-views-5, runs/views-2.rst). The
+views' output tables over load are still the model's, shifted to the
+arrival and edge measured at 5 fF. Their slope is the bare driver's, which
+leaves some lane outputs up to 16.5 ps off at the top's smaller loads
+(``upd_saturated``: 14.8 ps per fF on the model, 7.3 ps per fF in the
+lane). Tables measured at several loads are the next step.
 
 Not yet done
 ------------

@@ -434,8 +434,12 @@ place, as one netlist, in sta, in one session for each mode and corner. It
 reads the corner's Liberty, the top's netlist and the lane's, links
 ``vce_top``, reads the top's SPEF and the lane's SPEF under each of
 ``u_lane0`` to ``u_lane3`` (``read_spef -path``), and then the mode's SDC
-with the tree taken as built. The files are those that ``signoff`` exported
-and timed for each level:
+with the tree taken as built. Every SPEF is read with
+``-keep_capacitive_coupling``. Without it, a lane's coupling caps on its port
+nodes, which ``-path`` puts on the top's nets, were dropped (2.44 fF on
+``u_lane0/kxp_slice[2]``, 10.3 ps of its setup at SS, runs/views-2.rst), so
+flat timing before commit 4b25583 was optimistic on paths out of the lanes.
+The files are those that ``signoff`` exported and timed for each level:
 
 .. list-table::
    :header-rows: 1
@@ -480,9 +484,11 @@ byte-identical to those of make-signoff-5, and the top's to top-final-11's
   tree builder's delay chain and our balancing bring every sink to the
   latest branch, so a longer chain raises the whole block (by 33 ps in
   top-final-11).
-- The top reads paths out of the lanes up to 35 ps early on the lanes'
-  views (top-final-11), and the ECO's setup floor of 45 ps covers it. The
-  lane's hand-off views are characterised at the ramp and edges the top
-  delivers and checked against flat timing (:doc:`physical`, Views), but
-  the top is not yet built on them: a trial that was (top-views-1) raised
-  the clock tree's target from 552.6 to 620.3 ps at SS (runs/views-1.rst).
+- Release 1.0 reads paths out of the lanes up to 35 ps early on the
+  lanes' views (top-final-11), and its ECO's setup floor of 45 ps covers
+  it. Since then the top is built on the lane's hand-off views, with the
+  floor at 20 ps (top-views-5, commit 55cd50a, not released). Its clock
+  tree needed three fixes to hold the target (runs/views-2.rst), and its
+  sinks came out at 509.9 to 565.2 ps at SS on the placement estimate.
+  The lane views still miss the view check at some outputs by up to
+  15.1 ps (:doc:`verification`, Liberty views against the layout).

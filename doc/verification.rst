@@ -329,9 +329,7 @@ check (``scripts/view_check.py``). A pin with a path in one session only, a
 session that stops, a missing file or table and an unparsed line all fail
 the check. Pins with no path in either session pass only where the mode
 holds them (``scan_en``, ``test_mode``). The supply pins are left out,
-because the views declare ``VDD`` and ``VSS`` as signal inputs. Both
-sessions read the parasitics again after the SDC, whose ``set_load`` is
-timed wrongly until then.
+because the views declare ``VDD`` and ``VSS`` as signal inputs.
 
 The resets are not compared. The SDC bounds ``dsp_rst_n`` and
 ``fab_rst_n`` by ``set_max_delay -ignore_clock_latency`` alone, and in mode
@@ -371,57 +369,51 @@ on the lane pins. It also expects a missing view, a flat table without one
 pin, a bounded reset 5 ps past its bound and a bounded name that matches no
 pin to fail.
 
-Results on release 1.0's databases (runs/views-1.rst), worst optimistic
-and worst pessimistic error in ps, view slack less flat slack:
+Results on top-views-5's databases (commit 55cd50a, runs/views-2.rst),
+with the flow's netlists and SPEFs, worst optimistic and worst pessimistic
+error in ps, view slack less flat slack, and the checks outside the bounds:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode and corner
      - Lane inputs, setup and hold
-     - Lane outputs
+     - Lane outputs, setup and hold
      - Top inputs, setup and hold
-     - Top outputs
+     - Top outputs, late and early
    * - func SS
-     - +2.5 / -4.0, +3.1 / -1.5
-     - +83.4 / -57.2
-     - +140.7 / -0.5, +1.4 / -1.0
-     - +32.0 / -156.2
+     - +2.5 / -4.2, +4.4 / -1.1 (2 of 1,112)
+     - +8.5 / -8.8, +8.4 / -14.7 (71 of 688)
+     - +2.4 / -0.6, +1.5 / -1.1
+     - -3.3, +3.2 (3 of 636)
    * - func TT
-     - +1.6 / -2.5, +3.0 / -0.9
-     - +51.6 / -45.4
-     - +107.1 / -1.7, +2.6 / -0.3
-     - +22.2 / -117.5
+     - +1.5 / -3.8, +4.5 / -0.7 (3)
+     - +6.8 / -8.2, +8.6 / -9.4 (40)
+     - +1.3 / -1.8, +2.5 / -0.5
+     - +0.2 / -2.1, +2.1 / -0.2
    * - func FF
-     - +1.0 / -1.9, +2.4 / -0.5
-     - +46.7 / -42.8
-     - +87.8 / -1.9, +2.5 / -0.1
-     - +19.8 / -95.1
+     - +1.0 / -2.9, +3.1 / -0.3 (1)
+     - +4.4 / -7.8, +8.8 / -5.8 (25)
+     - +0.8 / -1.9, +2.4 / -0.1
+     - +0.2 / -1.9, +1.6 / -0.2
 
-Mode ``shift`` gives the same figures, except at the resets. The check
-fails at every mode and corner, on these pins:
+Mode ``shift`` gives the same figures, and the resets meet their bound in
+the flat session with 104.8 ps to spare at SS. The check fails on these
+pins:
 
-- The lane outputs, on which release 1.0's top hangs wires of up to 29 fF.
-  The hand-off views hold a parent to 5 fF (``max_capacitance``), but the
-  top is built on the earlier views, which set no limit, so the view reads
-  the arrival at the far end up to 83.4 ps early. 63 of the 344 lane
-  outputs are within the bounds in setup at func SS.
-- The top's resets, ``dsp_rst_n`` and ``fab_rst_n``. Only ``set_max_delay``
-  bounds them, so their views carry no arc, while the flat session times
-  the 58.6 to 99.8 ps inside the block against the bound. In mode
-  ``shift`` the lane's ``dsp_rst_n`` (up to 198.3 ps) misses the same way.
-- The scan ports of the ``fab_clk`` chain, ``scan_in[19]`` (up to
-  140.7 ps optimistic) and ``scan_out[19]`` (up to 156.2 ps pessimistic),
-  whose cause was not found, and the lane chains' ``scan_out`` ports of
-  the top, which the lanes drive over long wires as above.
+- The lane outputs. The views' tables over load are the model's, whose
+  slope is the bare driver's, shifted to the arrival and edge measured at
+  5 fF, so they are off at the top's smaller loads (``upd_saturated``:
+  14.8 ps per fF on the model, 7.3 ps per fF in the lane).
+- ``kxp_phase[3]`` and ``kxp_phase[5]`` of some lanes, up to 4.5 ps
+  optimistic in hold.
+- The top's ``scan_out[0]``, ``[8]`` and ``[12]`` at SS, early, up to
+  3.2 ps optimistic, which the lanes' chains drive.
 
-Every other pin is within the bounds but one: ``u_lane2/kxp_phase[3]`` is
-3.1 ps optimistic in hold at SS (3.0 ps at TT). At the top's sample, table
-and AHB ports the worst is +2.6 ps of hold.
-
-The ideal-edge lane view of the self test fails at func SS on every lane
-pin: the inputs are 17.4 to 30.9 ps optimistic in setup and 11.9 to 28.5 ps
-in hold, the outputs up to 52.6 ps in setup and 38.8 ps in hold.
+The ideal-edge lane view of the self test failed at func SS on every lane
+pin of release 1.0: the inputs were 17.4 to 30.9 ps optimistic in setup and
+11.9 to 28.5 ps in hold, the outputs up to 52.6 ps in setup and 38.8 ps in
+hold (runs/views-1.rst).
 
 Known misses
 ------------

@@ -49,3 +49,6 @@ release-1.0-lane,vce_lane,24,final,14.6,0.0,11.2,0.0,0,0,28696,3868.1,55.3,11.7,
 release-1.0-top,vce_top,24,final,48.8,0.0,6.3,0.0,0,0,28935,4095.1,56.8,9.1,141adc1f26616d24,"signoff --release on make-signoff-6's database (1c39017): SIGNOFF PASS after a repeat, the first run read SDC files edited during it (runs/release-1.0.rst)"
 top-views-1,vce_top,24,cts,11.2,0.0,5.9,0.0,not routed,not routed,25896,3662.7,56.3,10.6,9597ad165cea6fe6,"trial: top on the lane's hand-off views (late and early), 5 fF limit at the lane outputs, SETUP_FLOOR 20, LANE_SINK_OFFSET 35; clock tree target 620.3 ps at SS against 552.6 in release 1.0, stopped at routing (runs/views-1.rst)"
 top-views-2,vce_top,24,place,-20.1,-234.2,-13.9,-482.6,not routed,not routed,23173,3254.5,55.9,11.6,3ab1068decbb530e,"trial: top placed on the lane's late hand-off views with the clock tables ended flat at 5,000 ps (merged by hand); placement times as release 1.0 (runs/views-1.rst)"
+top-views-3,vce_top,24,eco,22.3,0.0,6.1,0.0,0,0,29218,4118.2,56.9,9.6,8677fceafafd883a,"trial: top on the lane's hand-off views with flat-ended clock tables, SETUP_FLOOR 20; clock tree target 553.2 ps; stopped before GDS, the views' output arcs were then found wrong (runs/views-2.rst)"
+top-views-4,vce_top,24,cts,11.8,0.0,5.0,0.0,not routed,not routed,25933,3657.7,56.3,10.5,16c25c285e11d4c8,"top on the corrected lane views (output edges, first timing update); clock tree target 628.1 ps, sinks 487.0 to 642.8 ps; stopped after global routing (runs/views-2.rst)"
+top-views-5,vce_top,24,final,30.2,0.0,10.4,0.0,0,0,29004,4103.7,56.8,9.6,16c25c285e11d4c8,"commit 55cd50a: clock tree fixes for top-views-4, target 547.5 ps; ECO floor 20 ps (runs/views-2.rst)"

@@ -48,10 +48,13 @@ if {[info exists ::env(SPEF)] && [llength $::env(SPEF)]} {
       set path ""
     }
     need_file $file
+    # Coupling capacitance is kept. Otherwise a block's coupling caps on its port
+    # node, which read_spef -path puts on the top's net, are dropped (2.44 fF on
+    # u_lane0/kxp_slice[2], 10.3 ps of its setup at SS).
     if {$path eq ""} {
-      set failed [catch {read_spef $file} message]
+      set failed [catch {read_spef -keep_capacitive_coupling $file} message]
     } else {
-      set failed [catch {read_spef -path $path $file} message]
+      set failed [catch {read_spef -keep_capacitive_coupling -path $path $file} message]
     }
     if {$failed} { fail "reading $file: $message" }
   }

@@ -78,11 +78,14 @@ foreach cell [get_cells -hierarchical *] {
 if {[llength $unbound]} { fail "[llength $unbound] cells without a Liberty view, first [lrange $unbound 0 2]" }
 
 # PARASITICS
-if {[catch {read_spef $top_spef} message]} { fail "reading $top_spef: $message" }
+# Coupling capacitance is kept. Otherwise a block's coupling caps on its port
+# node, which read_spef -path puts on the top's net, are dropped (2.44 fF on
+# u_lane0/kxp_slice[2], 10.3 ps of its setup at SS).
+if {[catch {read_spef -keep_capacitive_coupling $top_spef} message]} { fail "reading $top_spef: $message" }
 puts "$name spef: top $top_spef"
 foreach instance $blocks {
   set file [dict get $block_spef $instance]
-  if {[catch {read_spef -path $instance $file} message]} { fail "reading $file for $instance: $message" }
+  if {[catch {read_spef -keep_capacitive_coupling -path $instance $file} message]} { fail "reading $file for $instance: $message" }
   puts "$name spef: $instance $file"
 }
 

@@ -68,7 +68,7 @@ foreach cell [get_cells -hierarchical *] {
 if {[llength $unbound]} { fail "[llength $unbound] cells without a Liberty view, first [lrange $unbound 0 2]" }
 
 # PARASITICS
-if {[catch {read_spef $spef} message]} { fail "reading $spef: $message" }
+if {[catch {read_spef -keep_capacitive_coupling $spef} message]} { fail "reading $spef: $message" }
 set listing $out/${name}_unannotated.txt
 report_parasitic_annotation -report_unannotated > $listing
 set stream [open $listing]
@@ -98,8 +98,6 @@ puts "$name spef: $spef, $unannotated drivers with no load unannotated"
 set ::clock_tree_built 1
 if {[catch {read_sdc [need_file $::env(CHARACTERISATION_SDC)]} message]} { fail "reading $::env(CHARACTERISATION_SDC): $message" }
 set_propagated_clock [all_clocks]
-# The SDC's set_load is timed wrongly until the parasitics are read again.
-if {[catch {read_spef $spef} message]} { fail "reading $spef again: $message" }
 set stream [open $sdc]
 set derates [lsearch -all -inline -regexp [split [read $stream] \n] {^set_timing_derate }]
 close $stream

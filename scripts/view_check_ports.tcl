@@ -38,11 +38,14 @@ if {$side eq "flat"} {
     if {$cell eq "" || ![get_property $cell is_hierarchical]} { fail "$instance is not a linked block" }
   }
   set top_spef ""
+  # Coupling capacitance is kept. Otherwise a block's coupling caps on its port
+  # node, which read_spef -path puts on the top's net, are dropped (2.44 fF on
+  # u_lane0/kxp_slice[2], 10.3 ps of its setup at SS).
   foreach item $::env(SPEF) {
     if {[regexp {^([^=]+)=(.+)$} $item -> instance file]} {
-      if {[catch {read_spef -path $instance [need_file $file]} message]} { fail "reading $file for $instance: $message" }
+      if {[catch {read_spef -keep_capacitive_coupling -path $instance [need_file $file]} message]} { fail "reading $file for $instance: $message" }
     } else {
-      if {[catch {read_spef [need_file $item]} message]} { fail "reading $item: $message" }
+      if {[catch {read_spef -keep_capacitive_coupling [need_file $item]} message]} { fail "reading $item: $message" }
       set top_spef $item
     }
   }
@@ -160,17 +163,6 @@ puts $stream [join $exceptions \n]
 close $stream
 if {[catch {read_sdc $characterisation} message]} { fail "reading $characterisation: $message" }
 set_propagated_clock [all_clocks]
-
-# The SDC's set_load is timed wrongly until the parasitics are read again.
-if {$side eq "flat"} {
-  foreach item $::env(SPEF) {
-    if {[regexp {^([^=]+)=(.+)$} $item -> instance file]} {
-      if {[catch {read_spef -path $instance $file} message]} { fail "reading $file again for $instance: $message" }
-    } elseif {[catch {read_spef $item} message]} {
-      fail "reading $item again: $message"
-    }
-  }
-}
 
 # The flat side holds scan_en at the scan flops' SE pins in the shift mode,
 # as the flat timing does. The port keeps no input delay, so it starts no

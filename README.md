@@ -62,9 +62,13 @@ the views that the record lists with their checksums. The commits after
 
 Since release 1.0, the `views` stage also writes characterised hand-off
 views of both levels, late and early, for modes `func` and `shift`, and
-`make view-check` compares them with flat timing (runs/views-1.rst). The
-top is still built on the views it was built on in release 1.0, so the
-release databases stand. These changes are not released.
+`make view-check` compares them with flat timing. The top is now built and
+timed on the lanes' hand-off views, and its ECO repairs setup to 20 ps
+again (top-views-5, commit 55cd50a: +30.2 ps of setup at SS and +10.4 ps of
+hold at FF in the flow, 29,004 cells; runs/views-2.rst). The lane's final
+database is byte-identical to release 1.0's. These changes are not
+released: no `make signoff` of them has passed, and release 1.1 is not
+made.
 
 Closed at release 1.0:
 
@@ -119,25 +123,26 @@ Open at release 1.0:
   project's own folder (N/A in make-signoff-6); `signoff lock` and the
   release runs pass it in the project's checkout.
 
-Open after release 1.0 (views-1, on release 1.0's databases):
+Open after release 1.0 (runs/views-1.rst, runs/views-2.rst):
 
-- The characterised views meet the view check (3 ps optimistic, 15 ps
-  pessimistic) at the lane inputs but one (3.1 ps) and at the top's sample,
-  table and AHB ports, but not yet everywhere. The lane outputs read up to
-  83.4 ps early, because release 1.0's top loads them with long wires that
-  the lane's hand-off views forbid (5 fF). The resets carry no arc for
-  their path inside the block (up to 99.8 ps at SS). The scan ports of the
-  `fab_clk` chain and the lanes' chain outputs miss by up to 156.2 ps.
-- The top is not yet built on the lanes' hand-off views: a trial that was
-  (top-views-1) raised the clock tree's target from 552.6 to 620.3 ps at
-  SS, over the insertion limit. Before the tree the lane clock pins see a
-  2,991 ps ramp, far past the views' 40 ps tables, so placement was driven
-  by false timing. With the tables ended flat, a second trial placed the
-  top as release 1.0 did (setup -20.1 ps at SS against -19.3 ps), but no
-  tree was built on it (runs/views-1.rst). The ECO's setup floor therefore
-  stays at 45 ps, and release 1.1 is not made.
-- `make signoff` now runs the view check as a step, which fails on the
-  items above; `signoff/pending` lists them as `vce_top_view_check`.
+- The view check on top-views-5 passes the top's own views at TT and FF,
+  and at SS misses by up to 0.2 ps (`scan_out[8]`, early). The lane views
+  agree at the inputs (+2.5 / -4.2 ps in setup at func SS) but for two
+  hold pins (`kxp_phase`, up to +4.5 ps), and miss on 71 of 688 output
+  checks at func SS, from -14.7 to +8.5 ps. The flat sessions had dropped
+  the coupling capacitance on the lanes' port nodes, and now read every
+  SPEF with `-keep_capacitive_coupling`, also in flat timing and the flat
+  clock report. The rest is the views' tables over load, which are the
+  model's shifted to the arrival measured at 5 fF, with the bare driver's
+  slope. Tables measured at several loads are the next step: emulated on
+  func SS, they leave only the two `kxp_phase` pins. The resets are held
+  to their bound in the flat session, since no Liberty arc can carry a
+  bound without clock latency.
+- The top's clock tree on the new views balanced its sinks to 509.9 to
+  565.2 ps at SS on the placement estimate (release 1.0: 539.5 to
+  573.4 ps); the flat clock report of this build has not been run.
+- `make signoff` runs the view check as a step, which fails on the items
+  above; `signoff/pending` lists them as `vce_top_view_check`.
 
 ## Use
 
