@@ -438,7 +438,7 @@ with the tree taken as built. Every SPEF is read with
 ``-keep_capacitive_coupling``. Without it, a lane's coupling caps on its port
 nodes, which ``-path`` puts on the top's nets, were dropped (2.44 fF on
 ``u_lane0/kxp_slice[2]``, 10.3 ps of its setup at SS, runs/views-2.rst), so
-flat timing before commit 4b25583 was optimistic on paths out of the lanes.
+flat timing before commit 490ab6b was optimistic on paths out of the lanes.
 The files are those that ``signoff`` exported and timed for each level:
 
 .. list-table::
