@@ -234,3 +234,50 @@ both sessions (``u_lane0/kxp_slice[2]``, ``upd_saturated``,
   left 2 misses, the two ``kxp_phase`` hold pins, and every pin within
   -4.2 / +4.4 ps (scratch runs, not the flow). A uniform 2.5 ps of hold
   offset at the outputs remains, from the lane's clock latency at its pin.
+
+Before and after
+----------------
+
+The flow's own figures of the top, on the SPEF of its final stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, flow report
+     - release 1.0 (floor 45 ps)
+     - top-views-5 (floor 20 ps)
+   * - Setup WNS at SS
+     - +48.8 ps
+     - +30.2 ps
+   * - Hold WNS at SS, FF
+     - +8.3 ps, +6.3 ps
+     - +28.0 ps, +10.4 ps
+   * - Cells, cell area
+     - 28,935, 4,095.1 um2
+     - 29,004, 4,103.7 um2
+   * - SLVT share
+     - 9.1%
+     - 9.6%
+
+``signoff``, flat timing, the flat clock report and power were not run on
+top-views-5, so the table that the ECO floor's change needs is not
+complete.
+
+Not run
+-------
+
+- A ``make signoff`` of commit 4b25583 from an empty ``build/`` passed
+  every step of the lane (``SIGNOFF PASS vce_lane: 27 passed``, floorplan,
+  scan shift, SLVT share and clock report) and built the top through its
+  views, with final databases byte-identical to top-views-5's. It was
+  stopped during the top's ``signoff`` run, because its check scripts
+  still read the SPEFs without coupling capacitance, and not repeated.
+- ``make view-check-selftest`` (``FLAT_FROM=flow``) passed on top-views-5:
+  the ideal-edge lane view, a missing view, a lost pin, a reset 5 ps past
+  its bound and an unmatched bounded name all failed. The flat timing and
+  flat clock report scripts, which now also keep coupling capacitance,
+  were not run after that change.
+- No ``signoff`` run, flat timing or flat clock report of top-views-5, so
+  its insertion delay and skew at SS are known only from the placement
+  estimate (sinks at 509.9 to 565.2 ps after balancing).
+- No release 1.1.

@@ -141,6 +141,12 @@ Open after release 1.0 (runs/views-1.rst, runs/views-2.rst):
 - The top's clock tree on the new views balanced its sinks to 509.9 to
   565.2 ps at SS on the placement estimate (release 1.0: 539.5 to
   573.4 ps); the flat clock report of this build has not been run.
+- No `signoff` run, flat timing or flat clock report of top-views-5 has
+  been made, so its sign-off figures, insertion delay and skew are not
+  known. A `make signoff` of commit 4b25583 from an empty `build/` passed
+  every lane step (`SIGNOFF PASS vce_lane`) and built the top to final
+  databases byte-identical to top-views-5's, and was stopped during the
+  top's `signoff` run (runs/views-2.rst).
 - `make signoff` runs the view check as a step, which fails on the items
   above; `signoff/pending` lists them as `vce_top_view_check`.
 
