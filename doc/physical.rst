@@ -518,15 +518,20 @@ characterised (``flow/common/characterise.tcl``, merged by
   lane's late and early arrivals lie up to 26 ps apart even without derates,
   because the kit's cells have different pin capacitances for the two. The
   merge therefore writes a late view and an early one
-  (``vce_lane_ss.lib``, ``vce_lane_ss_early.lib``), each the model's table
-  over load shifted by the measured latest or earliest arrival at the SDC's
-  5 fF. A parent reads the late view with ``-max`` and the early one with
-  ``-min``.
-- **Edges at the outputs.** The model's transition tables leave out the
-  lane's own wire behind an output pin. ``upd_error[3]`` is driven by an
-  INVx1 through 6 fF of wire and reaches the pin with a 179.6 ps edge at
-  SS and 5 fF, where the model gives 76.5 ps. The edge at each output is
-  measured with the arrival, and the transition tables are shifted alike.
+  (``vce_lane_ss.lib``, ``vce_lane_ss_early.lib``). A parent reads the late
+  view with ``-max`` and the early one with ``-min``.
+- **Tables over load.** The latest and earliest arrival and the edge at every
+  output are measured at each clock ramp and at each load of
+  ``VIEW_OUTPUT_LOADS`` (0, 1.5, 3, 5 and 8 fF at the lane, 0, 2, 4, 8 and
+  16 fF at the top), with the parasitics read again after each
+  ``set_load``, and these values are the tables. Past the last measured load
+  the model's table continues them, shifted to meet it. The model's own
+  slope over load is the bare driver's and leaves out the lane's wire behind
+  the pin (``upd_error[3]`` is driven by an INVx1 through 6 fF of wire and
+  reaches the pin with a 179.6 ps edge at SS and 5 fF, where the model gives
+  76.5 ps). Its table shifted to the value measured at 5 fF missed flat
+  timing by up to 14.7 ps at the top's smaller loads (71 of 688 output
+  checks at func SS, top-views-5).
 - **First timing update.** The session is timed once at the SDC's load
   before the first model is written. Without that, the arrivals and edges
   measured afterwards at the outputs came out early and fast
@@ -549,12 +554,7 @@ characterised (``flow/common/characterise.tcl``, merged by
   clock gates.
 
 The top is built on the hand-off views (read late with ``-max`` and early
-with ``-min``) since commit 55cd50a (top-views-5, runs/views-2.rst). The
-views' output tables over load are still the model's, shifted to the
-arrival and edge measured at 5 fF. Their slope is the bare driver's, which
-leaves some lane outputs up to 16.5 ps off at the top's smaller loads
-(``upd_saturated``: 14.8 ps per fF on the model, 7.3 ps per fF in the
-lane). Tables measured at several loads are the next step.
+with ``-min``) since commit 55cd50a (top-views-5, runs/views-2.rst).
 
 Not yet done
 ------------

@@ -142,18 +142,17 @@ proc measure_constraints {file clock_of data_ports} {
 # CLOCK TO OUTPUT
 # write_timing_model writes one clock-to-output table, which read below the
 # session's own earliest arrival (u_lane0/upd_valid at SS: 332.4 ps on the
-# model against 342.8 ps early and 395.4 ps late). The latest and the
-# earliest arrival at every output are therefore measured at each clock edge
-# at VIEW_OUTPUT_LOAD, and merge_views.py shifts the model's table over load
-# by each difference into a late and an early view. The model's transition
-# tables leave out the block's own wire behind the pin (upd_error[3] at SS:
-# an INVx1 drives 6 fF of wire inside the lane and reaches the pin with
-# 179.6 ps at 5 fF, where the model gives 76.5 ps), so the edge at the pin
-# is measured too and shifts them alike. The load stays as the
-# parasitics were read, because a later set_load is timed wrongly until
-# they are read again.
-proc measure_outputs {file clock_of} {
-  set stream [open $file w]
+# model against 342.8 ps early and 395.4 ps late). Its transition tables
+# leave out the block's own wire behind the pin (upd_error[3] at SS: an
+# INVx1 drives 6 fF of wire inside the lane and reaches the pin with
+# 179.6 ps at 5 fF, where the model gives 76.5 ps). The latest and the
+# earliest arrival and the edge at every output are therefore measured at
+# each clock edge and at each load of VIEW_OUTPUT_LOADS, and merge_views.py
+# writes them as the tables over load. The model's slope over load was the
+# bare driver's, and a table shifted at one load missed flat timing by up to
+# 14.7 ps at the top's loads.
+proc measure_outputs {file clock_of load} {
+  set stream [open $file a]
   foreach port [all_outputs] {
     set name [get_full_name $port]
     dict for {clock_port clock} $clock_of {
@@ -165,7 +164,7 @@ proc measure_outputs {file clock_of} {
           set arrival [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
           set slew [get_property $port slew_${side}_$edge]
           puts $stream [format "%s\t%s\t%s\t%s\t%s\t%.5f\t%.5f" $name $clock_port $side $edge \
-            $::env(VIEW_OUTPUT_LOAD) $arrival $slew]
+            $load $arrival $slew]
         }
       }
     }
@@ -196,7 +195,19 @@ foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
     set_input_transition $data_slew $data_ports
     measure_constraints $points/$::env(TOP)${suffix}_${corner}_c${clock_slew}_d${data_slew}.tsv $clock_of $data_ports
   }
-  measure_outputs $points/$::env(TOP)${suffix}_${corner}_c${clock_slew}.outputs.tsv $clock_of
+  file delete $points/$::env(TOP)${suffix}_${corner}_c${clock_slew}.outputs.tsv
+}
+
+# A new load is timed wrongly until the parasitics are read again, so they
+# are read after each set_load.
+foreach load $::env(VIEW_OUTPUT_LOADS) {
+  set_load $load [all_outputs]
+  stage_parasitics $checkpoint
+  sta::find_timing -full_update
+  foreach clock_slew $::env(VIEW_CLOCK_SLEWS) {
+    set_input_transition $clock_slew [get_ports $clock_ports]
+    measure_outputs $points/$::env(TOP)${suffix}_${corner}_c${clock_slew}.outputs.tsv $clock_of $load
+  }
 }
 puts "views: [llength $::env(VIEW_CLOCK_SLEWS)] clock and [llength $::env(VIEW_DATA_SLEWS)] data edges on\
   [join $clock_ports {, }] and [llength $data_ports] inputs, mode $mode, corner $corner"

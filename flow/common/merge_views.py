@@ -307,8 +307,9 @@ def main():
                 and group.attribute("related_pin") in args.clock_ports)
 
     def output_arcs(pin, copies):
-        """The model's tables over load, shifted at each clock edge by the difference
-        from the latest or earliest arrival and edge measured at one load."""
+        """Tables over load of the latest or earliest arrival and edge measured at each
+        clock edge and load, continued past the last measured load by the model's
+        table, shifted to meet the last measured value."""
         group = copies[0][0]
         related = group.attribute("related_pin")
         lines = []
@@ -327,25 +328,29 @@ def main():
             rows = [same([values for _, values in row], f"{kind} of {pin}", args.tolerance) for row in tables]
             if kind not in ("cell_rise", "cell_fall", "rise_transition", "fall_transition"):
                 sys.exit(f"ERROR: unexpected {kind} in the {pin} arc")
-            # Arrival and edge at the pin, each shifted to its measured value
             delay = kind.startswith("cell")
             key = (pin, related, side, kind.split("_")[1] if delay else kind.split("_")[0])
-            shifted = []
+            index = None
+            measured_rows = []
             for clock, row in zip(clock_slews, rows):
                 measured_row = arrivals[clock].get(key)
-                if not measured_row or len(measured_row) != 1:
-                    sys.exit(f"ERROR: no single {side} {key[3]} arrival of {pin} at clock {clock:g} ps")
-                (load, (arrival, slew)), = measured_row.items()
-                target = arrival if delay else slew
-                offset = target - resample(loads, row, [load])[0]
-                shifted.append([value + offset if delay else max(value + offset, 1.0) for value in row])
+                if not measured_row or len(measured_row) < 2:
+                    sys.exit(f"ERROR: fewer than two loads of the {side} {key[3]} arrival of {pin} at clock {clock:g} ps")
+                measured_loads = sorted(measured_row)
+                if index is None:
+                    index = measured_loads + [load for load in loads if load > measured_loads[-1]]
+                elif index[:len(measured_loads)] != measured_loads:
+                    sys.exit(f"ERROR: {pin} was measured at other loads at clock {clock:g} ps")
+                values = [measured_row[load][0 if delay else 1] for load in measured_loads]
+                offset = values[-1] - resample(loads, row, [measured_loads[-1]])[0]
+                values += [value + offset for load, value in zip(loads, row) if load > measured_loads[-1]]
+                measured_rows.append(values if delay else [max(value, 1.0) for value in values])
                 used_arrivals.add(key)
-            rows = shifted
             indent = item.indent
-            lines.append(f"{indent}{kind}({template_name('clock', loads)}) {{")
+            lines.append(f"{indent}{kind}({template_name('clock', index)}) {{")
             lines.append(f"{indent}  index_1(\"{text(clock_slews)}\");")
-            lines.append(f"{indent}  index_2(\"{text(loads)}\");")
-            lines += values_lines(indent, rows)
+            lines.append(f"{indent}  index_2(\"{text(index)}\");")
+            lines += values_lines(indent, measured_rows)
             lines.append(f"{indent}}}")
         lines.append(f"{group.indent}}}")
         return lines

@@ -103,6 +103,9 @@ HOLD_FLOOR = 5
 # The hand-off views are characterised on the lane's hand-off views.
 VIEW_CLOCK_PORTS = dsp_clk fab_clk
 VIEW_OUTPUT_LOAD = 4
+# The chip's loads on the ports are not known, so the measured tables reach
+# 16 fF. Past that the model's slope continues them.
+VIEW_OUTPUT_LOADS = 0 2 4 8 16
 BLOCK_NAME = vce_lane
 BLOCK_HANDOFF_VIEWS = $(LANE_HANDOFF)
 BLOCK_HANDOFF_FILES = $(foreach mode,_ _shift_,$(foreach corner,ss ff tt,$(foreach side,. _early.,\
