@@ -42,9 +42,9 @@ report_stage global_place
 check_constraints global_place
 
 # PORT BUFFERS
-# Where logic, not a register, meets a port, a buffer of its own stands
-# between them.
-if {$::env(BUFFER_PORTS)} {
+if {$::env(BUFFER_PORTS) eq "inputs"} {
+  buffer_ports -inputs -buffer_cell [lindex $::env(MIN_BUF) 0]
+} elseif {$::env(BUFFER_PORTS)} {
   buffer_ports -inputs -outputs -buffer_cell [lindex $::env(MIN_BUF) 0]
 }
 

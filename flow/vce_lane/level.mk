@@ -34,6 +34,14 @@ HOLD_FLOOR := 10
 # 9.3 ps at FF), so the repair after global routing aims at 20 ps.
 ROUTE_HOLD_MARGIN := 10
 
+# PLACEMENT
+# Every input gets a buffer at its pin, so that the top drives no wire inside
+# the lane. A view gives such a wire as one capacitance at the pin, and the
+# kxp_phase registers, placed near the compare logic, hung up to 15.4 fF of
+# wire on their pins: the top then read their hold 4.4 ps optimistic and
+# setup 4.2 ps pessimistic against flat timing (runs/views-3.rst).
+BUFFER_PORTS := inputs
+
 # VIEWS
 # The top must deliver edges of at most 60 ps at the lane's data inputs. The
 # hold cells there (HB4xp67) take about 8 ps longer at 60 ps than at the 17 ps
