@@ -52,3 +52,4 @@ top-views-2,vce_top,24,place,-20.1,-234.2,-13.9,-482.6,not routed,not routed,231
 top-views-3,vce_top,24,eco,22.3,0.0,6.1,0.0,0,0,29218,4118.2,56.9,9.6,8677fceafafd883a,"trial: top on the lane's hand-off views with flat-ended clock tables, SETUP_FLOOR 20; clock tree target 553.2 ps; stopped before GDS, the views' output arcs were then found wrong (runs/views-2.rst)"
 top-views-4,vce_top,24,cts,11.8,0.0,5.0,0.0,not routed,not routed,25933,3657.7,56.3,10.5,16c25c285e11d4c8,"top on the corrected lane views (output edges, first timing update); clock tree target 628.1 ps, sinks 487.0 to 642.8 ps; stopped after global routing (runs/views-2.rst)"
 top-views-5,vce_top,24,final,30.2,0.0,10.4,0.0,0,0,29004,4103.7,56.8,9.6,16c25c285e11d4c8,"commit 55cd50a: clock tree fixes for top-views-4, target 547.5 ps; ECO floor 20 ps (runs/views-2.rst)"
+lane-ports-1,vce_lane,24,final,14.7,0.0,12.4,0.0,0,0,28844,3879.2,55.4,11.6,63d74c283ee5c235,"trial at 4 threads in a scratch build: a buffer at every lane input (buffer_ports -inputs), 140 BUFx2; largest data input 1.7 fF in the views; view check lane part passes at func SS and FF on top-views-5 (runs/views-3.rst)"
