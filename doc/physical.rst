@@ -316,9 +316,17 @@ Placement
 
 The placement stage runs global placement without the pins, tie-cell
 repair, pin placement and chain stitching, then timing- and
-routability-driven global placement, repair_design, an incremental
-timing-driven placement and detailed placement. The flow's timing is read
-with ideal clocks at this stage.
+routability-driven global placement, a buffer at every input pin, repair_design,
+an incremental timing-driven placement and detailed placement. The flow's
+timing is read with ideal clocks at this stage.
+
+The input buffers (``BUFFER_PORTS = inputs``, 140 ``BUFx2``) keep the lane's
+own wire out of what the top drives. Without them the hold cells of the
+``kxp_phase`` registers stood 40 to 45 um from their pins, the pins carried
+up to 15.4 fF, and the top, which sees a view's pin as one capacitance,
+timed the paths into them 4 ps long against flat timing (runs/views-3.rst).
+With them, no data input carries more than 1.7 fF, for 148 more cells and
+no loss of slack (lane-ports-1).
 
 .. list-table::
    :header-rows: 1

@@ -53,3 +53,6 @@ top-views-3,vce_top,24,eco,22.3,0.0,6.1,0.0,0,0,29218,4118.2,56.9,9.6,8677fceafa
 top-views-4,vce_top,24,cts,11.8,0.0,5.0,0.0,not routed,not routed,25933,3657.7,56.3,10.5,16c25c285e11d4c8,"top on the corrected lane views (output edges, first timing update); clock tree target 628.1 ps, sinks 487.0 to 642.8 ps; stopped after global routing (runs/views-2.rst)"
 top-views-5,vce_top,24,final,30.2,0.0,10.4,0.0,0,0,29004,4103.7,56.8,9.6,16c25c285e11d4c8,"commit 55cd50a: clock tree fixes for top-views-4, target 547.5 ps; ECO floor 20 ps (runs/views-2.rst)"
 lane-ports-1,vce_lane,24,final,14.7,0.0,12.4,0.0,0,0,28844,3879.2,55.4,11.6,63d74c283ee5c235,"trial at 4 threads in a scratch build: a buffer at every lane input (buffer_ports -inputs), 140 BUFx2; largest data input 1.7 fF in the views; view check lane part passes at func SS and FF on top-views-5 (runs/views-3.rst)"
+make-signoff-8,vce_top,24,final,18.3,0.0,10.0,0.0,0,0,29070,4113.2,56.9,9.5,2e24b56fb00f994b,"clean make signoff of commit c5b1867 (output tables over load); lane passed every step; stopped during the top's views, flow figures only (runs/make-signoff-9.rst)"
+make-signoff-9,vce_lane,24,final,14.7,0.0,12.4,0.0,0,0,28844,3879.2,55.4,11.6,63d74c283ee5c235,"clean make signoff of commit fdcadbf: lane with input buffers; signoff PASS and every lane step; release bars PASS (runs/make-signoff-9.rst)"
+make-signoff-9,vce_top,24,final,19.8,0.0,11.0,0.0,0,0,28875,4081.1,56.8,9.4,e5799002087c4e9a,"clean make signoff of commit fdcadbf: top on the lanes' hand-off views, clock tree target 532.3 ps; signoff FAIL electrical, u_lane2/kxp_data[43] 5.049 fF at FF against 5 (runs/make-signoff-9.rst)"

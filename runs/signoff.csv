@@ -2,31 +2,31 @@ name,figure,value
 vce_lane,bench_updates_per_lane_cycle,1
 vce_lane,bench_virus_end_ns,51141.8
 vce_lane,bench_virus_start_ns,48639.5
-vce_lane,cell_area_um2,3868.12
+vce_lane,cell_area_um2,3879.2
 vce_lane,core_area_um2,9658.96
 vce_lane,die_area_um2,10088.2
 vce_lane,excepted_endpoints,0
 vce_lane,exceptions,2
-vce_lane,hold_slack_ns,0.011612
+vce_lane,hold_slack_ns,0.012354
 vce_lane,period_ns,1
-vce_lane,power_mw,63.0917
-vce_lane,setup_slack_ns,0.014567
+vce_lane,power_mw,63.1193
+vce_lane,setup_slack_ns,0.014655
 vce_lane,synth_cells,23082
 vce_lane,timed_endpoints,16170
-vce_lane,wire_length_um,156962
+vce_lane,wire_length_um,156814
 vce_top,bench_updates_per_lane_cycle,1
 vce_top,bench_virus_end_ns,51141.8
 vce_top,bench_virus_start_ns,48639.5
-vce_top,cell_area_um2,4095.06
+vce_top,cell_area_um2,4081.12
 vce_top,core_area_um2,88559.3
 vce_top,die_area_um2,89961
 vce_top,excepted_endpoints,3346
 vce_top,exceptions,15
-vce_top,hold_slack_ns,0.006319
+vce_top,hold_slack_ns,0.011003
 vce_top,max_delays_ns,1
 vce_top,period_ns,1
-vce_top,power_mw,286.113
-vce_top,setup_slack_ns,0.048846
+vce_top,power_mw,286.123
+vce_top,setup_slack_ns,0.019818
 vce_top,synth_cells,21501
 vce_top,timed_endpoints,19034
-vce_top,wire_length_um,365493
+vce_top,wire_length_um,365672

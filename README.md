@@ -61,14 +61,16 @@ the views that the record lists with their checksums. The commits after
 (runs/rtl-freeze.rst), and no RTL change was made since.
 
 Since release 1.0, the `views` stage also writes characterised hand-off
-views of both levels, late and early, for modes `func` and `shift`, and
-`make view-check` compares them with flat timing. The top is now built and
-timed on the lanes' hand-off views, and its ECO repairs setup to 20 ps
-again (top-views-5, commit 55cd50a: +30.2 ps of setup at SS and +10.4 ps of
-hold at FF in the flow, 29,004 cells; runs/views-2.rst). The lane's final
-database is byte-identical to release 1.0's. These changes are not
-released: no `make signoff` of them has passed, and release 1.1 is not
-made.
+views of both levels, late and early, for modes `func` and `shift`, with
+setup, hold, clock-to-output and output edges measured in the layout's own
+session and the output tables measured over load, and `make view-check`
+compares them with flat timing. Every lane input now has a buffer at its
+pin, and the top is built and timed on the lanes' hand-off views with an ECO
+setup floor of 20 ps. make-signoff-9 (commit fdcadbf, a clean `make signoff`)
+built both levels: the lane passes every step and `signoff run --release`
+(SIGNOFF PASS, 29 passed), and the top fails `signoff` electrical on one
+lane pin at FF (5.049 fF against 5 fF), so release 1.1 is not made
+(runs/make-signoff-9.rst, runs/views-3.rst).
 
 Closed at release 1.0:
 
@@ -123,32 +125,24 @@ Open at release 1.0:
   project's own folder (N/A in make-signoff-6); `signoff lock` and the
   release runs pass it in the project's checkout.
 
-Open after release 1.0 (runs/views-1.rst, runs/views-2.rst):
+Open after release 1.0 (runs/views-1.rst to runs/views-3.rst,
+runs/make-signoff-9.rst):
 
-- The view check on top-views-5 passes the top's own views at TT and FF,
-  and at SS misses by up to 0.2 ps (`scan_out[8]`, early). The lane views
-  agree at the inputs (+2.5 / -4.2 ps in setup at func SS) but for two
-  hold pins (`kxp_phase`, up to +4.5 ps), and miss on 71 of 688 output
-  checks at func SS, from -14.7 to +8.5 ps. The flat sessions had dropped
-  the coupling capacitance on the lanes' port nodes, and now read every
-  SPEF with `-keep_capacitive_coupling`, also in flat timing and the flat
-  clock report. The rest is the views' tables over load, which are the
-  model's shifted to the arrival measured at 5 fF, with the bare driver's
-  slope. Tables measured at several loads are the next step: emulated on
-  func SS, they leave only the two `kxp_phase` pins. The resets are held
-  to their bound in the flat session, since no Liberty arc can carry a
-  bound without clock latency.
-- The top's clock tree on the new views balanced its sinks to 509.9 to
-  565.2 ps at SS on the placement estimate (release 1.0: 539.5 to
-  573.4 ps); the flat clock report of this build has not been run.
-- No `signoff` run, flat timing or flat clock report of top-views-5 has
-  been made, so its sign-off figures, insertion delay and skew are not
-  known. A `make signoff` of commit 4b25583 from an empty `build/` passed
-  every lane step (`SIGNOFF PASS vce_lane`) and built the top to final
-  databases byte-identical to top-views-5's, and was stopped during the
-  top's `signoff` run (runs/views-2.rst).
-- `make signoff` runs the view check as a step, which fails on the items
-  above; `signoff/pending` lists them as `vce_top_view_check`.
+- `signoff` fails the top's electrical check in make-signoff-9:
+  `u_lane2/kxp_data[43]` carries 5.049 fF at FF against the lane views'
+  5 fF limit (4.966 fF at SS). The flow repairs capacitance only on the
+  global-route estimate, and an ECO repair tried on the routed database
+  changed nothing, because its session had no parasitic estimate. Listed in
+  `signoff/pending`.
+- The view check of make-signoff-9 had not finished at this commit. On
+  top-views-5's netlist, the output tables over load brought every lane
+  output within the bounds (71 of 688 checks outside at func SS before),
+  and the input buffers the `kxp_phase` pins (runs/views-3.rst). The
+  top's own views missed at SS by up to 0.2 ps on top-views-5
+  (`scan_out[8]`, early).
+- No flat timing or flat clock report of the make-signoff-9 build had
+  finished at this commit.
+- No release 1.1: it needs a `make signoff` that passes every step.
 
 ## Use
 
