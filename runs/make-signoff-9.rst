@@ -86,10 +86,13 @@ Figures
      - 28,875, 4,081.1 um2
    * - Own clock report at SS: insertion, skew, worst slew
      - 215.6 to 265.9 ps, 50.3 ps, 52.8 ps
-     - not finished
+     - 490.3 to 548.2 ps, 57.9 ps, 57.2 ps (flat)
+   * - Own clock report at TT and FF: skew
+     - 38.6 ps, 32.9 ps
+     - 42.9 ps, 39.9 ps (flat)
    * - Flat timing, setup at SS, hold at FF (``func``)
      -
-     - not finished
+     - +17.3 ps, +11.0 ps
    * - SLVT share
      - 11.64%
      - 9.4% (flow report)
@@ -98,6 +101,51 @@ The top's clock tree came out at a 532.3 ps target, with the sinks at
 506.6 to 548.0 ps on the placement estimate after 15 balancing rounds
 (top-views-5: 547.5 ps, 509.9 to 565.2 ps). The flow's final report gave
 +19.8 ps of setup at SS and +11.0 ps of hold at FF, and ``signoff`` the same.
+
+Flat timing passes at every corner and mode, with every SPEF read with its
+coupling capacitance (the first run since commit 490ab6b). In ``shift`` it
+gives +75.2 ps of setup at SS and +10.9 ps of hold at FF.
+
+.. code-block:: text
+
+   func   ss  setup  all     17.3 ps  TNS        0.0 ps  register to register     17.3 ps  ports     29.0 ps  PASS
+   func   ff  hold   all     11.0 ps  TNS        0.0 ps  register to register     11.0 ps  ports     14.8 ps  PASS
+   func ss  dsp_clk  sinks  18794  insertion   490.3 to   548.2 ps  skew   57.9 ps  (limits 595, 100)  PASS
+
+ECO setup floor
+---------------
+
+The top's ECO repairs setup to 20 ps again, its own need, where release 1.0
+repaired to 45 ps to cover the lanes' ideal-edge views. Before and after,
+with the caveat that the lane also changed (input buffers) and that release
+1.0's flat timing dropped the coupling capacitance on the lanes' port nodes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - release 1.0 (floor 45 ps, first views)
+     - make-signoff-9 (floor 20 ps, hand-off views)
+   * - ``signoff`` setup at SS, hold at FF
+     - +48.8 ps, +6.3 ps
+     - +19.8 ps, +11.0 ps
+   * - Flat timing, ``func``: setup at SS, hold at FF
+     - +17.2 ps, +6.3 ps
+     - +17.3 ps, +11.0 ps
+   * - Flat timing, ``shift``: setup at SS, hold at FF
+     - +78.1 ps, +6.2 ps
+     - +75.2 ps, +10.9 ps
+   * - Cells, cell area
+     - 28,935, 4,095.1 um2
+     - 28,875, 4,081.1 um2
+   * - Power on the virus load (``signoff``, TT)
+     - 286.1 mW
+     - 286.1 mW
+
+The flat setup at SS is within 0.1 ps of release 1.0's, and its worst path
+is register to register (+17.3 ps), so the 25 ps that the old floor added
+inside the top did not show in flat timing. Power is the same because the
+macros' specified power (273.9 mW) dominates it.
 
 make-signoff-8
 --------------
