@@ -549,7 +549,9 @@ the chip must not derate the block's arcs again.
 Every arc is a table over the clock ramp at ``dsp_clk`` or ``fab_clk``
 (10, 25 and 40 ps), setup and hold also over the data edge at the input
 (5, 20, 40 and 60 ps), and clock-to-output and the output edge over the
-output load. The chip's clock tree must deliver ``dsp_clk`` and ``fab_clk``
+output load. The output tables are measured at 0, 2, 4, 8 and 16 fF, and
+past 16 fF the model's slope continues them, so a chip load above 16 fF is
+read less accurately. The chip's clock tree must deliver ``dsp_clk`` and ``fab_clk``
 with a ramp of at most 40 ps (10 to 90%) at every corner, and every data
 input with an edge of at most 60 ps, which the views state as each pin's
 ``max_transition``. Below 10 ps of ramp or 5 ps of edge the tables are
@@ -582,10 +584,14 @@ From ``signoff/pending`` and the README's Status:
 - Release 1.0's hand-off views miss the view check at the resets and at
   the scan ports of the ``fab_clk`` chain and of the lane chains (up to
   156.2 ps). The ``fab_clk`` chain's misses were a fault of the check
-  (runs/views-2.rst). The top's views built since then (top-views-5, not
-  released) pass the check at TT and FF and miss it at SS by 0.2 ps
-  (``scan_out[8]``, early). The resets have no arc by design: the block
-  uses about 100 ps of their 1,000 ps bound in mode ``func`` and up to
-  895.2 ps in mode ``shift`` at SS (through ``test_mode``'s bypass to the
-  lanes' registers), and the chip must leave it that share
-  (:doc:`verification`, Liberty views against the layout).
+  (runs/views-2.rst). The views of make-signoff-9 (commit fdcadbf, not
+  released) pass it at every corner and mode: at most 2.7 ps optimistic
+  and 2.0 ps pessimistic at any lane pin or top port (SS). The chip should
+  take these figures as the views' checked accuracy once a release carries
+  them. The resets have no arc by design: the block uses about 100 ps of
+  their 1,000 ps bound in mode ``func`` and up to 926.1 ps in mode
+  ``shift`` at SS (through ``test_mode``'s bypass to the lanes'
+  registers), and the chip must leave it that share (:doc:`verification`,
+  Liberty views against the layout).
+- make-signoff-9's top fails ``signoff`` electrical on one lane pin at FF
+  (5.049 fF against 5 fF), so no release carries these views yet.

@@ -487,8 +487,13 @@ byte-identical to those of make-signoff-5, and the top's to top-final-11's
 - Release 1.0 reads paths out of the lanes up to 35 ps early on the
   lanes' views (top-final-11), and its ECO's setup floor of 45 ps covers
   it. Since then the top is built on the lane's hand-off views, with the
-  floor at 20 ps (top-views-5, commit 55cd50a, not released). Its clock
-  tree needed three fixes to hold the target (runs/views-2.rst), and its
-  sinks came out at 509.9 to 565.2 ps at SS on the placement estimate.
-  The lane views still miss the view check at some outputs by up to
-  15.1 ps (:doc:`verification`, Liberty views against the layout).
+  floor at 20 ps. Its clock tree needed three fixes to hold the target
+  (runs/views-2.rst). In make-signoff-9 (commit fdcadbf, not released) the
+  target was 532.3 ps, the flat clock report gave 490.3 to 548.2 ps and
+  57.9 ps of skew at SS, ``signoff`` gave +19.8 ps of setup and +11.0 ps of
+  hold, flat timing +17.3 ps and +11.0 ps, and the view check passed at
+  every corner and mode (runs/make-signoff-9.rst).
+- In make-signoff-9 the top's net on ``u_lane2/kxp_data[43]`` carries
+  5.049 fF at FF, over the lane views' 5 fF, and fails ``signoff``
+  electrical. The route stage repairs capacitance only on its global-route
+  estimate, and the ECO stage does not check it.

@@ -369,46 +369,45 @@ on the lane pins. It also expects a missing view, a flat table without one
 pin, a bounded reset 5 ps past its bound and a bounded name that matches no
 pin to fail.
 
-Results on top-views-5's databases (commit 55cd50a, runs/views-2.rst),
-with the flow's netlists and SPEFs, worst optimistic and worst pessimistic
-error in ps, view slack less flat slack, and the checks outside the bounds:
+Results of make-signoff-9 (commit fdcadbf, runs/make-signoff-9.rst), on
+the sign-off run's netlists and SPEFs, worst optimistic and worst
+pessimistic error in ps, view slack less flat slack:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode and corner
-     - Lane inputs, setup and hold
-     - Lane outputs, setup and hold
+     - Lane pins, setup
+     - Lane pins, hold
      - Top inputs, setup and hold
      - Top outputs, late and early
    * - func SS
-     - +2.5 / -4.2, +4.4 / -1.1 (2 of 1,112)
-     - +8.5 / -8.8, +8.4 / -14.7 (71 of 688)
-     - +2.4 / -0.6, +1.5 / -1.1
-     - -3.3, +3.2 (3 of 636)
+     - +2.6 / -2.0
+     - +2.7 / -1.3
+     - +2.6 / -0.0, none / -1.2
+     - none / -1.9, +2.7 / none
    * - func TT
-     - +1.5 / -3.8, +4.5 / -0.7 (3)
-     - +6.8 / -8.2, +8.6 / -9.4 (40)
-     - +1.3 / -1.8, +2.5 / -0.5
-     - +0.2 / -2.1, +2.1 / -0.2
+     - +1.6 / -1.3
+     - +1.7 / -0.7
+     - +1.3 / -0.2, +0.2 / -0.4
+     - +0.2 / -0.8, +1.3 / -0.2
    * - func FF
-     - +1.0 / -2.9, +3.1 / -0.3 (1)
-     - +4.4 / -7.8, +8.8 / -5.8 (25)
-     - +0.8 / -1.9, +2.4 / -0.1
-     - +0.2 / -1.9, +1.6 / -0.2
+     - +1.1 / -0.9
+     - +1.2 / -0.6
+     - +0.9 / -0.1, +0.4 / -0.1
+     - +0.2 / -0.4, +0.8 / -0.1
 
-Mode ``shift`` gives the same figures, and the resets meet their bound in
-the flat session with 104.8 ps to spare at SS. The check fails on these
-pins:
+Every mode and corner passes, and mode ``shift`` gives the same figures.
+The resets meet their bound in the flat session with 73.9 ps to spare at
+``shift`` SS and 902.4 ps at ``func`` SS.
 
-- The lane outputs. The views' tables over load are the model's, whose
-  slope is the bare driver's, shifted to the arrival and edge measured at
-  5 fF, so they are off at the top's smaller loads (``upd_saturated``:
-  14.8 ps per fF on the model, 7.3 ps per fF in the lane).
-- ``kxp_phase[3]`` and ``kxp_phase[5]`` of some lanes, up to 4.5 ps
-  optimistic in hold.
-- The top's ``scan_out[0]``, ``[8]`` and ``[12]`` at SS, early, up to
-  3.2 ps optimistic, which the lanes' chains drive.
+Two changes brought the check to pass (runs/views-3.rst). The views'
+output tables were the model's, whose slope over load is the bare
+driver's, shifted to the values measured at 5 fF, and missed 71 of 688
+output checks at func SS on top-views-5. They are now measured at five
+loads. The ``kxp_phase`` pins carried up to 15.4 fF of lane wire, which a
+view holds as one capacitance at the pin, and read 4.4 ps optimistic in
+hold. Every lane input now has a buffer at its pin.
 
 The ideal-edge lane view of the self test failed at func SS on every lane
 pin of release 1.0: the inputs were 17.4 to 30.9 ps optimistic in setup and

@@ -6,8 +6,8 @@ at the pinned thread counts (lane 8, top 4, ``signoff -j 8``). This is the
 first full run with the lanes' input buffers (runs/views-3.rst) and with the
 hand-off views' output tables measured over load, and the first in which the
 top is built on the lane's hand-off views. The lane passed every step. The
-top's ``signoff`` run failed ``electrical`` on one pin at FF, so the run is
-not a release.
+top's ``signoff`` run failed ``electrical`` on one pin at FF, and every other
+step passed, so the run is not a release.
 
 .. code-block:: text
 
@@ -21,9 +21,18 @@ not a release.
    top_table_pins           pass     14 s
    top_floorplan            pass     11 s
    top_signoff              FAIL   1855 s  SIGNOFF FAIL vce_top (not signed off): 27 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   top_scan_sim             pass    603 s  SCAN SHIFT PASS
+   top_slvt                 pass     10 s  SLVT SHARE PASS
+   top_clock                pass    325 s  CLOCK REPORT PASS
+   flat_timing              pass    662 s  FLAT TIMING PASS
+   view_check               pass    947 s  VIEW CHECK PASS
+   flat_clock               pass      1 s  FLAT CLOCK AGREEMENT PASS
+   reset_xcheck             pass      2 s  RESET XCHECK PASS
+   own_selftest             pass    653 s
+   MAKE SIGNOFF FAIL: see build/signoff/summary.txt
 
-The steps after ``top_signoff`` were still running when this record was
-written; their results follow below where they are given.
+Every step after ``top_signoff`` passed, the view check at every corner
+and mode. The run took 4 h 27 min.
 
 The top's views took about 70 minutes of ``top_build`` (45 in top-views-5).
 The output loads add five parasitic reads a session, which took two
@@ -95,7 +104,7 @@ Figures
      - +17.3 ps, +11.0 ps
    * - SLVT share
      - 11.64%
-     - 9.4% (flow report)
+     - 9.40%
 
 The top's clock tree came out at a 532.3 ps target, with the sinks at
 506.6 to 548.0 ps on the placement estimate after 15 balancing rounds
@@ -162,8 +171,11 @@ Release bars
 
 ``signoff run --release`` was run on this build's final databases in the
 project's own checkout (``lock`` judged), with its own output folders
-(``build/release/vce_lane`` and ``build/release/vce_top``), after
-runs/signoff.csv had been updated by this run's ``--record``:
+(``build/release/vce_lane`` and ``build/release/vce_top``). The top's run
+was started while this run's ``top_signoff`` was still going, and its
+``record`` check, which comes last, compared its figures with
+runs/signoff.csv as ``top_signoff`` had written it (18 of 18; the lane's 17
+of 17):
 
 .. code-block:: text
 

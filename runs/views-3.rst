@@ -141,3 +141,19 @@ The top part of that run failed, as it had to: the top's own views of
 top-views-5 were written on the earlier lane. TT, mode ``shift`` and the
 lane's ``signoff`` run were not run on the trial; the ``make signoff`` of
 fdcadbf covers them.
+
+In make-signoff-9
+-----------------
+
+The clean ``make signoff`` of commit fdcadbf (runs/make-signoff-9.rst)
+built the top on the buffered lane's views and ran the whole view check on
+the sign-off run's netlists and SPEFs. Every mode and corner passed, the
+top's own views included, whose ``scan_out`` ports had missed by 0.2 ps at
+SS on top-views-5:
+
+.. code-block:: text
+
+   func ss lane views  setup        optimistic    +2.6 ps u_lane0/kld_data[45]         pessimistic    -2.0 ps u_lane3/kxp_slice[2]         (900 pins)
+   func ss lane views  hold         optimistic    +2.7 ps u_lane0/scan_out[1]          pessimistic    -1.3 ps u_lane0/kld_valid            (900 pins)
+   func ss top view  output early optimistic    +2.7 ps scan_out[1]                  pessimistic none                                    (318 pins)
+   VIEW CHECK PASS

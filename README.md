@@ -67,8 +67,8 @@ session and the output tables measured over load, and `make view-check`
 compares them with flat timing. Every lane input now has a buffer at its
 pin, and the top is built and timed on the lanes' hand-off views with an ECO
 setup floor of 20 ps. make-signoff-9 (commit fdcadbf, a clean `make signoff`)
-built both levels: the lane passes every step and `signoff run --release`
-(SIGNOFF PASS, 29 passed), and the top fails `signoff` electrical on one
+built both levels: the lane passes every step and the release bars
+(`signoff run --release`: SIGNOFF PASS, 29 passed), and the top fails `signoff` electrical on one
 lane pin at FF (5.049 fF against 5 fF), so release 1.1 is not made
 (runs/make-signoff-9.rst, runs/views-3.rst).
 
@@ -134,14 +134,11 @@ runs/make-signoff-9.rst):
   global-route estimate, and an ECO repair tried on the routed database
   changed nothing, because its session had no parasitic estimate. Listed in
   `signoff/pending`.
-- The view check of make-signoff-9 had not finished at this commit. On
-  top-views-5's netlist, the output tables over load brought every lane
-  output within the bounds (71 of 688 checks outside at func SS before),
-  and the input buffers the `kxp_phase` pins (runs/views-3.rst). The
-  top's own views missed at SS by up to 0.2 ps on top-views-5
-  (`scan_out[8]`, early).
-- No flat timing or flat clock report of the make-signoff-9 build had
-  finished at this commit.
+- The view check passes on make-signoff-9 at every corner and mode: at
+  most 2.7 ps optimistic and 2.0 ps pessimistic at any lane pin or top
+  port. Flat timing passes there too (+17.3 ps setup at SS, +11.0 ps hold
+  at FF), and the flat clock report gives 490.3 to 548.2 ps of insertion
+  and 57.9 ps of skew at SS. These figures are not released.
 - No release 1.1: it needs a `make signoff` that passes every step.
 
 ## Use
