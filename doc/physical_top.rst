@@ -375,7 +375,11 @@ spread over 131 ps at SS before routing and 170 ps after.
 The repair after global routing aims at 20 ps of setup and hold at the top
 (``ROUTE_SETUP_MARGIN``, and ``HOLD_FLOOR`` plus ``ROUTE_HOLD_MARGIN``),
 because extracted timing came out 10 to 15 ps worse than the estimate. It
-also repairs every slew within 40% of its limit (``ROUTE_SLEW_MARGIN``).
+also repairs every slew within 40% of its limit (``ROUTE_SLEW_MARGIN``) and
+every load within 25% of its limit (``ROUTE_CAP_MARGIN``). The lanes'
+outputs may carry 5 fF, and in make-signoff-9 the wire from
+``u_lane2/kxp_data[43]`` to its repeater read 3.71 fF on the global-route
+estimate and 4.43 fF extracted, which put the pin at 5.05 fF at FF.
 
 The ECO stage then repairs the extracted timing where setup at SS is below
 its floor (``SETUP_FLOOR``, 20 ps at the top) or hold at FF below 5 ps

@@ -6,7 +6,6 @@ out=build/signoff
 mkdir -p "$out"
 summary=$out/summary.txt
 : > "$summary"
-failed=0
 cores=${SIGNOFF_CORES:-8}
 
 step() {
@@ -18,14 +17,13 @@ step() {
     result=pass
   else
     result=FAIL
-    failed=1
   fi
   local verdict
   verdict=$(grep -hE '^(SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)|[A-Z ]+ (PASS|FAIL)$)' "$log" | tail -1)
   # Only SIGNOFF PASS signs a level off.
   case "$verdict" in
     "SIGNOFF PASS"*) ;;
-    "SIGNOFF "*) result=FAIL; failed=1 ;;
+    "SIGNOFF "*) result=FAIL ;;
   esac
   printf '%-24s %-5s %5d s  %s\n' "$name" "$result" $((SECONDS - start)) "$verdict" | tee -a "$summary"
 }
@@ -35,21 +33,38 @@ step() {
 
 # LANE
 step lane_build make LEVEL=vce_lane handoff
-step lane_signoff signoff run signoff/vce_lane.toml -j "$cores" --record
-step lane_floorplan make LEVEL=vce_lane check-final
-step lane_scan_sim make LEVEL=vce_lane scan-sim
-step lane_slvt make LEVEL=vce_lane slvt
-step lane_clock make LEVEL=vce_lane clock-report
+
+# The lane's checks run beside the top's build, which reads only the lane's
+# hand-off views.
+{
+  step lane_signoff signoff run signoff/vce_lane.toml -j "$cores" --record
+  step lane_floorplan make LEVEL=vce_lane check-final
+  step lane_scan_sim make LEVEL=vce_lane scan-sim
+  step lane_slvt make LEVEL=vce_lane slvt
+  step lane_clock make LEVEL=vce_lane clock-report
+} &
+lane_checks=$!
 
 # TOP
-# The top's levels check reads the lane's run in build/signoff/vce_lane.
 step top_build make LEVEL=vce_top handoff
 step top_table_pins make LEVEL=vce_top table-pins
 step top_floorplan make LEVEL=vce_top check-final
+
+# The top's levels check reads the lane's run in build/signoff/vce_lane.
+wait $lane_checks
+
+# Scan, SLVT and the clock report read the flow's database and run beside
+# signoff. Flat timing and the view check read the netlist and SPEF that
+# signoff exports, so they follow it.
+{
+  step top_scan_sim make LEVEL=vce_top scan-sim
+  step top_slvt make LEVEL=vce_top slvt
+  step top_clock make LEVEL=vce_top clock-report
+} &
+top_checks=$!
 step top_signoff signoff run signoff/vce_top.toml -j "$cores" --record
-step top_scan_sim make LEVEL=vce_top scan-sim
-step top_slvt make LEVEL=vce_top slvt
-step top_clock make LEVEL=vce_top clock-report
+wait $top_checks
+
 step flat_timing make LEVEL=vce_top flat-timing
 step view_check make LEVEL=vce_top view-check
 step flat_clock make LEVEL=vce_top flat-clock-agreement
@@ -57,9 +72,8 @@ step reset_xcheck make LEVEL=vce_top reset-xcheck
 step own_selftest make LEVEL=vce_top own-checks-selftest
 
 echo
-if [ $failed -eq 0 ]; then
-  echo "MAKE SIGNOFF PASS" | tee -a "$summary"
-else
+if grep -qE '^[a-z_]+ +FAIL ' "$summary"; then
   echo "MAKE SIGNOFF FAIL: see $summary" | tee -a "$summary"
+  exit 1
 fi
-exit $failed
+echo "MAKE SIGNOFF PASS" | tee -a "$summary"

@@ -20,13 +20,14 @@ report_stage global_route
 
 # REPAIR AFTER GLOBAL ROUTE
 # Only when the routed estimate comes within 5 ps of its margin, or a slew
-# within ROUTE_SLEW_MARGIN percent of its limit, since every move reroutes
-# its nets. The rerouted nets can miss again, so up to three rounds are run.
+# or a load within ROUTE_SLEW_MARGIN or ROUTE_CAP_MARGIN percent of its
+# limit, since every move reroutes its nets. The rerouted nets can miss again, so up to three rounds are run.
 # The margins cover the difference between the global-route estimate and
 # extracted wires, which was 10 to 15 ps at the top.
 set setup_margin $::env(ROUTE_SETUP_MARGIN)
 set hold_margin [expr {$::env(HOLD_FLOOR) + $::env(ROUTE_HOLD_MARGIN)}]
 set slew_margin $::env(ROUTE_SLEW_MARGIN)
+set cap_margin $::env(ROUTE_CAP_MARGIN)
 for {set round 1} {$round <= 3} {incr round} {
   set metrics [slack_metrics]
   set setup_miss [expr {min([dict get $metrics setup_wns_ss], [dict get $metrics setup_wns_ff]) < $setup_margin - 5}]
@@ -34,10 +35,14 @@ for {set round 1} {$round <= 3} {incr round} {
   set slew_ratio [sta::max_slew_check_slack_limit]
   if {![string is double -strict $slew_ratio]} { error "no slew check result: $slew_ratio" }
   set slew_miss [expr {$slew_ratio < $slew_margin / 100.0}]
-  puts [format "repair round %d: worst slew slack %.1f%% of its limit" $round [expr {100.0 * $slew_ratio}]]
-  if {!$setup_miss && !$hold_miss && !$slew_miss} break
+  set cap_ratio [sta::max_capacitance_check_slack_limit]
+  if {![string is double -strict $cap_ratio]} { error "no capacitance check result: $cap_ratio" }
+  set cap_miss [expr {$cap_ratio < $cap_margin / 100.0}]
+  puts [format "repair round %d: worst slew slack %.1f%%, worst capacitance slack %.1f%% of its limit" \
+    $round [expr {100.0 * $slew_ratio}] [expr {100.0 * $cap_ratio}]]
+  if {!$setup_miss && !$hold_miss && !$slew_miss && !$cap_miss} break
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin 10
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_hold -hold_margin $hold_margin
   detailed_placement

@@ -87,6 +87,11 @@ ROUTE_HOLD_MARGIN = 15
 # estimate (416 ps at SS against the 320 ps limit, make-signoff-2), so
 # repair after global routing aims at 40% below the limit.
 ROUTE_SLEW_MARGIN = 40
+# The lanes' outputs may carry 5 fF, and the wire from u_lane2/kxp_data[43]
+# to its repeater read 3.71 fF on the global-route estimate and 4.43 fF
+# once extracted (5.05 fF with the pins at FF, make-signoff-9). Repair after
+# global routing therefore keeps every load 25% under its limit.
+ROUTE_CAP_MARGIN = 25
 
 # ECO
 # The top now times the lanes on their hand-off views, which the view check
