@@ -11,11 +11,11 @@ block. These notes are for the chip team that places it beside the lane
 equalizers and the sequence detectors. Ports and registers are in
 :doc:`interface`, the function in :doc:`specification`.
 
-The block is signed off. Release 1.0 is the build of make-signoff-6, a
-``make signoff`` from a clean checkout of commit 1c39017 that passed every
-step, with the RTL frozen at commit 21f7222 (runs/make-signoff-6.rst). Its
-final databases are byte-identical to those of make-signoff-5 (commit
-4388aab). Unless a row says otherwise, figures come from release 1.0. Pin
+The block is signed off. Release 1.1 is the build of make-signoff-10, a
+``make signoff`` from a clean checkout of commit 996c062 that passed every
+step, with the RTL frozen at commit 21f7222 (runs/make-signoff-10.rst,
+runs/release-1.1.rst). Unless a row says otherwise, figures come from
+release 1.1. Pin
 positions are given as ranges per group, with the rule that
 places them. Open items are listed at the end.
 
@@ -154,7 +154,7 @@ equalizer's and the detectors' port registers at the block's mean arrival.
 Across the block, the insertion delay from the ``dsp_clk`` port to every flop
 and macro must be at most 595 ps, and the skew within 100 ps. The flat figures
 below come from ``make clock-report`` on both netlists and SPEFs of release
-1.0 (make-signoff-6), and the others from its ``signoff`` runs.
+1.1 (make-signoff-10), and the others from its ``signoff`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -164,22 +164,22 @@ below come from ``make clock-report`` on both netlists and SPEFs of release
      - Measured
    * - ``dsp_clk`` insertion, flat
      - at most 595
-     - 509.1 to 580.2, 383.1 to 435.8, 311.0 to 352.3
+     - 490.6 to 548.4, 369.2 to 413.8, 295.8 to 337.6
    * - ``dsp_clk`` skew, flat
      - at most 100
-     - 71.0, 52.6, 41.3
+     - 57.8, 44.6, 41.8
    * - ``dsp_clk`` mean arrival at the top's registers (the budgets' reference)
      -
-     - 509.6 at SS, 306.7 at FF
+     - 479.4 at SS, 289.1 at FF
    * - ``dsp_clk`` at the top's port registers
      - within 50 of their mean
-     - 25.8 of skew at SS
+     - 16.3 of skew at SS
    * - ``dsp_clk`` at the lane's port registers, from its pin
      - within 50 of their mean
-     - mean 220.3 at SS, 12.7 of skew
+     - mean 221.0 at SS, 11.9 of skew
 
 The port registers' figures are ``signoff``'s port skew items. The lanes'
-sinks and the top's lie together within 509.1 to 580.2 ps at SS.
+sinks and the top's lie together within 490.6 to 548.4 ps at SS.
 
 Pins
 ----
@@ -188,8 +188,9 @@ Every signal pin is a 0.024 x 0.084 um M5 rectangle on the die edge, except
 ``dsp_clk`` at the top (0.024 x 0.3 um). Neither level has pins on its east
 or west side. The pin placer orders the pins within each range by wire
 length, so groups that share a range interleave. The positions below were
-read from the final databases of release 1.0 (make-signoff-6). The signal
-pins stand where they stood in top-final-1 and lane-final-4.
+read from the final databases of release 1.1 (make-signoff-10), and are
+the same as at release 1.0. The signal pins stand where they stood in
+top-final-1 and lane-final-4.
 
 Top
 ~~~
@@ -313,8 +314,9 @@ Every flop is a scan flop except the asynchronous stages of the reset
 synchronizers. The chains are stitched by location after placement, and each
 stage inverts the shifted data, so a chain of odd length inverts from
 ``scan_in`` to ``scan_out``. Lengths are from ``make scan-sim`` on the final
-netlists of release 1.0 (make-signoff-6), which shifted a flush and a pattern
-through all 20 chains (18,988 scan flops).
+netlists of release 1.1 (make-signoff-10), which shifted a flush and a pattern
+through all 20 chains (18,988 scan flops). They are the same as at release
+1.0.
 
 .. list-table::
    :header-rows: 1
@@ -353,8 +355,8 @@ test enable of every clock gate. None of ``scan_en``, ``test_mode``,
 ``scan_en`` or ``test_mode`` outside the block must not sit on a chain
 either, because it would then be shifted itself (review finding R4).
 
-In mode ``shift`` the top has +100.1 ps of setup and +6.3 ps of hold, and
-the lane +4.85 ns and +11.6 ps (``signoff`` in release 1.0).
+In mode ``shift`` the top has +125.0 ps of setup and +10.9 ps of hold, and
+the lane +4.86 ns and +12.4 ps (``signoff`` in release 1.1).
 
 The constraints define the modes ``func`` and ``shift`` only. The transition
 of ``scan_en`` at capture is timed in neither, because both hold it constant.
@@ -362,7 +364,7 @@ of ``scan_en`` at capture is timed in neither, because both hold it constant.
 Power and drop
 --------------
 
-Power is ``signoff``'s in release 1.0 (make-signoff-6), at the typical
+Power is ``signoff``'s in release 1.1 (make-signoff-10), at the typical
 corner (0.70 V), with the activity of
 the workload's sample run (``+test=workload`` between ``FIGURE
 virus_start_ns`` and ``virus_end_ns``, 48,639.5 to 51,141.8 ns). Every lane
@@ -417,7 +419,7 @@ The limit is 3% of the supply at 1.25 times the virus power, so 2.4% at the
 virus power. The lane has 0.5% of it, from its M6 pins to its cells, and the
 top 1.9%, from the bumps to the lane pins and the top's cells. The top's
 analysis takes each lane as one load at its own run's power. The table gives
-``signoff``'s figures for release 1.0.
+``signoff``'s figures for release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -429,19 +431,19 @@ analysis takes each lane as one load at its own run's power. The table gives
      - VSS
      - Limit
    * - Lane
-     - make-signoff-6
+     - make-signoff-10
      - 63.1 mW
      - 0.423% (2.96 mV)
      - 0.397% (2.78 mV)
      - 0.5%
    * - Top
-     - make-signoff-6
+     - make-signoff-10
      - 286.1 mW
-     - 1.503% (10.52 mV)
-     - 1.508% (10.56 mV)
+     - 1.504% (10.53 mV)
+     - 1.509% (10.56 mV)
      - 1.9%
 
-Added together, the worst figures give 1.93% on VDD and 1.90% on VSS against
+Added together, the worst figures give 1.93% on VDD and 1.91% on VSS against
 2.4% at the virus power (2.41% and 2.38% at 1.25 times it, against 3%). No
 flat analysis of both levels was run. The top's analysis takes each lane's
 current in at the middle of its M6 pins, which puts the top's worst points
@@ -566,7 +568,11 @@ Liberty arc cannot express, so the chip must take the bound from the
 hand-off SDC and leave the block its own share of it (see Open items for
 the share measured so far).
 
-How the arcs are made and how closely they match the layout is described in
+On release 1.1, ``make view-check`` found the views at most 2.7 ps
+optimistic and 2.0 ps pessimistic against flat timing, at every lane pin
+and top port, in both modes and at every corner (it fails beyond 3 ps
+optimistic or 15 ps pessimistic). How the arcs are made and how closely
+they match the layout is described in
 :doc:`physical`, Views, and :doc:`verification`, Liberty views against the
 layout. The GDS has no layout for either macro, so the chip's own macro
 layouts must be merged in.
@@ -574,24 +580,21 @@ layouts must be merged in.
 Open items
 ----------
 
-From ``signoff/pending`` and the README's Status:
+From the README's Status (``signoff/pending`` has no row):
 
-- Insertion at SS reaches 580.2 ps in release 1.0 (make-signoff-6), against
-  595 ps.
 - Power and drop rest on the fake macros' Liberty power with the specified
   power added, and timing on typical-only macro views, so they are estimates.
 - The top's logic is larger than planned (see :doc:`specification`, Size).
-- Release 1.0's hand-off views miss the view check at the resets and at
-  the scan ports of the ``fab_clk`` chain and of the lane chains (up to
-  156.2 ps). The ``fab_clk`` chain's misses were a fault of the check
-  (runs/views-2.rst). The views of make-signoff-9 (commit fdcadbf, not
-  released) pass it at every corner and mode: at most 2.7 ps optimistic
-  and 2.0 ps pessimistic at any lane pin or top port (SS). The chip should
-  take these figures as the views' checked accuracy once a release carries
-  them. The resets have no arc by design: the block uses about 100 ps of
-  their 1,000 ps bound in mode ``func`` and up to 926.1 ps in mode
-  ``shift`` at SS (through ``test_mode``'s bypass to the lanes'
-  registers), and the chip must leave it that share (:doc:`verification`,
-  Liberty views against the layout).
-- make-signoff-9's top fails ``signoff`` electrical on one lane pin at FF
-  (5.049 fF against 5 fF), so no release carries these views yet.
+- The views' checked accuracy on release 1.1 is at most 2.7 ps optimistic
+  and 2.0 ps pessimistic at any lane pin or top port, at every corner and
+  mode (``make view-check``, runs/make-signoff-10.rst). Release 1.0's views
+  were written at an ideal clock edge and missed the check at the resets
+  and at some scan ports, so the chip should use release 1.1's.
+- The resets have no arc by design: the block uses about 96 ps of their
+  1,000 ps bound in mode ``func`` and up to 930.2 ps in mode ``shift`` at
+  SS (through ``test_mode``'s bypass to the lanes' registers), and the
+  chip must leave it that share (:doc:`verification`, Liberty views
+  against the layout).
+- The top's setup at SS is +8.4 ps in ``signoff`` (+10.3 ps flat), under
+  the 20 ps that its ECO aims at, because the ECO's reroute lost 15 ps and
+  the stage does not repair a second time (runs/top-cap-1.rst).

@@ -12,8 +12,8 @@ that builds both levels is described in ``flow/README.rst``.
 
 Figures in this note come from the run records in ``runs/``, named in
 brackets. Each record names the synthesis key of the RTL it ran on. Figures
-of the released lane come from release 1.0 (make-signoff-6), whose lane
-database is byte-identical to lane-final-10's.
+of the released lane come from release 1.1 (make-signoff-10), whose lane
+database is byte-identical to make-signoff-9's.
 
 Synthesis
 ---------
@@ -26,7 +26,7 @@ of full and half adders, the update add became a ripple of 41 ``FAx1`` and
 ``HAxp5`` cells and the lane missed setup by 759 ps after global placement
 (lane-addmap-1), although it had 26% fewer cells. Register names are kept
 (``g_slice[7].u_slice.e_step_q[7]_reg``) for equivalence and the scan reports.
-SLVT cells are 11.7% of the lane's cells in release 1.0, against a limit of
+SLVT cells are 11.6% of the lane's cells in release 1.1, against a limit of
 28%. We did not try keeping the slices' hierarchy, since the flat netlist met
 timing.
 
@@ -204,9 +204,13 @@ run, and the grid above was sized on it (runs/lane-final-4.rst):
      - as above, grid keep-out at half the placement halo
      - 0.423%
      - 0.397%
+   * - release 1.1 (make-signoff-10)
+     - as above, a buffer at every input
+     - 0.423%
+     - 0.397%
 
 The lane drew 62.9 mW on that window in lane-final-4 and draws 63.1 mW in
-release 1.0. The kernel macros' Liberty gives 5.5 mW a macro there, and
+releases 1.0 and 1.1. The kernel macros' Liberty gives 5.5 mW a macro there, and
 ``macro_mw`` adds the 1.5 mW that the requirements give for analysis, so
 42.1 mW of the total is macro power and the figures are pessimistic.
 
@@ -309,7 +313,7 @@ stage. Synthesis drives each ``scan_out`` bit from a tie through a buffer.
 The stitch removes both and puts a ``BUFx2`` of its own between the last
 flop's ``QN`` and the port. The lane has no reset synchronizer, since ``dsp_rst_n`` arrives
 synchronized and is registered once. The chains hold 935 flops each in
-release 1.0.
+releases 1.0 and 1.1.
 
 Placement
 ---------
@@ -445,7 +449,7 @@ which its dont-use list bars with every other ``*xp*`` cell
 (``flow/common/hold.tcl``). With buffers alone the lane held about 7,900
 ``BUFx2`` hold buffers, 14% of its cell area, and stood at 56.8%
 utilization (lane-final-9). Clock nets route on M4 to M6, as the tree was
-estimated. Figures of release 1.0 (make-signoff-6):
+estimated. Figures of release 1.1 (make-signoff-10):
 
 .. list-table::
    :header-rows: 1
@@ -455,26 +459,28 @@ estimated. Figures of release 1.0 (make-signoff-6):
      - TT
      - FF
    * - Spread over registers and macro clock pins (``make clock-report``)
-     - 216.8 to 261.1 ps
-     - 159.0 to 191.4 ps
-     - 125.8 to 152.6 ps
+     - 215.6 to 265.9 ps
+     - 158.5 to 197.1 ps
+     - 125.5 to 158.4 ps
    * - Worst clock-tree pin slew, pins over 60 ps
-     - 50.4 ps, 0
-     - 44.3 ps, 0
-     - 44.1 ps, 0
+     - 52.8 ps, 0
+     - 48.2 ps, 0
+     - 46.6 ps, 0
    * - Setup and hold WNS (``signoff``)
-     - +14.6 ps
-     - 
-     - +11.6 ps (hold)
+     - +14.7 ps
+     -
+     - +12.4 ps (hold)
    * - Cells, utilization
-     - 28,696, 55.3%
+     - 28,844, 55.4%
      -
      -
 
 ``signoff run signoff/vce_lane.toml`` gives SIGNOFF PASS on this database
-(runs/make-signoff-6.rst, and runs/lane-final-10.rst for the change that
-made it). Against lane-final-7 the lane has 2,379 fewer cells and 27 ps less
-setup slack, because the cells that mend hold, now to 20 ps after global
+(runs/make-signoff-10.rst). Release 1.0's lane (runs/make-signoff-6.rst,
+runs/lane-final-10.rst) had 28,696 cells, +14.6 ps of setup and +11.6 ps
+of hold, before the input buffers of runs/views-3.rst. Against
+lane-final-7, that lane had 2,379 fewer cells and 27 ps less setup slack,
+because the cells that mend hold, now to 20 ps after global
 routing and with delay cells, also lie on paths that are near their setup
 limit.
 

@@ -479,25 +479,16 @@ disagree on the clock arrival at the pins in ``FLAT_SPOT_PINS``.
 Open items
 ----------
 
-Release 1.0 is the build of make-signoff-6, a clean ``make signoff`` of
-commit 1c39017 that passed every step. Its final databases are
-byte-identical to those of make-signoff-5, and the top's to top-final-11's
-(runs/make-signoff-6.rst). Left:
+Release 1.1 is the build of make-signoff-10, a clean ``make signoff`` of
+commit 996c062 that passed every step, the view check included
+(runs/make-signoff-10.rst). The top is built on the lane's hand-off views,
+with its clock tree balanced to a 532.3 ps target and the ECO's setup floor
+at 20 ps. The flat clock report gives 490.6 to 548.4 ps of insertion and
+57.8 ps of skew at SS, ``signoff`` +8.4 ps of setup and +10.9 ps of hold,
+and flat timing +10.3 ps and +10.9 ps. Left:
 
-- Insertion at SS reaches 580.2 ps in release 1.0, against 595 ps. The
-  tree builder's delay chain and our balancing bring every sink to the
-  latest branch, so a longer chain raises the whole block (by 33 ps in
-  top-final-11).
-- Release 1.0 reads paths out of the lanes up to 35 ps early on the
-  lanes' views (top-final-11), and its ECO's setup floor of 45 ps covers
-  it. Since then the top is built on the lane's hand-off views, with the
-  floor at 20 ps. Its clock tree needed three fixes to hold the target
-  (runs/views-2.rst). In make-signoff-9 (commit fdcadbf, not released) the
-  target was 532.3 ps, the flat clock report gave 490.3 to 548.2 ps and
-  57.9 ps of skew at SS, ``signoff`` gave +19.8 ps of setup and +11.0 ps of
-  hold, flat timing +17.3 ps and +11.0 ps, and the view check passed at
-  every corner and mode (runs/make-signoff-9.rst).
-- In make-signoff-9 the top's net on ``u_lane2/kxp_data[43]`` carries
-  5.049 fF at FF, over the lane views' 5 fF, and fails ``signoff``
-  electrical. The route stage repairs capacitance only on its global-route
-  estimate, and the ECO stage does not check it.
+- The ECO repaired setup at SS to +23.5 ps in its own session, and its
+  reroute left +8.4 ps once extracted, against the 20 ps floor. The stage
+  does not repair a second time (runs/top-cap-1.rst).
+- The tree's balancing still stops at its 15-round limit with two subtrees
+  early (506.6 ps earliest sink on the estimate, make-signoff-10).

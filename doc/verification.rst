@@ -369,9 +369,9 @@ on the lane pins. It also expects a missing view, a flat table without one
 pin, a bounded reset 5 ps past its bound and a bounded name that matches no
 pin to fail.
 
-Results of make-signoff-9 (commit fdcadbf, runs/make-signoff-9.rst), on
-the sign-off run's netlists and SPEFs, worst optimistic and worst
-pessimistic error in ps, view slack less flat slack:
+Results of make-signoff-10 (release 1.1, commit 996c062,
+runs/make-signoff-10.rst), on the sign-off run's netlists and SPEFs, worst
+optimistic and worst pessimistic error in ps, view slack less flat slack:
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +384,7 @@ pessimistic error in ps, view slack less flat slack:
    * - func SS
      - +2.6 / -2.0
      - +2.7 / -1.3
-     - +2.6 / -0.0, none / -1.2
+     - +2.6 / none, none / -1.2
      - none / -1.9, +2.7 / none
    * - func TT
      - +1.6 / -1.3
@@ -393,13 +393,15 @@ pessimistic error in ps, view slack less flat slack:
      - +0.2 / -0.8, +1.3 / -0.2
    * - func FF
      - +1.1 / -0.9
-     - +1.2 / -0.6
+     - +1.1 / -0.6
      - +0.9 / -0.1, +0.4 / -0.1
      - +0.2 / -0.4, +0.8 / -0.1
 
-Every mode and corner passes, and mode ``shift`` gives the same figures.
-The resets meet their bound in the flat session with 73.9 ps to spare at
-``shift`` SS and 902.4 ps at ``func`` SS.
+Every mode and corner passes, and mode ``shift`` gives figures within
+0.1 ps of these. The resets meet their bound in the flat session with
+69.8 ps to spare at ``shift`` SS and 904.2 ps at ``func`` SS. make-signoff-9
+(commit fdcadbf) gave the same worst figures overall, 2.7 ps optimistic and
+2.0 ps pessimistic.
 
 Two changes brought the check to pass (runs/views-3.rst). The views'
 output tables were the model's, whose slope over load is the bare

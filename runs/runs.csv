@@ -56,3 +56,6 @@ lane-ports-1,vce_lane,24,final,14.7,0.0,12.4,0.0,0,0,28844,3879.2,55.4,11.6,63d7
 make-signoff-8,vce_top,24,final,18.3,0.0,10.0,0.0,0,0,29070,4113.2,56.9,9.5,2e24b56fb00f994b,"clean make signoff of commit c5b1867 (output tables over load); lane passed every step; stopped during the top's views, flow figures only (runs/make-signoff-9.rst)"
 make-signoff-9,vce_lane,24,final,14.7,0.0,12.4,0.0,0,0,28844,3879.2,55.4,11.6,63d74c283ee5c235,"clean make signoff of commit fdcadbf: lane with input buffers; signoff PASS and every lane step; release bars PASS (runs/make-signoff-9.rst)"
 make-signoff-9,vce_top,24,final,19.8,0.0,11.0,0.0,0,0,28875,4081.1,56.8,9.4,e5799002087c4e9a,"clean make signoff of commit fdcadbf: top on the lanes' hand-off views, clock tree target 532.3 ps; signoff FAIL electrical, u_lane2/kxp_data[43] 5.049 fF at FF against 5 (runs/make-signoff-9.rst)"
+top-cap-1,vce_top,24,final,8.4,0.0,10.9,0.0,0,0,28918,4084.9,56.8,9.4,e5799002087c4e9a,"trial at 4 threads from make-signoff-9's tree: route stage load margin 25% (ROUTE_CAP_MARGIN); worst lane output 83.5% of its 5 fF; setup at SS fell to +8.4 ps after the ECO's reroute (runs/top-cap-1.rst)"
+make-signoff-10,vce_lane,24,final,14.7,0.0,12.4,0.0,0,0,28844,3879.2,55.4,11.6,63d74c283ee5c235,"clean make signoff of commit 996c062, release 1.1: lane byte-identical to make-signoff-9's; signoff PASS and every lane step; release bars PASS (runs/make-signoff-10.rst)"
+make-signoff-10,vce_top,24,final,8.4,0.0,10.9,0.0,0,0,28918,4084.9,56.8,9.4,e5799002087c4e9a,"clean make signoff of commit 996c062, release 1.1: every step passes, view check included; signoff PASS; worst lane output 4.174 fF (runs/make-signoff-10.rst)"

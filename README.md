@@ -12,134 +12,112 @@ levels, and streams it to the lane's sequence detector. It is built in ASAP7 at
 `fakeram_256x128` table macros, an AHB-Lite register port on a 500 MHz fabric
 clock).
 
-![The whole block after routing: four lanes with their cells coloured by slice, the table macros and the top's units in the north band, the output stages in the strip below the lanes (release 1.0)](runs/vce_top_block.png)
+![The whole block after routing: four lanes with their cells coloured by slice, the table macros and the top's units in the north band, the output stages in the strip below the lanes (release 1.1)](runs/vce_top_block.png)
 
-Release 1.0 is signed off. It is the build of commit 1c39017 by
-make-signoff-6, a `make signoff` from a clean checkout that passed every
-step, and `signoff run --release` gives SIGNOFF PASS for both `vce_lane` and
-`vce_top` on it (runs/release-1.0.rst).
+Release 1.1 is signed off. It is the build of commit 996c062 by
+make-signoff-10, a `make signoff` from a clean checkout that passed every
+step, the comparison of the hand-off views with flat timing included, and
+`signoff run --release` gives SIGNOFF PASS for both `vce_lane` and `vce_top`
+on it (runs/release-1.1.rst). Release 1.0 (commit 1c39017) stays buildable
+from its commit.
 
 ## Targets
 
-Figures come from release 1.0: make-signoff-6, a clean `make signoff` of
-commit 1c39017, whose final databases are byte-identical to those of
-make-signoff-5 (commit 4388aab), which recorded the sign-off figures. Runs
-are recorded in `runs/runs.csv` and `runs/signoff.csv`. Timing is
-`signoff`'s, on extracted parasitics, unless a row says otherwise.
+Figures come from release 1.1: make-signoff-10, a clean `make signoff` of
+commit 996c062. Runs are recorded in `runs/runs.csv` and `runs/signoff.csv`.
+Timing is `signoff`'s, on extracted parasitics, unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | lane +14.6 ps; top +48.8 ps; flat across the hierarchy +17.2 ps (`make flat-timing`) | release 1.0 |
-| Fabric clock | 500 MHz, asynchronous | within the top's slack, which covers both clocks | release 1.0 |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane +11.6 ps (FF); top +6.3 ps (FF); flat +6.3 ps at FF (+6.2 ps in `shift`) | release 1.0 |
-| Scan shift, mode `shift` | 100 MHz | `signoff` slack passes in `shift` at both levels; scan shift simulation through all 20 chains passes | release 1.0 |
-| Insertion delay, DSP clock port to every flop and macro, flat | at most 595 ps | 509.1 to 580.2 ps at SS, 383.1 to 435.8 ps at TT, 311.0 to 352.3 ps at FF | `make clock-report`, release 1.0 |
-| Clock skew, flat | at most 100 ps | 71.0 ps at SS, 52.6 ps at TT, 41.3 ps at FF; lane alone 44.3 ps at SS | `make clock-report`, release 1.0 |
-| Clock slew, every clock-tree pin | 60 ps (`signoff` at TT at register clock pins; ours at every corner and pin) | lane 50.4 ps at SS; top 49.3 ps at SS, flat, 0 of 29,540 pins over; `signoff` 43.4 ps (top) | release 1.0 |
-| Port skew at port registers | at most 50 ps | lane 12.7 ps; top 25.8 ps (SS) | release 1.0 |
+| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | lane +14.7 ps; top +8.4 ps; flat across the hierarchy +10.3 ps (`make flat-timing`) | release 1.1 |
+| Fabric clock | 500 MHz, asynchronous | within the top's slack, which covers both clocks | release 1.1 |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane +12.4 ps (FF); top +10.9 ps (FF); flat +10.9 ps at FF (+10.6 ps in `shift`) | release 1.1 |
+| Scan shift, mode `shift` | 100 MHz | `signoff` slack passes in `shift` at both levels; scan shift simulation through all 20 chains passes | release 1.1 |
+| Insertion delay, DSP clock port to every flop and macro, flat | at most 595 ps | 490.6 to 548.4 ps at SS, 369.2 to 413.8 ps at TT, 295.8 to 337.6 ps at FF | `make clock-report`, release 1.1 |
+| Clock skew, flat | at most 100 ps | 57.8 ps at SS, 44.6 ps at TT, 41.8 ps at FF; lane alone 50.3 ps at SS | `make clock-report`, release 1.1 |
+| Clock slew, every clock-tree pin | 60 ps (`signoff` at TT at register clock pins; ours at every corner and pin) | lane 52.8 ps at SS; top 55.6 ps at SS, flat, 0 of 29,268 pins over; `signoff` 45.1 ps (top) | release 1.1 |
+| Port skew at port registers | at most 50 ps | lane 11.9 ps; top 16.3 ps (SS) | release 1.1 |
 | Throughput | 1 update per lane per cycle | 1.0 (`FIGURE updates_per_lane_cycle`) | bench `+test=workload` |
-| Port budgets (sample 450 ps, table load 500 ps, AHB 800/900 ps) | in the SDC of both modes | `signoff` sdc and constrained pass at both levels | release 1.0 |
-| SLVT share | at most 28% of cells | lane 11.7%; top 9.1% | `make slvt`, release 1.0 |
-| Cells | about 116,000 | 116,968 placed (4 x 23,565 + 22,708); 143,719 on the final databases (4 x 28,696 + 28,935). The top's logic is about twice the 12,000 planned (doc/specification.rst, Size) | release 1.0 |
+| Port budgets (sample 450 ps, table load 500 ps, AHB 800/900 ps) | in the SDC of both modes | `signoff` sdc and constrained pass at both levels | release 1.1 |
+| SLVT share | at most 28% of cells | lane 11.6%; top 9.4% | `make slvt`, release 1.1 |
+| Cells | about 116,000 | 117,914 placed (4 x 23,705 + 23,094); 144,294 on the final databases (4 x 28,844 + 28,918). The top's logic is about twice the 12,000 planned (doc/specification.rst, Size) | release 1.1 |
 | SRAM macros | 6 to 10 per partition | 24 `fakeregfile_64x64` (NUM_COEFFS 24) and 4 `fakeram_256x128` | runs/lane-sizing.rst |
-| Partition outline and utilization | square, 54% | 100.44 um square (10,088 um2, at most 10,300), 55.3% | release 1.0 |
-| Block outline | about 2.5:1 | 452.1 x 199.0 um (89,961 um2, at most 92,000), 2.27:1: the upright table macros need the height (doc/physical_top.rst) | release 1.0 (`make LEVEL=vce_top check-final`) |
-| Channels between partitions | at most 12 um | 10.15 um | release 1.0 (`make LEVEL=vce_top check-final`) |
-| Routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | as specified; `signoff` routing passes at both levels | release 1.0 |
-| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x (3% at 1.25 x in all) | lane 0.423% VDD, 0.397% VSS at 63.1 mW; top 1.503% VDD, 1.508% VSS at 286.1 mW. Estimates: macro power is Liberty's plus the specified figure | release 1.0 |
-| DRC, LVS | clean, no class beyond a stock block's | clean at both levels; LVS passes at both (the kit has no LVS deck: metal traced to the cells' pins) | release 1.0 |
-| Electrical (slew, capacitance, port buffers) | 0.32 ns slew; lane data inputs 60 ps | `signoff` electrical passes at both levels | release 1.0 |
-| Coverage | 90% of lines and branches | top bench 99.0% lines, 98.7% branches; lane 100%, 100% | release 1.0 |
+| Partition outline and utilization | square, 54% | 100.44 um square (10,088 um2, at most 10,300), 55.4% | release 1.1 |
+| Block outline | about 2.5:1 | 452.1 x 199.0 um (89,961 um2, at most 92,000), 2.27:1: the upright table macros need the height (doc/physical_top.rst) | release 1.1 (`make LEVEL=vce_top check-final`) |
+| Channels between partitions | at most 12 um | 10.15 um | release 1.1 (`make LEVEL=vce_top check-final`) |
+| Routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | as specified; `signoff` routing passes at both levels | release 1.1 |
+| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x (3% at 1.25 x in all) | lane 0.423% VDD, 0.397% VSS at 63.1 mW; top 1.504% VDD, 1.509% VSS at 286.1 mW. Estimates: macro power is Liberty's plus the specified figure | release 1.1 |
+| DRC, LVS | clean, no class beyond a stock block's | clean at both levels; LVS passes at both (the kit has no LVS deck: metal traced to the cells' pins) | release 1.1 |
+| Electrical (slew, capacitance, port buffers) | 0.32 ns slew; lane data inputs 60 ps | `signoff` electrical passes at both levels; the worst lane output carries 4.174 fF against the lane views' 5 fF | release 1.1 |
+| Hand-off views against flat timing | our bound: at most 3 ps optimistic, 15 ps pessimistic | passes at every corner and mode, lane and top: at most 2.7 ps optimistic, 2.0 ps pessimistic | `make view-check`, release 1.1 |
+| Coverage | 90% of lines and branches | top bench 99.0% lines, 98.7% branches; lane 100%, 100% | release 1.1 |
 
 ## Status
 
-Release 1.0 is commit 1c39017 as built by make-signoff-6
-(runs/release-1.0.rst). `signoff run --release` gives SIGNOFF PASS at both
+Release 1.1 is commit 996c062 as built by make-signoff-10
+(runs/release-1.1.rst). `signoff run --release` gives SIGNOFF PASS at both
 levels on that build, in the project's checkout, and `make handoff` wrote
 the views that the record lists with their checksums. The commits after
-1c39017 up to aaf5274 add records and documents only. RTL is frozen at commit 21f7222
-(runs/rtl-freeze.rst), and no RTL change was made since.
+996c062 delete signoff/pending (d53ab52) and add records and documents. RTL
+is frozen at commit 21f7222 (runs/rtl-freeze.rst), and no RTL or testbench
+change was made since.
 
-Since release 1.0, the `views` stage also writes characterised hand-off
-views of both levels, late and early, for modes `func` and `shift`, with
-setup, hold, clock-to-output and output edges measured in the layout's own
-session and the output tables measured over load, and `make view-check`
-compares them with flat timing. Every lane input now has a buffer at its
-pin, and the top is built and timed on the lanes' hand-off views with an ECO
-setup floor of 20 ps. make-signoff-9 (commit fdcadbf, a clean `make signoff`)
-built both levels: the lane passes every step and the release bars
-(`signoff run --release`: SIGNOFF PASS, 29 passed), and the top fails `signoff` electrical on one
-lane pin at FF (5.049 fF against 5 fF), so release 1.1 is not made
-(runs/make-signoff-9.rst, runs/views-3.rst).
+Closed at release 1.1 (runs/views-1.rst to runs/views-3.rst,
+runs/top-cap-1.rst, runs/make-signoff-10.rst):
 
-Closed at release 1.0:
+- Hand-off views of both levels, late and early, for modes `func` and
+  `shift` at SS, TT and FF, measured in the layout's own session, one
+  corner a session, over the clock ramp and the output load, with no
+  driving cell. `make view-check` compares them with flat timing at every
+  lane pin and top port, and passes at every corner and mode (at most
+  2.7 ps optimistic, 2.0 ps pessimistic against bounds of 3 and 15 ps).
+- The top is built and timed on the lanes' hand-off views, and the ECO's
+  setup floor is 20 ps, the top's own need. `signoff` and flat timing pass
+  at every corner and mode (before-and-after table in
+  runs/make-signoff-10.rst).
+- Every lane input has a buffer at its pin, and the top's route stage
+  repairs every load within 25% of its limit, which cleared the lane
+  output that failed `signoff` electrical in make-signoff-9.
+- `make signoff` from a clean checkout passed every step, the view check
+  included, and `signoff/pending` has no row.
+
+Closed at release 1.0 and still holding:
 
 - Specification, interface, integration notes and review table (`doc/`),
   bit-exact model (`model/`), full RTL of both levels, and the
   self-checking testbench with 14 runs (two of them, the S3 collision and
   counter saturation, on RTL only). CI runs lock, every bench run, design,
   bench, coverage and mutants on every landing.
-- The flow of both levels from synthesis to GDS and the hand-off views
-  (`make handoff`), and `make signoff`, which ran end to end from a clean
-  checkout and passed every step (runs/make-signoff-6.rst).
-- `signoff` gives SIGNOFF PASS at both levels, also with the release bars:
-  drc, lvs, IR drop, slack in both modes, port skew, clocks, electrical,
-  `lock` and the rest.
 - Our own checks pass: scan shift through every chain of both levels, SLVT
-  share, the lane's floorplan (55.3%), the top's floorplan (outline ratio,
+  share, the lane's floorplan (55.4%), the top's floorplan (outline ratio,
   lane order and channels, upright table macros over their lanes, pin edges
-  and routing layers), four-state reset, flat timing at every mode and
-  corner (setup +17.2 ps at SS, hold +6.3 ps at FF), and the flat clock
-  report at every corner and mode (skew 71.0 ps, slew 49.3 ps, insertion up
-  to 580.2 ps at SS). `signoff/pending` has no row.
-- The lane's views hold the top to 60 ps edges at the lane inputs, clock
-  chains cross the table macros above the band that the lane signals fill,
-  and the ECO stage repairs the top to 45 ps of setup and 5 ps of hold
-  (runs/top-final-9.rst, runs/top-final-10.rst, runs/top-final-11.rst).
-- The ECO stage's DRT-1231: the router cuts wires at gcell edges, and a
-  kept wire ending on such an edge inside a pin leaves that pin without an
-  access point. Those nets are now rerouted with the ECO's own, and
-  make-signoff-1's case routes clean (runs/eco-1231.rst).
-- Repeatability: make-signoff-5 and make-signoff-6 gave byte-identical final
-  databases, also identical to the working tree's builds of the same
-  scripts (lane-final-10, top-final-11).
+  and routing layers), four-state reset, flat timing and the flat clock
+  report at every mode and corner.
+- The ECO stage's DRT-1231 fix (runs/eco-1231.rst), and repeatability:
+  make-signoff-10's final databases are byte-identical to those of the
+  trials of the same scripts (make-signoff-9's lane, top-cap-1's top).
 - IR maps per rail for both levels, with the workload window that produced
-  them, drawn from the release runs (runs/vce_lane_ir.png,
-  runs/release-1.0-top-ir.png).
+  them, drawn from the release runs (runs/release-1.1-lane-ir.png,
+  runs/release-1.1-top-ir.png).
 - Lane mutant draw 100 (DRAIN shortened) is caught by a check on the lanes'
   ports in the probe build, which `tb/run_bench.sh` and CI run; `signoff`'s
   mutants still count it as a survivor (doc/verification.rst).
 
-Open at release 1.0:
+Open:
 
-- Insertion at SS reaches 580.2 ps, 14.8 ps under the limit: the longer
-  clock chains raised the balancing target by 33 ps.
-- The Liberty views of both levels take every arc at an ideal clock edge,
-  and nothing compares them with the layout. The top reads paths out of the
-  lanes up to 35 ps early on the lanes' views, and the ECO's 45 ps setup
-  floor covers it. There is no view of mode `shift`.
+- The top's ECO repaired setup at SS to +23.5 ps in its own session, and
+  its reroute left +8.4 ps once extracted. The stage does not repair a
+  second time, so the top ends under its 20 ps floor, though `signoff`
+  and flat timing (+10.3 ps) pass (runs/top-cap-1.rst).
 - The figures for power and drop rest on the fake macros' Liberty power with
   the specified macro power added on top, and on typical-only macro timing,
   so they are estimates.
+- The resets have no Liberty arc. The block uses up to 930.2 ps of their
+  1,000 ps bound in mode `shift` at SS, and the chip must leave it that
+  share (doc/integration.rst).
 - Sign-off's `lock` check has nothing to compare in a clone outside the
-  project's own folder (N/A in make-signoff-6); `signoff lock` and the
+  project's own folder (N/A in make-signoff-10); `signoff lock` and the
   release runs pass it in the project's checkout.
-
-Open after release 1.0 (runs/views-1.rst to runs/views-3.rst,
-runs/make-signoff-9.rst):
-
-- `signoff` fails the top's electrical check in make-signoff-9:
-  `u_lane2/kxp_data[43]` carries 5.049 fF at FF against the lane views'
-  5 fF limit (4.966 fF at SS). The flow repairs capacitance only on the
-  global-route estimate, and an ECO repair tried on the routed database
-  changed nothing, because its session had no parasitic estimate. Listed in
-  `signoff/pending`.
-- The view check passes on make-signoff-9 at every corner and mode: at
-  most 2.7 ps optimistic and 2.0 ps pessimistic at any lane pin or top
-  port. Flat timing passes there too (+17.3 ps setup at SS, +11.0 ps hold
-  at FF), and the flat clock report gives 490.3 to 548.2 ps of insertion
-  and 57.9 ps of skew at SS. These figures are not released.
-- No release 1.1: it needs a `make signoff` that passes every step.
 
 ## Use
 
