@@ -174,3 +174,77 @@ Findings
      - Every load beat clears the lane's complete flag, and it is set again
        only after a full pass from exports requested after the last load.
      - bench ``stream`` (a table requested after a kernel load)
+
+Counter clear
+-------------
+
+Revision 2 of the register map lets software clear a lane's four status
+counters with a write to any of their addresses. It is made as an ECO on
+release 1.1, so its plan was reviewed on its own before the patch was written,
+by a reviewer who saw only the requirements, the specification and the plan.
+The reviewer worked through a clear meeting a write-back, a hazard and a
+saturation, a clear waiting when either reset is asserted, a clear in the
+first cycle after each reset, clears of two lanes back to back, a clear while a
+read waits, and a clear at saturation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - If the counters sat behind a clock gate opened only by an event or the
+       reset, a clear of an idle lane (or of counters held at 2^32 - 1) would
+       end OKAY and change nothing.
+     - serious
+     - None needed in the design: the counters are clocked without a gate,
+       and the clear acts as their synchronous reset. The specification now
+       says so.
+     - patched bench ``counters`` (clears of stopped lanes, one already at zero) and ``clear_meet`` (probe, RTL only: a clear with no event from 1,000 and from 2^32 - 1)
+   * - C2
+     - Software clears ``adapt``, waits for ``STATUS[1]`` low and writes the
+       clear, then reads ``UPD_COUNT`` as zero. Samples admitted before the
+       control value reached the lane are counted after the clear.
+     - minor
+     - The specification states that the clear acts outside the lane's
+       ordered path and gives the wait (24 ``dsp_clk`` cycles after
+       ``STATUS[1]`` falls).
+     - patched bench ``counters``: ``adapt`` written to 0, 24 cycles after ``STATUS[1]`` falls a clear, then zero at once and 100 cycles later; a clear right after the control write counts at most 21 events
+   * - C3
+     - A clear whose address phase falls on the last edge at which the fabric
+       side sees the DSP domain in reset might launch and end OKAY.
+     - minor
+     - None needed: the slave decides ERROR at the address phase and
+       registers it. The ERROR rule now names ``STATUS[0]`` at the address
+       phase.
+     - patched bench ``rst_dsp``, ``rst_fab``, ``rst_both``: a clear and a read at the first accepted fabric edge after each reset, at several release points
+   * - C4
+     - "A DSP reset asserted while the clear waits" has no reference point: the
+       acknowledge can reach the fabric side before the fabric side sees the
+       reset, and the transfer ends OKAY.
+     - minor
+     - The ERROR rule is stated on ``STATUS[0]``: an access still waiting when
+       it rises ends with ERROR, one whose answer arrived first ends OKAY. The
+       counters are zero either way.
+     - patched bench ``rst_dsp``: a clear meets the reset at every nanosecond of its transfer and ends with ERROR, or OKAY where the answer came first, with the counters zero
+   * - C5
+     - The plan said writes to the other read-only registers end OKAY, but a
+       write to a DSP-side one while the DSP domain is in reset ends with
+       ERROR.
+     - minor
+     - The interface gives both outcomes, and the counters' access column
+       says that a write clears.
+     - patched bench ``ahb``: writes to ``XP_STATUS``, ``XP_DATA_LO``, ``XP_DATA_HI`` and ``TBL_STATUS`` end OKAY with no wait state, and with ERROR while the DSP domain is in reset, as clears do
+   * - C6
+     - ``UPD_COUNT`` and ``ERR_SUM`` are read one at a time, so during
+       adaptation the mean error taken from two reads mixes intervals that
+       differ by about 20 write-backs.
+     - minor
+     - The specification tells software to stop the lane and wait before it
+       reads both for an exact mean. One snapshot of all four would need new
+       flops, which the ECO avoids.
+     - patched bench ``counters``: after a clear amid traffic, ``SAT_COUNT`` and ``ERR_SUM`` equal the model's sums over the write-backs that ``UPD_COUNT`` counted

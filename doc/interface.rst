@@ -278,7 +278,9 @@ Registers
 
 The register port is AHB-Lite on ``fab_clk``, 32 bits wide. Every register is
 a 32-bit word at a word-aligned address. Fields not listed read as zero and
-are ignored on write.
+are ignored on write. This is revision 2 of the map, which ``ID`` gives.
+Revision 1 (releases 1.0 and 1.1) differs only in ``ID`` and in the counter
+clear described under Transfers.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +294,7 @@ are ignored on write.
      - ``ID``
      - RO
      - fabric
-     - 0x5643_4501
+     - 0x5643_4502 (revision 1: 0x5643_4501)
    * - 0x004
      - ``CONFIG``
      - RO
@@ -355,22 +357,22 @@ are ignored on write.
      - [3:0] table complete, [7:4] stream requested or running
    * - 0x100 + 16N
      - ``UPD_COUNT[N]``
-     - RO
+     - RO, W clears
      - DSP
      - write-backs
    * - 0x104 + 16N
      - ``HAZ_COUNT[N]``
-     - RO
+     - RO, W clears
      - DSP
      - hazards
    * - 0x108 + 16N
      - ``SAT_COUNT[N]``
-     - RO
+     - RO, W clears
      - DSP
      - write-backs with a clamped coefficient
    * - 0x10C + 16N
      - ``ERR_SUM[N]``
-     - RO
+     - RO, W clears
      - DSP
      - sum of ``|err|`` over write-backs
 
@@ -385,7 +387,15 @@ Transfers
   beat. Other writes and reads are answered once the DSP side has acted.
 - ``XP_CMD`` clears ``done`` and ``withdrawn`` and sets ``busy``. ``busy``
   falls when the readback is captured (``done``) or withdrawn.
-- Writing a read-only register is ignored and ends OKAY.
+- A write to any of the four counter addresses of lane ``N`` clears
+  ``UPD_COUNT[N]``, ``HAZ_COUNT[N]``, ``SAT_COUNT[N]`` and ``ERR_SUM[N]``
+  together, and the write data is not used. It is a DSP-side access and ends
+  OKAY once the DSP side has cleared them. The counters of the other lanes are
+  not changed. Revision 1 ignores such a write and ends it OKAY.
+- Writing any other read-only register is ignored and ends OKAY with no wait
+  state. On the DSP-side ones (``XP_STATUS``, ``XP_DATA_LO``, ``XP_DATA_HI``,
+  ``TBL_STATUS``) such a write ends with ERROR while the DSP domain is in
+  reset, as below.
 
 ERROR responses
 ~~~~~~~~~~~~~~~
@@ -395,8 +405,9 @@ change nothing:
 
 - an address outside the map
 - ``hsize`` other than 2, or ``haddr[1:0]`` not zero
-- any access to a DSP-side register while the DSP domain is in reset, and an
-  access that was waiting when the DSP reset was asserted
+- any access to a DSP-side register whose address phase finds ``STATUS[0]``
+  set, and an access that is still waiting when ``STATUS[0]`` rises. An
+  access whose answer reaches the fabric side first ends OKAY.
 - a ``KLD_CMD`` write while ``LANE_CTL[lane].adapt`` is 1
 - a ``KLD_CMD`` or ``XP_CMD`` write whose slice is ``NUM_COEFFS/4`` or more
 
@@ -445,3 +456,21 @@ Where requests meet
    * - Command handshake
      - ``fab_rst_n``
      - The command not yet taken is dropped, and the bus transfer ends with the reset.
+   * - Lane ``N``'s counters
+     - a clear and an event (write-back, hazard or clamped write-back) of lane ``N`` counted at the same ``dsp_clk`` edge
+     - The clear wins. All four counters read zero after that edge, and the event is counted in neither interval, by every counter alike. Events counted at later edges count from zero.
+   * - Lane ``N``'s counters
+     - a clear and a counter at 2^32 - 1
+     - Cleared to zero.
+   * - Lane ``N``'s counters
+     - a clear and a control value for lane ``N`` sent just before it
+     - The clear acts when the DSP side takes it, outside the lane's ordered path, so write-backs of samples admitted under the old value can still be counted after it (see the specification, Status counters).
+   * - Command handshake
+     - a clear and a read of a counter, of the same lane or another, or clears of two lanes
+     - One at a time, in bus order. The second waits on the bus until the first is answered, and a read after a clear returns only what was counted after the clear.
+   * - Lane ``N``'s counters
+     - a clear and ``dsp_rst_n``
+     - The reset clears the counters in any case. The clear ends with ERROR, or OKAY if its answer reached the fabric side first.
+   * - Lane ``N``'s counters
+     - a clear and ``fab_rst_n``
+     - A clear that the DSP side has taken has cleared all four counters. One not yet taken is dropped, and the counters keep counting. The bus transfer ends with the reset, and no clear acts after the reset ends. With both resets asserted, the counters are zero and the transfer ends with the fabric reset.

@@ -525,8 +525,9 @@ detector must be reset with ``dsp_rst_n``.
 Status counters
 ~~~~~~~~~~~~~~~
 
-Each lane has four 32-bit counters on ``dsp_clk``, cleared by a DSP reset.
-They saturate at 2^32 - 1.
+Each lane has four 32-bit counters on ``dsp_clk``, cleared by a DSP reset and
+by a clear command. They saturate at 2^32 - 1. The lane's update pulse is
+registered at the top on one edge and counted on the next.
 
 .. list-table::
    :header-rows: 1
@@ -545,6 +546,29 @@ They saturate at 2^32 - 1.
 A read returns a snapshot of one counter, taken on the DSP side when the read
 request arrives and returned through the held-data handshake (review finding
 m6).
+
+A write to any counter address of lane ``N`` sends a clear command for lane
+``N`` (revision 2 of the register map). The DSP side takes it like a read and
+acts on the edge at which it takes it: all four counters of the lane become
+zero on that edge, as if their synchronous reset were asserted for one cycle,
+and an event that would have been counted on that edge is dropped by all four
+alike. ``UPD_COUNT`` and ``ERR_SUM`` therefore always hold the same
+write-backs. The counters are not behind a clock gate, so a clear reaches them
+whether or not an event is counted. Revision 1 (releases 1.0 and 1.1) ignores
+the write.
+
+The clear acts when the DSP side takes it, not in the lane's ordered path. A
+control value reaches the lane at most eight cycles after its handshake ends
+when nothing waits ahead of it in the lane's path, and a sample admitted just
+before that is counted up to 13 cycles later (the lane's registered control,
+its eight-stage pipeline, and the top's registered update pulse). So that an
+interval starts after a control change, software waits 24 ``dsp_clk`` cycles
+after ``STATUS[1]`` falls before it writes the clear. An export request of the
+builder can hold the path for up to 256 cycles before the collector withdraws
+it, so 300 cycles cover every case. The four counters are read one at a time, and while the lane
+adapts, two reads a round trip apart (about 20 cycles) see different numbers
+of write-backs. For an exact mean error (``ERR_SUM / UPD_COUNT``) software
+stops the lane, waits as above and then reads both.
 
 Clock-domain crossing
 ---------------------
