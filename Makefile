@@ -155,7 +155,7 @@ finish_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/finish.tcl $(FLOW_DIR)/
   $(FLOW_DIR)/common/mode.tcl $(MACRO_GDS),$(eco_KEY) $(FILL_CELLS) $(GDS_ALLOW_EMPTY) $(SC_GDS))
 # The views come from the final database. CI takes them from placement
 # (VIEWS_FROM=place), so that the top can be synthesized early.
-VIEWS_FROM := finish
+VIEWS_FROM ?= finish
 VIEWS_CHECKPOINT_place := 5_place.odb
 VIEWS_CHECKPOINT_finish := 8_final.odb
 VIEWS_CHECKPOINT = $(VIEWS_CHECKPOINT_$(VIEWS_FROM))
@@ -346,9 +346,14 @@ signoff:
 # The final database against the floorplan: the lane's utilization, outline,
 # macros, keep-outs, pins and chains, or the top's outline, lanes, table
 # macros, pin edges and routing layers
-check-final: finish
-	python3 scripts/check_floorplan.py --level $(LEVEL) --build $(BUILD_DIR) --odb 8_final.odb \
+FINAL_STAGE ?= finish
+FLOORPLAN_LEVEL ?= $(LEVEL)
+check-final: $(FINAL_STAGE)
+	python3 scripts/check_floorplan.py --level $(FLOORPLAN_LEVEL) --build $(BUILD_DIR) --odb 8_final.odb \
 	  $(if $(filter vce_lane,$(LEVEL)),--util-min 52 --util-max 56)
 
 # Check targets of their own
 -include flow/checks.mk
+
+# FUNCTIONAL ECO
+-include flow/eco.mk
