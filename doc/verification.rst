@@ -416,6 +416,56 @@ pin of release 1.0: the inputs were 17.4 to 30.9 ps optimistic in setup and
 11.9 to 28.5 ps in hold, the outputs up to 52.6 ps in setup and 38.8 ps in
 hold (runs/views-1.rst).
 
+Counter clear (revision 2)
+--------------------------
+
+The counter clear is made as an ECO, so its bench changes are
+``eco/tb.patch`` and ``eco/model.patch``, applied with the RTL change to a
+copy in ``build/eco/src`` (``make eco-src``). The copy's
+``tb/run_bench.sh`` runs all 18 entries of its ``tb/plusargs.txt``, the 14 of
+release 1.1 and four probe runs, and signoff's configuration of the changed
+top (``signoff/vce_top_eco.toml``, ``designs/vce_top_eco.json``) runs the
+same twelve runs as release 1.1's. The clear's cases sit inside those runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clear cases
+   * - ``counters``
+     - clears of each lane amid one sample a cycle, with write-backs only, a
+       stuck phase (hazards), clamped write-backs and a mix; what is counted
+       after the clear is a tail of the run, so ``SAT_COUNT`` and ``ERR_SUM``
+       must equal the model's sums over the tail that ``UPD_COUNT`` and
+       ``HAZ_COUNT`` give. Clears of stopped lanes through each of the four
+       addresses, with any data, clear that lane alone. Two clears of two
+       lanes, a read and a clear of one counter, and a clear and a read,
+       back to back on the bus. ``adapt`` written to 0, the wait that the
+       specification gives, a clear, then zero.
+   * - ``rst_dsp``, ``rst_fab``, ``rst_both``
+     - a clear meets the reset at every nanosecond of its transfer; a clear
+       and a read at the first accepted fabric edge after each reset, and
+       after both
+   * - ``ahb``
+     - ``ID`` is 0x5643_4502; writes to the other read-only registers end
+       OKAY with no wait state, and with ERROR on the DSP-side ones (and on a
+       clear) while the DSP domain is in reset
+   * - ``clear_meet`` (probe, RTL only)
+     - the edge at which the clear acts is measured, and a write-back, a
+       hazard or a clamped write-back is placed one edge before it, at it and
+       one edge after, from counters at 1,000 and at 2^32 - 1; a clear with no
+       event
+   * - every probe run
+     - at each edge the four counters add that edge's event or all fall to
+       zero; in ``rst_fab +probe`` no clear acts after ``fab_rst_n`` rises
+
+Each new check was seen to fail once, on six mutants of the counter logic in
+a scratch copy: the event winning over the clear in ``ERR_SUM`` alone,
+``SAT_COUNT`` left uncleared, the wrong lane cleared, the clear answered but
+ignored, and the next lane cleared as well were caught by the plain runs. The
+event winning over the clear in all four counters alike was caught only by
+the probe runs, because from the ports it looks like a clear one edge earlier.
+
 Known misses
 ------------
 
@@ -432,6 +482,9 @@ Known misses
   those values.
 - The admission check in ``counters`` compares attempts with each other, not
   with a count from the model.
+- A clear whose same-edge event wins in all four counters alike is seen only
+  by the probe runs of the patched bench. Signoff's mutants of the changed
+  design cannot catch such a mutant, and would count it as a survivor.
 - No bench run forces a read and a write of one kernel word at one edge. The
   model's check is seen to fire only in ``make own-checks-selftest``, on a
   collision driven straight into the model

@@ -155,16 +155,17 @@ diff -ruN a/tb/vce_top_tb.sv b/tb/vce_top_tb.sv
    localparam logic [7:0] OP_HEADER       = 8'hF0;
  
    // REGISTER MAP
-@@ -172,7 +181,7 @@
+@@ -172,7 +181,8 @@
    // CASE DATA
    string test_name;
    string case_dir;
 -  logic [127:0] script [0:8191];
++  string case_root;                                 // folder of the case scripts
 +  logic [127:0] script [0:32767];
    logic [47:0]  samples [0:8191];
    logic [63:0]  tables [0:16383];
  
-@@ -203,6 +212,8 @@
+@@ -203,6 +213,8 @@
    longint      offered [4];
    longint      inject_edge [4];      // rising edge that registers the injected sample
    logic [47:0] inject_entry [4];
@@ -173,7 +174,7 @@ diff -ruN a/tb/vce_top_tb.sv b/tb/vce_top_tb.sv
  
    // table ready patterns
    int          ready_mode [4];
-@@ -369,10 +380,16 @@
+@@ -369,10 +381,16 @@
      logic [5:0]  phase;
      logic [31:0] symbols;
      if (inject_edge[n] == dsp_edges() + 1) begin
@@ -192,7 +193,7 @@ diff -ruN a/tb/vce_top_tb.sv b/tb/vce_top_tb.sv
      end else if (src_kind[n] == 1 && run_left[n] != 0 && samples[src_ptr[n]][46]) begin
        // a gap entry of the sample file
        src_ptr[n]++;
-@@ -924,6 +941,284 @@
+@@ -924,6 +942,284 @@
      end
    endtask
  
@@ -477,7 +478,7 @@ diff -ruN a/tb/vce_top_tb.sv b/tb/vce_top_tb.sv
    // PROBE RUNS
    // A sample registered at the lane's port at edge A writes back at A + 9.
    localparam int PORT_TO_WRITEBACK = 9;
-@@ -937,6 +1232,7 @@
+@@ -937,6 +1233,7 @@
      if (writeback - PORT_TO_WRITEBACK <= dsp_edges() + 1)
        fatal($sformatf("lane %0d: write-back edge %0d is already too close", lane, writeback));
      inject_entry[lane] = entry;
@@ -485,7 +486,7 @@ diff -ruN a/tb/vce_top_tb.sv b/tb/vce_top_tb.sv
      inject_edge[lane] = writeback - PORT_TO_WRITEBACK;
    endtask
  
-@@ -1040,6 +1336,94 @@
+@@ -1040,6 +1337,94 @@
      end
    endtask
  
@@ -580,7 +581,7 @@ diff -ruN a/tb/vce_top_tb.sv b/tb/vce_top_tb.sv
    // SCRIPT
    task automatic run_script();
      logic [127:0] line;
-@@ -1181,6 +1565,8 @@
+@@ -1181,6 +1566,8 @@
                fail($sformatf("read %03h rose by %0d, the first time by %0d", d[15:0], value - step_base[d],
                               step_size[d]));
              step_base[d] = value;
@@ -589,7 +590,7 @@ diff -ruN a/tb/vce_top_tb.sv b/tb/vce_top_tb.sv
            end else if (resp == R_OKAY && (value & e[63:32]) !== (e[31:0] & e[63:32]))
              fail($sformatf("read %03h: got %08h expected %08h mask %08h", d[15:0], value, e[31:0], e[63:32]));
          end
-@@ -1249,6 +1635,33 @@
+@@ -1249,6 +1636,33 @@
  
          OP_DEPOSIT: deposit(a, b, d);
  
@@ -623,11 +624,17 @@ diff -ruN a/tb/vce_top_tb.sv b/tb/vce_top_tb.sv
          default: fatal($sformatf("unknown script op %02h at line %0d", op, pc - 1));
        endcase
      end
-@@ -1298,6 +1711,7 @@
+@@ -1298,9 +1712,12 @@
        hold_pending[n] = 1'b0;
        src_loop[n] = 0;
        inject_edge[n] = -1;
 +      inject_left[n] = 0;
      end
  
-     case_dir = {"tests/cases/", test_name, "/"};
+-    case_dir = {"tests/cases/", test_name, "/"};
++    // A run from another folder (the changed design's sign-off) names its cases.
++    if ($value$plusargs("cases=%s", case_root) == 0) case_root = "tests/cases";
++    case_dir = {case_root, "/", test_name, "/"};
+     $readmemh({case_dir, "script.hex"}, script);
+     $readmemh({case_dir, "samples.hex"}, samples);
+     $readmemh({case_dir, "tables.hex"}, tables);

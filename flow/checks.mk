@@ -3,7 +3,10 @@
 # never read as a pass.
 
 OWN_THREADS := 3
-OWN_DIR = $(CURDIR)/build/own_checks
+OWN_DIR ?= $(CURDIR)/build/own_checks
+# The top level whose build the top's checks read: vce_top, or the changed
+# top vce_top_eco, which keeps the top's names and settings.
+TOP_LEVEL ?= vce_top
 OWN_LEVEL_DIR = $(OWN_DIR)/$(LEVEL)
 OWN_OPENROAD = openroad -threads $(OWN_THREADS) -no_init -no_splash -exit
 OWN_STA = sta -threads $(OWN_THREADS) -no_init -no_splash -exit
@@ -15,7 +18,7 @@ latest_db = $(firstword $(wildcard $(foreach stage,$(OWN_STAGES),$(CURDIR)/build
 latest_spef = $(wildcard $(basename $(call latest_db,$(1))).spef)
 OWN_DB = $(call latest_db,$(LEVEL))
 LANE_DB = $(call latest_db,vce_lane)
-TOP_DB = $(call latest_db,vce_top)
+TOP_DB = $(call latest_db,$(TOP_LEVEL))
 
 # Liberty by corner. The macros have one view for all corners, and the lane
 # has none here: the flat sessions read its netlist instead.
@@ -25,7 +28,7 @@ own_libs = $(LIB_$(1)) $(OWN_MACRO_LIBS)
 # NETLISTS
 # A level's final.v once it exists, else one written from its latest database.
 level_netlist = $(or $(wildcard $(CURDIR)/build/$(1)/final.v),$(OWN_DIR)/netlist/$(1).v)
-TOP_NETLIST = $(call level_netlist,vce_top)
+TOP_NETLIST = $(call level_netlist,$(TOP_LEVEL))
 LANE_NETLIST = $(call level_netlist,vce_lane)
 
 $(OWN_DIR)/netlist/%.v: own-force
@@ -46,6 +49,9 @@ SCAN_CLOCKS_vce_lane = dsp_clk
 SCAN_CLOCKS_vce_top = dsp_clk fab_clk
 SCAN_CHAIN_COUNT_vce_lane = 4
 SCAN_CHAIN_COUNT_vce_top = 20
+SCAN_NETLISTS_vce_top_eco = $(SCAN_NETLISTS_vce_top)
+SCAN_CLOCKS_vce_top_eco = $(SCAN_CLOCKS_vce_top)
+SCAN_CHAIN_COUNT_vce_top_eco = $(SCAN_CHAIN_COUNT_vce_top)
 
 scan-sim: $(SCAN_NETLISTS_$(LEVEL))
 	@mkdir -p $(OWN_LEVEL_DIR)
@@ -55,10 +61,11 @@ scan-sim: $(SCAN_NETLISTS_$(LEVEL))
 	  2>&1 | tee $(OWN_LEVEL_DIR)/scan_sim.log
 
 # RESET X CHECK
+RESET_DESIGN ?= design.json
 reset-xcheck:
-	@mkdir -p $(OWN_DIR)/vce_top
-	python3 scripts/reset_xcheck.py --out $(OWN_DIR)/vce_top/reset_xcheck $(addprefix --replace ,$(RESET_REPLACE)) \
-	  2>&1 | tee $(OWN_DIR)/vce_top/reset_xcheck.log
+	@mkdir -p $(OWN_DIR)/$(TOP_LEVEL)
+	python3 scripts/reset_xcheck.py --design $(RESET_DESIGN) --out $(OWN_DIR)/$(TOP_LEVEL)/reset_xcheck \
+	  $(addprefix --replace ,$(RESET_REPLACE)) 2>&1 | tee $(OWN_DIR)/$(TOP_LEVEL)/reset_xcheck.log
 
 # SLVT SHARE
 slvt:
@@ -77,6 +84,9 @@ CLOCK_SOURCE_vce_lane = DB=$(LANE_DB) PLATFORM_DIR=$(PLATFORM_DIR)
 CLOCK_SOURCE_vce_top = NETLISTS="$(FLAT_NETLISTS)" TOP=vce_top SPOT_PINS='$(FLAT_SPOT_PINS)'
 CLOCK_TOOL_vce_lane = $(OWN_OPENROAD)
 CLOCK_TOOL_vce_top = $(OWN_STA)
+CLOCK_SPEF_vce_top_eco = $(call flat_spef,$(1))
+CLOCK_SOURCE_vce_top_eco = $(CLOCK_SOURCE_vce_top)
+CLOCK_TOOL_vce_top_eco = $(OWN_STA)
 
 clock-report:
 	@mkdir -p $(OWN_LEVEL_DIR)/clock
@@ -115,8 +125,8 @@ flat_netlist_signoff = $(OWN_BUILD)/signoff/$(1)/layout/final.v
 flat_spef_signoff = $(OWN_BUILD)/signoff/$(1)/parasitics/$(2).spef
 flat_netlist_flow = $(OWN_BUILD)/$(1)/final.v
 flat_spef_flow = $(OWN_BUILD)/$(1)/8_final.spef
-FLAT_NETLISTS = $(call flat_netlist_$(FLAT_FROM),vce_top) $(call flat_netlist_$(FLAT_FROM),vce_lane)
-flat_spef = $(call flat_spef_$(FLAT_FROM),vce_top,$(1)) \
+FLAT_NETLISTS = $(call flat_netlist_$(FLAT_FROM),$(TOP_LEVEL)) $(call flat_netlist_$(FLAT_FROM),vce_lane)
+flat_spef = $(call flat_spef_$(FLAT_FROM),$(TOP_LEVEL),$(1)) \
   $(foreach block,$(FLAT_BLOCKS),$(block)=$(call flat_spef_$(FLAT_FROM),vce_lane,$(1)))
 
 # Pins whose clock arrival both the flat timing and the top's clock report
@@ -191,7 +201,7 @@ view_check_names = \
   case $$mode in func) suffix=; bounded_lane=;; \
     shift) suffix=_shift; bounded_lane='$(VIEW_CHECK_BOUNDED_LANE_PINS_SHIFT)';; esac; \
   lane=$(OWN_BUILD)/vce_lane/views/handoff/vce_lane$${suffix}_$$corner.lib; \
-  top=$(OWN_BUILD)/vce_top/views/handoff/vce_top$${suffix}_$$corner.lib; \
+  top=$(OWN_BUILD)/$(TOP_LEVEL)/views/handoff/vce_top$${suffix}_$$corner.lib; \
   $(if $(LANE_VIEW_OVERRIDE),lane=$(LANE_VIEW_OVERRIDE);) \
   name=$${mode}_$$corner; dir=$(VIEW_CHECK_DIR); sdc=$(CURDIR)/constraints/vce_top.$$mode.sdc
 
@@ -206,9 +216,9 @@ view_check_sessions = \
       BLOCK_CLOCK_PINS='$(VIEW_CHECK_CLOCK_PINS)' BLOCK_PIN_SLACKS=$$dir/$${name}_flat_pins.txt" \
       timeout $(OWN_TIMEOUT) $(OWN_STA) scripts/view_check_ports.tcl > $$dir/$${name}_ports_flat.log 2>&1; \
     echo $$? > $$dir/$${name}_ports_flat.rc; \
-    MODE=$$mode CORNER=$$corner OUT_DIR=$$dir TOP=vce_top NETLIST=$(call flat_netlist_$(FLAT_FROM),vce_top) \
+    MODE=$$mode CORNER=$$corner OUT_DIR=$$dir TOP=vce_top NETLIST=$(call flat_netlist_$(FLAT_FROM),$(TOP_LEVEL)) \
       LIBS="$$libs" BLOCK_VIEW=$$lane BLOCK_VIEW_EARLY=$${lane%.lib}_early.lib \
-      SPEF="$(call flat_spef_$(FLAT_FROM),vce_top,$$(echo $$corner | tr a-z A-Z))" \
+      SPEF="$(call flat_spef_$(FLAT_FROM),$(TOP_LEVEL),$$(echo $$corner | tr a-z A-Z))" \
       SDC=$$sdc CHARACTERISATION_SDC=$$dir/$${name}_flat.sdc BLOCK_INSTANCES="$(FLAT_BLOCKS)" \
       BLOCK_CLOCK_PINS="$(VIEW_CHECK_CLOCK_PINS)" BLOCK_SUPPLY_PINS="$(VIEW_CHECK_SUPPLY_PINS)" \
       TABLE=$$dir/$${name}_lanes.txt timeout $(OWN_TIMEOUT) $(OWN_STA) scripts/view_check_lanes.tcl \
@@ -262,7 +272,7 @@ view-check:
 flat-clock-agreement:
 	@worst=0; \
 	for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
-	  timing=$(OWN_DIR)/flat/$${mode}_$$corner.log; clock=$(OWN_DIR)/vce_top/clock/$${mode}_$$corner.log; \
+	  timing=$(OWN_DIR)/flat/$${mode}_$$corner.log; clock=$(OWN_DIR)/$(TOP_LEVEL)/clock/$${mode}_$$corner.log; \
 	  grep '^clock arrival' $$timing > $(OWN_DIR)/flat/$${mode}_$${corner}_arrival.txt 2>/dev/null; \
 	  count=$$(grep -c '^clock arrival' $$timing 2>/dev/null); \
 	  if [ "$$count" != "$(words $(FLAT_SPOT_PINS))" ]; then \

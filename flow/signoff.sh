@@ -71,6 +71,28 @@ step flat_clock make LEVEL=vce_top flat-clock-agreement
 step reset_xcheck make LEVEL=vce_top reset-xcheck
 step own_selftest make LEVEL=vce_top own-checks-selftest
 
+# CHANGED TOP
+# The counter clear, an ECO on the top just built: the patched copy of the
+# sources, its bench on every run, the ECO's layout and views, and the same
+# checks as the top's.
+step eco_src make eco-src
+step eco_bench env BENCH_OUT=build/eco/verif build/eco/src/tb/run_bench.sh
+step eco_build make LEVEL=vce_top_eco handoff
+step eco_table_pins make LEVEL=vce_top_eco table-pins CHECKPOINT=7_eco.odb
+step eco_floorplan make LEVEL=vce_top_eco check-final
+{
+  step eco_scan_sim make LEVEL=vce_top_eco scan-sim
+  step eco_slvt make LEVEL=vce_top_eco slvt
+  step eco_clock make LEVEL=vce_top_eco clock-report
+} &
+eco_checks=$!
+step eco_signoff signoff run signoff/vce_top_eco.toml -j "$cores" --record
+wait $eco_checks
+step eco_flat_timing make LEVEL=vce_top_eco flat-timing
+step eco_view_check make LEVEL=vce_top_eco view-check
+step eco_flat_clock make LEVEL=vce_top_eco flat-clock-agreement
+step eco_reset_xcheck make LEVEL=vce_top_eco reset-xcheck
+
 echo
 if grep -qE '^[a-z_]+ +FAIL ' "$summary"; then
   echo "MAKE SIGNOFF FAIL: see $summary" | tee -a "$summary"

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common/open.tcl
 
-read_checkpoint 7_route.odb
+read_checkpoint [expr {[info exists ::env(CHECKPOINT)] ? $::env(CHECKPOINT) : "7_route.odb"}]
 
 # TABLE MACRO PINS
 # Every pin needs a route guide of its net on M4 or M5, and the net a routed wire.
