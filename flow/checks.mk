@@ -62,9 +62,10 @@ scan-sim: $(SCAN_NETLISTS_$(LEVEL))
 
 # RESET X CHECK
 RESET_DESIGN ?= design.json
+RESET_ID ?= 56434501
 reset-xcheck:
 	@mkdir -p $(OWN_DIR)/$(TOP_LEVEL)
-	python3 scripts/reset_xcheck.py --design $(RESET_DESIGN) --out $(OWN_DIR)/$(TOP_LEVEL)/reset_xcheck \
+	python3 scripts/reset_xcheck.py --design $(RESET_DESIGN) --id $(RESET_ID) --out $(OWN_DIR)/$(TOP_LEVEL)/reset_xcheck \
 	  $(addprefix --replace ,$(RESET_REPLACE)) 2>&1 | tee $(OWN_DIR)/$(TOP_LEVEL)/reset_xcheck.log
 
 # SLVT SHARE

@@ -31,6 +31,7 @@ def main():
                         help="simulate COPY in place of the design file FILE")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--id", default="56434501", help="the ID register's value, hex")
     args = parser.parse_args()
 
     for tool in ("iverilog", "vvp"):
@@ -57,7 +58,8 @@ def main():
 
     # Build
     binary = os.path.join(args.out, "reset_xcheck.vvp")
-    command = ["iverilog", "-g2012", "-o", binary, "-s", "reset_xcheck_tb"] + files + models + [args.bench]
+    command = ["iverilog", "-g2012", "-o", binary, "-s", "reset_xcheck_tb", f"-Preset_xcheck_tb.ID_VALUE=32'h{args.id}"] \
+        + files + models + [args.bench]
     build = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
     with open(os.path.join(args.out, "iverilog.log"), "w") as handle:
         handle.write(" ".join(command) + "\n" + build.stdout + build.stderr)

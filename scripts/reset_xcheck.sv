@@ -1,6 +1,8 @@
 // Four-state reset testbench: control outputs must be known from reset release on.
 `timescale 1ns/1ps
-module reset_xcheck_tb;
+module reset_xcheck_tb #(
+  parameter logic [31:0] ID_VALUE = 32'h5643_4501   // ID of the register map's revision
+);
 
   localparam real RESET_NS = 32.0;     // shortest reset in the specification
   localparam int  IDLE_CYCLES = 400;   // dsp_clk cycles before the accesses
@@ -135,7 +137,7 @@ module reset_xcheck_tb;
     $display("XCHECK RELEASE %0t", $realtime);
 
     repeat (IDLE_CYCLES) @(posedge dsp_clk);
-    access(1'b0, 16'h0000, 32'h0, 1'b1, 32'h5643_4501);
+    access(1'b0, 16'h0000, 32'h0, 1'b1, ID_VALUE);
     access(1'b1, 16'h0010, 32'h0000_0010, 1'b0, 32'h0);
     access(1'b0, 16'h0010, 32'h0, 1'b1, 32'h0000_0010);
     access(1'b0, 16'h0008, 32'h0, 1'b0, 32'h0);

@@ -13,14 +13,26 @@ eco_routing_setup
 # A round repairs on the extracted parasitics of the routed database, then
 # routes what it changed and is judged on that database once extracted, so a
 # round that loses slack in its reroute is followed by another. Hold must stay
-# at release 1.1's figure or above.
+# at release 1.1's figure or above, and the best round's database goes on.
 set setup_floor $::env(SETUP_FLOOR)
 set setup_target [expr {$setup_floor + $::env(ECO_SETUP_MARGIN)}]
 set hold_floor $::env(ECO_HOLD_FLOOR)
+proc same_footprint {old new} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $old {} old_base
+  regsub {_ASAP7_75t_(L|R|SL)$} $new {} new_base
+  return [expr {$old_base eq $new_base}]
+}
+
+# The patch stage's router keeps its new guides out of the database, so the
+# guides of the nets that it rerouted are the start's. A fresh global route
+# gives the repair's estimates guides that match the netlist.
+global_route -congestion_report_file $build/reports/congestion_eco_start.rpt
+
 set checkpoint 7_patch.odb
 stage_parasitics $checkpoint
 load_constraints
 set fh [open $build/reports/eco_rounds.rpt w]
+set best {}
 for {set round 0} {1} {incr round} {
   stage_parasitics $checkpoint
   set metrics [slack_metrics]
@@ -32,6 +44,7 @@ for {set round 0} {1} {incr round} {
   puts $line
   puts $fh $line
   flush $fh
+  if {$hold >= $hold_floor && ($best eq "" || $setup > [lindex $best 1])} { set best [list $checkpoint $setup] }
   set setup_miss [expr {$setup < $setup_floor}]
   set hold_miss [expr {$hold < $hold_floor}]
   if {!$setup_miss && !$hold_miss} break
@@ -44,22 +57,52 @@ for {set round 0} {1} {incr round} {
 
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
   }
+  # Pins are not swapped: a swap keeps the extracted wires in the session but
+  # needs a reroute, which lost 3.2 ps in eco-clear-1's third round.
+  # A repair that stops with an error (RSZ-0074 on a net whose global route
+  # it cannot rebuild, seen in a trial of this stage) ends the rounds, and the
+  # best database so far goes on.
   global_route -start_incremental
-  if {$setup_miss} { repair_timing -setup -setup_margin $setup_target -repair_tns 100 }
-  if {$hold_miss} { repair_hold -hold_margin [expr {$hold_floor + 2}] }
+  set failed 0
+  if {$setup_miss} {
+    set failed [catch {repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_pin_swap} message]
+  }
+  if {!$failed && $hold_miss} { set failed [catch {repair_hold -hold_margin [expr {$hold_floor + 2}]} message] }
+  if {$failed} {
+    puts $fh "round [expr {$round + 1}]: repair stopped: $message"
+    break
+  }
 
-  # New and resized cells move, and the rest are locked.
+  # New and resized cells move, and the rest are locked. A cell swapped to
+  # another threshold voltage keeps its footprint, pins and wires.
   set ::eco_new {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name]} {
+      lappend ::eco_new $inst
+    } elseif {[same_footprint [lindex [dict get $before $name] 0] [[$inst getMaster] getName]]} {
+      continue
+    } else {
       lappend ::eco_new $inst
     }
   }
   eco_legalize
+  # The nets of a removed buffer are routed again too.
   set ::eco_touched {}
+  set present {}
+  foreach inst [$block getInsts] { dict set present [$inst getName] 1 }
+  dict for {name item} $before {
+    if {![dict exists $present $name]} {
+      foreach net [lindex $item 2] { dict set ::eco_touched $net 1 }
+    }
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {$inst ni $::eco_new && [lindex [dict get $before $name] 1] eq [$inst getLocation]} continue
@@ -73,9 +116,12 @@ for {set round 0} {1} {incr round} {
   set checkpoint 7_eco_round[expr {$round + 1}].odb
   write_db $build/$checkpoint
 }
-close $fh
 
-# The last round's database and parasitics go on as the stage's output.
+set checkpoint [lindex $best 0]
+if {$checkpoint eq ""} { error "no round kept hold at $hold_floor ps" }
+if {[lindex $best 1] < 0} { error "the best round, $checkpoint, misses setup by [expr {-[lindex $best 1]}] ps" }
+puts $fh "kept $checkpoint"
+close $fh
 file copy -force $build/$checkpoint $build/7_eco.odb
 file copy -force $build/[file rootname $checkpoint].spef $build/7_eco.spef
 set ::extracted($build/7_eco.spef) 1
