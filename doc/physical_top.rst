@@ -476,6 +476,33 @@ sign-off. The top's clock report reads the same files, and
 ``make LEVEL=vce_top flat-clock-agreement`` fails when the two scripts
 disagree on the clock arrival at the pins in ``FLAT_SPOT_PINS``.
 
+Counter clear ECO
+-----------------
+
+Revision 2 of the register map (the counter clear) is an ECO on release
+1.1's routed top (``flow/README.rst``, Functional ECO). The lanes are not
+rebuilt, and their database, LEF and Liberty are release 1.1's. The patch
+comes from comparing release 1.1's final netlist with the synthesis of the
+patched RTL, and changes 521 endpoints: the 512 counter flops, the slave's
+state, ``hreadyout``, command operation and ID read data, and the DSP end's
+command valid, acknowledge toggle and response clock gate.
+
+- The counters need no gate of their own. In each lane the clear joins the
+  synchronized DSP reset where it enters the counters' logic, through 24 OR2
+  gates on the reset's buffered copies and 18 AND2 gates on its active-high
+  copies, so 507 counter flops keep their own logic.
+- The clear's decode and the slave's changes are copied from the new
+  synthesis down to nets that the layout already has, 56 gates.
+- 21 gates that fed nothing afterwards are removed, and 186 pins move.
+
+The 98 new cells are placed at the middle of the pins that they serve and
+legalized with every other cell locked (largest move 1.7 um), and 222 nets
+are routed again. The clear's decode first lengthened the reset's path from
+``dsp_rst_n`` through ``test_mode``'s bypass (1 ns bound) by 450 ps, which
+the first timing round sized away. What the rounds then work on is release
+1.1's own worst path, from ``u_lane3/kxp_slice[2]`` through five repeaters to
+the table builder's ``next_phase`` registers (runs/eco-clear-1.rst).
+
 Open items
 ----------
 

@@ -23,11 +23,6 @@ proc same_footprint {old new} {
   return [expr {$old_base eq $new_base}]
 }
 
-# The patch stage's router keeps its new guides out of the database, so the
-# guides of the nets that it rerouted are the start's. A fresh global route
-# gives the repair's estimates guides that match the netlist.
-global_route -congestion_report_file $build/reports/congestion_eco_start.rpt
-
 set checkpoint 7_patch.odb
 stage_parasitics $checkpoint
 load_constraints
@@ -64,15 +59,13 @@ for {set round 0} {1} {incr round} {
     }
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
   }
-  # Pins are not swapped: a swap keeps the extracted wires in the session but
-  # needs a reroute, which lost 3.2 ps in eco-clear-1's third round.
-  # A repair that stops with an error (RSZ-0074 on a net whose global route
-  # it cannot rebuild, seen in a trial of this stage) ends the rounds, and the
-  # best database so far goes on.
+  # A repair that stops with an error (RSZ-0074 on a rerouted net whose
+  # global route it cannot rebuild, seen when it aimed 25 ps over the floor)
+  # ends the rounds, and the best database so far goes on.
   global_route -start_incremental
   set failed 0
   if {$setup_miss} {
-    set failed [catch {repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_pin_swap} message]
+    set failed [catch {repair_timing -setup -setup_margin $setup_target -repair_tns 100} message]
   }
   if {!$failed && $hold_miss} { set failed [catch {repair_hold -hold_margin [expr {$hold_floor + 2}]} message] }
   if {$failed} {

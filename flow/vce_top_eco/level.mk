@@ -39,11 +39,12 @@ VIEWS_CHECKPOINT_eco_finish := 8_final.odb
 # Each round repairs on the extracted parasitics of the database that it
 # changes, and a round whose reroute leaves the floor missed is followed by
 # another, up to ECO_ROUNDS.
-# The repair aims 25 ps over the 20 ps floor: its own figure after a round
-# came out 19.7 to 27.3 ps better than the round's extracted one in the first
-# trial (eco-clear-1). Hold must not fall below release 1.1's +10.9 ps at FF.
+# The repair aims 10 ps over the 20 ps floor. Its own figure after a round
+# came out 19.7 to 27.3 ps better than the extracted one (eco-clear-1), but
+# aiming 25 ps over stopped the repair with RSZ-0074 (eco-clear-2). Hold must
+# not fall below release 1.1's +10.9 ps at FF.
 ECO_ROUNDS = 3
-ECO_SETUP_MARGIN = 25
+ECO_SETUP_MARGIN = 10
 ECO_HOLD_FLOOR = 10.9
 export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_FLOOR
 
