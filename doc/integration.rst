@@ -19,6 +19,68 @@ release 1.1. Pin
 positions are given as ranges per group, with the rule that
 places them. Open items are listed at the end.
 
+Revision 2
+----------
+
+Revision 2 of the register map adds the counter clear (:doc:`interface`,
+Transfers) and changes ``ID`` to 0x5643_4502. It is made as an ECO on
+release 1.1's top, in the level ``vce_top_eco``, and is not yet released.
+For the chip it changes the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision 2 against release 1.1
+   * - Ports, pin shapes, pin order, outline, bumps
+     - unchanged (``signoff``'s frozen check on release 1.1's top)
+   * - Clock tree, its cells, places and sinks
+     - unchanged
+   * - Lane views and lane GDS
+     - unchanged, release 1.1's files
+   * - Top GDS, netlist, SPEF
+     - new: the chip must take them again
+   * - Top timing views (both modes, SS, TT, FF, late and early)
+     - new, from the changed top's own sessions
+   * - Top LEF and SDC
+     - written again by ``make LEVEL=vce_top_eco handoff``; the pins and
+       constraints are the same
+
+Software that finds ``ID`` 0x5643_4501 has revision 1, which ignores a write
+to a counter address.
+
+Figures of the changed top come from eco-clear-3, the ECO of commit 6013ba7
+on release 1.1's build (runs/eco-clear-3.rst), and are not yet a release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - eco-clear-3
+   * - Cells of the top (final database)
+     - 28,918
+     - 28,995 (98 added, 21 removed)
+   * - Cell area
+     - 4,084.9 um2
+     - 4,091.7 um2
+   * - Setup at SS, ``func`` (flow, extracted)
+     - +8.4 ps
+     - +15.6 ps
+   * - Hold at FF, ``func`` (flow, extracted)
+     - +10.9 ps
+     - +11.0 ps
+   * - SLVT share
+     - 9.4%
+     - 9.4%
+
+In ``signoff``, setup at SS in mode ``shift`` fell from +125.0 ps to
++57.8 ps, because the clear's decode lies on the path from ``dsp_rst_n``
+through ``test_mode``'s bypass to the counters. The chip must therefore leave
+the block more of the resets' 1 ns bound in mode ``shift`` than release 1.1
+used (see Open items). Power on the virus load (286.1 mW) and the top's drop
+(1.509%) are unchanged to the figures given.
+
 Clocks and resets
 -----------------
 
@@ -598,3 +660,8 @@ From the README's Status (``signoff/pending`` has no row):
 - The top's setup at SS is +8.4 ps in ``signoff`` (+10.3 ps flat), under
   the 20 ps that its ECO aims at, because the ECO's reroute lost 15 ps and
   the stage does not repair a second time (runs/top-cap-1.rst).
+- Revision 2 is not released. Its share of the resets' bound in mode
+  ``shift`` has not been measured (the view check measures it and was not
+  run on it). Setup at SS in mode ``shift`` fell by 67.2 ps against release
+  1.1, so the share grows by up to that much. Its setup at SS in mode
+  ``func`` is +15.6 ps, under its ECO's 20 ps floor (runs/eco-clear-3.rst).

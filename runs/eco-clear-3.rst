@@ -49,4 +49,70 @@ registers.
 Sign-off
 --------
 
-SIGNOFF_PLACEHOLDER
+``signoff run signoff/vce_top_eco.toml --record`` on this database
+(-j 6):
+
+.. code-block:: text
+
+   FAIL  frozen       5 of 6 items passed
+           fail placement: 21 changes: _30974_ (removed), _30978_ (removed), _30980_ (removed), _30982_ (removed), _30983_ (removed) and 16 more
+   SIGNOFF FAIL vce_top_eco (not signed off): 29 passed; failed: frozen; not applicable: antenna, rebuilt, faults, record
+
+The run read the configuration before its ``except`` list was written. The 21
+changes are the 21 gates that the patch removes, and no start cell moved.
+With the list and the ECO's goals in the configuration (commit 5043e0a),
+``signoff --only frozen,goals,bench,placement`` on the same database passed:
+frozen 7 of 7, goals 6 of 6 (98 cells added, 21 removed, 5 resized, none
+moved, 260 nets routed again). Equivalence, the bench on RTL and netlists,
+mutants, timing, IR drop, DRC and LVS passed in the full run. One full run
+with the final configuration is still to be made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``signoff`` figure
+     - Release 1.1
+     - eco-clear-3
+   * - Setup at SS, ``func``
+     - +8.4 ps
+     - +15.6 ps
+   * - Setup at SS, ``shift``
+     - +125.0 ps
+     - +57.8 ps
+   * - Hold at FF, both modes
+     - +10.9 ps
+     - +11.0 ps
+   * - Clock latency and skew at the top's registers (SS)
+     - 479.4 ps, 48.4 ps
+     - 479.5 ps, 48.5 ps
+   * - Port skew
+     - 16.3 ps
+     - 16.2 ps
+   * - Cells, cell area
+     - 28,918, 4,084.9 um2
+     - 28,995, 4,091.7 um2
+   * - Power on the virus load, IR drop
+     - 286.1 mW, 1.509%
+     - 286.1 mW, 1.509%
+
+Setup in ``shift`` fell because the clear's decode sits on the path from
+``dsp_rst_n`` through ``test_mode``'s bypass to the counters, which the SDC
+bounds to 1 ns; it passes, but the block now uses more of that bound.
+Flat timing across the hierarchy (``make LEVEL=vce_top_eco flat-timing``, on
+the netlists and SPEF that this run exported) passes at every mode and
+corner:
+
+.. code-block:: text
+
+   func   ss  setup  all     17.3 ps  TNS        0.0 ps  register to register     17.3 ps  ports     31.0 ps  PASS
+   func   ff  hold   all     11.0 ps  TNS        0.0 ps  register to register     11.0 ps  ports     15.8 ps  PASS
+   shift  ss  setup  all     57.8 ps  TNS        0.0 ps  register to register    745.3 ps  ports     57.8 ps  PASS
+   shift  ff  hold   all     11.0 ps  TNS        0.0 ps  register to register     11.0 ps  ports     12.2 ps  PASS
+   FLAT TIMING PASS
+
+Release 1.1 gave +10.3 ps and +10.9 ps flat in ``func``. Also passed on this
+database: scan shift through all 20 chains (18,988 scan flops), SLVT share
+(9.40%), the table macro pins (1,068 reached) and the top's floorplan check.
+Not run before the session ended: the flat clock report, the hand-off views
+and their view check, and the four-state reset check on this build (it passed
+on the patched RTL of eco-clear-1's copy, which is the same RTL).

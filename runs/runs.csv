@@ -59,3 +59,6 @@ make-signoff-9,vce_top,24,final,19.8,0.0,11.0,0.0,0,0,28875,4081.1,56.8,9.4,e579
 top-cap-1,vce_top,24,final,8.4,0.0,10.9,0.0,0,0,28918,4084.9,56.8,9.4,e5799002087c4e9a,"trial at 4 threads from make-signoff-9's tree: route stage load margin 25% (ROUTE_CAP_MARGIN); worst lane output 83.5% of its 5 fF; setup at SS fell to +8.4 ps after the ECO's reroute (runs/top-cap-1.rst)"
 make-signoff-10,vce_lane,24,final,14.7,0.0,12.4,0.0,0,0,28844,3879.2,55.4,11.6,63d74c283ee5c235,"clean make signoff of commit 996c062, release 1.1: lane byte-identical to make-signoff-9's; signoff PASS and every lane step; release bars PASS (runs/make-signoff-10.rst)"
 make-signoff-10,vce_top,24,final,8.4,0.0,10.9,0.0,0,0,28918,4084.9,56.8,9.4,e5799002087c4e9a,"clean make signoff of commit 996c062, release 1.1: every step passes, view check included; signoff PASS; worst lane output 4.174 fF (runs/make-signoff-10.rst)"
+eco-clear-1,vce_top_eco,24,final,13.8,0.0,11.0,0.0,0,0,28995,4091.8,56.8,9.4,2eb746f5aea1b910,"first trial of the counter clear ECO on make-signoff-10's top (commit 25f2e9c): 98 cells added, 21 removed; rounds +5.6, +17.0, +13.8 ps and the last kept; signoff failed port_buffers (decode on ahb port nets) and frozen placement (no except list) (runs/eco-clear-1.rst)"
+eco-clear-2,vce_top_eco,24,patch,-105.6,,11.0,,0,0,,,,,2eb746f5aea1b910,"patch reads the ahb port buffers (commit 98dd235); rounds aimed 25 ps over the floor stopped in round 1 with RSZ-0074 on a routed table-builder net, so the stage failed (runs/eco-clear-2.rst)"
+eco-clear-3,vce_top_eco,24,final,15.6,0.0,11.0,0.0,0,0,28995,4091.7,56.8,9.4,2eb746f5aea1b910,"counter clear ECO of commit 6013ba7 on make-signoff-10's top: rounds +12.4, +15.6, +12.4 ps, round 2 kept, under the 20 ps floor; frozen and goals pass with the 21 removed gates excepted (runs/eco-clear-3.rst)"

@@ -54,13 +54,57 @@ Timing is `signoff`'s, on extracted parasitics, unless a row says otherwise.
 
 ## Status
 
+Revision 2 of the register map, the counter clear, is in work as an ECO on
+release 1.1's top and is not yet released or signed off. A write to any of
+lane N's four counter addresses clears all four of its counters, and `ID`
+reads 0x5643_4502 (doc/interface.rst). Nothing else changes at the ports or
+registers, and the lanes are release 1.1's. What has landed for it:
+
+- the specification, interface and the plan's review (doc/design_review.rst,
+  Counter clear);
+- the RTL, model and testbench changes as patches in `eco/`, applied to a
+  copy by `make eco-src`; the patched bench passes all 18 of its runs, and
+  `signoff --only lock,design,bench,coverage,mutants` on the changed design
+  passes (100% of all-module and 90% of control mutants caught);
+- the layout ECO (`make LEVEL=vce_top_eco handoff`, flow/README.rst,
+  Functional ECO), its own sign-off configuration
+  (`signoff/vce_top_eco.toml`) with a `[frozen]` table on release 1.1's top,
+  and make signoff and CI steps for it.
+
+Figures of the changed top come from eco-clear-3, the ECO of commit 6013ba7
+on make-signoff-10's build of release 1.1 (runs/eco-clear-3.rst). The
+patch adds 98 cells and removes 21, moves no start cell, and leaves
+ports, pins, pin order, outline and clock tree as released (`signoff`
+frozen, 7 of 7 with the removed gates excepted, and the ECO's goals pass).
+Setup at SS is +15.6 ps, against the ECO's 20 ps floor, and hold at FF
++11.0 ps, against release 1.1's +10.9 ps. Flat timing passes at every mode
+and corner (+17.3 ps setup at SS, +11.0 ps hold at FF), as do scan shift
+through all 20 chains, the SLVT share and the top's floorplan check. Open
+for release 1.2:
+
+- The 20 ps floor: three timing rounds kept the best at +15.6 ps. The
+  repair times the design on its own wire estimate, on which the worst
+  path (`u_lane3/kxp_slice[2]` to the table builder) already has 34 ps, so
+  it changes almost nothing, and aiming higher made it buffer routed nets
+  and stop with RSZ-0074 (runs/eco-clear-1.rst to eco-clear-3.rst).
+- `signoff run signoff/vce_top_eco.toml` on eco-clear-3's database gave
+  29 passed and failed frozen only, because that run's configuration had no
+  except list yet; with it, frozen and the goals pass in a run of their own.
+  One full run with the final configuration is still to be made. Setup in
+  mode `shift` fell from +125.0 to +57.8 ps at SS, since the clear's decode
+  lies on the reset path through `test_mode`'s bypass (1 ns bound).
+- A clean `make signoff`, which builds release 1.1's levels and then the
+  ECO, has not been run, nor `signoff run --release`, the hand-off of the
+  changed top with its view check, the flat clock report on it, or release
+  1.2's records.
+
 Release 1.1 is commit 996c062 as built by make-signoff-10
 (runs/release-1.1.rst). `signoff run --release` gives SIGNOFF PASS at both
 levels on that build, in the project's checkout, and `make handoff` wrote
 the views that the record lists with their checksums. The commits after
 996c062 delete signoff/pending (d53ab52) and add records and documents. RTL
-is frozen at commit 21f7222 (runs/rtl-freeze.rst), and no RTL or testbench
-change was made since.
+is frozen at commit 21f7222 (runs/rtl-freeze.rst), and `rtl/`, `model/` and
+`tb/` have not changed since: revision 2's changes are the patches in `eco/`.
 
 Closed at release 1.1 (runs/views-1.rst to runs/views-3.rst,
 runs/top-cap-1.rst, runs/make-signoff-10.rst):
