@@ -112,7 +112,7 @@ corner:
 
 Release 1.1 gave +10.3 ps and +10.9 ps flat in ``func``. Also passed on this
 database: scan shift through all 20 chains (18,988 scan flops), SLVT share
-(9.40%), the table macro pins (1,068 reached) and the top's floorplan check.
-Not run before the session ended: the flat clock report, the hand-off views
-and their view check, and the four-state reset check on this build (it passed
-on the patched RTL of eco-clear-1's copy, which is the same RTL).
+(9.40%), the table macro pins (1,068 reached), the top's floorplan check, and
+the four-state reset check on the patched RTL with the revision's ``ID``
+(``make LEVEL=vce_top_eco reset-xcheck``). Not run before the session ended:
+the flat clock report, and the hand-off views with their view check.
