@@ -114,5 +114,9 @@ Release 1.1 gave +10.3 ps and +10.9 ps flat in ``func``. Also passed on this
 database: scan shift through all 20 chains (18,988 scan flops), SLVT share
 (9.40%), the table macro pins (1,068 reached), the top's floorplan check, and
 the four-state reset check on the patched RTL with the revision's ``ID``
-(``make LEVEL=vce_top_eco reset-xcheck``). Not run before the session ended:
-the flat clock report, and the hand-off views with their view check.
+(``make LEVEL=vce_top_eco reset-xcheck``). The flat clock report passes at
+every mode and corner, with insertion from the ``dsp_clk`` port of 490.8 to
+548.6 ps and 57.7 ps of skew at SS (release 1.1: 490.6 to 548.4 ps, 57.8 ps),
+at most 55.7 ps of slew at any tree pin, and the same arrivals as the flat
+timing. Not run before the session ended: the hand-off views, whose stage was
+still running, and their view check.

@@ -78,7 +78,8 @@ ports, pins, pin order, outline and clock tree as released (`signoff`
 frozen, 7 of 7 with the removed gates excepted, and the ECO's goals pass).
 Setup at SS is +15.6 ps, against the ECO's 20 ps floor, and hold at FF
 +11.0 ps, against release 1.1's +10.9 ps. Flat timing passes at every mode
-and corner (+17.3 ps setup at SS, +11.0 ps hold at FF), as do scan shift
+and corner (+17.3 ps setup at SS, +11.0 ps hold at FF), as do the flat
+clock report (490.8 to 548.6 ps insertion, 57.7 ps skew at SS), scan shift
 through all 20 chains, the SLVT share and the top's floorplan check. Open
 for release 1.2:
 
@@ -95,8 +96,7 @@ for release 1.2:
   lies on the reset path through `test_mode`'s bypass (1 ns bound).
 - A clean `make signoff`, which builds release 1.1's levels and then the
   ECO, has not been run, nor `signoff run --release`, the hand-off of the
-  changed top with its view check, the flat clock report on it, or release
-  1.2's records.
+  changed top with its view check, or release 1.2's records.
 
 Release 1.1 is commit 996c062 as built by make-signoff-10
 (runs/release-1.1.rst). `signoff run --release` gives SIGNOFF PASS at both
