@@ -53,9 +53,12 @@ step top_floorplan make LEVEL=vce_top check-final
 # The top's levels check reads the lane's run in build/signoff/vce_lane.
 wait $lane_checks
 
+# The top's checks and the changed top's build and checks run side by side:
+# the ECO reads only the top's final database and the lane's views.
 # Scan, SLVT and the clock report read the flow's database and run beside
 # signoff. Flat timing and the view check read the netlist and SPEF that
 # signoff exports, so they follow it.
+{
 {
   step top_scan_sim make LEVEL=vce_top scan-sim
   step top_slvt make LEVEL=vce_top slvt
@@ -70,6 +73,8 @@ step view_check make LEVEL=vce_top view-check
 step flat_clock make LEVEL=vce_top flat-clock-agreement
 step reset_xcheck make LEVEL=vce_top reset-xcheck
 step own_selftest make LEVEL=vce_top own-checks-selftest
+} &
+top_branch=$!
 
 # CHANGED TOP
 # The counter clear, an ECO on the top just built: the patched copy of the
@@ -92,6 +97,7 @@ step eco_flat_timing make LEVEL=vce_top_eco flat-timing
 step eco_view_check make LEVEL=vce_top_eco view-check
 step eco_flat_clock make LEVEL=vce_top_eco flat-clock-agreement
 step eco_reset_xcheck make LEVEL=vce_top_eco reset-xcheck
+wait $top_branch
 
 echo
 if grep -qE '^[a-z_]+ +FAIL ' "$summary"; then
