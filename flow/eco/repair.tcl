@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common/open.tcl
 source $::env(FLOW_DIR)/common/hold.tcl
 source $::env(FLOW_DIR)/eco/common.tcl
+source $::env(FLOW_DIR)/eco/vt_swap.tcl
 
 read_checkpoint 7_patch.odb
 set block [ord::get_db_block]
@@ -14,6 +15,13 @@ eco_routing_setup
 # routes what it changed and is judged on that database once extracted, so a
 # round that loses slack in its reroute is followed by another. Hold must stay
 # at release 1.1's figure or above, and the best round's database goes on.
+# A round first swaps threshold voltages (vt_swap.tcl), which keep every wire
+# and so are timed exactly on the extracted parasitics, up to ECO_VT_MARGIN
+# over the floor. repair_timing follows only where that leaves the floor
+# missed: after its first change it times the nets that it touches on its own
+# global-route estimate, which read about 20 ps better than extraction on the
+# table builder's worst path (eco-clear-1 to 3), so that rounds 2 and 3 of
+# eco-clear-3 changed nothing but a pin swap and ended 4.4 ps under the floor.
 set setup_floor $::env(SETUP_FLOOR)
 set setup_target [expr {$setup_floor + $::env(ECO_SETUP_MARGIN)}]
 set hold_floor $::env(ECO_HOLD_FLOOR)
@@ -59,17 +67,27 @@ for {set round 0} {1} {incr round} {
     }
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
   }
+  set next [expr {$round + 1}]
+  if {$setup_miss} {
+    set swaps [vt_swap_repair [expr {$setup_floor + $::env(ECO_VT_MARGIN)}] $hold_floor $::env(ECO_VT_MAX) \
+      $build/reports/eco_round${next}_vt.rpt]
+    set vt_setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+    puts $fh [format "round %d: %d threshold-voltage swaps, setup %.1f ps at SS on the extracted parasitics" \
+      $next [llength $swaps] $vt_setup]
+    set setup_miss [expr {$vt_setup < $setup_floor}]
+  }
+
   # A repair that stops with an error (RSZ-0074 on a rerouted net whose
   # global route it cannot rebuild, seen when it aimed 25 ps over the floor)
   # ends the rounds, and the best database so far goes on.
-  global_route -start_incremental
   set failed 0
+  if {$setup_miss || $hold_miss} { global_route -start_incremental }
   if {$setup_miss} {
     set failed [catch {repair_timing -setup -setup_margin $setup_target -repair_tns 100} message]
   }
   if {!$failed && $hold_miss} { set failed [catch {repair_hold -hold_margin [expr {$hold_floor + 2}]} message] }
   if {$failed} {
-    puts $fh "round [expr {$round + 1}]: repair stopped: $message"
+    puts $fh "round $next: repair stopped: $message"
     break
   }
 
@@ -86,7 +104,7 @@ for {set round 0} {1} {incr round} {
       lappend ::eco_new $inst
     }
   }
-  eco_legalize
+  if {[llength $::eco_new]} { eco_legalize }
   # The nets of a removed buffer are routed again too.
   set ::eco_touched {}
   set present {}
@@ -104,9 +122,13 @@ for {set round 0} {1} {incr round} {
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::eco_touched [$net getName] 1 }
     }
   }
-  puts $fh "round [expr {$round + 1}]: [llength $::eco_new] cells new or resized"
-  eco_reroute $::eco_touched round[expr {$round + 1}]
-  set checkpoint 7_eco_round[expr {$round + 1}].odb
+  puts $fh "round $next: [llength $::eco_new] cells new or resized to another footprint, [dict size $::eco_touched] nets touched"
+  # Threshold-voltage swaps alone touch no wire, and the database is written
+  # as it stands.
+  if {[dict size $::eco_touched] || [llength $::eco_new]} {
+    eco_reroute $::eco_touched round$next
+  }
+  set checkpoint 7_eco_round$next.odb
   write_db $build/$checkpoint
 }
 

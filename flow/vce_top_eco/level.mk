@@ -28,8 +28,8 @@ export ECO_START_DB ECO_START_NETLIST ECO_SKIP
 eco_patch_KEY = $(call key,$(COMMON_OR) $(FLOW_DIR)/eco/apply.tcl $(FLOW_DIR)/eco/common.tcl \
   $(FLOW_DIR)/eco/patch.py $(ECO_START_NETLIST),$(synth_KEY) $(ECO_START_KEY) $(ECO_SKIP))
 eco_repair_KEY = $(call key,$(COMMON_OR) $(FLOW_DIR)/eco/repair.tcl $(FLOW_DIR)/eco/common.tcl \
-  $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl,$(eco_patch_KEY) $(SETUP_FLOOR) $(HOLD_FLOOR) \
-  $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_FLOOR))
+  $(FLOW_DIR)/eco/vt_swap.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl,$(eco_patch_KEY) \
+  $(SETUP_FLOOR) $(HOLD_FLOOR) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_FLOOR) $(ECO_VT_MARGIN) $(ECO_VT_MAX))
 eco_finish_KEY = $(call key,$(COMMON_OR) $(FLOW_DIR)/common/finish.tcl $(FLOW_DIR)/common/merge_gds.py \
   $(FLOW_DIR)/common/mode.tcl $(MACRO_GDS),$(eco_repair_KEY) $(FILL_CELLS) $(GDS_ALLOW_EMPTY) $(SC_GDS))
 VIEWS_FROM = eco_finish
@@ -43,10 +43,16 @@ VIEWS_CHECKPOINT_eco_finish := 8_final.odb
 # came out 19.7 to 27.3 ps better than the extracted one (eco-clear-1), but
 # aiming 25 ps over stopped the repair with RSZ-0074 (eco-clear-2). Hold must
 # not fall below release 1.1's +10.9 ps at FF.
+# A round's threshold-voltage swaps are timed on the extracted parasitics, so
+# their aim needs only the few ps between the flow's extraction and
+# signoff's (none at eco-clear-3: +15.6 ps in both), and at most ECO_VT_MAX
+# cells change.
 ECO_ROUNDS = 3
 ECO_SETUP_MARGIN = 10
 ECO_HOLD_FLOOR = 10.9
-export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_FLOOR
+ECO_VT_MARGIN = 5
+ECO_VT_MAX = 200
+export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_FLOOR ECO_VT_MARGIN ECO_VT_MAX
 
 # CHECKS
 # The top's own checks read this level's build, and write beside the top's.
