@@ -18,13 +18,14 @@ except = ["_30974_", "_30978_", "_30980_", "_30982_", "_30983_", "_31123_", "_31
 reason = "the counter clear is an ECO on release 1.1's routed top, so the chip's floorplan, the pins and the clock tree stay as released; the excepted cells are the 21 gates that the patch removes"
 
 # ECO TARGETS
-# From the patch (runs/eco-clear-3.rst): 98 cells added and 21 removed, no
-# start cell moved, 222 nets routed again by the patch stage. The timing
-# rounds may add a few buffers, move a few resized cells and route their
-# nets again.
+# From the patch and the timing round (runs/eco-clear-4.rst): the patch adds
+# 98 cells and removes 21, moves no start cell and strips and routes 222 nets
+# again, where signoff counts 249 nets whose wires differ from the start's;
+# the round swaps 24 data cells to a faster threshold voltage in place, 17 of
+# them start cells, and moves and reroutes nothing.
 [[goal]]
 figure = "cells_added"
-max = 108
+max = 98
 
 [[goal]]
 figure = "cells_removed"
@@ -32,8 +33,12 @@ max = 21
 
 [[goal]]
 figure = "cells_moved"
-max = 5
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 17
 
 [[goal]]
 figure = "nets_rerouted"
-max = 300
+max = 250
