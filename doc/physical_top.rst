@@ -498,10 +498,21 @@ command valid, acknowledge toggle and response clock gate.
 The 98 new cells are placed at the middle of the pins that they serve and
 legalized with every other cell locked (largest move 1.7 um), and 222 nets
 are routed again. The clear's decode first lengthened the reset's path from
-``dsp_rst_n`` through ``test_mode``'s bypass (1 ns bound) by 450 ps, which
-the first timing round sized away. What the rounds then work on is release
-1.1's own worst path, from ``u_lane3/kxp_slice[2]`` through five repeaters to
-the table builder's ``next_phase`` registers (runs/eco-clear-1.rst).
+``dsp_rst_n`` through ``test_mode``'s bypass (1 ns bound) by 450 ps, and
+release 1.1's own worst path runs from ``u_lane3/kxp_slice[2]`` through
+five repeaters to the table builder's ``next_phase`` registers
+(runs/eco-clear-1.rst).
+
+Three rounds of ``repair_timing`` ended at +15.6 ps at SS, under the 20 ps
+floor: once it changes a cell, the repair times the nets around it on its
+own global-route estimate, which read about 20 ps better than extraction on
+that path, so it stopped early (runs/eco-clear-3.rst). The timing round
+therefore first swaps threshold voltages, which keep every wire, so that
+each swap is timed on the extracted parasitics of the routed database: 24
+cells, 7 of the patch's decode and 16 ``AO32x1`` and ``AO21x1`` gates and
+one ``OR3x1`` ahead of the ``next_phase`` registers, took setup at SS from
+-105.6 to +25.4 ps, with hold at FF unchanged at +11.0 ps and no cell moved
+or net rerouted after the patch (runs/eco-clear-4.rst).
 
 Open items
 ----------

@@ -62,3 +62,4 @@ make-signoff-10,vce_top,24,final,8.4,0.0,10.9,0.0,0,0,28918,4084.9,56.8,9.4,e579
 eco-clear-1,vce_top_eco,24,final,13.8,0.0,11.0,0.0,0,0,28995,4091.8,56.8,9.4,2eb746f5aea1b910,"first trial of the counter clear ECO on make-signoff-10's top (commit 25f2e9c): 98 cells added, 21 removed; rounds +5.6, +17.0, +13.8 ps and the last kept; signoff failed port_buffers (decode on ahb port nets) and frozen placement (no except list) (runs/eco-clear-1.rst)"
 eco-clear-2,vce_top_eco,24,patch,-105.6,,11.0,,0,0,,,,,2eb746f5aea1b910,"patch reads the ahb port buffers (commit 98dd235); rounds aimed 25 ps over the floor stopped in round 1 with RSZ-0074 on a routed table-builder net, so the stage failed (runs/eco-clear-2.rst)"
 eco-clear-3,vce_top_eco,24,final,15.6,0.0,11.0,0.0,0,0,28995,4091.7,56.8,9.4,2eb746f5aea1b910,"counter clear ECO of commit 6013ba7 on make-signoff-10's top: rounds +12.4, +15.6, +12.4 ps, round 2 kept, under the 20 ps floor; frozen and goals pass with the 21 removed gates excepted (runs/eco-clear-3.rst)"
+eco-clear-4,vce_top_eco,24,final,25.4,0.0,11.0,0.0,0,0,28995,4091.7,56.8,9.4,2eb746f5aea1b910,"counter clear ECO of commit 2d39ac4 on make-signoff-10's top: the round swaps 24 cells to a faster threshold voltage on the extracted parasitics, -105.6 to +25.4 ps at SS, no cell moved or net rerouted after the patch; signoff --only (no bench, DRC, LVS) passes all but goals, which wants the bench (runs/eco-clear-4.rst)"
