@@ -11,75 +11,92 @@ block. These notes are for the chip team that places it beside the lane
 equalizers and the sequence detectors. Ports and registers are in
 :doc:`interface`, the function in :doc:`specification`.
 
-The block is signed off. Release 1.1 is the build of make-signoff-10, a
-``make signoff`` from a clean checkout of commit 996c062 that passed every
-step, with the RTL frozen at commit 21f7222 (runs/make-signoff-10.rst,
-runs/release-1.1.rst). Unless a row says otherwise, figures come from
-release 1.1. Pin
-positions are given as ranges per group, with the rule that
-places them. Open items are listed at the end.
+The block is signed off. Release 1.2 is revision 2 of the register map
+(the counter clear), an ECO on release 1.1's top, as built by
+make-signoff-11 (runs/make-signoff-11.rst, runs/release-1.2.rst); Revision 2
+below says what it changes for the chip. Release 1.1 is the build of
+make-signoff-10, a ``make signoff`` from a clean checkout of commit 996c062
+that passed every step, with the RTL frozen at commit 21f7222
+(runs/make-signoff-10.rst, runs/release-1.1.rst). Unless a row says
+otherwise, figures come from release 1.1, and they hold for release 1.2
+where Revision 2 does not give another. Pin positions are given as ranges
+per group, with the rule that places them. Open items are listed at the
+end.
 
 Revision 2
 ----------
 
 Revision 2 of the register map adds the counter clear (:doc:`interface`,
 Transfers) and changes ``ID`` to 0x5643_4502. It is made as an ECO on
-release 1.1's top, in the level ``vce_top_eco``, and is not yet released.
-For the chip it changes the following:
+release 1.1's top, in the level ``vce_top_eco``, and is release 1.2. For
+the chip it changes the following:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Revision 2 against release 1.1
+     - Release 1.2 against release 1.1
    * - Ports, pin shapes, pin order, outline, bumps
      - unchanged (``signoff``'s frozen check on release 1.1's top)
    * - Clock tree, its cells, places and sinks
      - unchanged
-   * - Lane views and lane GDS
-     - unchanged, release 1.1's files
+   * - Lane views, lane netlist, SPEF and GDS
+     - unchanged: release 1.1's files, with the checksums in
+       runs/release-1.1.rst
    * - Top GDS, netlist, SPEF
-     - new: the chip must take them again
+     - new: the chip must take them again (``build/vce_top_eco/handoff``,
+       checksums in runs/release-1.2.rst)
    * - Top timing views (both modes, SS, TT, FF, late and early)
-     - new, from the changed top's own sessions
-   * - Top LEF and SDC
-     - written again by ``make LEVEL=vce_top_eco handoff``; the pins and
-       constraints are the same
+     - new, from the changed top's own sessions: the chip must take them
+       again
+   * - Top LEF and ``vce_top.shift.sdc``
+     - written again, byte-identical to release 1.1's
+   * - Top ``vce_top.func.sdc``
+     - written again; the fabric ports' budgets name another register of
+       the same tree as their reference pin (``launch_data[10]_reg/CLK``,
+       the one at the tree's mean arrival), and nothing else differs
+   * - The resets' share of their 1 ns bound in mode ``shift`` at SS
+     - 940.6 ps (release 1.1: 930.2 ps), see Open items
 
 Software that finds ``ID`` 0x5643_4501 has revision 1, which ignores a write
-to a counter address.
+to a counter address. The cell and module names of the top are those of its
+own netlist; the patch names its cells ``eco_cell_*``.
 
-Figures of the changed top come from eco-clear-3, the ECO of commit 6013ba7
-on release 1.1's build (runs/eco-clear-3.rst), and are not yet a release:
+Figures of the changed top (make-signoff-11):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.1
-     - eco-clear-3
+     - Release 1.2
    * - Cells of the top (final database)
      - 28,918
      - 28,995 (98 added, 21 removed)
    * - Cell area
      - 4,084.9 um2
      - 4,091.7 um2
-   * - Setup at SS, ``func`` (flow, extracted)
-     - +8.4 ps
-     - +15.6 ps
-   * - Hold at FF, ``func`` (flow, extracted)
+   * - ``signoff`` setup at SS, ``func`` and ``shift``
+     - +8.4 ps, +125.0 ps
+     - +25.4 ps, +60.8 ps
+   * - ``signoff`` hold at FF, both modes
      - +10.9 ps
      - +11.0 ps
+   * - Flat timing: setup at SS, hold at FF (``func``)
+     - +10.3 ps, +10.9 ps
+     - +17.3 ps, +11.0 ps
+   * - Flat insertion and skew at SS
+     - 490.6 to 548.4 ps, 57.8 ps
+     - 490.8 to 548.6 ps, 57.8 ps
    * - SLVT share
-     - 9.4%
-     - 9.4%
+     - 9.40%
+     - 9.43%
+   * - Power on the virus load, top's static drop (worst rail)
+     - 286.1 mW, 1.509%
+     - 286.1 mW, 1.509%
 
-In ``signoff``, setup at SS in mode ``shift`` fell from +125.0 ps to
-+57.8 ps, because the clear's decode lies on the path from ``dsp_rst_n``
-through ``test_mode``'s bypass to the counters. The chip must therefore leave
-the block more of the resets' 1 ns bound in mode ``shift`` than release 1.1
-used (see Open items). Power on the virus load (286.1 mW) and the top's drop
-(1.509%) are unchanged to the figures given.
+Setup at SS in mode ``shift`` fell because the clear's decode lies on the
+path from ``dsp_rst_n`` through ``test_mode``'s bypass to the counters.
 
 Clocks and resets
 -----------------
@@ -417,8 +434,9 @@ test enable of every clock gate. None of ``scan_en``, ``test_mode``,
 ``scan_en`` or ``test_mode`` outside the block must not sit on a chain
 either, because it would then be shifted itself (review finding R4).
 
-In mode ``shift`` the top has +125.0 ps of setup and +10.9 ps of hold, and
-the lane +4.86 ns and +12.4 ps (``signoff`` in release 1.1).
+In mode ``shift`` the top has +60.8 ps of setup and +11.0 ps of hold
+(``signoff`` in release 1.2; +125.0 ps and +10.9 ps in release 1.1), and
+the lane +4.86 ns and +12.4 ps.
 
 The constraints define the modes ``func`` and ``shift`` only. The transition
 of ``scan_en`` at capture is timed in neither, because both hold it constant.
@@ -597,7 +615,10 @@ written from the final database ``8_final.odb``.
      - checksums of the files above
      - ``make handoff``
 
-The lane's hand-off holds the same files for ``vce_lane``.
+The lane's hand-off holds the same files for ``vce_lane``. For release
+1.2, ``make eco-src`` and then ``make LEVEL=vce_top_eco handoff`` write the
+changed top's files, with the same names, into
+``build/vce_top_eco/handoff``; its GDS merges release 1.1's lane GDS.
 
 Timing views
 ~~~~~~~~~~~~
@@ -630,9 +651,10 @@ Liberty arc cannot express, so the chip must take the bound from the
 hand-off SDC and leave the block its own share of it (see Open items for
 the share measured so far).
 
-On release 1.1, ``make view-check`` found the views at most 2.7 ps
-optimistic and 2.0 ps pessimistic against flat timing, at every lane pin
-and top port, in both modes and at every corner (it fails beyond 3 ps
+On release 1.1, and on release 1.2's changed top with the same lanes,
+``make view-check`` found the views at most 2.7 ps optimistic and 2.0 ps
+pessimistic against flat timing, at every lane pin and top port, in both
+modes and at every corner (it fails beyond 3 ps
 optimistic or 15 ps pessimistic). How the arcs are made and how closely
 they match the layout is described in
 :doc:`physical`, Views, and :doc:`verification`, Liberty views against the
@@ -647,21 +669,21 @@ From the README's Status (``signoff/pending`` has no row):
 - Power and drop rest on the fake macros' Liberty power with the specified
   power added, and timing on typical-only macro views, so they are estimates.
 - The top's logic is larger than planned (see :doc:`specification`, Size).
-- The views' checked accuracy on release 1.1 is at most 2.7 ps optimistic
-  and 2.0 ps pessimistic at any lane pin or top port, at every corner and
-  mode (``make view-check``, runs/make-signoff-10.rst). Release 1.0's views
+- The views' checked accuracy on release 1.1, and on release 1.2's changed
+  top, is at most 2.7 ps optimistic and 2.0 ps pessimistic at any lane pin
+  or top port, at every corner and mode (``make view-check``,
+  runs/make-signoff-10.rst, runs/make-signoff-11.rst). Release 1.0's views
   were written at an ideal clock edge and missed the check at the resets
-  and at some scan ports, so the chip should use release 1.1's.
+  and at some scan ports, so the chip should use release 1.1's lane views
+  and release 1.2's (or 1.1's) top views.
 - The resets have no arc by design: the block uses about 96 ps of their
-  1,000 ps bound in mode ``func`` and up to 930.2 ps in mode ``shift`` at
-  SS (through ``test_mode``'s bypass to the lanes' registers), and the
-  chip must leave it that share (:doc:`verification`, Liberty views
-  against the layout).
-- The top's setup at SS is +8.4 ps in ``signoff`` (+10.3 ps flat), under
-  the 20 ps that its ECO aims at, because the ECO's reroute lost 15 ps and
-  the stage does not repair a second time (runs/top-cap-1.rst).
-- Revision 2 is not released. Its share of the resets' bound in mode
-  ``shift`` has not been measured (the view check measures it and was not
-  run on it). Setup at SS in mode ``shift`` fell by 67.2 ps against release
-  1.1, so the share grows by up to that much. Its setup at SS in mode
-  ``func`` is +15.6 ps, under its ECO's 20 ps floor (runs/eco-clear-3.rst).
+  1,000 ps bound in mode ``func`` and up to 940.6 ps in mode ``shift`` at
+  SS at release 1.2, to the status counters through the clear's decode
+  (930.2 ps at release 1.1, to the lanes' registers; both through
+  ``test_mode``'s bypass), and the chip must leave it
+  that share (:doc:`verification`, Liberty views against the layout).
+- Release 1.1's top has +8.4 ps of setup at SS in ``signoff`` (+10.3 ps
+  flat), under the 20 ps that its ECO aims at, because the ECO's reroute
+  lost 15 ps and the stage does not repair a second time
+  (runs/top-cap-1.rst). Release 1.2's changed top has +25.4 ps (+17.3 ps
+  flat, on a path inside lane 1).

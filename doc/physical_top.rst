@@ -530,3 +530,11 @@ and flat timing +10.3 ps and +10.9 ps. Left:
   does not repair a second time (runs/top-cap-1.rst).
 - The tree's balancing still stops at its 15-round limit with two subtrees
   early (506.6 ps earliest sink on the estimate, make-signoff-10).
+
+Release 1.2 is the counter clear ECO on that top (make-signoff-11,
+runs/release-1.2.rst): ``signoff`` +25.4 ps of setup at SS and +11.0 ps of
+hold at FF, flat timing +17.3 ps and +11.0 ps, and the flat clock report
+490.8 to 548.6 ps of insertion and 57.8 ps of skew at SS. The route stage of
+release 1.1's top still repairs on the global-route estimate;
+threshold-voltage swaps on its extracted parasitics were not tried there,
+since release 1.1's scripts stay as released.

@@ -19,7 +19,7 @@ lane-final-2,vce_lane,24,final,46.6,0.0,2.4,0.0,0,0,27771,3672.4,53.2,12.1,63d74
 lane-final-3,vce_lane,24,final,58.8,0.0,1.2,0.0,0,0,27757,3672.9,53.2,12.1,63d74c283ee5c235,M5 straps at 2.7 um and beside each macro column (drop on the virus window)
 lane-final-4,vce_lane,24,final,43.2,0.0,1.2,0.0,0,0,27801,3674.9,53.3,12.1,63d74c283ee5c235,edge straps moved past a regular pair at the keep-out; M5 at 1.35 um over the kernel macros
 top-final-1,vce_top,24,final,13.8,0.0,2.4,0.0,0,0,25679,3544.8,56.2,9.8,ecbe0a803db2f3fc,lane views of lane-final-4; lane trunk at 230 ps; reset port delays without reference pin
-lane-final-5,vce_lane,24,final,35.4,0.0,5.0,0.0,0,0,28596,,53.9,,63d74c283ee5c235,trial: macro taps three levels down (CTS_MACRO_DEPTH 3); not adopted, VSS drop 0.555% (runs/lane-final-5.rst)
+lane-final-5,vce_lane,24,final,35.4,0.0,5.0,0.0,0,0,28596,,53.9,,63d74c283ee5c235,"trial: macro taps three levels down (CTS_MACRO_DEPTH 3); not adopted, VSS drop 0.555% (runs/lane-final-5.rst)"
 lane-final-6,vce_lane,24,final,46.1,0.0,15.0,0.0,0,0,31123,3921.7,55.8,10.8,63d74c283ee5c235,"trial: slew repair and macro clock delay on a placement with mirroring; signoff PASS, own clock slew 6 pins over 60 ps at SS"
 top-final-2,vce_top,24,eco,-1.8,-3.3,-2.5,-2.5,0,139,26188,3623.7,56.3,9.5,62c6e2384b44b930,"validation of the output stage, tree-cell moves, slew repair and grid; ECO met DRT-1231, full reroute left 139 violations (runs/top-final-2.rst)"
 lane-final-7,vce_lane,24,final,41.5,0.0,9.3,0.0,0,0,31075,3918.6,55.8,10.8,63d74c283ee5c235,make-signoff-2's lane: SIGNOFF PASS; own clock report 6 pins over 60 ps at SS (runs/lane-final-7.rst)
@@ -63,3 +63,5 @@ eco-clear-1,vce_top_eco,24,final,13.8,0.0,11.0,0.0,0,0,28995,4091.8,56.8,9.4,2eb
 eco-clear-2,vce_top_eco,24,patch,-105.6,,11.0,,0,0,,,,,2eb746f5aea1b910,"patch reads the ahb port buffers (commit 98dd235); rounds aimed 25 ps over the floor stopped in round 1 with RSZ-0074 on a routed table-builder net, so the stage failed (runs/eco-clear-2.rst)"
 eco-clear-3,vce_top_eco,24,final,15.6,0.0,11.0,0.0,0,0,28995,4091.7,56.8,9.4,2eb746f5aea1b910,"counter clear ECO of commit 6013ba7 on make-signoff-10's top: rounds +12.4, +15.6, +12.4 ps, round 2 kept, under the 20 ps floor; frozen and goals pass with the 21 removed gates excepted (runs/eco-clear-3.rst)"
 eco-clear-4,vce_top_eco,24,final,25.4,0.0,11.0,0.0,0,0,28995,4091.7,56.8,9.4,2eb746f5aea1b910,"counter clear ECO of commit 2d39ac4 on make-signoff-10's top: the round swaps 24 cells to a faster threshold voltage on the extracted parasitics, -105.6 to +25.4 ps at SS, no cell moved or net rerouted after the patch; signoff --only (no bench, DRC, LVS) passes all but goals, which wants the bench (runs/eco-clear-4.rst)"
+make-signoff-11,vce_lane,24,final,14.7,0.0,12.4,0.0,0,0,28844,3879.2,55.4,11.6,63d74c283ee5c235,"make signoff of commit 2d39ac4 on make-signoff-10's levels (same keys, not rebuilt): lane signoff PASS and every lane step; release 1.2's lane run PASS with lock (runs/make-signoff-11.rst)"
+make-signoff-11,vce_top_eco,24,final,25.4,0.0,11.0,0.0,0,0,28995,4091.7,56.8,9.4,2eb746f5aea1b910,"release 1.2: the counter clear ECO built anew on release 1.1's top; every step passes, signoff 29 passed with frozen and goals, flat +17.3/+11.0 ps, view check PASS; release run PASS 31 (runs/release-1.2.rst)"

@@ -14,97 +14,97 @@ clock).
 
 ![The whole block after routing: four lanes with their cells coloured by slice, the table macros and the top's units in the north band, the output stages in the strip below the lanes (release 1.1)](runs/vce_top_block.png)
 
-Release 1.1 is signed off. It is the build of commit 996c062 by
-make-signoff-10, a `make signoff` from a clean checkout that passed every
-step, the comparison of the hand-off views with flat timing included, and
-`signoff run --release` gives SIGNOFF PASS for both `vce_lane` and `vce_top`
-on it (runs/release-1.1.rst). Release 1.0 (commit 1c39017) stays buildable
-from its commit.
+Release 1.2 is signed off. It is revision 2 of the register map, the
+counter clear, made as an ECO on release 1.1's routed top (level
+`vce_top_eco`), with the lanes unchanged. It is the build of
+make-signoff-11, a `make signoff` of commit 2d39ac4 in a fresh clone that
+passed every step, and `signoff run --release` gives SIGNOFF PASS for
+`vce_lane` and for the changed top `vce_top_eco` on it (runs/release-1.2.rst).
+Release 1.1 (commit 996c062) and release 1.0 (commit 1c39017) stay
+buildable from their commits.
 
 ## Targets
 
-Figures come from release 1.1: make-signoff-10, a clean `make signoff` of
-commit 996c062. Runs are recorded in `runs/runs.csv` and `runs/signoff.csv`.
-Timing is `signoff`'s, on extracted parasitics, unless a row says otherwise.
+Figures come from release 1.2: make-signoff-11, a `make signoff` of commit
+2d39ac4 on release 1.1's levels (runs/make-signoff-11.rst). The lane's
+figures are release 1.1's, since the lane did not change; "top" is the
+changed top of release 1.2. Runs are recorded in `runs/runs.csv` and
+`runs/signoff.csv`. Timing is `signoff`'s, on extracted parasitics, unless a
+row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | lane +14.7 ps; top +8.4 ps; flat across the hierarchy +10.3 ps (`make flat-timing`) | release 1.1 |
-| Fabric clock | 500 MHz, asynchronous | within the top's slack, which covers both clocks | release 1.1 |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane +12.4 ps (FF); top +10.9 ps (FF); flat +10.9 ps at FF (+10.6 ps in `shift`) | release 1.1 |
-| Scan shift, mode `shift` | 100 MHz | `signoff` slack passes in `shift` at both levels; scan shift simulation through all 20 chains passes | release 1.1 |
-| Insertion delay, DSP clock port to every flop and macro, flat | at most 595 ps | 490.6 to 548.4 ps at SS, 369.2 to 413.8 ps at TT, 295.8 to 337.6 ps at FF | `make clock-report`, release 1.1 |
-| Clock skew, flat | at most 100 ps | 57.8 ps at SS, 44.6 ps at TT, 41.8 ps at FF; lane alone 50.3 ps at SS | `make clock-report`, release 1.1 |
-| Clock slew, every clock-tree pin | 60 ps (`signoff` at TT at register clock pins; ours at every corner and pin) | lane 52.8 ps at SS; top 55.6 ps at SS, flat, 0 of 29,268 pins over; `signoff` 45.1 ps (top) | release 1.1 |
-| Port skew at port registers | at most 50 ps | lane 11.9 ps; top 16.3 ps (SS) | release 1.1 |
+| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | lane +14.7 ps; top +25.4 ps; flat across the hierarchy +17.3 ps (`make flat-timing`) | release 1.2 |
+| Fabric clock | 500 MHz, asynchronous | within the top's slack, which covers both clocks | release 1.2 |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane +12.4 ps (FF); top +11.0 ps (FF); flat +11.0 ps at FF (+11.0 ps in `shift`) | release 1.2 |
+| Scan shift, mode `shift` | 100 MHz | `signoff` slack passes in `shift` at both levels (top +60.8 ps at SS); scan shift simulation through all 20 chains passes | release 1.2 |
+| Insertion delay, DSP clock port to every flop and macro, flat | at most 595 ps | 490.8 to 548.6 ps at SS, 369.3 to 413.9 ps at TT, 295.7 to 337.7 ps at FF | `make clock-report`, release 1.2 |
+| Clock skew, flat | at most 100 ps | 57.8 ps at SS, 44.6 ps at TT, 42.0 ps at FF; lane alone 50.3 ps at SS | `make clock-report`, release 1.2 |
+| Clock slew, every clock-tree pin | 60 ps (`signoff` at TT at register clock pins; ours at every corner and pin) | lane 52.8 ps at SS; top 55.7 ps at SS, flat, 0 of 29,268 pins over; `signoff` 45.1 ps (top) | release 1.2 |
+| Port skew at port registers | at most 50 ps | lane 11.9 ps; top 16.2 ps (SS) | release 1.2 |
 | Throughput | 1 update per lane per cycle | 1.0 (`FIGURE updates_per_lane_cycle`) | bench `+test=workload` |
-| Port budgets (sample 450 ps, table load 500 ps, AHB 800/900 ps) | in the SDC of both modes | `signoff` sdc and constrained pass at both levels | release 1.1 |
-| SLVT share | at most 28% of cells | lane 11.6%; top 9.4% | `make slvt`, release 1.1 |
-| Cells | about 116,000 | 117,914 placed (4 x 23,705 + 23,094); 144,294 on the final databases (4 x 28,844 + 28,918). The top's logic is about twice the 12,000 planned (doc/specification.rst, Size) | release 1.1 |
+| Port budgets (sample 450 ps, table load 500 ps, AHB 800/900 ps) | in the SDC of both modes | `signoff` sdc and constrained pass at both levels | release 1.2 |
+| SLVT share | at most 28% of cells | lane 11.6%; top 9.43% | `make slvt`, release 1.2 |
+| Cells | about 116,000 | 117,914 placed (4 x 23,705 + 23,094); 144,371 on the final databases (4 x 28,844 + 28,995). The top's logic is about twice the 12,000 planned (doc/specification.rst, Size) | release 1.2 |
 | SRAM macros | 6 to 10 per partition | 24 `fakeregfile_64x64` (NUM_COEFFS 24) and 4 `fakeram_256x128` | runs/lane-sizing.rst |
 | Partition outline and utilization | square, 54% | 100.44 um square (10,088 um2, at most 10,300), 55.4% | release 1.1 |
-| Block outline | about 2.5:1 | 452.1 x 199.0 um (89,961 um2, at most 92,000), 2.27:1: the upright table macros need the height (doc/physical_top.rst) | release 1.1 (`make LEVEL=vce_top check-final`) |
-| Channels between partitions | at most 12 um | 10.15 um | release 1.1 (`make LEVEL=vce_top check-final`) |
-| Routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | as specified; `signoff` routing passes at both levels | release 1.1 |
-| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x (3% at 1.25 x in all) | lane 0.423% VDD, 0.397% VSS at 63.1 mW; top 1.504% VDD, 1.509% VSS at 286.1 mW. Estimates: macro power is Liberty's plus the specified figure | release 1.1 |
-| DRC, LVS | clean, no class beyond a stock block's | clean at both levels; LVS passes at both (the kit has no LVS deck: metal traced to the cells' pins) | release 1.1 |
-| Electrical (slew, capacitance, port buffers) | 0.32 ns slew; lane data inputs 60 ps | `signoff` electrical passes at both levels; the worst lane output carries 4.174 fF against the lane views' 5 fF | release 1.1 |
-| Hand-off views against flat timing | our bound: at most 3 ps optimistic, 15 ps pessimistic | passes at every corner and mode, lane and top: at most 2.7 ps optimistic, 2.0 ps pessimistic | `make view-check`, release 1.1 |
-| Coverage | 90% of lines and branches | top bench 99.0% lines, 98.7% branches; lane 100%, 100% | release 1.1 |
+| Block outline | about 2.5:1 | 452.1 x 199.0 um (89,961 um2, at most 92,000), 2.27:1: the upright table macros need the height (doc/physical_top.rst) | release 1.2 (`make LEVEL=vce_top_eco check-final`) |
+| Channels between partitions | at most 12 um | 10.15 um | release 1.2 (`make LEVEL=vce_top_eco check-final`) |
+| Routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | as specified; `signoff` routing passes at both levels | release 1.2 |
+| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x (3% at 1.25 x in all) | lane 0.423% VDD, 0.397% VSS at 63.1 mW; top 1.504% VDD, 1.509% VSS at 286.1 mW. Estimates: macro power is Liberty's plus the specified figure | release 1.2 |
+| DRC, LVS | clean, no class beyond a stock block's | clean at both levels; LVS passes at both (the kit has no LVS deck: metal traced to the cells' pins) | release 1.2 |
+| Electrical (slew, capacitance, port buffers) | 0.32 ns slew; lane data inputs 60 ps | `signoff` electrical passes at both levels; the worst lane output carries 4.174 fF against the lane views' 5 fF (release 1.1) | release 1.2 |
+| Hand-off views against flat timing | our bound: at most 3 ps optimistic, 15 ps pessimistic | passes at every corner and mode, lane and top: at most 2.7 ps optimistic, 2.0 ps pessimistic | `make LEVEL=vce_top_eco view-check`, release 1.2 |
+| Coverage | 90% of lines and branches | top bench 99.0% lines, 98.7% branches on the patched RTL; lane 100%, 100% | release 1.2 |
 
 ## Status
 
-Revision 2 of the register map, the counter clear, is in work as an ECO on
-release 1.1's top and is not yet released or signed off. A write to any of
-lane N's four counter addresses clears all four of its counters, and `ID`
-reads 0x5643_4502 (doc/interface.rst). Nothing else changes at the ports or
-registers, and the lanes are release 1.1's. What has landed for it:
+Release 1.2 is signed off: `signoff run --release` gives SIGNOFF PASS on
+`vce_lane` and on the changed top `vce_top_eco` in the project's checkout,
+on make-signoff-11's build, where every step of `make signoff` passed
+(runs/release-1.2.rst, runs/make-signoff-11.rst). Figures in this README
+come from that run.
 
-- the specification, interface and the plan's review (doc/design_review.rst,
-  Counter clear);
-- the RTL, model and testbench changes as patches in `eco/`, applied to a
-  copy by `make eco-src`; the patched bench passes all 18 of its runs, and
-  `signoff --only lock,design,bench,coverage,mutants` on the changed design
-  passes (100% of all-module and 90% of control mutants caught);
-- the layout ECO (`make LEVEL=vce_top_eco handoff`, flow/README.rst,
-  Functional ECO), its own sign-off configuration
-  (`signoff/vce_top_eco.toml`) with a `[frozen]` table on release 1.1's top,
-  and make signoff and CI steps for it.
+What changed at the ports and registers: a write to any of lane N's four
+counter addresses (`UPD_COUNT`, `HAZ_COUNT`, `SAT_COUNT`, `ERR_SUM`) clears
+all four of lane N's counters, whatever the data; it is a DSP-side access
+and ends with ERROR while the DSP domain is in reset. `ID` reads
+0x5643_4502; revision 1 (releases 1.0 and 1.1, `ID` 0x5643_4501) ignores
+such a write (doc/interface.rst). No port, pin, pin order, outline or
+clock-tree cell changed (`signoff` frozen against release 1.1's top), and
+the lanes are release 1.1's files. The chip takes the top's GDS, netlist,
+SPEF and Liberty views again (doc/integration.rst, Revision 2).
 
-Figures of the changed top come from eco-clear-3, the ECO of commit 6013ba7
-on make-signoff-10's build of release 1.1 (runs/eco-clear-3.rst). The
-patch adds 98 cells and removes 21, moves no start cell, and leaves
-ports, pins, pin order, outline and clock tree as released (`signoff`
-frozen, 7 of 7 with the removed gates excepted, and the ECO's goals pass).
-Setup at SS is +15.6 ps, against the ECO's 20 ps floor, and hold at FF
-+11.0 ps, against release 1.1's +10.9 ps. Flat timing passes at every mode
-and corner (+17.3 ps setup at SS, +11.0 ps hold at FF), as do the flat
-clock report (490.8 to 548.6 ps insertion, 57.7 ps skew at SS), scan shift
-through all 20 chains, the SLVT share and the top's floorplan check. Open
-for release 1.2:
+Closed at release 1.2:
 
-- The 20 ps floor: three timing rounds kept the best at +15.6 ps. The
-  repair times the design on its own wire estimate, on which the worst
-  path (`u_lane3/kxp_slice[2]` to the table builder) already has 34 ps, so
-  it changes almost nothing, and aiming higher made it buffer routed nets
-  and stop with RSZ-0074 (runs/eco-clear-1.rst to eco-clear-3.rst).
-- `signoff run signoff/vce_top_eco.toml` on eco-clear-3's database gave
-  29 passed and failed frozen only, because that run's configuration had no
-  except list yet; with it, frozen and the goals pass in a run of their own.
-  One full run with the final configuration is still to be made. Setup in
-  mode `shift` fell from +125.0 to +57.8 ps at SS, since the clear's decode
-  lies on the reset path through `test_mode`'s bypass (1 ns bound).
-- A clean `make signoff`, which builds release 1.1's levels and then the
-  ECO, has not been run, nor `signoff run --release`, the hand-off of the
-  changed top with its view check, or release 1.2's records.
+- Specification, interface and the plan's review before the patch
+  (doc/design_review.rst, Counter clear, findings C1 to C6).
+- The RTL, model and testbench changes as patches in `eco/`, applied to a
+  copy by `make eco-src`; `rtl/`, `model/` and `tb/` stay at release 1.1.
+  The patched bench passes all 18 runs, each reset alone and together
+  mid-clear among them, and the changed design's `signoff` passes design,
+  bench, coverage (99.0% lines, 98.7% branches) and mutants.
+- The layout ECO on release 1.1's routed top (`make LEVEL=vce_top_eco
+  handoff`, flow/README.rst, Functional ECO): the patch adds 98 cells and
+  removes 21 and moves no start cell; the timing round swaps 24 cells to a
+  faster threshold voltage on the extracted parasitics and routes nothing
+  after the patch. Setup at SS is +25.4 ps against the ECO's 20 ps floor,
+  and hold at FF +11.0 ps against release 1.1's +10.9 ps
+  (runs/eco-clear-4.rst). The ECO's goals and `[frozen]` table pass in its
+  own sign-off configuration, `signoff/vce_top_eco.toml`.
+- Our own checks on the changed top: scan shift through all 20 chains,
+  four-state reset on the patched RTL, flat timing (+17.3 ps setup at SS,
+  +11.0 ps hold at FF), the flat clock report (490.8 to 548.6 ps insertion,
+  57.8 ps skew at SS), the view check (at most 2.7 ps optimistic, 2.0 ps
+  pessimistic), the SLVT share (9.43%) and the top's floorplan check.
+- CI runs the changed design's `lock,design,bench,coverage,mutants` beside
+  the present ones.
 
 Release 1.1 is commit 996c062 as built by make-signoff-10
-(runs/release-1.1.rst). `signoff run --release` gives SIGNOFF PASS at both
-levels on that build, in the project's checkout, and `make handoff` wrote
-the views that the record lists with their checksums. The commits after
-996c062 delete signoff/pending (d53ab52) and add records and documents. RTL
-is frozen at commit 21f7222 (runs/rtl-freeze.rst), and `rtl/`, `model/` and
-`tb/` have not changed since: revision 2's changes are the patches in `eco/`.
+(runs/release-1.1.rst), with `signoff run --release` passing at both levels
+on that build. RTL is frozen at commit 21f7222 (runs/rtl-freeze.rst), and
+`rtl/`, `model/` and `tb/` have not changed since: revision 2's changes are
+the patches in `eco/`.
 
 Closed at release 1.1 (runs/views-1.rst to runs/views-3.rst,
 runs/top-cap-1.rst, runs/make-signoff-10.rst):
@@ -149,19 +149,26 @@ Closed at release 1.0 and still holding:
 
 Open:
 
-- The top's ECO repaired setup at SS to +23.5 ps in its own session, and
-  its reroute left +8.4 ps once extracted. The stage does not repair a
-  second time, so the top ends under its 20 ps floor, though `signoff`
-  and flat timing (+10.3 ps) pass (runs/top-cap-1.rst).
+- Release 1.1's own top (`vce_top`, the ECO's start) stays at +8.4 ps of
+  setup at SS, under its 20 ps floor, because its route-stage ECO repaired
+  on the global-route estimate (runs/top-cap-1.rst); release 1.2's changed
+  top reaches +25.4 ps.
 - The figures for power and drop rest on the fake macros' Liberty power with
   the specified macro power added on top, and on typical-only macro timing,
   so they are estimates.
-- The resets have no Liberty arc. The block uses up to 930.2 ps of their
-  1,000 ps bound in mode `shift` at SS, and the chip must leave it that
-  share (doc/integration.rst).
+- The resets have no Liberty arc. The changed top uses up to 940.6 ps of
+  their 1,000 ps bound in mode `shift` at SS (release 1.1: 930.2 ps), since
+  the clear's decode lies on the reset path through `test_mode`'s bypass,
+  and the chip must leave it that share (doc/integration.rst).
 - Sign-off's `lock` check has nothing to compare in a clone outside the
-  project's own folder (N/A in make-signoff-10); `signoff lock` and the
+  project's own folder (N/A in make-signoff-11); `signoff lock` and the
   release runs pass it in the project's checkout.
+- make-signoff-11 did not build release 1.1's levels again: its clone held
+  make-signoff-10's lane and top folders, whose stage keys equal those of
+  commit 2d39ac4. A rebuild from an empty `build/` reproduced the lane's
+  database, netlist, LEF, Liberty and SDC byte for byte (SPEF and GDS
+  differ only in their write dates); the top's rebuild had not ended at
+  this landing (runs/make-signoff-11.rst).
 
 ## Use
 
@@ -183,7 +190,9 @@ settings, and runs `signoff --early` on both levels. Other targets:
     make LEVEL=vce_lane finish          # the lane to GDS
     make LEVEL=vce_lane handoff         # hand-off views in build/vce_lane/handoff
     make LEVEL=vce_top handoff          # the top, on the lane's final views
-    make signoff                        # both levels, signoff and our own checks
+    make signoff                        # both levels and the changed top, signoff and our own checks
+    make eco-src                        # revision 2's patches applied to a copy in build/eco/src
+    make LEVEL=vce_top_eco handoff      # the counter clear ECO on the top, and its views
     make LEVEL=vce_top flat-timing      # flat timing across the hierarchy
     make LEVEL=vce_top view-check       # both levels' hand-off views against flat timing
     make LEVEL=vce_top clock-report     # flat clock insertion, skew and slew
