@@ -18,7 +18,9 @@ Release 1.2 is signed off. It is revision 2 of the register map, the
 counter clear, made as an ECO on release 1.1's routed top (level
 `vce_top_eco`), with the lanes unchanged. It is the build of
 make-signoff-11, a `make signoff` of commit 2d39ac4 in a fresh clone that
-passed every step, and `signoff run --release` gives SIGNOFF PASS for
+passed every step (release 1.1's levels taken from make-signoff-10's build
+by their unchanged stage keys, the ECO and every check run anew), and
+`signoff run --release` gives SIGNOFF PASS for
 `vce_lane` and for the changed top `vce_top_eco` on it (runs/release-1.2.rst).
 Release 1.1 (commit 996c062) and release 1.0 (commit 1c39017) stay
 buildable from their commits.
