@@ -67,8 +67,17 @@ A rebuild from an empty ``build/`` (``make LEVEL=vce_lane handoff`` at commit
 netlist, LEF, Liberty views and SDC byte-identical to make-signoff-10's, a
 SPEF that differs only in its ``*DATE`` line, and a GDS whose records differ
 only in the library's and cells' write dates. The same rebuild of the top
-(``make LEVEL=vce_top handoff``, 4 threads, after the lane) was still
-running when this record was written; its comparison is not part of it.
+(``make LEVEL=vce_top`` to ``finish``, 4 threads, after the lane) gave a
+final database, netlist and DEF byte-identical to make-signoff-10's, a SPEF
+that differs only in its ``*DATE`` line and a GDS whose records differ only
+in their write dates. Its ``finish`` stage has another content key than
+make-signoff-10's (855ed19404edb503 against a6d31b6bca50506b), because the
+key reads the lane's GDS, write dates included; a clean build therefore
+redoes the ECO's patch stage from it, as make-signoff-11's empty ECO folder
+did anyway.
+Its hand-off (``make LEVEL=vce_top handoff``) gave all 12 Liberty views,
+the LEF, both SDC files and the netlist byte-identical to make-signoff-10's
+hand-off, and its SPEF and GDS differ in their write dates as above.
 
 Figures
 -------

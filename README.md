@@ -168,9 +168,9 @@ Open:
 - make-signoff-11 did not build release 1.1's levels again: its clone held
   make-signoff-10's lane and top folders, whose stage keys equal those of
   commit 2d39ac4. A rebuild from an empty `build/` reproduced the lane's
-  database, netlist, LEF, Liberty and SDC byte for byte (SPEF and GDS
-  differ only in their write dates); the top's rebuild had not ended at
-  this landing (runs/make-signoff-11.rst).
+  database, netlist, LEF, Liberty and SDC and the top's database, netlist
+  and DEF byte for byte (SPEF and GDS differ only in their write dates,
+  runs/make-signoff-11.rst).
 
 ## Use
 
