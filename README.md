@@ -47,7 +47,7 @@ row says otherwise.
 | Throughput | 1 update per lane per cycle | 1.0 (`FIGURE updates_per_lane_cycle`) | bench `+test=workload` |
 | Port budgets (sample 450 ps, table load 500 ps, AHB 800/900 ps) | in the SDC of both modes | `signoff` sdc and constrained pass at both levels | release 1.2 |
 | SLVT share | at most 28% of cells | lane 11.6%; top 9.43% | `make slvt`, release 1.2 |
-| Cells | about 116,000 | 117,914 placed (4 x 23,705 + 23,094); 144,371 on the final databases (4 x 28,844 + 28,995). The top's logic is about twice the 12,000 planned (doc/specification.rst, Size) | release 1.2 |
+| Cells | about 116,000 | 117,914 placed at release 1.1's placement (4 x 23,705 + 23,094); 144,371 on the final databases (4 x 28,844 + 28,995). The top's logic is about twice the 12,000 planned (doc/specification.rst, Size) | release 1.2 |
 | SRAM macros | 6 to 10 per partition | 24 `fakeregfile_64x64` (NUM_COEFFS 24) and 4 `fakeram_256x128` | runs/lane-sizing.rst |
 | Partition outline and utilization | square, 54% | 100.44 um square (10,088 um2, at most 10,300), 55.4% | release 1.1 |
 | Block outline | about 2.5:1 | 452.1 x 199.0 um (89,961 um2, at most 92,000), 2.27:1: the upright table macros need the height (doc/physical_top.rst) | release 1.2 (`make LEVEL=vce_top_eco check-final`) |
