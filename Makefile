@@ -105,7 +105,10 @@ ROUTE_SLEW_MARGIN = 10
 ROUTE_CAP_MARGIN = 10
 FILL_CELLS = FILLERxp5 FILLER
 
+# The derivative at 32 coefficients, whose levels read its sources' folder
+-include $(FLOW_DIR)/vce32.mk
 -include $(FLOW_DIR)/$(LEVEL)/level.mk
+FLOORPLAN_LEVEL ?= $(LEVEL)
 
 # SYNTHESIS SETTINGS
 # Cells barred as in the platform, plus DFFHQx4, which has no scan twin.
@@ -283,7 +286,7 @@ $(call STAMP,views): | $(call STAMP,$(VIEWS_FROM))
 	@touch $@
 
 check: $(if $(NO_DEPS),,$(call STAMP,place))
-	python3 scripts/check_floorplan.py --level $(LEVEL) --build $(BUILD_DIR)
+	python3 scripts/check_floorplan.py --level $(FLOORPLAN_LEVEL) --build $(BUILD_DIR) --package $(VCE_PKG)
 
 keys:
 	@$(foreach s,$(STAGES),echo "$(s) $($(s)_KEY) $(if $(wildcard $(call STAMP,$(s))),done,pending)";)
@@ -343,14 +346,20 @@ signoff:
 	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" \
 	  PYTHON_EXE="$$PYTHON_EXE" TMPDIR="$${TMPDIR:-/tmp}" flow/signoff.sh
 
+# The derivative at 32 coefficients, both levels from its sources to GDS,
+# signed off with every check of our own (doc/derivative.rst)
+.PHONY: signoff-vce32
+signoff-vce32:
+	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$$FLOW_HOME" PDK_ROOT="$$PDK_ROOT" \
+	  PYTHON_EXE="$$PYTHON_EXE" TMPDIR="$${TMPDIR:-/tmp}" flow/signoff_vce32.sh
+
 # The final database against the floorplan: the lane's utilization, outline,
 # macros, keep-outs, pins and chains, or the top's outline, lanes, table
 # macros, pin edges and routing layers
 FINAL_STAGE ?= finish
-FLOORPLAN_LEVEL ?= $(LEVEL)
 check-final: $(FINAL_STAGE)
 	python3 scripts/check_floorplan.py --level $(FLOORPLAN_LEVEL) --build $(BUILD_DIR) --odb 8_final.odb \
-	  $(if $(filter vce_lane,$(LEVEL)),--util-min 52 --util-max 56)
+	  --package $(VCE_PKG) $(if $(filter vce_lane,$(FLOORPLAN_LEVEL)),--util-min 52 --util-max 56)
 
 # Check targets of their own
 -include flow/checks.mk

@@ -5,6 +5,11 @@ These are the ports and registers of ``vce_top`` and of its partition
 ``vce_lane``. Numbers, formats and the behaviour behind each port are given in
 :doc:`specification`.
 
+Ports, register addresses and fields are the same in the derivative at 32
+coefficients (:doc:`derivative`). There ``CONFIG`` reads 32 in bits 5:0, a
+lane exports eight beats a phase, and load and export slices run from 0 to 7
+instead of 0 to 5.
+
 Top-level ports
 ---------------
 

@@ -15,6 +15,13 @@ are listed in :doc:`interface`, the physical plan in :doc:`physical`, and the
 review findings in :doc:`design_review`. The bit-exact reference model is
 ``model/vce_model.py``.
 
+The release sets ``NUM_COEFFS`` to 24, with six kernel macros a lane. A
+derivative with ``NUM_COEFFS`` = 32 and eight kernel macros a lane (levels
+``vce32_lane`` and ``vce32_top``) is built from the same sources. Everything
+in this specification holds for it with ``NUM_COEFFS`` = 32. What changes
+with the count (macros, export beats and load slices, the table builder's
+coefficients, sizes) is listed in :doc:`derivative`.
+
 Clocks and levels
 -----------------
 

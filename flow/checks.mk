@@ -7,6 +7,8 @@ OWN_DIR ?= $(CURDIR)/build/own_checks
 # The top level whose build the top's checks read: vce_top, or the changed
 # top vce_top_eco, which keeps the top's names and settings.
 TOP_LEVEL ?= vce_top
+# The lane level that the top's checks read with it
+LANE_LEVEL ?= vce_lane
 OWN_LEVEL_DIR = $(OWN_DIR)/$(LEVEL)
 OWN_OPENROAD = openroad -threads $(OWN_THREADS) -no_init -no_splash -exit
 OWN_STA = sta -threads $(OWN_THREADS) -no_init -no_splash -exit
@@ -17,7 +19,7 @@ OWN_STAGES := 8_final 7_eco 7_route 6_cts 5_place
 latest_db = $(firstword $(wildcard $(foreach stage,$(OWN_STAGES),$(CURDIR)/build/$(1)/$(stage).odb)))
 latest_spef = $(wildcard $(basename $(call latest_db,$(1))).spef)
 OWN_DB = $(call latest_db,$(LEVEL))
-LANE_DB = $(call latest_db,vce_lane)
+LANE_DB = $(call latest_db,$(LANE_LEVEL))
 TOP_DB = $(call latest_db,$(TOP_LEVEL))
 
 # Liberty by corner. The macros have one view for all corners, and the lane
@@ -29,7 +31,7 @@ own_libs = $(LIB_$(1)) $(OWN_MACRO_LIBS)
 # A level's final.v once it exists, else one written from its latest database.
 level_netlist = $(or $(wildcard $(CURDIR)/build/$(1)/final.v),$(OWN_DIR)/netlist/$(1).v)
 TOP_NETLIST = $(call level_netlist,$(TOP_LEVEL))
-LANE_NETLIST = $(call level_netlist,vce_lane)
+LANE_NETLIST = $(call level_netlist,$(LANE_LEVEL))
 
 $(OWN_DIR)/netlist/%.v: own-force
 	@mkdir -p $(OWN_DIR)/netlist
@@ -52,6 +54,12 @@ SCAN_CHAIN_COUNT_vce_top = 20
 SCAN_NETLISTS_vce_top_eco = $(SCAN_NETLISTS_vce_top)
 SCAN_CLOCKS_vce_top_eco = $(SCAN_CLOCKS_vce_top)
 SCAN_CHAIN_COUNT_vce_top_eco = $(SCAN_CHAIN_COUNT_vce_top)
+SCAN_NETLISTS_vce32_lane = $(SCAN_NETLISTS_vce_lane)
+SCAN_CLOCKS_vce32_lane = $(SCAN_CLOCKS_vce_lane)
+SCAN_CHAIN_COUNT_vce32_lane = $(SCAN_CHAIN_COUNT_vce_lane)
+SCAN_NETLISTS_vce32_top = $(SCAN_NETLISTS_vce_top)
+SCAN_CLOCKS_vce32_top = $(SCAN_CLOCKS_vce_top)
+SCAN_CHAIN_COUNT_vce32_top = $(SCAN_CHAIN_COUNT_vce_top)
 
 scan-sim: $(SCAN_NETLISTS_$(LEVEL))
 	@mkdir -p $(OWN_LEVEL_DIR)
@@ -79,7 +87,7 @@ slvt:
 # port and both checks see the same clock arrivals.
 CLOCK_MODES := func shift
 CLOCK_CORNERS := ss tt ff
-CLOCK_SPEF_vce_lane = $(call latest_spef,vce_lane)
+CLOCK_SPEF_vce_lane = $(call latest_spef,$(LANE_LEVEL))
 CLOCK_SPEF_vce_top = $(call flat_spef,$(1))
 CLOCK_SOURCE_vce_lane = DB=$(LANE_DB) PLATFORM_DIR=$(PLATFORM_DIR)
 CLOCK_SOURCE_vce_top = NETLISTS="$(FLAT_NETLISTS)" TOP=vce_top SPOT_PINS='$(FLAT_SPOT_PINS)'
@@ -88,6 +96,12 @@ CLOCK_TOOL_vce_top = $(OWN_STA)
 CLOCK_SPEF_vce_top_eco = $(call flat_spef,$(1))
 CLOCK_SOURCE_vce_top_eco = $(CLOCK_SOURCE_vce_top)
 CLOCK_TOOL_vce_top_eco = $(OWN_STA)
+CLOCK_SPEF_vce32_lane = $(CLOCK_SPEF_vce_lane)
+CLOCK_SOURCE_vce32_lane = $(CLOCK_SOURCE_vce_lane)
+CLOCK_TOOL_vce32_lane = $(CLOCK_TOOL_vce_lane)
+CLOCK_SPEF_vce32_top = $(call flat_spef,$(1))
+CLOCK_SOURCE_vce32_top = $(CLOCK_SOURCE_vce_top)
+CLOCK_TOOL_vce32_top = $(OWN_STA)
 
 clock-report:
 	@mkdir -p $(OWN_LEVEL_DIR)/clock
@@ -126,9 +140,9 @@ flat_netlist_signoff = $(OWN_BUILD)/signoff/$(1)/layout/final.v
 flat_spef_signoff = $(OWN_BUILD)/signoff/$(1)/parasitics/$(2).spef
 flat_netlist_flow = $(OWN_BUILD)/$(1)/final.v
 flat_spef_flow = $(OWN_BUILD)/$(1)/8_final.spef
-FLAT_NETLISTS = $(call flat_netlist_$(FLAT_FROM),$(TOP_LEVEL)) $(call flat_netlist_$(FLAT_FROM),vce_lane)
+FLAT_NETLISTS = $(call flat_netlist_$(FLAT_FROM),$(TOP_LEVEL)) $(call flat_netlist_$(FLAT_FROM),$(LANE_LEVEL))
 flat_spef = $(call flat_spef_$(FLAT_FROM),$(TOP_LEVEL),$(1)) \
-  $(foreach block,$(FLAT_BLOCKS),$(block)=$(call flat_spef_$(FLAT_FROM),vce_lane,$(1)))
+  $(foreach block,$(FLAT_BLOCKS),$(block)=$(call flat_spef_$(FLAT_FROM),$(LANE_LEVEL),$(1)))
 
 # Pins whose clock arrival both the flat timing and the top's clock report
 # print: lane registers, a kernel macro, a table macro and a top register.
@@ -201,7 +215,7 @@ view_check_names = \
     ff) libs="$(call own_libs,FF)"; spef="$(call flat_spef,FF)"; ramp=$(VIEW_CHECK_CLOCK_SLEW_FF);; esac; \
   case $$mode in func) suffix=; bounded_lane=;; \
     shift) suffix=_shift; bounded_lane='$(VIEW_CHECK_BOUNDED_LANE_PINS_SHIFT)';; esac; \
-  lane=$(OWN_BUILD)/vce_lane/views/handoff/vce_lane$${suffix}_$$corner.lib; \
+  lane=$(OWN_BUILD)/$(LANE_LEVEL)/views/handoff/vce_lane$${suffix}_$$corner.lib; \
   top=$(OWN_BUILD)/$(TOP_LEVEL)/views/handoff/vce_top$${suffix}_$$corner.lib; \
   $(if $(LANE_VIEW_OVERRIDE),lane=$(LANE_VIEW_OVERRIDE);) \
   name=$${mode}_$$corner; dir=$(VIEW_CHECK_DIR); sdc=$(CURDIR)/constraints/vce_top.$$mode.sdc

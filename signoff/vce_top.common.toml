@@ -23,14 +23,6 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["sim/vce_bench_pkg.sv", "sim/fakeregfile_64x64.v"]
 
-[[macro]]
-name = "vce_lane"
-lef = "build/vce_lane/views/vce_lane.lef"
-gds = "build/vce_lane/final.gds"
-# The hand-off views: the late view at the slow and typical corners, the early
-# view at the fast corner, where hold binds.
-lib = { slow = "build/vce_lane/views/handoff/vce_lane_ss.lib", typical = "build/vce_lane/views/handoff/vce_lane_tt.lib", fast = "build/vce_lane/views/handoff/vce_lane_ff_early.lib" }
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,262 @@
+Derivative at 32 coefficients
+=============================
+
+The derivative is the block of release 1.2 with ``NUM_COEFFS`` = 32. Each
+lane holds eight ``fakeregfile_64x64`` kernel macros instead of six, so the
+block has 36 macros, which is the plan's kernel store. Function, ports,
+clocks, modes, register map and throughput are those of revision 2
+(doc/interface.rst). Its levels are ``vce32_lane`` and ``vce32_top``, with
+the configurations ``signoff/vce32_lane.toml`` and
+``signoff/vce32_top.toml``. The hardened block is still the module
+``vce_lane``, and the top still ``vce_top``.
+
+This note is the derivative's plan. It derives the sizes, budgets and
+floorplan at 32 from the figures of release 1.2, which are given with the
+run that measured them. Figures at 32 are estimates until a run of the
+derivative replaces them.
+
+Sources
+-------
+
+``make vce32-src`` copies revision 2's sources (``make eco-src``, the
+release's ``rtl/``, ``model/``, ``tb/`` and ``sim/`` with the patches in
+``eco/``) to ``build/vce32/src``, sets ``NUM_COEFFS`` to 32 in the copy's
+``rtl/common/vce_pkg.sv`` and writes the case data there with the copy's
+model. Nothing else in the sources differs. The RTL, the model and the
+testbench read ``NUM_COEFFS`` from the package, so the ``CONFIG`` register
+reads 32 and the case scripts carry 32 in their header.
+
+Each level's settings are in ``flow/vce32_lane/level.mk`` and
+``flow/vce32_top/level.mk``, which include the release's own and change
+only the source folder, the lane's core side and the lane that the top
+reads. Release 1.2's stage keys stay as they are.
+
+What differs at 32
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (24)
+     - Derivative (32)
+   * - Kernel macros a lane, in the block
+     - 6, 28 with the table macros
+     - 8, 36
+   * - Export beats a phase (``kxp_slice`` 0 to n-1)
+     - 6
+     - 8
+   * - Kernel load slices (``kld_slice``)
+     - 0 to 5
+     - 0 to 7
+   * - Nonlinear terms (coefficients 16 and up)
+     - 8
+     - 16
+   * - Coefficients that the table builder uses (3, 4, 5 and 16 up)
+     - 11
+     - 19
+   * - ``CONFIG`` bits 5:0
+     - 24
+     - 32
+   * - Lane cells, synthesized
+     - 23,088
+     - 32,385 (``make LEVEL=vce32_lane synth``)
+
+The seven-cycle loop, the lane states, the export withdrawal after 256
+cycles, the table layout and stream, and every register address stay as
+they are. A ``KLD_CMD`` or ``XP_CMD`` write whose slice is ``NUM_COEFFS/4`` or
+more ends with ERROR (doc/interface.rst), so slices 6 and 7 are taken at 32.
+
+Lane
+----
+
+The core is the one that the sizing runs placed at 32 (lane-place-3 in
+runs/lane-sizing.rst, doc/physical.rst, Core size): 114.48 um square, with
+the 1.08 um inset on each side, so the outline is 116.64 um square and
+13,605 um2. The specification's ceiling for the lane outline is 13,700 um2,
+so this is the largest core on the 0.54 um row-pair grid that fits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (24)
+     - Derivative (32), estimate
+   * - Cell area, placed
+     - 3,256.5 um2 (make-signoff-10)
+     - 4,386 um2 (lane-place-3)
+   * - Cell area, final
+     - 3,879.2 um2, 19% over placed
+     - about 5,220 um2 at the same growth
+   * - Macros with their keep-outs and taps
+     - 1,472 um2
+     - 1,960 um2
+   * - Utilization, final
+     - 55.4%
+     - about 54.8% of 13,106 um2
+   * - Cells, final
+     - 28,844
+     - about 40,000
+
+The floorplan script derives the rows from ``NUM_COEFFS``. At 32 each row is
+two face-to-face pairs: slices 0 to 3 flush with the north core edge, 4 to
+7 with the south edge. The pair channel follows the routed pins of a macro
+(142 at 24, the same at 32) and stays 14.04 um. The three gaps between the
+two pairs of a row and the core edges are spread evenly over the wider core.
+The summing tree, the error and step stages and the input stage sit in the
+middle band, which is 114.48 - 2 x 28 - 2 x 1.08 = 56.3 um high (40.1 um
+at 24).
+
+The slice's 512-bit read and write buses run from each macro to its own
+channel's registers, as at 24. What grows is the tree's fan-in (eight
+carry-save pairs into the Wallace tree instead of six, one more level of
+3:2 counters) and the distance from the outer pairs to the middle band's
+east and west ends, about 8 um more than at 24.
+
+Top
+---
+
+The top's floorplan script reads the lane's size from its LEF. With the
+116.64 um lane it gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (um)
+     - Derivation
+   * - Outer margin, die edge to lane
+     - 9.936
+     - as at 24
+   * - Channel between lanes
+     - 9.936
+     - lane pitch 126.576, the multiple of 0.432 um nearest to 116.64 + 10
+   * - Die width
+     - 516.24
+     - 2 x 9.936 + 4 x 116.64 + 3 x 9.936
+   * - North band, lane top to core top
+     - 90.18
+     - as at 24
+   * - Die height
+     - 215.19
+     - 1.08 + 6.21 + 116.64 + 90.18 + 1.08
+   * - Area and ratio
+     - 111,090 um2, 2.40:1
+     - at most 114,000 um2 in the specification's limits
+
+Every table macro stands upright over its own lane as at 24, and its pins
+face the middle of the die. The builder, kernel I/O, CDC and AHB logic are
+placed in the band by the placer. The bump sites are every 25 um, centred on
+the die, so the bump array follows the outline: 21 columns and 8 rows, 44
+VDD and 40 VSS bumps (``scripts/bump_sources.py``).
+
+Clock budget
+------------
+
+The limit is 595 ps from ``dsp_clk`` to every flop and macro, skew within
+100 ps, at SS in both modes, flat. In release 1.2 (make-signoff-11, flat
+clock report at SS) the sinks lie between 490.8 and 548.6 ps. The lane
+alone, driven at its pin, clocks its sinks 215.6 to 265.9 ps after the pin,
+so the top's distribution delivers the lane pins some 275 to 283 ps after
+the port in flat timing. The top's own tree is balanced to the lanes' mean
+sink arrival.
+
+At 32 we split the budget as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.2
+     - Derivative, budget
+   * - Port to lane pins, flat
+     - 275 to 283 ps
+     - at most 285 ps
+   * - Lane pin to lane sinks, lane alone
+     - 215.6 to 265.9 ps (50.3 ps skew)
+     - at most 300 ps, skew at most 75 ps
+   * - Flat insertion
+     - 490.8 to 548.6 ps (57.8 ps skew)
+     - at most 585 ps, skew at most 90 ps
+
+- The top's lane trunk runs from the port to the farthest lane pin over
+  about 281 um instead of 257, one more repeater at most. At 24 its natural
+  arrival was below ``LANE_CLOCK_TARGET`` (200 ps in the top's session), to
+  which three delay buffers brought it, so the target stays 200 ps.
+- The lane's tree spans 116.64 um instead of 100.44, and has about 40% more
+  sinks (about 5,250). The farthest sink is about 24 um further from the
+  clock pin. At the lane's 25 ps a level for a BUFx12 on M5, this is worth
+  10 to 20 ps of insertion and a similar growth of its skew.
+- Every limit applies in ``shift`` too, where the same tree is timed with the
+  clock gates held open.
+
+Table builder
+-------------
+
+The builder evaluates 64 patterns of one phase, eight a cycle, from the
+window coefficients and their multiples by 3, 9 and 27. At 32 it uses 19
+coefficients instead of 11, so its carry-save trees take 19 operands per
+pattern and its prepare stage forms more multiples. The RTL is written for
+up to 32 coefficients (``vce_table_builder``), with a 26-bit window sum. The
+largest window sum at 32 is 19 x 27 x 32,768 = 16.8 million, which needs 25
+bits and a sign.
+
+The builder's worst path at 24 ended on ``next_phase`` (release 1.1: +8.4 ps
+at SS in the top's sign-off), a control path whose depth does not follow
+the coefficient count. A visit's export takes eight beats instead of six and
+its evaluation eight cycles as before, so the builder keeps pace with the
+export at 32.
+
+Power and drop
+--------------
+
+Static drop is linear in current. The limit is shared as 0.5% inside a lane
+and 1.9% from the bumps to the lane pins and top cells, at the virus power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (signoff)
+     - Derivative, estimate
+   * - Lane virus power
+     - 63.1 mW (macros 9 mW)
+     - about 88 mW (macros 12 mW, cells x 1.40)
+   * - Lane drop, worst rail
+     - 0.423%
+     - about 0.44% at about the same power density
+   * - Block power
+     - 286.1 mW
+     - about 392 mW (top logic about 30 mW)
+   * - Top drop, worst rail
+     - 1.509%
+     - 1.68% if it follows the mean density, 2.1% if it follows a lane's
+       current
+
+Sign-off takes each lane's current into the top's grid at the middle of each
+of the lane's M6 supply pins, so most of it rises through the M7 straps near
+the lane's middle (doc/physical_top.rst, Sizing for the lanes' current). That
+part of the drop follows one lane's current, which grows by 39%. The
+floorplan drop analysis (``make LEVEL=vce32_top ir-floorplan``, with 88 mW a
+lane) decides before placement whether the top's grid needs more than the
+release's.
+
+Scan and resets
+---------------
+
+Each lane keeps four chains and the top four. At 32 a lane holds about 5,050
+scan flops, so its chains are about 1,260 long (937 at 24), and a load at
+100 MHz takes about 13 us. The reset ports are bounded to 1,000 ps in mode
+``shift``, where ``test_mode`` takes them straight to the reset logic. In
+release 1.2 that path takes 940.6 ps at SS, through the counter clear's
+decode in the top's north band. The wider die adds about 32 um to the reset
+nets from the north port to the far ends of the band.
+
+Checks
+------
+
+Every check of the release runs on the derivative's levels: ``signoff`` on
+both configurations, the floorplan checks of both levels, scan shift through
+all 20 chains, four-state reset, SLVT share, the clock reports, flat timing,
+the flat clock agreement, the view check and the drop maps. The lane's
+floorplan check holds the final utilization between 52% and 56%.

@@ -1,0 +1,26 @@
+# The lane at 32 coefficients keeps the lane's scripts and settings.
+include $(FLOW_DIR)/vce_lane/level.mk
+
+# SYNTHESIS
+# The derivative's copy of the sources (make vce32-src)
+TOP = vce_lane
+VCE_PKG = $(VCE32_SRC)/rtl/common/vce_pkg.sv
+RTL_FILES = $(VCE_PKG) $(filter-out %/vce_pkg.sv,$(wildcard $(VCE32_SRC)/rtl/common/*.sv)) \
+            $(sort $(wildcard $(VCE32_SRC)/rtl/lane/*.sv))
+
+# CONSTRAINTS AND SCRIPTS
+SDC_FUNC = $(CURDIR)/constraints/vce_lane.func.sdc
+SDC_SHIFT = $(CURDIR)/constraints/vce_lane.shift.sdc
+FLOORPLAN_TCL = $(FLOW_DIR)/vce_lane/floorplan.tcl
+PDN_TCL = $(FLOW_DIR)/vce_lane/pdn.tcl
+PINS_TCL = $(FLOW_DIR)/vce_lane/pins.tcl
+
+# FLOORPLAN
+# Eight kernel macros. The core of lane-place-3, the placement at 32 of the
+# sizing runs (runs/lane-sizing.rst), is the largest whose outline stays
+# within the derivative's 13,700 um2 (doc/derivative.rst, Lane).
+CORE_SIDE := 114.48
+
+# CHECKS
+FLOORPLAN_LEVEL = vce_lane
+LANE_LEVEL = vce32_lane

@@ -1,0 +1,30 @@
+# The top at 32 coefficients keeps the top's scripts and settings, and is
+# built on the derivative's lane.
+include $(FLOW_DIR)/vce_top/level.mk
+
+# SYNTHESIS
+# The derivative's copy of the sources (make vce32-src)
+TOP = vce_top
+VCE_PKG = $(VCE32_SRC)/rtl/common/vce_pkg.sv
+RTL_FILES = $(VCE_PKG) $(filter-out %/vce_pkg.sv,$(wildcard $(VCE32_SRC)/rtl/common/*.sv)) \
+            $(sort $(wildcard $(VCE32_SRC)/rtl/top/*.sv))
+
+# CONSTRAINTS AND SCRIPTS
+SDC_FUNC = $(CURDIR)/constraints/vce_top.func.sdc
+SDC_SHIFT = $(CURDIR)/constraints/vce_top.shift.sdc
+FLOORPLAN_TCL = $(FLOW_DIR)/vce_top/floorplan.tcl
+PDN_TCL = $(FLOW_DIR)/vce_top/pdn.tcl
+PINS_TCL = $(FLOW_DIR)/vce_top/pins.tcl
+
+# LANE
+LANE_LEVEL = vce32_lane
+LANE_VIEWS = $(CURDIR)/build/$(LANE_LEVEL)/views
+MACRO_GDS = $(CURDIR)/build/$(LANE_LEVEL)/final.gds
+BLOCK_SHAPES = vce_lane=$(CURDIR)/build/$(LANE_LEVEL)/images/8_final.shapes
+
+# CHECKS
+TOP_LEVEL = vce32_top
+FLOORPLAN_LEVEL = vce_top
+OWN_DIR = $(CURDIR)/build/own_checks/vce32
+RESET_DESIGN = designs/vce32_top.json
+RESET_ID = 56434502
