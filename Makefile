@@ -50,6 +50,8 @@ SDC_FUNC = $(CURDIR)/constraints/$(LEVEL).func.sdc
 SDC_SHIFT = $(CURDIR)/constraints/$(LEVEL).shift.sdc
 FLOORPLAN_TCL = $(FLOW_DIR)/$(LEVEL)/floorplan.tcl
 PDN_TCL = $(FLOW_DIR)/$(LEVEL)/pdn.tcl
+# Scripts that a level's PDN_TCL sources
+PDN_SOURCES =
 PINS_TCL = $(FLOW_DIR)/$(LEVEL)/pins.tcl
 LEVEL_INPUTS =
 GDS_ALLOW_EMPTY =
@@ -142,7 +144,7 @@ synth_KEY := $(call key,$(RTL_FILES) $(LEVEL_INPUTS) $(MACRO_LIBS_SS) $(FLOW_DIR
 floorplan_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/floorplan.tcl $(FLOORPLAN_TCL) $(PINS_TCL) \
   $(SDC_FUNC) $(MACRO_LEFS),$(synth_KEY) $(PNR_DONT_USE) $(MACRO_HALO) $(TAP_DISTANCE) $(PIN_LAYER_H) \
   $(PIN_LAYER_V) $(CORE_SIDE) $(CORE_MARGIN) $(CHANNEL_PINS_PER_UM) $(PIN_MIN_GAP))
-pdn_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/pdn.tcl $(PDN_TCL),$(floorplan_KEY))
+pdn_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/pdn.tcl $(PDN_TCL) $(PDN_SOURCES),$(floorplan_KEY))
 scan_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/common/dft.tcl,$(pdn_KEY) $(SCAN_EXCLUDE))
 place_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/place.tcl $(FLOW_DIR)/common/dft.tcl $(PINS_TCL) $(PLACE_HOLD_TCL) \
   $(SDC_SHIFT) $(FLOW_DIR)/common/mode.tcl,$(scan_KEY) $(SCAN_CHAINS) $(SCAN_NOT_LAST) $(PLACE_DENSITY) $(BUFFER_PORTS) \

@@ -155,40 +155,44 @@ Clock budget
 
 The limit is 595 ps from ``dsp_clk`` to every flop and macro, skew within
 100 ps, at SS in both modes, flat. In release 1.2 (make-signoff-11, flat
-clock report at SS) the sinks lie between 490.8 and 548.6 ps. The lane
-alone, driven at its pin, clocks its sinks 215.6 to 265.9 ps after the pin,
-so the top's distribution delivers the lane pins some 275 to 283 ps after
-the port in flat timing. The top's own tree is balanced to the lanes' mean
-sink arrival.
-
-At 32 we split the budget as follows:
+clock report at SS) the sinks lie between 490.8 and 548.6 ps. Flat timing on
+the same files gives the clock at the input of each lane's root buffer
+(``u_laneN/clkbuf_0_dsp_clk/A``) at 301.2 to 308.2 ps, so the lanes' own
+trees take about 187 to 243 ps from there. The top's tree builder holds the
+lane pins at ``LANE_CLOCK_TARGET`` (200 ps) on its own estimate, before
+extraction and with the lane as its view, so that figure is not the one we
+budget. The lane alone, driven at its pin by a ``BUFx4``, clocks its sinks
+215.6 to 265.9 ps after the pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Part
+   * - Part, late arrival at SS, flat
      - Release 1.2
      - Derivative, budget
-   * - Port to lane pins, flat
-     - 275 to 283 ps
-     - at most 285 ps
-   * - Lane pin to lane sinks, lane alone
-     - 215.6 to 265.9 ps (50.3 ps skew)
-     - at most 300 ps, skew at most 75 ps
+   * - Port to the lanes' root buffers
+     - 301.2 to 308.2 ps
+     - at most 315 ps
+   * - Lane root buffer to lane sinks
+     - about 187 to 243 ps
+     - at most 265 ps, spread at most 75 ps
    * - Flat insertion
      - 490.8 to 548.6 ps (57.8 ps skew)
-     - at most 585 ps, skew at most 90 ps
+     - at most 580 ps, skew at most 90 ps
 
-- The top's lane trunk runs from the port to the farthest lane pin over
-  about 281 um instead of 257, one more repeater at most. At 24 its natural
-  arrival was below ``LANE_CLOCK_TARGET`` (200 ps in the top's session), to
-  which three delay buffers brought it, so the target stays 200 ps.
-- The lane's tree spans 116.64 um instead of 100.44, and has about 40% more
-  sinks (about 5,250). The farthest sink is about 24 um further from the
-  clock pin. At the lane's 25 ps a level for a BUFx12 on M5, this is worth
-  10 to 20 ps of insertion and a similar growth of its skew.
-- Every limit applies in ``shift`` too, where the same tree is timed with the
-  clock gates held open.
+- The lane is built first, and its own clock report (the lane alone, from
+  its pin) must stay within 290 ps and 75 ps of skew before the top's tree is
+  built. The lane's tree spans 116.64 um instead of 100.44 and has about 40%
+  more sinks (about 5,250), which can add a buffer level.
+- The four root buffer inputs are spot pins of the derivative's flat timing
+  and flat clock report (``FLAT_SPOT_PINS`` in ``flow/vce32_top/level.mk``),
+  so the top row is measured in every run.
+- The top's lane trunk runs from the port to the lane pins over about 281 um
+  instead of 264 um for the farthest lane at 24. ``LANE_CLOCK_TARGET`` is set
+  from the lane's measured tree, so that the flat sinks meet the budget, and
+  ``LANE_TREE_OFFSET`` is derived again from the lane's views.
+- ``shift`` times the same tree with the clock gates held open, and is held
+  to the same limits.
 
 Table builder
 -------------
@@ -212,6 +216,9 @@ Power and drop
 
 Static drop is linear in current. The limit is shared as 0.5% inside a lane
 and 1.9% from the bumps to the lane pins and top cells, at the virus power.
+A kernel macro draws 7.0 mW in sign-off's power (5.5 mW from its Liberty
+view and the specified 1.5 mW), so the macros are 42.1 mW of a lane's
+63.1 mW at 24.
 
 .. list-table::
    :header-rows: 1
@@ -220,26 +227,32 @@ and 1.9% from the bumps to the lane pins and top cells, at the virus power.
      - Release 1.2 (signoff)
      - Derivative, estimate
    * - Lane virus power
-     - 63.1 mW (macros 9 mW)
-     - about 88 mW (macros 12 mW, cells x 1.40)
+     - 63.1 mW (macros 42.1 mW, cells 21.0 mW)
+     - about 85.5 mW (macros 56.1 mW, cells x 1.40)
    * - Lane drop, worst rail
      - 0.423%
-     - about 0.44% at about the same power density
+     - about 0.435%, at about 3% more cell power density
    * - Block power
      - 286.1 mW
-     - about 392 mW (top logic about 30 mW)
+     - about 382 mW
+   * - Current a lane M6 supply pin
+     - 5.0 mA (18 strap pairs)
+     - 5.8 to 6.0 mA (21 pairs)
+   * - Current a VSS bump
+     - 11.4 mA (36 bumps)
+     - 13.6 to 14.0 mA (40 bumps)
    * - Top drop, worst rail
      - 1.509%
-     - 1.68% if it follows the mean density, 2.1% if it follows a lane's
-       current
+     - about 1.75 to 1.86%
 
 Sign-off takes each lane's current into the top's grid at the middle of each
-of the lane's M6 supply pins, so most of it rises through the M7 straps near
-the lane's middle (doc/physical_top.rst, Sizing for the lanes' current). That
-part of the drop follows one lane's current, which grows by 39%. The
-floorplan drop analysis (``make LEVEL=vce32_top ir-floorplan``, with 88 mW a
-lane) decides before placement whether the top's grid needs more than the
-release's.
+of the lane's M6 supply pins (doc/physical_top.rst, Sizing for the lanes'
+current), so the top's drop follows the current of a pin and of a bump,
+which grow by 16 to 23%. The margin to 1.9% is thin. The floorplan drop
+analysis (``make LEVEL=vce32_top ir-floorplan``) is run at 85.5 and at 88 mW
+a lane before placement. M7 straps are at the deck's widest (0.608 um), so
+the fallback is a denser M7 pitch over the lanes (pairs every 1.728 um
+instead of 2.16 um). The top's signals use about 1% of M7.
 
 Scan and resets
 ---------------

@@ -248,3 +248,74 @@ read waits, and a clear at saturation.
        reads both for an exact mean. One snapshot of all four would need new
        flops, which the ECO avoids.
      - patched bench ``counters``: after a clear amid traffic, ``SAT_COUNT`` and ``ERR_SUM`` equal the model's sums over the write-backs that ``UPD_COUNT`` counted
+
+Derivative at 32 coefficients
+-----------------------------
+
+The derivative's plan (:doc:`derivative`) was reviewed before its floorplan
+and clock tree were built, by a reviewer who saw only the requirements, the
+specification and the plan. The reviewer worked through the flat insertion
+delay with the larger lanes and die, the table builder's worst path and
+rate at 19 coefficients, the lane's macros, pins and setup, the drop at both
+levels and the scan and reset paths in ``shift``. These held as planned: the
+lane and top outlines (13,605 um2 and 111,090 um2), the lane's utilization
+(about 54.8%), its pins and channels, the builder's 26-bit window sum
+(largest sum 10.9 million), the export withdrawal window, the lane's own
+drop (about 0.435%), the reset bound in ``shift`` (954 to 968 ps against
+1,000 ps) and the chain lengths (about 1,262 flops a lane chain).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan's top row of the clock budget (275 to 283 ps to the lane
+       pins) was flat insertion less the lane alone, not a measured
+       figure, and ``LANE_CLOCK_TARGET`` (200 ps) held a different point.
+       With 38% more sinks the lane's tree could gain a level, and 288 ps
+       plus 305 ps would reach 593 ps against 595 ps.
+     - serious
+     - The budget is restated at the lanes' root buffers, measured by flat
+       timing on release 1.2 at 301.2 to 308.2 ps, and those four pins are
+       spot pins of the derivative's flat reports. The lane is built first:
+       its tree at 32 gives 212.0 to 264.4 ps at SS after the clock tree
+       stage (vce32-lane-1), against 215.6 to 265.9 ps at 24, so no level
+       was added.
+     - ``make LEVEL=vce32_lane clock-report``, ``make LEVEL=vce32_top clock-report`` and ``flat-clock-agreement`` in both modes and at every corner
+   * - D2
+     - At 24 the lane lost 67.6 ps of setup from placement to sign-off. At
+       32 it places at +48.9 ps, so the same loss would end at -19 ps.
+     - serious
+     - No RTL change. The repair after the clock tree aims at its margin
+       from either start: the lane at 32 reached +13.2 ps at SS after the
+       tree and hold repair (+16.2 ps at 24) and +19.2 ps extracted after
+       routing (vce32-lane-1).
+     - the lane's ``signoff`` slack in both modes, and flat timing
+   * - D3
+     - The path from ``u_lane3/kxp_slice`` to the builder's ``next_phase``
+       ended at +8.4 ps in release 1.1, and the outer lanes sit 24 um
+       further from the builder at 32, which costs 10 to 20 ps.
+     - serious
+     - Measured before the design is changed: the paths through the lanes'
+       export pins to ``next_phase`` show +131.4 ps at SS at the top's
+       first placement on the lane's placement views, against +65.6 ps for
+       the top's worst path. A register stage in ``vce_kernel_io`` is the
+       fix if the routed top misses its 20 ps floor there.
+     - the top's ``signoff`` setup at SS and flat timing
+   * - D4
+     - The plan took 9 mW for a lane's macros, where they draw 42.1 mW of its
+       63.1 mW, and scaled the top's drop by a lane's current instead of a
+       supply pin's and a bump's. Its estimate of 2.1% was wrong, and the
+       corrected 1.75 to 1.86% leaves almost no margin to 1.9%.
+     - minor
+     - The plan's power table is corrected. The top's floorplan drop
+       analysis gave 1.76% and 1.88% at 85.5 mW a lane and failed on VSS at
+       88 mW (1.94%). The derivative's lane therefore has M6 supply pairs
+       every 2.7 um instead of 5.4 um, which halves each pin's current: the
+       same analysis then gives 1.21% and 1.31%.
+     - ``make LEVEL=vce32_top ir-floorplan``, then ``signoff`` ir at both levels on the virus load

@@ -146,7 +146,7 @@ flat_spef = $(call flat_spef_$(FLAT_FROM),$(TOP_LEVEL),$(1)) \
 
 # Pins whose clock arrival both the flat timing and the top's clock report
 # print: lane registers, a kernel macro, a table macro and a top register.
-FLAT_SPOT_PINS = u_lane0/kxp_data[33]_reg/CLK u_lane2/kxp_data[33]_reg/CLK \
+FLAT_SPOT_PINS ?= u_lane0/kxp_data[33]_reg/CLK u_lane2/kxp_data[33]_reg/CLK \
   u_lane3/g_slice[0].u_slice.u_ram.u_macro/rclk u_table_store0.u_ram.u_ram/clk read_data[33]_reg/CLK
 FLAT_RESULT = ^(func|shift) +(ss|tt|ff) +(setup|hold) +all
 

@@ -12,7 +12,8 @@ RTL_FILES = $(VCE_PKG) $(filter-out %/vce_pkg.sv,$(wildcard $(VCE32_SRC)/rtl/com
 SDC_FUNC = $(CURDIR)/constraints/vce_lane.func.sdc
 SDC_SHIFT = $(CURDIR)/constraints/vce_lane.shift.sdc
 FLOORPLAN_TCL = $(FLOW_DIR)/vce_lane/floorplan.tcl
-PDN_TCL = $(FLOW_DIR)/vce_lane/pdn.tcl
+PDN_TCL = $(FLOW_DIR)/vce32_lane/pdn.tcl
+PDN_SOURCES = $(FLOW_DIR)/vce_lane/pdn.tcl
 PINS_TCL = $(FLOW_DIR)/vce_lane/pins.tcl
 
 # FLOORPLAN

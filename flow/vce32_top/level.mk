@@ -28,3 +28,9 @@ FLOORPLAN_LEVEL = vce_top
 OWN_DIR = $(CURDIR)/build/own_checks/vce32
 RESET_DESIGN = designs/vce32_top.json
 RESET_ID = 56434502
+# The lanes' root clock buffers join the spot pins, so that both flat
+# reports give the clock's arrival at each lane (doc/derivative.rst, Clock
+# budget).
+FLAT_SPOT_PINS = u_lane0/kxp_data[33]_reg/CLK u_lane2/kxp_data[33]_reg/CLK \
+  u_lane3/g_slice[0].u_slice.u_ram.u_macro/rclk u_table_store0.u_ram.u_ram/clk read_data[33]_reg/CLK \
+  u_lane0/clkbuf_0_dsp_clk/A u_lane1/clkbuf_0_dsp_clk/A u_lane2/clkbuf_0_dsp_clk/A u_lane3/clkbuf_0_dsp_clk/A
