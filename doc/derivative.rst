@@ -247,12 +247,16 @@ view and the specified 1.5 mW), so the macros are 42.1 mW of a lane's
 
 Sign-off takes each lane's current into the top's grid at the middle of each
 of the lane's M6 supply pins (doc/physical_top.rst, Sizing for the lanes'
-current), so the top's drop follows the current of a pin and of a bump,
-which grow by 16 to 23%. The margin to 1.9% is thin. The floorplan drop
-analysis (``make LEVEL=vce32_top ir-floorplan``) is run at 85.5 and at 88 mW
-a lane before placement. M7 straps are at the deck's widest (0.608 um), so
-the fallback is a denser M7 pitch over the lanes (pairs every 1.728 um
-instead of 2.16 um). The top's signals use about 1% of M7.
+current), so the top's drop follows the current of a pin and of a bump. The
+top's floorplan drop analysis (``make LEVEL=vce32_top ir-floorplan``) on the
+lane with the release's grid gave 1.76% on VDD and 1.88% on VSS at 85.5 mW a
+lane, and 1.94% on VSS at 88 mW (runs/vce32-lane-1.rst). The top's M7, M8
+and M9 straps are already at the widest the deck allows at their minimum
+spacing. The derivative's lane therefore has a second set of M6 supply
+straps halfway between the release's (``flow/vce32_lane/pdn.tcl``), a VDD
+and VSS pair every 2.7 um, which halves each pin's current. With them the
+same analysis gives 1.21% and 1.31%. The lane's own grid gains the same
+straps, and M6 carries 25% supply metal instead of 12%.
 
 Scan and resets
 ---------------

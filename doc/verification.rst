@@ -466,6 +466,64 @@ ignored, and the next lane cleared as well were caught by the plain runs. The
 event winning over the clear in all four counters alike was caught only by
 the probe runs, because from the ports it looks like a clear one edge earlier.
 
+Derivative at 32 coefficients
+-----------------------------
+
+The derivative's bench is revision 2's, built from ``build/vce32/src``
+(``make vce32-src``) with ``NUM_COEFFS`` = 32. The copy's model writes the
+case data at 32, and every case script carries 32 in its header, which the
+bench checks. All 18 runs of the copy's ``tb/run_bench.sh`` pass, each reset
+alone and together, mid-traffic and mid-clear, the first access after each
+reset and every collision of doc/interface.rst, Where requests meet, among
+them. ``+test=workload`` prints ``FIGURE updates_per_lane_cycle 1.0000``.
+
+At 32 the first run of ``collide`` failed in its S3 check, on the request of
+lane 1 phase 40:
+
+.. code-block:: text
+
+   S3 lane 1 phase 40 (readback request at edge 21099): withdrawal at edge 21081, write-back at 21354, offset 273
+   CHECK FAIL at 21407.5 ns, dsp_clk cycle 21408: S3 request answered at edge 21354 and still withdrawn at 21081
+
+The readback was answered by its write-back, as intended, and the
+withdrawal that the check read was that of a builder request ahead of it,
+made before the readback's request. With eight export beats a phase the
+builder's requests fall at other edges of the run than at 24. The check read
+the lane's last withdrawal from the probe, so the derivative's own bench
+patch (``vce32/tb.patch``) clears that probe once the checked request is
+seen. The design did not change.
+
+``signoff run --only lock,design,bench,coverage,mutants`` on both of the
+derivative's configurations passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - All modules
+     - Control logic
+     - Survivors
+     - Coverage, lines and branches
+   * - ``vce32_top``
+     - 30 of 30
+     - 19 of 20
+     - 92
+     - 99.0%, 98.7%
+   * - ``vce32_lane``
+     - 29 of 30
+     - 17 of 20
+     - 33, 96, 99, 104
+     - 100%, 100%
+
+The survivors are of the kinds that no port can show at 24 (Mutation and
+coverage above): draws 92 and 33 hold the gate of slice stage 4 open, in
+lane 2's slice 1 and in slice 6, draw 104 drops the reset term from the gate
+of slice stage 5, draw 96 is ``rst_n`` stuck at 0 inside ``~rst_n`` of the
+input stage gate, and draw 99 is ``state == DRAIN`` stuck at 1 in the drain
+counter, which the probe's DRAIN check sees and signoff's bench cannot.
+These runs were made before ``vce32/tb.patch``, which changes only the probe
+build's ``collide`` check, which signoff does not run.
+
 Known misses
 ------------
 
