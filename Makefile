@@ -100,6 +100,10 @@ SETUP_MARGIN = 10
 HOLD_MARGIN = 6
 HOLD_FLOOR = 0
 SETUP_FLOOR = 0
+# A threshold-voltage round on the ECO stage's extracted database, for a
+# level that sets it (flow/eco/vt_stage.tcl)
+ECO_VT_TCL =
+ECO_VT_FILES = $(if $(ECO_VT_TCL),$(ECO_VT_TCL) $(FLOW_DIR)/eco/vt_swap.tcl)
 ROUTE_ADJUSTMENT = 0.3
 ROUTE_SETUP_MARGIN = 5
 ROUTE_HOLD_MARGIN = 5
@@ -154,8 +158,8 @@ cts_KEY := $(call key,$(COMMON_OR) $(CTS_TCL) $(FLOW_DIR)/common/clock_slew.tcl 
   $(CTS_MACRO_DEPTH) $(CTS_MACRO_BUFFER) $(CLOCK_SLEW_TARGET) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LANE_CLOCK_TARGET) $(LANE_TREE_OFFSET))
 route_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/route.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl,$(cts_KEY) \
   $(ROUTE_ADJUSTMENT) $(MIN_CLOCK_LAYER) $(HOLD_FLOOR) $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN))
-eco_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl,$(route_KEY) \
-  $(SETUP_FLOOR))
+eco_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl \
+  $(ECO_VT_FILES),$(route_KEY) $(SETUP_FLOOR)$(if $(ECO_VT_TCL), $(ECO_VT_MARGIN) $(ECO_VT_MAX) $(ECO_HOLD_FLOOR)))
 finish_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/finish.tcl $(FLOW_DIR)/common/merge_gds.py \
   $(FLOW_DIR)/common/mode.tcl $(MACRO_GDS),$(eco_KEY) $(FILL_CELLS) $(GDS_ALLOW_EMPTY) $(SC_GDS))
 # The views come from the final database. CI takes them from placement
@@ -240,6 +244,7 @@ $(call STAMP,route): | $(call STAMP,cts)
 $(call STAMP,eco): | $(call STAMP,route)
 	$(call stage_begin,eco)
 	$(OPENROAD) $(FLOW_DIR)/common/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
+	$(if $(ECO_VT_TCL),$(OPENROAD) $(ECO_VT_TCL) 2>&1 | tee $(BUILD_DIR)/logs/eco_vt.log)
 	$(call shift_report,eco,7_eco.odb)
 	@touch $@
 

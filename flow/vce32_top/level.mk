@@ -34,3 +34,14 @@ RESET_ID = 56434502
 FLAT_SPOT_PINS = u_lane0/kxp_data[33]_reg/CLK u_lane2/kxp_data[33]_reg/CLK \
   u_lane3/g_slice[0].u_slice.u_ram.u_macro/rclk u_table_store0.u_ram.u_ram/clk read_data[33]_reg/CLK \
   u_lane0/clkbuf_0_dsp_clk/A u_lane1/clkbuf_0_dsp_clk/A u_lane2/clkbuf_0_dsp_clk/A u_lane3/clkbuf_0_dsp_clk/A
+
+# ECO
+# The top must end with hold at FF of at least 10 ps, and setup at SS of at
+# least the 20 ps floor. A threshold-voltage round on the extracted database
+# follows the ECO stage where setup is under the floor plus ECO_VT_MARGIN.
+HOLD_FLOOR = 10
+ECO_VT_TCL = $(FLOW_DIR)/eco/vt_stage.tcl
+ECO_VT_MARGIN = 5
+ECO_VT_MAX = 200
+ECO_HOLD_FLOOR = 10
+export ECO_VT_MARGIN ECO_VT_MAX ECO_HOLD_FLOOR
