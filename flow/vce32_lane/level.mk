@@ -22,6 +22,13 @@ PINS_TCL = $(FLOW_DIR)/vce_lane/pins.tcl
 # within the derivative's 13,700 um2 (doc/derivative.rst, Lane).
 CORE_SIDE := 114.48
 
+# ROUTING
+# Clock nets route on M5 and M6. On M4 and up, the leaf of a slice stage gate
+# whose driver stood east of slice 1's macro and seven of its sinks west of
+# it went round the macro, and its sinks saw 130.6 ps of slew at TT in the
+# lane's sign-off run of vce32-lane-2.
+MIN_CLOCK_LAYER = M5
+
 # CHECKS
 FLOORPLAN_LEVEL = vce_lane
 LANE_LEVEL = vce32_lane
