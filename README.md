@@ -14,6 +14,11 @@ clock).
 
 ![The whole block after routing: four lanes with their cells coloured by slice, the table macros and the top's units in the north band, the output stages in the strip below the lanes (release 1.1)](runs/vce_top_block.png)
 
+The same sources also build a derivative at the plan's 32 coefficients
+(levels `vce32_lane` and `vce32_top`, eight kernel macros a lane, 36 macros
+in the block, doc/derivative.rst), which is to become release 2.0. It is
+not signed off yet; its state is under Status.
+
 Release 1.2 is signed off. It is revision 2 of the register map, the
 counter clear, made as an ECO on release 1.1's routed top (level
 `vce_top_eco`), with the lanes unchanged. It is the build of
@@ -60,6 +65,31 @@ row says otherwise.
 | Coverage | 90% of lines and branches | top bench 99.0% lines, 98.7% branches on the patched RTL; lane 100%, 100% | release 1.2 |
 
 ## Status
+
+### Derivative at 32 coefficients (release 2.0, open)
+
+Built from revision 2's sources with `NUM_COEFFS` = 32 (`make vce32-src`,
+doc/derivative.rst). Release 1.2's sources, scripts and stage keys are
+unchanged. Figures so far:
+
+| Item | Target | Measured | Run |
+|---|---|---|---|
+| Plan reviewed before floorplan and tree | findings fixed or covered | D1 to D4 in doc/design_review.rst | review of doc/derivative.rst |
+| Bench at 32 | release 1.2's 18 runs | 18 of 18 pass; `FIGURE updates_per_lane_cycle 1.0000` | `build/vce32/src/tb/run_bench.sh` |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | top 99.0%/98.7%, lane 100%/100%; top 30/30 and 19/20, lane 29/30 and 17/20 | `signoff --only` on both configurations |
+| Lane cells, synthesized | at most 52,000 | 32,385 | vce32-lane-2 |
+| Lane outline, utilization | at most 13,700 um2, 54% | 116.64 um square (13,605 um2), 54.9% | vce32-lane-2 |
+| Lane setup at SS, hold at FF | met, hold at least +10 ps | +27.4 ps, +15.1 ps (`signoff`) | vce32-lane-2 |
+| Lane drop, virus load | 0.5% | 0.344% at 84.8 mW (`signoff`) | vce32-lane-2 |
+| Lane clock slew | 60 ps | 130.6 ps at TT on 7 pins of one leaf routed round a macro: failed, lane rerun from routing with clock nets on M5 and M6 | vce32-lane-2 |
+| Top outline | at most 114,000 um2 | 516.24 x 215.19 um (111,090 um2, 2.40:1) | floorplan |
+| Top drop at the floorplan (own analysis) | 1.9% | 1.21% VDD, 1.31% VSS at 85.5 mW a lane | runs/vce32-lane-1.rst |
+
+Open: the lane's rerun from routing, the top from synthesis on the final
+lane views, `make signoff-vce32` and release 2.0's `signoff run --release`
+at both levels.
+
+### Release 1.2
 
 Release 1.2 is signed off: `signoff run --release` gives SIGNOFF PASS on
 `vce_lane` and on the changed top `vce_top_eco` in the project's checkout,
