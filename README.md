@@ -225,6 +225,8 @@ settings, and runs `signoff --early` on both levels. Other targets:
     make signoff                        # both levels and the changed top, signoff and our own checks
     make eco-src                        # revision 2's patches applied to a copy in build/eco/src
     make LEVEL=vce_top_eco handoff      # the counter clear ECO on the top, and its views
+    make vce32-src                      # the derivative's sources at 32 coefficients in build/vce32/src
+    make signoff-vce32                  # the derivative's two levels, signoff and our own checks
     make LEVEL=vce_top flat-timing      # flat timing across the hierarchy
     make LEVEL=vce_top view-check       # both levels' hand-off views against flat timing
     make LEVEL=vce_top clock-report     # flat clock insertion, skew and slew
