@@ -85,6 +85,8 @@ MACRO_HALO = 1.08
 TAP_DISTANCE = 25
 CLOCK_PERIOD = 1000
 CTS_TCL = $(FLOW_DIR)/common/cts.tcl
+# Scripts that a level's CTS_TCL sources
+CTS_SOURCES =
 MACRO_CLOCK_PINS = rclk wclk clk
 CTS_WIRE_LAYER = M5
 CTS_BUFFERS = x4 x8 x12f
@@ -153,7 +155,7 @@ scan_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/scan.tcl $(FLOW_DIR)/comm
 place_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/place.tcl $(FLOW_DIR)/common/dft.tcl $(PINS_TCL) $(PLACE_HOLD_TCL) \
   $(SDC_SHIFT) $(FLOW_DIR)/common/mode.tcl,$(scan_KEY) $(SCAN_CHAINS) $(SCAN_NOT_LAST) $(PLACE_DENSITY) $(BUFFER_PORTS) \
   $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
-cts_KEY := $(call key,$(COMMON_OR) $(CTS_TCL) $(FLOW_DIR)/common/clock_slew.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl $(SDC_SHIFT),$(place_KEY) \
+cts_KEY := $(call key,$(COMMON_OR) $(CTS_TCL) $(CTS_SOURCES) $(FLOW_DIR)/common/clock_slew.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl $(SDC_SHIFT),$(place_KEY) \
   $(MACRO_CLOCK_PINS) $(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
   $(CTS_MACRO_DEPTH) $(CTS_MACRO_BUFFER) $(CLOCK_SLEW_TARGET) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LANE_CLOCK_TARGET) $(LANE_TREE_OFFSET))
 route_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/route.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl,$(cts_KEY) \

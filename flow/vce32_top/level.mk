@@ -35,6 +35,13 @@ FLAT_SPOT_PINS = u_lane0/kxp_data[33]_reg/CLK u_lane2/kxp_data[33]_reg/CLK \
   u_lane3/g_slice[0].u_slice.u_ram.u_macro/rclk u_table_store0.u_ram.u_ram/clk read_data[33]_reg/CLK \
   u_lane0/clkbuf_0_dsp_clk/A u_lane1/clkbuf_0_dsp_clk/A u_lane2/clkbuf_0_dsp_clk/A u_lane3/clkbuf_0_dsp_clk/A
 
+# CLOCK TREE
+# The top's tree without the tree builder's latency balancing of dsp_clk,
+# which had made the register tree 80 ps later than the lanes
+# (flow/vce32_top/cts.tcl).
+CTS_TCL = $(FLOW_DIR)/vce32_top/cts.tcl
+CTS_SOURCES = $(FLOW_DIR)/vce_top/cts.tcl
+
 # ECO
 # The top must end with hold at FF of at least 10 ps, and setup at SS of at
 # least the 20 ps floor. A threshold-voltage round on the extracted database
