@@ -191,6 +191,15 @@ budget. The lane alone, driven at its pin by a ``BUFx4``, clocks its sinks
   instead of 264 um for the farthest lane at 24. ``LANE_CLOCK_TARGET`` is set
   from the lane's measured tree, so that the flat sinks meet the budget, and
   ``LANE_TREE_OFFSET`` is derived again from the lane's views.
+- The tree builder balances the top's register tree against the subtrees
+  behind the output stages' clock gates below the lanes, which leave its
+  tree afterwards. At 32 this padded the register tree to 623 ps at SS and
+  the lanes with it (runs/vce32-top-1.rst). The derivative's tree script
+  (``flow/vce32_top/cts.tcl``) takes the builder's delay buffers on
+  ``dsp_clk`` out, and the top's own balancing pads the early subtrees to
+  the lanes' arrival instead (546.5 ps in a trial).
+- The lane's clock nets route on M5 and M6, which pass over the kernel
+  macros (runs/vce32-lane-2.rst).
 - ``shift`` times the same tree with the clock gates held open, and is held
   to the same limits.
 
