@@ -67,3 +67,4 @@ make-signoff-11,vce_lane,24,final,14.7,0.0,12.4,0.0,0,0,28844,3879.2,55.4,11.6,6
 make-signoff-11,vce_top_eco,24,final,25.4,0.0,11.0,0.0,0,0,28995,4091.7,56.8,9.4,2eb746f5aea1b910,"release 1.2: the counter clear ECO built anew on release 1.1's top; every step passes, signoff 29 passed with frozen and goals, flat +17.3/+11.0 ps, view check PASS; release run PASS 31 (runs/release-1.2.rst)"
 vce32-lane-1,vce32_lane,32,final,19.2,0.0,13.6,0.0,0,0,39857,5237.1,54.9,12.0,f1dd7896b1200f05,"first derivative lane at 32 coefficients, release grid (M6 supply pairs every 5.4 um): extracted +19.2 ps setup at SS, +13.6 ps hold at FF, 0 overflow, 0 DRC; rerun from pdn with pairs every 2.7 um for the top's drop (runs/vce32-lane-1.rst)"
 vce32-lane-2,vce32_lane,32,final,27.4,0.0,15.1,0.0,0,0,39875,5237.3,54.9,12.0,f1dd7896b1200f05,"the derivative lane with M6 supply pairs every 2.7 um: extracted +27.4 ps setup at SS, +15.1 ps hold at FF, 0 overflow, 0 DRC; signoff failed clocks only: 130.6 ps of slew at TT on 7 sinks of one slice-1 leaf routed round a kernel macro; rerun from route with clock nets on M5 and M6 (runs/vce32-lane-2.rst)"
+vce32-top-1,vce32_top,32,cts,13.9,0.0,0.2,0.0,not routed,not routed,29303,4140.9,58.9,11.2,abaf48115fb5a5e8,"first derivative top on vce32-lane-2's views, stopped after the clock tree: target 625.1 ps at SS from the tree builder's latency balancing (38 delay buffers); the builder's delays are now taken out (runs/vce32-top-1.rst)"
