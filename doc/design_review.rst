@@ -285,7 +285,10 @@ drop (about 0.435%), the reset bound in ``shift`` (954 to 968 ps against
        spot pins of the derivative's flat reports. The lane is built first:
        its tree at 32 gives 212.0 to 264.4 ps at SS after the clock tree
        stage (vce32-lane-1), against 215.6 to 265.9 ps at 24, so no level
-       was added.
+       was added. After routing, though, the lane's sinks spread over 84 to
+       87 ps at SS (vce32-lane-3 to -5), over the budget's 75 ps, because
+       slice stage gates have trees on both sides of their macro: open
+       (runs/vce32-lane-3.rst).
      - ``make LEVEL=vce32_lane clock-report``, ``make LEVEL=vce32_top clock-report`` and ``flat-clock-agreement`` in both modes and at every corner
    * - D2
      - At 24 the lane lost 67.6 ps of setup from placement to sign-off. At

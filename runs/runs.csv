@@ -68,3 +68,6 @@ make-signoff-11,vce_top_eco,24,final,25.4,0.0,11.0,0.0,0,0,28995,4091.7,56.8,9.4
 vce32-lane-1,vce32_lane,32,final,19.2,0.0,13.6,0.0,0,0,39857,5237.1,54.9,12.0,f1dd7896b1200f05,"first derivative lane at 32 coefficients, release grid (M6 supply pairs every 5.4 um): extracted +19.2 ps setup at SS, +13.6 ps hold at FF, 0 overflow, 0 DRC; rerun from pdn with pairs every 2.7 um for the top's drop (runs/vce32-lane-1.rst)"
 vce32-lane-2,vce32_lane,32,final,27.4,0.0,15.1,0.0,0,0,39875,5237.3,54.9,12.0,f1dd7896b1200f05,"the derivative lane with M6 supply pairs every 2.7 um: extracted +27.4 ps setup at SS, +15.1 ps hold at FF, 0 overflow, 0 DRC; signoff failed clocks only: 130.6 ps of slew at TT on 7 sinks of one slice-1 leaf routed round a kernel macro; rerun from route with clock nets on M5 and M6 (runs/vce32-lane-2.rst)"
 vce32-top-1,vce32_top,32,cts,13.9,0.0,0.2,0.0,not routed,not routed,29303,4140.9,58.9,11.2,abaf48115fb5a5e8,"first derivative top on vce32-lane-2's views, stopped after the clock tree: target 625.1 ps at SS from the tree builder's latency balancing (38 delay buffers); the builder's delays are now taken out (runs/vce32-top-1.rst)"
+vce32-lane-3,vce32_lane,32,final,20.4,0.0,15.1,0.0,0,0,39915,5242.5,55.0,12.0,f1dd7896b1200f05,"derivative lane with clock nets on M5 and M6: +20.4 ps setup at SS, +15.1 ps hold at FF; signoff failed clocks again (106.3 ps at TT on the same leaf) and the lane's own clock report 109.3 ps at SS on 22 pins with 86.3 ps of spread; superseded by splitting leaves across a macro at the tree stage (runs/vce32-lane-3.rst)"
+vce32-lane-4,vce32_lane,32,final,21.7,0.0,11.8,0.0,0,0,39923,5246.9,55.0,12.0,f1dd7896b1200f05,"scratch build from vce32-lane-2's placement: clock from M4 and leaves split across a macro; own clock report at SS 85.1 ps worst slew, 25 pins over 60 ps, spread 87.4 ps; signoff not run (runs/vce32-lane-3.rst)"
+vce32-lane-5,vce32_lane,32,final,15.1,0.0,11.3,0.0,0,0,39860,5240.7,54.9,12.0,f1dd7896b1200f05,"scratch build on the release's lane grid (M6 pairs every 5.4 um) with the split of vce32-lane-4; own clock report at SS 88.3 ps worst slew, 12 pins over 60 ps, spread 83.6 ps; signoff not run (runs/vce32-lane-3.rst)"

@@ -22,12 +22,13 @@ PINS_TCL = $(FLOW_DIR)/vce_lane/pins.tcl
 # within the derivative's 13,700 um2 (doc/derivative.rst, Lane).
 CORE_SIDE := 114.48
 
-# ROUTING
-# Clock nets route on M5 and M6. On M4 and up, the leaf of a slice stage gate
-# whose driver stood east of slice 1's macro and seven of its sinks west of
-# it went round the macro, and its sinks saw 130.6 ps of slew at TT in the
-# lane's sign-off run of vce32-lane-2.
-MIN_CLOCK_LAYER = M5
+# CLOCK TREE
+# Leaves whose buffer and some sinks stand on either side of a kernel macro
+# are split (flow/vce32_lane/cts.tcl). Routing the clock on M5 and M6
+# instead, over the macros, left that leaf at 106.3 ps of slew at TT and
+# spread the lane's sinks over 86.3 ps at SS (vce32-lane-3).
+CTS_TCL = $(FLOW_DIR)/vce32_lane/cts.tcl
+CTS_SOURCES = $(FLOW_DIR)/common/cts.tcl
 
 # CHECKS
 FLOORPLAN_LEVEL = vce_lane

@@ -1,0 +1,60 @@
+vce32-lane-3 to -5: the derivative lane's clock slew
+====================================================
+
+vce32-lane-2 failed ``signoff`` clocks on one leaf of slice 1 that reaches
+seven sinks on the far side of the slice's macro (runs/vce32-lane-2.rst).
+Three runs tried to mend it. vce32-lane-3 ran in the project's build
+(commit ed109d1, then ``make signoff-vce32`` at commit a968a51); vce32-lane-4
+and vce32-lane-5 ran in scratch builds from the same placement and grid
+stages, with the settings named below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Worst clock slew at SS (own report)
+     - Pins over 60 ps at SS
+     - Lane insertion at SS
+   * - vce32-lane-3
+     - clock nets from M5 (``MIN_CLOCK_LAYER = M5``)
+     - 109.3 ps, slice 1's leaf
+     - 22 of 7,316
+     - 210.5 to 296.8 ps
+   * - vce32-lane-4
+     - clock from M4, leaves split where a macro stands between buffer and
+       sink (``flow/vce32_lane/cts.tcl``)
+     - 85.1 ps, input of a slice 2 leaf buffer
+     - 25 of 7,360
+     - 212.0 to 299.4 ps
+   * - vce32-lane-5
+     - as vce32-lane-4, on the release's grid (M6 pairs every 5.4 um)
+     - 88.3 ps, input of a slice 2 leaf buffer
+     - 12 of 7,340
+     - 210.6 to 294.2 ps
+
+``signoff`` on vce32-lane-3 gave 106.3 ps at TT on the same seven pins as
+before, with setup +20.4 ps at SS and hold +15.1 ps at FF.
+
+What the runs showed:
+
+- The leaf of vce32-lane-3 was still routed on M2 to M4 (62.7 um of M3,
+  25.1 um of M2, 12.9 um of M4, down to y = 82.5 um, below the macro's south
+  edge at 87.55 um), so the clock layer range did not reach it. The leaf lies
+  behind a slice stage clock gate, and the router treated it as a signal net.
+  Every other leaf kept its lower layers too, and the stacks to M5 on the
+  gates' root nets lengthened the tree.
+- Splitting the leaves took slice 1's leaf off the list, but each copy of a
+  buffer stands across the macro from the original and hangs on the clock
+  gate's own net, so the gate's root net now crosses the macro: nine gate
+  root nets and ``load_clk`` carry the 25 pins over the limit.
+- The release's grid gives the same picture, so the denser M6 is not the
+  cause.
+
+The lane's clock spread after routing (84 to 87 ps at SS) is much wider than
+its estimate after the tree (52.4 to 53.8 ps), and wider than at 24
+(50.3 ps), because several slice stage gates have sinks on both sides of
+their macro. The fix that follows from this is to give each such gate a
+copy on the far side of its macro before the tree is built, so that no
+gated tree crosses a macro. It has not been made. The split of leaves stays
+in the flow, since it removed the worst pin.

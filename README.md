@@ -81,13 +81,18 @@ unchanged. Figures so far:
 | Lane outline, utilization | at most 13,700 um2, 54% | 116.64 um square (13,605 um2), 54.9% | vce32-lane-2 |
 | Lane setup at SS, hold at FF | met, hold at least +10 ps | +27.4 ps, +15.1 ps (`signoff`) | vce32-lane-2 |
 | Lane drop, virus load | 0.5% | 0.344% at 84.8 mW (`signoff`) | vce32-lane-2 |
-| Lane clock slew | 60 ps | 130.6 ps at TT on 7 pins of one leaf routed round a macro: failed, lane rerun from routing with clock nets on M5 and M6 | vce32-lane-2 |
+| Lane clock slew, every tree pin | 60 ps | open: 106.3 ps at TT (`signoff`, 7 pins of one slice 1 leaf routed round its macro); our report at SS 85.1 ps with 25 pins over after splitting such leaves | vce32-lane-3, vce32-lane-4 (runs/vce32-lane-3.rst) |
+| Lane clock spread after routing | budget 75 ps (doc/derivative.rst) | open: 84 to 87 ps at SS | vce32-lane-3 to -5 |
 | Top outline | at most 114,000 um2 | 516.24 x 215.19 um (111,090 um2, 2.40:1) | floorplan |
 | Top drop at the floorplan (own analysis) | 1.9% | 1.21% VDD, 1.31% VSS at 85.5 mW a lane | runs/vce32-lane-1.rst |
 
-Open: the lane's rerun from routing, the top from synthesis on the final
-lane views, `make signoff-vce32` and release 2.0's `signoff run --release`
-at both levels.
+Open, with the lane's clock rows in `signoff/pending`: the lane's clock
+slew and spread, whose cause is slice stage clock gates with sinks on both
+sides of their kernel macro (the next fix gives such a gate a copy on the far
+side before the tree is built); then the lane's views, the top on them,
+`make signoff-vce32` and release 2.0's `signoff run --release` at both
+levels. A first top on an earlier lane's views is being built to find the
+top's own faults (runs/vce32-top-1.rst).
 
 ### Release 1.2
 
