@@ -71,3 +71,4 @@ vce32-top-1,vce32_top,32,cts,13.9,0.0,0.2,0.0,not routed,not routed,29303,4140.9
 vce32-lane-3,vce32_lane,32,final,20.4,0.0,15.1,0.0,0,0,39915,5242.5,55.0,12.0,f1dd7896b1200f05,"derivative lane with clock nets on M5 and M6: +20.4 ps setup at SS, +15.1 ps hold at FF; signoff failed clocks again (106.3 ps at TT on the same leaf) and the lane's own clock report 109.3 ps at SS on 22 pins with 86.3 ps of spread; superseded by splitting leaves across a macro at the tree stage (runs/vce32-lane-3.rst)"
 vce32-lane-4,vce32_lane,32,final,21.7,0.0,11.8,0.0,0,0,39923,5246.9,55.0,12.0,f1dd7896b1200f05,"scratch build from vce32-lane-2's placement: clock from M4 and leaves split across a macro; own clock report at SS 85.1 ps worst slew, 25 pins over 60 ps, spread 87.4 ps; signoff not run (runs/vce32-lane-3.rst)"
 vce32-lane-5,vce32_lane,32,final,15.1,0.0,11.3,0.0,0,0,39860,5240.7,54.9,12.0,f1dd7896b1200f05,"scratch build on the release's lane grid (M6 pairs every 5.4 um) with the split of vce32-lane-4; own clock report at SS 88.3 ps worst slew, 12 pins over 60 ps, spread 83.6 ps; signoff not run (runs/vce32-lane-3.rst)"
+vce32-lane-6,vce32_lane,32,final,15.2,0.0,11.6,0.0,0,0,39942,5255.3,55.1,12.0,f1dd7896b1200f05,"scratch build from vce32-lane-2's placement: 32 slice clock gates copied to the far side of their macro before the tree, 4 leaves split after it; own clock report 53.2 ps worst slew at TT (0 pins over), 71.9 ps at SS (4 pins over, all on split leaves' inputs), 80.5 ps spread at SS (runs/vce32-lane-3.rst)"

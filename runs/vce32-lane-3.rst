@@ -1,12 +1,12 @@
-vce32-lane-3 to -5: the derivative lane's clock slew
+vce32-lane-3 to -6: the derivative lane's clock slew
 ====================================================
 
 vce32-lane-2 failed ``signoff`` clocks on one leaf of slice 1 that reaches
 seven sinks on the far side of the slice's macro (runs/vce32-lane-2.rst).
-Three runs tried to mend it. vce32-lane-3 ran in the project's build
+Four runs tried to mend it. vce32-lane-3 ran in the project's build
 (commit ed109d1, then ``make signoff-vce32`` at commit a968a51); vce32-lane-4
-and vce32-lane-5 ran in scratch builds from the same placement and grid
-stages, with the settings named below.
+to -6 ran in scratch builds from the same placement and grid stages (-5 on
+the release's grid), with the settings named below.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +32,12 @@ stages, with the settings named below.
      - 88.3 ps, input of a slice 2 leaf buffer
      - 12 of 7,340
      - 210.6 to 294.2 ps
+   * - vce32-lane-6
+     - clock gates copied to the far side of their macro before the tree,
+       then leaves split as in vce32-lane-4
+     - 71.9 ps, input of a split leaf's copy (53.2 ps at TT, no pin over)
+     - 4 of 7,388
+     - 210.4 to 290.9 ps
 
 ``signoff`` on vce32-lane-3 gave 106.3 ps at TT on the same seven pins as
 before, with setup +20.4 ps at SS and hold +15.1 ps at FF.
@@ -51,10 +57,17 @@ What the runs showed:
 - The release's grid gives the same picture, so the denser M6 is not the
   cause.
 
-The lane's clock spread after routing (84 to 87 ps at SS) is much wider than
-its estimate after the tree (52.4 to 53.8 ps), and wider than at 24
-(50.3 ps), because several slice stage gates have sinks on both sides of
-their macro. The fix that follows from this is to give each such gate a
-copy on the far side of its macro before the tree is built, so that no
-gated tree crosses a macro. It has not been made. The split of leaves stays
-in the flow, since it removed the worst pin.
+Several slice stage gates have sinks on both sides of their macro, which
+is why the spread after routing (84 to 87 ps at SS in vce32-lane-3 to -5)
+was much wider than the estimate after the tree (52.4 to 53.8 ps) and than
+at 24 (50.3 ps). vce32-lane-6 gives each such gate a copy: before the
+builder, a gate whose sinks within a macro's height lie on both sides of the
+macro keeps the side nearer to it, and the far side's sinks move to a copy
+with the same clock, enable and test enable, placed at their centroid. On
+the lane's placement 32 of the 67 gates got a copy. After routing no pin is
+over 60 ps at TT, where ``signoff`` judges the tree. At SS four pins remain
+over, all inputs of the copies that the leaf split made after the builder,
+and the spread is 80.5 ps. A run without the leaf split (vce32-lane-7) was
+started to see whether the gate copies alone are enough. The setup and hold
+of vce32-lane-6 after routing are +15.2 ps at SS and +11.6 ps at FF, with no
+overflow and no DRC.
