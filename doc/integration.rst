@@ -98,6 +98,50 @@ Figures of the changed top (make-signoff-11):
 Setup at SS in mode ``shift`` fell because the clear's decode lies on the
 path from ``dsp_rst_n`` through ``test_mode``'s bypass to the counters.
 
+Derivative at 32 coefficients
+-----------------------------
+
+The derivative (levels ``vce32_lane`` and ``vce32_top``, :doc:`derivative`)
+has the ports, clocks, modes, registers and port budgets of release 1.2, and
+``CONFIG`` reads 32. It is not released yet, so the figures below come from
+its builds so far and are given with the run. What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2
+     - Derivative
+   * - Block outline
+     - 452.088 x 198.99 um
+     - 516.24 x 215.19 um (111,090 um2)
+   * - Lane outline, origin of lane ``N``
+     - 100.44 um square, x = 9.936 + 110.592 N
+     - 116.64 um square, x = 9.936 + 126.576 N, y = 7.29 um as before
+   * - Channels between lanes
+     - 10.152 um
+     - 9.936 um
+   * - Bumps
+     - 36 VDD, 36 VSS
+     - 44 VDD, 40 VSS, on the same 50 um grid centred on the die
+   * - Lane supply pins (M6, 0.288 um)
+     - a VSS and VDD pair every 5.4 um
+     - a pair every 2.7 um
+   * - Kernel macros a lane, macros in the block
+     - 6, 28
+     - 8, 36
+
+The pins follow the release's rules: ``dsp_clk`` at the middle of the north
+edge, the other north ports within 200 um centred on it, and each lane's
+sample and table-load ports on the south edge from 2 um inside its west edge
+to 2 um inside its east edge. In the first full derivative top
+(vce32-top-2, built on an earlier lane's views) ``dsp_clk`` stands at
+x = 258.108 um, the AHB pins at 214.332 to 352.092 um, the scan and test
+pins at 158.172 to 357.852 um, and ``laneN_smp_*`` of lane 0 at 19.452 to
+114.012 um. The pin placer may move pins within their ranges in another
+build. The hand-off views are written as for the release, in
+``build/vce32_lane/handoff`` and ``build/vce32_top/handoff``.
+
 Clocks and resets
 -----------------
 
