@@ -307,8 +307,12 @@ drop (about 0.435%), the reset bound in ``shift`` (954 to 968 ps against
      - Measured before the design is changed: the paths through the lanes'
        export pins to ``next_phase`` show +131.4 ps at SS at the top's
        first placement on the lane's placement views, against +65.6 ps for
-       the top's worst path. A register stage in ``vce_kernel_io`` is the
-       fix if the routed top misses its 20 ps floor there.
+       the top's worst path. In the first full derivative top
+       (vce32-top-2) the paths from ``u_lane2`` to ``next_phase`` end at
+       +28.0 ps at SS after routing and the ECO, where the top's worst is a
+       status counter path at +20.6 ps. A register stage in
+       ``vce_kernel_io`` remains the fix if a routed top misses its 20 ps
+       floor there.
      - the top's ``signoff`` setup at SS and flat timing
    * - D4
      - The plan took 9 mW for a lane's macros, where they draw 42.1 mW of its
