@@ -71,3 +71,36 @@ and the spread is 80.5 ps. A run without the leaf split (vce32-lane-7) was
 started to see whether the gate copies alone are enough. The setup and hold
 of vce32-lane-6 after routing are +15.2 ps at SS and +11.6 ps at FF, with no
 overflow and no DRC.
+
+vce32-lane-6's stages were then copied from the scratch build into the
+project's build, where their stage keys equal those of commit 798edd6's
+settings, and the lane's views, hand-off and checks ran there:
+
+.. code-block:: text
+
+   SIGNOFF PASS vce32_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (``signoff``)
+     - vce32-lane-6
+   * - Setup at SS, hold at FF
+     - +15.2 ps, +11.8 ps
+   * - Clock slew (TT), latency, skew
+     - 50.1 ps, 235.8 ps, 64.0 ps
+   * - Power on the virus load (macros), drop
+     - 84.9 mW (56.2 mW), 0.344%
+   * - Cells synthesized, placed
+     - 32,377, 39,942
+   * - Coverage, mutants
+     - 100% and 100%; 29 of 30 and 17 of 20
+
+The first run of the sign-off failed only on the pending row for the
+clock slew, under which nothing failed any more, and the row was removed.
+Our own checks: floorplan (55.1%), scan shift through the 4 chains and the
+SLVT share pass; the clock report passes at TT and FF and fails at SS on the
+4 pins above, which stand in ``signoff/pending``.
+
+.. image:: vce32-lane-6.png
+   :alt: The derivative lane after routing: eight kernel macros in two rows of face-to-face pairs, slices in colour

@@ -16,8 +16,8 @@ clock).
 
 The same sources also build a derivative at the plan's 32 coefficients
 (levels `vce32_lane` and `vce32_top`, eight kernel macros a lane, 36 macros
-in the block, doc/derivative.rst), which is to become release 2.0. It is
-not signed off yet; its state is under Status.
+in the block, doc/derivative.rst), which is to become release 2.0. Its lane
+is signed off and its top is not; its state is under Status.
 
 Release 1.2 is signed off. It is revision 2 of the register map, the
 counter clear, made as an ECO on release 1.1's routed top (level
@@ -69,30 +69,36 @@ row says otherwise.
 ### Derivative at 32 coefficients (release 2.0, open)
 
 Built from revision 2's sources with `NUM_COEFFS` = 32 (`make vce32-src`,
-doc/derivative.rst). Release 1.2's sources, scripts and stage keys are
-unchanged. Figures so far:
+doc/derivative.rst); release 1.2's sources, scripts and stage keys are
+unchanged. The lane level `vce32_lane` is signed off: `signoff run
+signoff/vce32_lane.toml` gives SIGNOFF PASS (28 passed) on vce32-lane-6 in
+the project's build, at commit 798edd6's settings (runs/vce32-lane-3.rst).
+The top `vce32_top` has been built once to its hand-off views on an earlier
+lane (vce32-top-2) and not signed off; release 2.0 is not made.
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Plan reviewed before floorplan and tree | findings fixed or covered | D1 to D4 in doc/design_review.rst | review of doc/derivative.rst |
 | Bench at 32 | release 1.2's 18 runs | 18 of 18 pass; `FIGURE updates_per_lane_cycle 1.0000` | `build/vce32/src/tb/run_bench.sh` |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | top 99.0%/98.7%, lane 100%/100%; top 30/30 and 19/20, lane 29/30 and 17/20 | `signoff --only` on both configurations |
-| Lane cells, synthesized | at most 52,000 | 32,385 | vce32-lane-2 |
-| Lane outline, utilization | at most 13,700 um2, 54% | 116.64 um square (13,605 um2), 54.9% | vce32-lane-2 |
-| Lane setup at SS, hold at FF | met, hold at least +10 ps | +27.4 ps, +15.1 ps (`signoff`) | vce32-lane-2 |
-| Lane drop, virus load | 0.5% | 0.344% at 84.8 mW (`signoff`) | vce32-lane-2 |
-| Lane clock slew, every tree pin | 60 ps | open: 106.3 ps at TT (`signoff`, 7 pins of one slice 1 leaf routed round its macro); our report at SS 85.1 ps with 25 pins over after splitting such leaves | vce32-lane-3, vce32-lane-4 (runs/vce32-lane-3.rst) |
-| Lane clock spread after routing | budget 75 ps (doc/derivative.rst) | open: 84 to 87 ps at SS | vce32-lane-3 to -5 |
-| Top outline | at most 114,000 um2 | 516.24 x 215.19 um (111,090 um2, 2.40:1) | floorplan |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | top 99.0%/98.7%, lane 100%/100%; top 30/30 and 19/20, lane 29/30 and 17/20 | `signoff --only` on both configurations, lane in its sign-off |
+| Lane cells | at most 52,000 synthesized | 32,377 synthesized, 39,942 placed | vce32-lane-6 |
+| Lane outline, utilization | at most 13,700 um2, 54% | 116.64 um square (13,605 um2), 55.1% | vce32-lane-6 |
+| Lane setup at SS, hold at FF | met, hold at least +10 ps | +15.2 ps, +11.8 ps (`signoff`) | vce32-lane-6 |
+| Lane drop, virus load | 0.5% | 0.344% at 84.9 mW (`signoff`) | vce32-lane-6 |
+| Lane clock slew, every tree pin | 60 ps | `signoff` 50.1 ps; ours 53.2 ps at TT, 50.1 ps at FF, **71.9 ps at SS on 4 pins (open)** | vce32-lane-6 |
+| Lane clock, alone from its pin at SS | budget 290 ps, spread 75 ps | 210.4 to 290.9 ps, spread 80.5 ps (open) | vce32-lane-6 |
+| Top outline | at most 114,000 um2, about 2.5:1, channels 12 um | 516.24 x 215.19 um (111,090 um2), 2.399:1, 9.936 um | vce32-top-2 (`check-final`) |
+| Top cells | at most 57,000 synthesized | 24,132 synthesized, 33,640 final | vce32-top-2 |
+| Top setup at SS, hold at FF (flow, extracted) | 20 ps floor, at least +10 ps | +20.6 ps, +15.1 ps | vce32-top-2 |
 | Top drop at the floorplan (own analysis) | 1.9% | 1.21% VDD, 1.31% VSS at 85.5 mW a lane | runs/vce32-lane-1.rst |
 
-Open, with the lane's clock rows in `signoff/pending`: the lane's clock
-slew and spread, whose cause is slice stage clock gates with sinks on both
-sides of their kernel macro (the next fix gives such a gate a copy on the far
-side before the tree is built); then the lane's views, the top on them,
-`make signoff-vce32` and release 2.0's `signoff run --release` at both
-levels. A first top on an earlier lane's views is being built to find the
-top's own faults (runs/vce32-top-1.rst).
+Open, in `signoff/pending` where they have a figure: the lane's clock slew
+at SS on 4 pins and its spread (a run without the tree stage's leaf split,
+vce32-lane-7, gave 62.6 ps on 2 pins and 67.8 ps of spread, and is the next
+change); then the top on the final lane's views, its sign-off, flat timing
+and the flat clock report against 595 ps and 100 ps, the view check, the
+drop maps, `make signoff-vce32` from an empty `build/` and release 2.0's
+`signoff run --release` at both levels.
 
 ### Release 1.2
 
