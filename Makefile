@@ -106,6 +106,9 @@ SETUP_FLOOR = 0
 # level that sets it (flow/eco/vt_stage.tcl)
 ECO_VT_TCL =
 ECO_VT_FILES = $(if $(ECO_VT_TCL),$(ECO_VT_TCL) $(FLOW_DIR)/eco/vt_swap.tcl)
+ROUTE_TCL = $(FLOW_DIR)/common/route.tcl
+# Scripts that a level's ROUTE_TCL sources
+ROUTE_SOURCES =
 ROUTE_ADJUSTMENT = 0.3
 ROUTE_SETUP_MARGIN = 5
 ROUTE_HOLD_MARGIN = 5
@@ -158,7 +161,7 @@ place_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/place.tcl $(FLOW_DIR)/co
 cts_KEY := $(call key,$(COMMON_OR) $(CTS_TCL) $(CTS_SOURCES) $(FLOW_DIR)/common/clock_slew.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl $(SDC_SHIFT),$(place_KEY) \
   $(MACRO_CLOCK_PINS) $(CTS_WIRE_LAYER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) \
   $(CTS_MACRO_DEPTH) $(CTS_MACRO_BUFFER) $(CLOCK_SLEW_TARGET) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LANE_CLOCK_TARGET) $(LANE_TREE_OFFSET))
-route_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/route.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl,$(cts_KEY) \
+route_KEY := $(call key,$(COMMON_OR) $(ROUTE_TCL) $(ROUTE_SOURCES) $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl,$(cts_KEY) \
   $(ROUTE_ADJUSTMENT) $(MIN_CLOCK_LAYER) $(HOLD_FLOOR) $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN))
 eco_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl \
   $(ECO_VT_FILES),$(route_KEY) $(SETUP_FLOOR)$(if $(ECO_VT_TCL), $(ECO_VT_MARGIN) $(ECO_VT_MAX) $(ECO_HOLD_FLOOR)))
@@ -239,7 +242,7 @@ $(call STAMP,cts): | $(call STAMP,place)
 
 $(call STAMP,route): | $(call STAMP,cts)
 	$(call stage_begin,route)
-	$(OPENROAD) $(FLOW_DIR)/common/route.tcl 2>&1 | tee $(BUILD_DIR)/logs/route.log
+	$(OPENROAD) $(ROUTE_TCL) 2>&1 | tee $(BUILD_DIR)/logs/route.log
 	$(call shift_report,route,7_route.odb)
 	@touch $@
 

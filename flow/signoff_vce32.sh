@@ -40,10 +40,14 @@ ir_map() {
 
 # SOURCES
 step sources make vce32-src
-step bench env BENCH_OUT=build/vce32/verif build/vce32/src/tb/run_bench.sh
+
+# The bench runs beside the lane's build, which reads only the sources.
+step bench env BENCH_OUT=build/vce32/verif build/vce32/src/tb/run_bench.sh &
+bench=$!
 
 # LANE
 step lane_build make LEVEL=vce32_lane handoff
+wait $bench
 
 # The lane's checks run beside the top's build, which reads only the lane's
 # hand-off views.

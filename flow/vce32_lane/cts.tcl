@@ -1,17 +1,17 @@
-# The lane's clock tree, with no gated tree and no leaf reaching across a
-# kernel macro. The placer puts some registers of a slice stage on the far
+# The lane's clock tree, with no gated tree reaching across a kernel macro. The placer puts some registers of a slice stage on the far
 # side of the slice's macro from the stage's clock gate, and the tree builder
 # then runs the gate's tree round the macro: in vce32-lane-2 one leaf of
 # slice 1 reached seven sinks that way, with 130.6 ps of slew at TT, and a
 # copy of that leaf's buffer alone only moved the crossing to the gate's own
 # net (runs/vce32-lane-3.rst). So before the builder each such gate gets a
-# copy beside its far sinks, with the same clock, enable and test enable,
-# and after it each leaf that still reaches across a macro is split.
+# copy beside its far sinks, with the same clock, enable and test enable.
+# A split of the leaves that still reached across a macro after the builder
+# left their copies' inputs at 71.9 ps at SS (vce32-lane-6), so it was
+# dropped.
 rename clock_tree_synthesis builder_clock_tree_synthesis
 proc clock_tree_synthesis {args} {
   copy_gates_across_macros
   builder_clock_tree_synthesis {*}$args
-  split_across_macros
 }
 
 proc macro_boxes {} {
@@ -24,57 +24,6 @@ proc macro_boxes {} {
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
   return $boxes
-}
-
-# A sink is across a macro from its driver when both stand within the
-# macro's height (with its halo) and the macro lies between them.
-proc macro_between {x0 y0 x1 y1 boxes} {
-  foreach box $boxes {
-    lassign $box left bottom right top
-    if {$y0 < $bottom || $y0 > $top || $y1 < $bottom || $y1 > $top} continue
-    if {min($x0, $x1) < $left && max($x0, $x1) > $right} { return 1 }
-  }
-  return 0
-}
-
-proc split_across_macros {} {
-  set block [ord::get_db_block]
-  set boxes [macro_boxes]
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set buffer [$driver getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} continue
-    lassign [$buffer getLocation] dx dy
-    set across {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [[$iterm getInst] getLocation] x y
-      if {[macro_between $dx $dy $x $y $boxes]} { lappend across $iterm }
-    }
-    if {![llength $across]} continue
-    set clone [odb::dbInst_create $block [$buffer getMaster] clkbuf_across_$count]
-    set clone_net [odb::dbNet_create $block clknet_across_$count]
-    $clone_net setSigType CLOCK
-    [$clone findITerm A] connect [[$buffer findITerm A] getNet]
-    [$clone findITerm Y] connect $clone_net
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $across {
-      lassign [[$iterm getInst] getLocation] x y
-      incr sum_x $x
-      incr sum_y $y
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    $clone setLocation [expr {$sum_x / [llength $across]}] [expr {$sum_y / [llength $across]}]
-    $clone setPlacementStatus PLACED
-    puts "[$net getName]: [llength $across] sinks across a macro moved to clkbuf_across_$count"
-    incr count
-  }
-  puts "clock leaves split across a macro: $count"
 }
 
 # A gate whose sinks within a macro's height lie on both sides of it keeps

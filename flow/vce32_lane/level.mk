@@ -23,12 +23,18 @@ PINS_TCL = $(FLOW_DIR)/vce_lane/pins.tcl
 CORE_SIDE := 114.48
 
 # CLOCK TREE
-# Leaves whose buffer and some sinks stand on either side of a kernel macro
-# are split (flow/vce32_lane/cts.tcl). Routing the clock on M5 and M6
-# instead, over the macros, left that leaf at 106.3 ps of slew at TT and
+# A clock gate whose sinks stand on both sides of a kernel macro gets a copy
+# on the far side (flow/vce32_lane/cts.tcl). Routing the clock on M5 and M6
+# instead, over the macros, left one gated leaf at 106.3 ps of slew at TT and
 # spread the lane's sinks over 86.3 ps at SS (vce32-lane-3).
 CTS_TCL = $(FLOW_DIR)/vce32_lane/cts.tcl
 CTS_SOURCES = $(FLOW_DIR)/common/cts.tcl
+
+# ROUTING
+# Clock nets get their layers back after the repair rounds
+# (flow/common/route_clock_layers.tcl).
+ROUTE_TCL = $(FLOW_DIR)/common/route_clock_layers.tcl
+ROUTE_SOURCES = $(FLOW_DIR)/common/route.tcl
 
 # CHECKS
 FLOORPLAN_LEVEL = vce_lane

@@ -2,6 +2,10 @@
 # built on the derivative's lane.
 include $(FLOW_DIR)/vce_top/level.mk
 
+# The top runs alone once the lane is built, so it takes the lane's eight
+# threads.
+THREADS := 8
+
 # SYNTHESIS
 # The derivative's copy of the sources (make vce32-src)
 TOP = vce_top
@@ -41,6 +45,12 @@ FLAT_SPOT_PINS = u_lane0/kxp_data[33]_reg/CLK u_lane2/kxp_data[33]_reg/CLK \
 # (flow/vce32_top/cts.tcl).
 CTS_TCL = $(FLOW_DIR)/vce32_top/cts.tcl
 CTS_SOURCES = $(FLOW_DIR)/vce_top/cts.tcl
+
+# ROUTING
+# Clock nets get their layers back after the repair rounds
+# (flow/common/route_clock_layers.tcl).
+ROUTE_TCL = $(FLOW_DIR)/common/route_clock_layers.tcl
+ROUTE_SOURCES = $(FLOW_DIR)/common/route.tcl
 
 # ECO
 # The top must end with hold at FF of at least 10 ps, and setup at SS of at
