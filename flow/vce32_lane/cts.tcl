@@ -1,17 +1,18 @@
-# The lane's clock tree, with no gated tree reaching across a kernel macro. The placer puts some registers of a slice stage on the far
-# side of the slice's macro from the stage's clock gate, and the tree builder
-# then runs the gate's tree round the macro: in vce32-lane-2 one leaf of
-# slice 1 reached seven sinks that way, with 130.6 ps of slew at TT, and a
-# copy of that leaf's buffer alone only moved the crossing to the gate's own
-# net (runs/vce32-lane-3.rst). So before the builder each such gate gets a
-# copy beside its far sinks, with the same clock, enable and test enable.
-# A split of the leaves that still reached across a macro after the builder
-# left their copies' inputs at 71.9 ps at SS (vce32-lane-6), so it was
-# dropped.
+# The lane's clock tree, with no gated tree reaching across a kernel macro.
+# The placer puts some registers of a slice stage on the far side of the
+# slice's macro from the stage's clock gate, and the tree builder then runs
+# the gate's tree round the macro: in vce32-lane-2 one leaf of slice 1
+# reached seven sinks that way, with 130.6 ps of slew at TT, and a copy of
+# that leaf's buffer alone only moved the crossing to the gate's own net
+# (runs/vce32-lane-3.rst). So before the builder each such gate gets a copy
+# beside its far sinks, with the same clock, enable and test enable. A split
+# of the leaves that still reached across a macro after the builder left
+# their copies' inputs at 71.9 ps at SS (vce32-lane-6), so it was dropped.
 rename clock_tree_synthesis builder_clock_tree_synthesis
 proc clock_tree_synthesis {args} {
   copy_gates_across_macros
   builder_clock_tree_synthesis {*}$args
+  size_trunks 40.0
 }
 
 proc macro_boxes {} {
@@ -24,6 +25,51 @@ proc macro_boxes {} {
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
   return $boxes
+}
+
+# TRUNK SIZING
+# A trunk net, whose loads are all clock buffers, runs some 40 um from its
+# driver in this lane, and its routed slew came a third over the estimate
+# (vce32-lane-8: 60.4 ps at SS on a trunk sized for 45 ps). Sizing the whole
+# tree for 40 ps also split leaves, and spread the sinks over 102.5 ps
+# (vce32-lane-9). So only trunk drivers are sized up for 40 ps, and never
+# split, before the common repair.
+proc size_trunks {target} {
+  set ladder {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+  set suffix _$::env(PRIMARY)
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set sized 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      set size [lsearch -exact $ladder [string map [list $suffix ""] [[$inst getMaster] getName]]]
+      if {$size < 0 || $size == [llength $ladder] - 1} continue
+      set trunk 1
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![string match BUF* [[$load getMaster] getName]]} {
+          set trunk 0
+          break
+        }
+        set name [string map {[ \\[ ] \\]} [$load getName]]
+        set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+        if {![llength $pin]} { error "no timing pin for [$load getName]" }
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+      if {!$trunk || $worst <= $target} continue
+      $inst swapMaster [$db findMaster [lindex $ladder [expr {$size + 1}]]$suffix]
+      incr sized
+    }
+    puts "trunk sizing, round $round: $sized drivers sized up"
+    if {!$sized} break
+  }
 }
 
 # A gate whose sinks within a macro's height lie on both sides of it keeps

@@ -29,10 +29,6 @@ CORE_SIDE := 114.48
 # spread the lane's sinks over 86.3 ps at SS (vce32-lane-3).
 CTS_TCL = $(FLOW_DIR)/vce32_lane/cts.tcl
 CTS_SOURCES = $(FLOW_DIR)/common/cts.tcl
-# On the larger lane's trunks the routed clock slew ran a third over the
-# tree stage's estimate (60.4 ps at SS on a net sized for 45 ps,
-# vce32-lane-8), so the tree is sized for 40 ps.
-CLOCK_SLEW_TARGET = 40
 
 # ROUTING
 # Clock nets get their layers back after the repair rounds
