@@ -58,8 +58,7 @@ proc size_trunks {target} {
           set trunk 0
           break
         }
-        set name [string map {[ \\[ ] \\]} [$load getName]]
-        set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+        set pin [get_pins -quiet [$load getName]/[[$iterm getMTerm] getName]]
         if {![llength $pin]} { error "no timing pin for [$load getName]" }
         set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       }
