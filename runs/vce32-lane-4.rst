@@ -4,11 +4,11 @@ vce32-lane-7 to -9: the last clock slew misses of the derivative lane
 vce32-lane-6 passed ``signoff`` but left our clock report at 71.9 ps of
 slew at SS on four pins, the inputs of the leaf copies that the tree
 stage's split makes after the builder (runs/vce32-lane-3.rst). Three more
-runs closed it. vce32-lane-7 and -8 ran in scratch builds from
-vce32-lane-6's tree stage inputs (-7 at 8 threads, -8 at 6 threads);
-vce32-lane-9 is the lane of make-signoff-vce32-1, from an empty build.
-Slew figures are our clock report at SS in mode ``func``, on the flow's
-extracted parasitics for -7 and -8 and on ``signoff``'s for -9.
+runs led to the fix. vce32-lane-7 and -8 ran in scratch builds from
+vce32-lane-6's tree stage inputs (-7 at 8 threads, -8 at 6 threads), and
+vce32-lane-9 was the lane of a ``make signoff-vce32`` from an empty build at
+commit 31f8bed, stopped once the lane had shown its tree. Slew figures are
+our clock report at SS in mode ``func`` on the flow's extracted parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +33,11 @@ extracted parasitics for -7 and -8 and on ``signoff``'s for -9.
      - 60.4 ps, ``clkbuf_leaf_6_dsp_clk_regs/A``
      - 1 of 7,376
      - 211.4 to 278.7 ps, 67.3 ps
+   * - vce32-lane-9
+     - as -8, the whole tree sized for 40 ps instead of 45 ps
+     - 63.5 ps, ``clkbuf_split_0/A``
+     - 2 of 7,380
+     - 204.4 to 306.9 ps, 102.5 ps
 
 Without the split the spread came down to 67.8 ps, within the plan's
 75 ps, and two pins were left, both on the root net of the kernel load
@@ -60,5 +65,12 @@ BUFx12f at (74.1, 68.3) drives six leaf buffers up to 44 um away, on 65 um
 of M5, 50 um of M4 and 17 um of M6, and gives 60.4 ps at SS where the tree
 stage had sized it for 45 ps. The routed slew on the larger lane's trunks
 runs about a third over the estimate, against some 10 ps at 24
-coefficients, so the derivative lane's tree is sized for 40 ps
-(``CLOCK_SLEW_TARGET``).
+coefficients. vce32-lane-9 therefore sized the whole tree for 40 ps
+(``CLOCK_SLEW_TARGET``). The repair then split eight nets whose largest
+buffer was not enough, each split loaded its parent with another large
+buffer, and the spread at the tree stage's estimate rose from 59.4 ps to
+89.2 ps (102.5 ps routed), with a split's input at 63.5 ps. The next build
+sizes only the trunk drivers for 40 ps, up to BUFx24 and never split, right
+after the builder, and leaves the rest at 45 ps (``size_trunks`` in
+flow/vce32_lane/cts.tcl). At the tree stage it sized 26 drivers and the
+spread estimate stayed at 60.4 ps.
