@@ -12,7 +12,6 @@ rename clock_tree_synthesis builder_clock_tree_synthesis
 proc clock_tree_synthesis {args} {
   copy_gates_across_macros
   builder_clock_tree_synthesis {*}$args
-  size_trunks 40.0
 }
 
 proc macro_boxes {} {
@@ -25,50 +24,6 @@ proc macro_boxes {} {
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
   return $boxes
-}
-
-# TRUNK SIZING
-# A trunk net, whose loads are all clock buffers, runs some 40 um from its
-# driver in this lane, and its routed slew came a third over the estimate
-# (vce32-lane-8: 60.4 ps at SS on a trunk sized for 45 ps). Sizing the whole
-# tree for 40 ps also split leaves, and spread the sinks over 102.5 ps
-# (vce32-lane-9). So only trunk drivers are sized up for 40 ps, and never
-# split, before the common repair.
-proc size_trunks {target} {
-  set ladder {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
-  set suffix _$::env(PRIMARY)
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  for {set round 1} {$round <= 4} {incr round} {
-    estimate_parasitics -placement
-    set sized 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ne "CLOCK"} continue
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set inst [$driver getInst]
-      set size [lsearch -exact $ladder [string map [list $suffix ""] [[$inst getMaster] getName]]]
-      if {$size < 0 || $size == [llength $ladder] - 1} continue
-      set trunk 1
-      set worst 0.0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        if {![string match BUF* [[$load getMaster] getName]]} {
-          set trunk 0
-          break
-        }
-        set pin [get_pins -quiet [$load getName]/[[$iterm getMTerm] getName]]
-        if {![llength $pin]} { error "no timing pin for [$load getName]" }
-        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      }
-      if {!$trunk || $worst <= $target} continue
-      $inst swapMaster [$db findMaster [lindex $ladder [expr {$size + 1}]]$suffix]
-      incr sized
-    }
-    puts "trunk sizing, round $round: $sized drivers sized up"
-    if {!$sized} break
-  }
 }
 
 # A gate whose sinks within a macro's height lie on both sides of it keeps
