@@ -38,6 +38,11 @@ our clock report at SS in mode ``func`` on the flow's extracted parasitics.
      - 63.5 ps, ``clkbuf_split_0/A``
      - 2 of 7,380
      - 204.4 to 306.9 ps, 102.5 ps
+   * - vce32-lane-10
+     - as -8, only the trunk drivers sized for 40 ps (route stage's database)
+     - 117.5 ps, ``clkbuf_3_2__f_load_clk/A``
+     - 6 of 7,368
+     - 201.2 to 278.5 ps, 77.3 ps
 
 Without the split the spread came down to 67.8 ps, within the plan's
 75 ps, and two pins were left, both on the root net of the kernel load
@@ -74,3 +79,19 @@ sizes only the trunk drivers for 40 ps, up to BUFx24 and never split, right
 after the builder, and leaves the rest at 45 ps (``size_trunks`` in
 flow/vce32_lane/cts.tcl). At the tree stage it sized 26 drivers and the
 spread estimate stayed at 60.4 ps.
+
+That build (``make signoff-vce32`` at commit 8b62e26) stopped in the route
+stage: the first repair round's incremental route ended with overflow
+(GRT-0116), where the first global route had none. Since every net is
+routed again before detailed routing, and that route must end without
+overflow, the repair rounds' incremental routes may now leave some
+(commit fc468f4). vce32-lane-10 continued that build's tree stage in a
+scratch folder at 8 threads with this change. Its route stage's
+database read 117.5 ps at the inputs of the load gate's level-3 buffers and
+-37.8 ps of setup at SS, on paths captured behind that gate. The trunk
+sizing had made the gate's root buffer a BUFx24; its output edge is
+24.2 ps, but its eight loads, 14 to 28 um west and up to 17 um north and
+south of it on 97 um of M4 and M5, read 91 to 118 ps, where vce32-lane-8's
+BUFx16f on 88 um of wire gave its loads 49 to 53 ps. The trunk sizing was
+taken out again (commit 0efb16e), and the release build keeps
+vce32-lane-8's tree.
