@@ -95,3 +95,12 @@ south of it on 97 um of M4 and M5, read 91 to 118 ps, where vce32-lane-8's
 BUFx16f on 88 um of wire gave its loads 49 to 53 ps. The trunk sizing was
 taken out again (commit 0efb16e), and the release build keeps
 vce32-lane-8's tree.
+
+vce32-lane-11 asked whether the tree's cells moving in the repair rounds'
+legalization were what sent the load gate's root net to the signal layers.
+It held every tree cell in place during those rounds (864 cells), on
+vce32-lane-7's tree and without routing every net again. Its route stage
+gave the same figures as vce32-lane-7's to the tenth of a picosecond, and
+the gate's loads read up to 61.6 ps at SS, so the tree cells had not moved
+and the net is routed again for another reason. The route stage keeps the
+global route of every net before detailed routing.
