@@ -2,7 +2,18 @@ name,figure,value
 vce32_lane,bench_updates_per_lane_cycle,1
 vce32_lane,bench_virus_end_ns,63333.8
 vce32_lane,bench_virus_start_ns,60831.5
+vce32_lane,cell_area_um2,5257.33
+vce32_lane,core_area_um2,13105.7
+vce32_lane,die_area_um2,13604.9
+vce32_lane,excepted_endpoints,0
+vce32_lane,exceptions,2
+vce32_lane,hold_slack_ns,0.015256
+vce32_lane,period_ns,1
+vce32_lane,power_mw,84.8524
+vce32_lane,setup_slack_ns,0.023514
 vce32_lane,synth_cells,32377
+vce32_lane,timed_endpoints,20874
+vce32_lane,wire_length_um,224307
 vce_lane,bench_updates_per_lane_cycle,1
 vce_lane,bench_virus_end_ns,51141.8
 vce_lane,bench_virus_start_ns,48639.5

@@ -36,6 +36,12 @@ CTS_SOURCES = $(FLOW_DIR)/common/cts.tcl
 ROUTE_TCL = $(FLOW_DIR)/common/route_clock_layers.tcl
 ROUTE_SOURCES = $(FLOW_DIR)/common/route.tcl
 
+# ECO
+# A slew round on the ECO stage's extracted database (flow/eco/slew_stage.tcl)
+ECO_VT_TCL = $(FLOW_DIR)/eco/slew_stage.tcl
+ECO_HOLD_FLOOR = 10
+export ECO_HOLD_FLOOR
+
 # CHECKS
 FLOORPLAN_LEVEL = vce_lane
 LANE_LEVEL = vce32_lane

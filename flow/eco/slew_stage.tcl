@@ -1,0 +1,84 @@
+source $::env(FLOW_DIR)/common/open.tcl
+source $::env(FLOW_DIR)/common/hold.tcl
+source $::env(FLOW_DIR)/eco/vt_swap.tcl
+
+read_checkpoint 7_eco.odb
+set_flow_dont_use
+set ::clock_tree_built 1
+set_layer_parasitics
+stage_parasitics 7_eco.odb
+load_constraints
+stage_parasitics 7_eco.odb
+
+# SLEW ROUND
+# The route stage repairs slew on the global-route estimate. In the
+# derivative lane's release build an INVx1 drove a kernel macro's data input
+# over 84 um of routed wire, and the input read 349 ps at SS once extracted,
+# over the 320 ps slew limit. The driver of each net over 290 ps, which
+# leaves 10% for the difference from sign-off's extraction, takes the next
+# faster threshold voltage of the same cell. That keeps every wire, so the
+# extracted parasitics stay exact. Hold at FF must stay at or above
+# ECO_HOLD_FLOOR.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {![llength $pin]} { error "no timing pin for [$iterm getName]" }
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+set target 290.0
+set block [ord::get_db_block]
+set fh [open $build/reports/eco_slew.rpt w]
+puts $fh "slew round on extracted parasitics: target $target ps at SS, hold floor $::env(ECO_HOLD_FLOOR) ps at FF"
+set swaps 0
+set left 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set slew [worst_load_slew $net]
+  if {$slew <= $target} continue
+  set inst [$driver getInst]
+  set before [[$inst getMaster] getName]
+  set done 0
+  if {[vt_swappable $inst]} {
+    foreach master [vt_faster $before] {
+      vt_swap_master $inst $master
+      set after [worst_load_slew $net]
+      if {$after <= $target && [vt_hold_ff] >= $::env(ECO_HOLD_FLOOR)} {
+        puts $fh [format "%s %s %s -> %s: %.1f ps -> %.1f ps" [$net getName] [$inst getName] $before $master $slew $after]
+        incr swaps
+        set done 1
+        break
+      }
+    }
+    if {!$done} { vt_swap_master $inst $before }
+  }
+  if {!$done} {
+    puts $fh [format "%s %s %s: %.1f ps left" [$net getName] [$inst getName] $before $slew]
+    incr left
+  }
+}
+puts $fh "swaps $swaps, nets left over the target $left"
+close $fh
+puts "slew round: $swaps swaps, $left nets left over $target ps"
+if {$left} { error "slew round left $left nets over $target ps, see $build/reports/eco_slew.rpt" }
+
+# The wires are those of the ECO stage's routing, so its SPEF stays exact and
+# is kept newer than the database.
+set fh [open $build/reports/eco.metrics]
+set routed [read $fh]
+close $fh
+write_db $build/7_eco.odb
+file mtime $build/7_eco.spef [clock seconds]
+report_stage eco
+set fh [open $build/reports/eco.metrics a]
+foreach key {overflow drc} {
+  if {![regexp -line "^$key (\\S+)" $routed -> value]} { error "no $key in the ECO stage's metrics" }
+  puts $fh "$key $value"
+}
+close $fh
