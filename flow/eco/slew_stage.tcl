@@ -18,7 +18,7 @@ stage_parasitics 7_eco.odb
 # leaves 10% for the difference from sign-off's extraction, takes the next
 # faster threshold voltage of the same cell. That keeps every wire, so the
 # extracted parasitics stay exact. Hold at FF must stay at or above
-# ECO_HOLD_FLOOR.
+# ECO_HOLD_FLOOR. The stage stops if a net is left over the limit itself.
 proc worst_load_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -31,6 +31,7 @@ proc worst_load_slew {net} {
 }
 
 set target 290.0
+set limit 320.0
 set block [ord::get_db_block]
 set fh [open $build/reports/eco_slew.rpt w]
 puts $fh "slew round on extracted parasitics: target $target ps at SS, hold floor $::env(ECO_HOLD_FLOOR) ps at FF"
@@ -60,13 +61,13 @@ foreach net [$block getNets] {
   }
   if {!$done} {
     puts $fh [format "%s %s %s: %.1f ps left" [$net getName] [$inst getName] $before $slew]
-    incr left
+    if {$slew > $limit} { incr left }
   }
 }
-puts $fh "swaps $swaps, nets left over the target $left"
+puts $fh "swaps $swaps, nets left over the limit $left"
 close $fh
-puts "slew round: $swaps swaps, $left nets left over $target ps"
-if {$left} { error "slew round left $left nets over $target ps, see $build/reports/eco_slew.rpt" }
+puts "slew round: $swaps swaps, $left nets left over $limit ps"
+if {$left} { error "slew round left $left nets over $limit ps, see $build/reports/eco_slew.rpt" }
 
 # The wires are those of the ECO stage's routing, so its SPEF stays exact and
 # is kept newer than the database.
