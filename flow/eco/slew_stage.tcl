@@ -14,15 +14,15 @@ stage_parasitics 7_eco.odb
 # The route stage repairs slew on the global-route estimate. In the
 # derivative lane's release build an INVx1 drove a kernel macro's data input
 # over 84 um of routed wire, and the input read 349 ps at SS once extracted,
-# over the 320 ps slew limit. The driver of each net over 290 ps, which
+# over the 320 ps slew limit, and a hold buffer's own output read 322.6 ps. The driver of each net over 290 ps, which
 # leaves 10% for the difference from sign-off's extraction, takes the next
 # faster threshold voltage of the same cell. That keeps every wire, so the
 # extracted parasitics stay exact. Hold at FF must stay at or above
 # ECO_HOLD_FLOOR. The stage stops if a net is left over the limit itself.
-proc worst_load_slew {net} {
+proc worst_net_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
     set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     if {![llength $pin]} { error "no timing pin for [$iterm getName]" }
     set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -41,7 +41,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND CLOCK}} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
-  set slew [worst_load_slew $net]
+  set slew [worst_net_slew $net]
   if {$slew <= $target} continue
   set inst [$driver getInst]
   set before [[$inst getMaster] getName]
@@ -49,7 +49,7 @@ foreach net [$block getNets] {
   if {[vt_swappable $inst]} {
     foreach master [vt_faster $before] {
       vt_swap_master $inst $master
-      set after [worst_load_slew $net]
+      set after [worst_net_slew $net]
       if {$after <= $target && [vt_hold_ff] >= $::env(ECO_HOLD_FLOOR)} {
         puts $fh [format "%s %s %s -> %s: %.1f ps -> %.1f ps" [$net getName] [$inst getName] $before $master $slew $after]
         incr swaps
