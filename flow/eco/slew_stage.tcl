@@ -14,11 +14,22 @@ stage_parasitics 7_eco.odb
 # The route stage repairs slew on the global-route estimate. In the
 # derivative lane's release build an INVx1 drove a kernel macro's data input
 # over 84 um of routed wire, and the input read 349 ps at SS once extracted,
-# over the 320 ps slew limit, and a hold buffer's own output read 322.6 ps. The driver of each net over 290 ps, which
+# over the 320 ps slew limit. The driver of each net over 290 ps, which
 # leaves 10% for the difference from sign-off's extraction, takes the next
 # faster threshold voltage of the same cell. That keeps every wire, so the
 # extracted parasitics stay exact. Hold at FF must stay at or above
 # ECO_HOLD_FLOOR. The stage stops if a net is left over the limit itself.
+# The platform's delay cells (HB*) are barred by PNR_DONT_USE, but hold
+# repair places them, and they may take a faster threshold voltage too. A
+# hold buffer's own output read 322.6 ps on a kernel macro input whose hold
+# slack was 300 ps.
+proc slew_faster {master} {
+  if {[regexp {^(HB.*)_ASAP7_75t_(R|L|SL)$} $master -> base vt]} {
+    return [lmap step [dict get {R {L SL} L {SL} SL {}} $vt] { string cat ${base}_ASAP7_75t_ $step }]
+  }
+  return [vt_faster $master]
+}
+
 proc worst_net_slew {net} {
   set worst 0.0
   foreach iterm [$net getITerms] {
@@ -47,7 +58,7 @@ foreach net [$block getNets] {
   set before [[$inst getMaster] getName]
   set done 0
   if {[vt_swappable $inst]} {
-    foreach master [vt_faster $before] {
+    foreach master [slew_faster $before] {
       vt_swap_master $inst $master
       set after [worst_net_slew $net]
       if {$after <= $target && [vt_hold_ff] >= $::env(ECO_HOLD_FLOOR)} {
