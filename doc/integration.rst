@@ -102,16 +102,15 @@ Derivative at 32 coefficients
 -----------------------------
 
 The derivative (levels ``vce32_lane`` and ``vce32_top``, :doc:`derivative`)
-has the ports, clocks, modes, registers and port budgets of release 1.2, and
-``CONFIG`` reads 32. It is not released yet, so the figures below come from
-its builds so far and are given with the run. What differs for the chip:
+is release 2.0. It has the ports, clocks, modes, registers and port budgets
+of release 1.2, and ``CONFIG`` reads 32. What differs for the chip:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.2
-     - Derivative
+     - Release 2.0
    * - Block outline
      - 452.088 x 198.99 um
      - 516.24 x 215.19 um (111,090 um2)
@@ -133,14 +132,45 @@ its builds so far and are given with the run. What differs for the chip:
 
 The pins follow the release's rules: ``dsp_clk`` at the middle of the north
 edge, the other north ports within 200 um centred on it, and each lane's
-sample and table-load ports on the south edge from 2 um inside its west edge
-to 2 um inside its east edge. In the first full derivative top
-(vce32-top-2, built on an earlier lane's views) ``dsp_clk`` stands at
-x = 258.108 um, the AHB pins at 214.332 to 352.092 um, the scan and test
-pins at 158.172 to 357.852 um, and ``laneN_smp_*`` of lane 0 at 19.452 to
-114.012 um. The pin placer may move pins within their ranges in another
-build. The hand-off views are written as for the release, in
-``build/vce32_lane/handoff`` and ``build/vce32_top/handoff``.
+sample and table-load ports on the south edge in front of its lane. In
+release 2.0's build (``build/vce32_top``) they stand as follows; the north
+pins lie at y = 215.04 to 215.19 um and the south pins at y = 0 to
+0.084 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Pins
+     - x (um)
+   * - ``dsp_clk``
+     - 1
+     - 258.108
+   * - ``fab_clk``, ``fab_rst_n``, ``dsp_rst_n``
+     - 3
+     - 218.172, 224.412, 233.532
+   * - ``ahb_*``
+     - 97
+     - 214.332 to 352.092
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - 42
+     - 158.172 to 357.852
+   * - ``lane0_smp_*``, ``lane0_tbl_*``
+     - 47, 67
+     - 19.452 to 114.012, 86.652 to 124.572
+   * - ``lane1_smp_*``, ``lane1_tbl_*``
+     - 47, 67
+     - 146.172 to 240.732, 212.892 to 250.812
+   * - ``lane2_smp_*``, ``lane2_tbl_*``
+     - 47, 67
+     - 275.772 to 366.972, 265.212 to 306.492
+   * - ``lane3_smp_*``, ``lane3_tbl_*``
+     - 47, 67
+     - 401.532 to 493.692, 391.932 to 434.172
+
+The hand-off views are written as for release 1.2, with the same file names,
+in ``build/vce32_lane/handoff`` and ``build/vce32_top/handoff``
+(runs/release-2.0.rst lists them with their checksums).
 
 Clocks and resets
 -----------------

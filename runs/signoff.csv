@@ -9,7 +9,7 @@ vce32_lane,excepted_endpoints,0
 vce32_lane,exceptions,2
 vce32_lane,hold_slack_ns,0.015256
 vce32_lane,period_ns,1
-vce32_lane,power_mw,84.8524
+vce32_lane,power_mw,84.8525
 vce32_lane,setup_slack_ns,0.023514
 vce32_lane,synth_cells,32377
 vce32_lane,timed_endpoints,20874
