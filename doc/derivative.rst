@@ -191,6 +191,12 @@ budget. The lane alone, driven at its pin by a ``BUFx4``, clocks its sinks
   instead of 264 um for the farthest lane at 24. ``LANE_CLOCK_TARGET`` is set
   from the lane's measured tree, so that the flat sinks meet the budget, and
   ``LANE_TREE_OFFSET`` is derived again from the lane's views.
+- The lane's tree as built for release 2.0 (runs/vce32-lane-3.rst,
+  runs/vce32-lane-4.rst): clock gates whose sinks stand on both sides of a
+  kernel macro get a copy on the far side, and every net is routed globally
+  again before detailed routing, so that the clock nets keep their layers.
+  Alone from its pin it clocks its sinks 211.4 to 278.7 ps after the pin at
+  SS, a spread of 67.3 ps, within the 290 ps and 75 ps above.
 - The tree builder balances the top's register tree against the subtrees
   behind the output stages' clock gates below the lanes, which leave its
   tree afterwards. At 32 this padded the register tree to 623 ps at SS and

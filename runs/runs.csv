@@ -79,3 +79,4 @@ vce32-lane-9,vce32_lane,32,final,23.0,0.0,11.3,0.0,0,0,39939,5256.9,55.1,11.9,f1
 vce32-lane-10,vce32_lane,32,route,-37.8,-75.9,11.1,0.0,0,0,39934,5254.6,55.0,12.0,f1dd7896b1200f05,"scratch continuation of the make signoff-vce32 at commit 8b62e26 (stopped on GRT-0116 in a repair round), with overflow allowed in the repair rounds: trunk drivers sized for 40 ps made the load gate's root a BUFx24, and its loads read up to 117.5 ps of slew at SS after routing, setup -37.8 ps; stopped after the route stage, trunk sizing taken out (runs/vce32-lane-4.rst)"
 vce32-lane-11,vce32_lane,32,route,18.8,0.0,8.6,0.0,0,0,39964,5256.2,55.1,12.0,f1dd7896b1200f05,"scratch build on vce32-lane-7's tree with every clock tree cell held in place in the route stage's repair rounds and no second global route: route stage figures equal to vce32-lane-7's, load gate's loads up to 61.6 ps at SS; not adopted (runs/vce32-lane-4.rst)"
 vce32-lane-12,vce32_lane,32,final,23.5,0.0,15.2,0.0,0,0,39975,5257.3,55.1,12.0,f1dd7896b1200f05,"release 2.0's lane: make signoff-vce32 from an empty build at commit 0efb16e, then the ECO stage's slew round (commit f1b6a12) in the same build; signoff PASS 28 and --release PASS 29; own clock report 60.4 ps at SS on 1 pin, 67.3 ps spread (runs/release-2.0.rst)"
+vce32-top-3,vce32_top,32,final,27.2,0.0,15.6,0.0,0,0,33640,4729.0,59.4,10.2,d4cfd225d1347d16,"release 2.0's top, built by make signoff-vce32 from an empty build at commit 0efb16e on vce32-lane-12's views; route -23.5 ps at SS on the table ports' output paths, ECO stage +24.5 ps and one threshold-voltage swap to +27.2 ps; finish and views made again for the lane's GDS after its slew round (runs/release-2.0.rst)"
