@@ -72,15 +72,15 @@ wait $lane_checks
 {
   step top_scan_sim make LEVEL=vce32_top scan-sim
   step top_slvt make LEVEL=vce32_top slvt
-  step top_clock make LEVEL=vce32_top clock-report
 } &
 top_checks=$!
 step top_signoff signoff run signoff/vce32_top.toml -j "$cores" --record
 step top_ir_map ir_map vce32_top build/vce32_top 13.3
 wait $top_checks
 
-# Flat timing and the view check read the netlists and SPEF that signoff
-# exports, so they follow it.
+# The flat clock report, flat timing and the view check read the netlists
+# and SPEF that signoff exports, so they follow it.
+step top_clock make LEVEL=vce32_top clock-report
 step flat_timing make LEVEL=vce32_top flat-timing
 step view_check make LEVEL=vce32_top view-check
 step flat_clock make LEVEL=vce32_top flat-clock-agreement
