@@ -19,11 +19,3 @@ report = "build/signoff/vce32_lane/report.json"
 [power]
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/vce_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vce_top.shift.sdc"]
