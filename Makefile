@@ -106,6 +106,8 @@ SETUP_FLOOR = 0
 # level that sets it (flow/eco/vt_stage.tcl)
 ECO_VT_TCL =
 ECO_VT_FILES = $(if $(ECO_VT_TCL),$(ECO_VT_TCL) $(FLOW_DIR)/eco/vt_swap.tcl)
+# A slew round after it, for a level that sets it (flow/eco/slew_stage.tcl)
+ECO_SLEW_TCL =
 ROUTE_TCL = $(FLOW_DIR)/common/route.tcl
 # Scripts that a level's ROUTE_TCL sources
 ROUTE_SOURCES =
@@ -164,7 +166,7 @@ cts_KEY := $(call key,$(COMMON_OR) $(CTS_TCL) $(CTS_SOURCES) $(FLOW_DIR)/common/
 route_KEY := $(call key,$(COMMON_OR) $(ROUTE_TCL) $(ROUTE_SOURCES) $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl,$(cts_KEY) \
   $(ROUTE_ADJUSTMENT) $(MIN_CLOCK_LAYER) $(HOLD_FLOOR) $(ROUTE_SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN))
 eco_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/eco.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl \
-  $(ECO_VT_FILES),$(route_KEY) $(SETUP_FLOOR)$(if $(ECO_VT_TCL), $(ECO_VT_MARGIN) $(ECO_VT_MAX) $(ECO_HOLD_FLOOR)))
+  $(ECO_VT_FILES) $(ECO_SLEW_TCL),$(route_KEY) $(SETUP_FLOOR)$(if $(ECO_VT_TCL), $(ECO_VT_MARGIN) $(ECO_VT_MAX) $(ECO_HOLD_FLOOR)))
 finish_KEY := $(call key,$(COMMON_OR) $(FLOW_DIR)/common/finish.tcl $(FLOW_DIR)/common/merge_gds.py \
   $(FLOW_DIR)/common/mode.tcl $(MACRO_GDS),$(eco_KEY) $(FILL_CELLS) $(GDS_ALLOW_EMPTY) $(SC_GDS))
 # The views come from the final database. CI takes them from placement
@@ -250,6 +252,7 @@ $(call STAMP,eco): | $(call STAMP,route)
 	$(call stage_begin,eco)
 	$(OPENROAD) $(FLOW_DIR)/common/eco.tcl 2>&1 | tee $(BUILD_DIR)/logs/eco.log
 	$(if $(ECO_VT_TCL),$(OPENROAD) $(ECO_VT_TCL) 2>&1 | tee $(BUILD_DIR)/logs/eco_vt.log)
+	$(if $(ECO_SLEW_TCL),$(OPENROAD) $(ECO_SLEW_TCL) 2>&1 | tee $(BUILD_DIR)/logs/eco_slew.log)
 	$(call shift_report,eco,7_eco.odb)
 	@touch $@
 

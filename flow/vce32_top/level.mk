@@ -62,3 +62,6 @@ ECO_VT_MARGIN = 5
 ECO_VT_MAX = 200
 ECO_HOLD_FLOOR = 10
 export ECO_VT_MARGIN ECO_VT_MAX ECO_HOLD_FLOOR
+# Then the slew round of the lane's ECO stage: vce32-top-3 failed signoff
+# electrical on two table port nets at SS (364.3 and 340.9 ps).
+ECO_SLEW_TCL = $(FLOW_DIR)/eco/slew_stage.tcl
