@@ -102,8 +102,9 @@ Derivative at 32 coefficients
 -----------------------------
 
 The derivative (levels ``vce32_lane`` and ``vce32_top``, :doc:`derivative`)
-is release 2.0. It has the ports, clocks, modes, registers and port budgets
-of release 1.2, and ``CONFIG`` reads 32. What differs for the chip:
+is release 2.0, whose top is not signed off yet. It has the ports, clocks,
+modes, registers and port budgets of release 1.2, and ``CONFIG`` reads 32.
+What differs for the chip:
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +171,7 @@ pins lie at y = 215.04 to 215.19 um and the south pins at y = 0 to
 
 The hand-off views are written as for release 1.2, with the same file names,
 in ``build/vce32_lane/handoff`` and ``build/vce32_top/handoff``
-(runs/release-2.0.rst lists them with their checksums).
+(runs/make-signoff-vce32-1.rst lists them with their checksums).
 
 Clocks and resets
 -----------------

@@ -14,6 +14,22 @@ vce32_lane,setup_slack_ns,0.023514
 vce32_lane,synth_cells,32377
 vce32_lane,timed_endpoints,20874
 vce32_lane,wire_length_um,224307
+vce32_top,bench_updates_per_lane_cycle,1
+vce32_top,bench_virus_end_ns,63333.8
+vce32_top,bench_virus_start_ns,60831.5
+vce32_top,cell_area_um2,4728.99
+vce32_top,core_area_um2,109514
+vce32_top,die_area_um2,111090
+vce32_top,excepted_endpoints,3348
+vce32_top,exceptions,15
+vce32_top,hold_slack_ns,0.015612
+vce32_top,max_delays_ns,1
+vce32_top,period_ns,1
+vce32_top,power_mw,373.651
+vce32_top,setup_slack_ns,0.027169
+vce32_top,synth_cells,24124
+vce32_top,timed_endpoints,20440
+vce32_top,wire_length_um,447785
 vce_lane,bench_updates_per_lane_cycle,1
 vce_lane,bench_virus_end_ns,51141.8
 vce_lane,bench_virus_start_ns,48639.5
