@@ -90,7 +90,8 @@ sign-off below):
    top_slvt                 pass      8 s  SLVT SHARE PASS
    top_signoff              FAIL   1420 s  SIGNOFF FAIL vce32_top (not signed off): 28 passed; failed: electrical; ...
    top_ir_map               pass      9 s
-TOPCHECKS
+   top_clock                FAIL    338 s  CLOCK REPORT FAIL
+   flat_timing              FAIL    613 s  FLAT TIMING FAIL
 
 ``signoff`` electrical at the top:
 
@@ -99,7 +100,27 @@ TOPCHECKS
    fail slew/func/SS: 2 pins over; worst place6955/A 0.3643 ns (at most 0.32), place8103/A 0.3409 ns (at most 0.32)
    fail slew/func/TT: 1 pins over; worst place6955/A 0.3334 ns (at most 0.32)
 
-Both are nets of the table ports' output paths, which run from the north
+Our flat clock report and flat timing on the same files:
+
+.. code-block:: text
+
+   func ss  dsp_clk  sinks  23454  insertion   439.7 to   548.5 ps  skew  108.8 ps  (limits 595, 100)  FAIL
+     earliest read_addr_3[0]_reg/CLK
+     latest   u_lane1/g_slice[3].u_slice.u_ram.write_enable_reg/CLK
+   func ss  clock slew: worst 67.0 ps at clkbuf_wire_0_run_2/A, 5 of 36736 pins over 60.0 ps  FAIL
+   shift  ss  hold   all    -12.7 ps  TNS     -170.4 ps  register to register     35.5 ps  ports    -12.7 ps  FAIL
+   shift  ff  hold   all    -13.5 ps  TNS     -268.2 ps  register to register     15.3 ps  ports    -13.5 ps  FAIL
+
+The lanes' root buffers are clocked at 284.8 to 296.8 ps, within the plan's
+315 ps, and the lanes' sinks end at 548.5 ps, but some of the top's own
+registers are clocked from 439.7 ps, so the top's register tree is about
+50 ps early against the plan's balance. The flat hold misses in ``shift``
+are ``ahb_hwdata`` inputs to the fabric side's ``launch_data`` registers
+(18 of the 20 worst at FF), at 0 ps minimum input delay against a
+``fab_clk`` tree whose arrivals spread over 81.9 ps; ``func`` passes at
+every corner. These were not examined further in this build.
+
+The sign-off's electrical misses are nets of the table ports' output paths, which run from the north
 band down to the output registers in the strip below the lanes. The route
 stage read -23.5 ps of setup at SS on those paths, and the ECO stage's
 repair on the global-route estimate took them to +24.5 ps and its
@@ -181,7 +202,24 @@ and of this build, ``signoff`` unless named otherwise:
    * - Coverage, top, lines and branches
      - 99.0%, 98.7%
      - 99.0%, 98.7%
-FLATROWS
+   * - Flat timing, ``func``: setup at SS, hold at FF
+     - +17.3 ps, +11.0 ps
+     - +23.5 ps, +15.3 ps
+   * - Flat timing, ``shift``: setup at SS, hold at FF
+     - +60.8 ps, +11.0 ps
+     - +115.0 ps, -13.5 ps
+   * - Flat insertion from ``dsp_clk`` and skew at SS
+     - 490.8 to 548.6 ps, 57.8 ps
+     - 439.7 to 548.5 ps, 108.8 ps
+   * - Flat insertion and skew at FF
+     - 295.7 to 337.7 ps, 42.0 ps
+     - 264.6 to 342.6 ps, 78.1 ps
+   * - Worst clock slew at a tree pin (flat, SS)
+     - 55.7 ps
+     - 67.0 ps
+   * - Clock at the lanes' root buffers (flat, SS)
+     - 301.2 to 308.2 ps
+     - 284.8 to 296.8 ps
 
 The drop maps per rail, with the virus window of ``+test=workload``
 (60,831.5 to 63,333.8 ns), from the sign-off runs' ir folders
@@ -338,6 +376,9 @@ Open items
 - The top's ``signoff`` electrical: two nets over 320 ps at SS, one at TT
   (above). The next build runs the slew round at the end of the top's ECO
   stage.
+- Our flat clock report (108.8 ps of skew and 67.0 ps of slew at SS) and
+  flat hold in ``shift`` (-13.5 ps at FF), above.
+- The view check was still running when this record was written.
 - The lane's clock slew at SS, 60.4 ps on one pin by our clock report, in
   ``signoff/pending`` with the five attempts that led here.
 - The top's release run, and a ``make signoff-vce32`` that passes every

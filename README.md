@@ -7,37 +7,67 @@ interleave phase, and moves that kernel set along the LMS gradient, one update
 per lane per cycle. The top evaluates each lane's model over every
 three-symbol pattern and phase, keeps the result as a table of reference
 levels, and streams it to the lane's sequence detector. It is built in ASAP7 at
-1.0 GHz as four copies of one hardened partition (`vce_lane`, six
-`fakeregfile_64x64` kernel macros each) and a top (`vce_top`, four
+1.0 GHz as four copies of one hardened partition (`vce_lane`, with its
+`fakeregfile_64x64` kernel macros) and a top (`vce_top`, four
 `fakeram_256x128` table macros, an AHB-Lite register port on a 500 MHz fabric
 clock).
 
-![The whole block after routing: four lanes with their cells coloured by slice, the table macros and the top's units in the north band, the output stages in the strip below the lanes (release 1.1)](runs/vce_top_block.png)
+![The release 1.x block after routing: four lanes with their cells coloured by slice, the table macros and the top's units in the north band, the output stages in the strip below the lanes (release 1.1)](runs/vce_top_block.png)
 
-The same sources also build a derivative at the plan's 32 coefficients
-(levels `vce32_lane` and `vce32_top`, eight kernel macros a lane, 36 macros
-in the block, doc/derivative.rst), which is to become release 2.0. Its lane
-is signed off and its top is not; its state is under Status.
+Two products are built from the same sources. They differ in the number of
+coefficients a kernel set holds, which sets the kernel macros a lane.
 
-Release 1.2 is signed off. It is revision 2 of the register map, the
-counter clear, made as an ECO on release 1.1's routed top (level
-`vce_top_eco`), with the lanes unchanged. It is the build of
-make-signoff-11, a `make signoff` of commit 2d39ac4 in a fresh clone that
-passed every step (release 1.1's levels taken from make-signoff-10's build
-by their unchanged stage keys, the ECO and every check run anew), and
-`signoff run --release` gives SIGNOFF PASS for
-`vce_lane` and for the changed top `vce_top_eco` on it (runs/release-1.2.rst).
-Release 1.1 (commit 996c062) and release 1.0 (commit 1c39017) stay
-buildable from their commits.
+| | Release 1.2 | Release 2.0 |
+|---|---|---|
+| Coefficients a kernel set (`NUM_COEFFS`) | 24 | 32, the plan's figure |
+| Kernel macros a lane, macros in the block | 6, 28 | 8, 36 (the plan's kernel store) |
+| Levels | `vce_lane`, `vce_top_eco` (an ECO on `vce_top`) | `vce32_lane`, `vce32_top` |
+| Placed cells, four lanes and top, at placement | 117,914 | 159,349 (4 x 33,321 + 26,065) |
+| Cells on the final databases | 144,371 | 193,540 (4 x 39,975 + 33,640) |
+| Make command | `make signoff` | `make signoff-vce32` |
+| State | signed off | lane signed off; top not signed off (open) |
+| Record | runs/release-1.2.rst | runs/make-signoff-vce32-1.rst |
+
+Of the block's planned figures, release 1.2 meets the cell count (about
+116,000 placed cells) with 28 macros instead of 36, and release 2.0 has the
+plan's 36 macros at about 159,000 placed cells, well above the plan's
+116,000. Both have the register map's revision 2 (the counter clear, `ID`
+0x5643_4502); the `CONFIG` register reads the coefficient count, so software
+can tell them apart.
 
 ## Targets
+
+### Release 2.0
+
+Figures come from release 2.0's first build: the lane
+`vce32-lane-12` and the top `vce32-top-3` of commit 7b1476c (make-signoff-vce32-1, runs/make-signoff-vce32-1.rst), timed by
+`signoff` on extracted parasitics unless a row says otherwise.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; the top's floor 20 ps | lane +23.5 ps; top +27.2 ps (`func`), +166.0 ps (`shift`); flat +23.5 ps (`func`), +115.0 ps (`shift`) | release 2.0 |
+| Hold at SS and FF, 8 ps uncertainty | at least +10 ps at FF | lane +15.3 ps (FF); top +15.6 ps (FF); flat +15.3 ps at FF in `func`; **-13.5 ps at FF in `shift`, AHB write-data inputs (open)** | release 2.0 |
+| Scan shift, mode `shift` | 100 MHz | `signoff` passes in `shift` at both levels; scan shift simulation through every chain passes (lane 4, top 20) | release 2.0 |
+| Insertion delay, `dsp_clk` to every flop and macro, flat | at most 595 ps | 439.7 to 548.5 ps at SS, 329.2 to 417.3 ps at TT, 264.6 to 342.6 ps at FF | `make LEVEL=vce32_top clock-report` |
+| Clock skew, flat | at most 100 ps | **108.8 ps at SS (open)**, 88.1 ps at TT, 78.1 ps at FF; lane alone 67.3 ps at SS | `make clock-report` |
+| Clock slew, every clock-tree pin, every corner | 60 ps | lane: **60.4 ps at SS on 1 pin (open)**, 53.8 ps at TT, 51.5 ps at FF; top **67.0 ps at SS on 5 pins (open)**, 63.6 ps at TT and 62.7 ps at FF on 1 pin, flat; `signoff` 43.7 ps (lane), 46.9 ps (top) | `make clock-report` |
+| Throughput | 1 update per lane per cycle | 1.0 (`FIGURE updates_per_lane_cycle`) | bench `+test=workload` at 32 |
+| SLVT share | at most 28% of cells | lane 11.98%; top 10.15% | `make slvt` |
+| Cells | lane at most 52,000, top at most 57,000 synthesized | lane 32,377 synthesized, 33,321 placed, 39,975 final; top 24,132 synthesized, 26,065 placed, 33,640 final | release 2.0 |
+| Partition outline and utilization | at most 13,700 um2, square, 54% | 116.64 um square (13,605 um2), 55.1% | `signoff`, `make LEVEL=vce32_lane check-final` |
+| Block outline, channels | at most 114,000 um2, about 2.5:1, 12 um | 516.24 x 215.19 um (111,090 um2), 2.399:1, 9.936 um | `make LEVEL=vce32_top check-final` |
+| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x | lane 0.344% VDD, 0.317% VSS at 84.9 mW; top 1.20% VDD, 1.30% VSS at 373.7 mW. Estimates: macro power is Liberty's plus the specified figure | release 2.0 |
+| DRC, LVS | clean | clean at both levels (`signoff`) | release 2.0 |
+| Hand-off views against flat timing | our bound: at most 3 ps optimistic, 15 ps pessimistic | not finished in this build (open) | `make LEVEL=vce32_top view-check` |
+| Coverage, mutants | 90% of lines and branches | lane 100%/100%, mutants 29 of 30 and 17 of 20; top 99.0%/98.7% | `signoff` |
+
+### Release 1.2
 
 Figures come from release 1.2: make-signoff-11, a `make signoff` of commit
 2d39ac4 on release 1.1's levels (runs/make-signoff-11.rst). The lane's
 figures are release 1.1's, since the lane did not change; "top" is the
 changed top of release 1.2. Runs are recorded in `runs/runs.csv` and
-`runs/signoff.csv`. Timing is `signoff`'s, on extracted parasitics, unless a
-row says otherwise.
+`runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,47 +96,66 @@ row says otherwise.
 
 ## Status
 
-### Derivative at 32 coefficients (release 2.0, open)
+### Release 2.0
 
-Built from revision 2's sources with `NUM_COEFFS` = 32 (`make vce32-src`,
-doc/derivative.rst); release 1.2's sources, scripts and stage keys are
-unchanged. The lane level `vce32_lane` is signed off: `signoff run
-signoff/vce32_lane.toml` gives SIGNOFF PASS (28 passed) on vce32-lane-6 in
-the project's build, at commit 798edd6's settings (runs/vce32-lane-3.rst).
-The top `vce32_top` has been built once to its hand-off views on an earlier
-lane (vce32-top-2) and not signed off; release 2.0 is not made.
+Release 2.0 is not made yet. Its first build, make-signoff-vce32-1
+(runs/make-signoff-vce32-1.rst), ran `make signoff-vce32` from an empty
+`build/` at commit 0efb16e; the lane's steps and the top's were run again in
+that build after the lane's ECO stage got a slew round (commit f1b6a12).
+The lane `vce32_lane` is signed off: `signoff run --release` gives SIGNOFF
+PASS (29 passed) at commit a5754fd. The top `vce32_top` is not: `signoff`
+fails electrical on two nets at SS, and our flat clock report fails on skew
+at SS and on slew. Both stand in `signoff/pending`.
 
-| Item | Target | Measured | Run |
-|---|---|---|---|
-| Plan reviewed before floorplan and tree | findings fixed or covered | D1 to D4 in doc/design_review.rst | review of doc/derivative.rst |
-| Bench at 32 | release 1.2's 18 runs | 18 of 18 pass; `FIGURE updates_per_lane_cycle 1.0000` | `build/vce32/src/tb/run_bench.sh` |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | top 99.0%/98.7%, lane 100%/100%; top 30/30 and 19/20, lane 29/30 and 17/20 | `signoff --only` on both configurations, lane in its sign-off |
-| Lane cells | at most 52,000 synthesized | 32,377 synthesized, 39,942 placed | vce32-lane-6 |
-| Lane outline, utilization | at most 13,700 um2, 54% | 116.64 um square (13,605 um2), 55.1% | vce32-lane-6 |
-| Lane setup at SS, hold at FF | met, hold at least +10 ps | +15.2 ps, +11.8 ps (`signoff`) | vce32-lane-6 |
-| Lane drop, virus load | 0.5% | 0.344% at 84.9 mW (`signoff`) | vce32-lane-6 |
-| Lane clock slew, every tree pin | 60 ps | `signoff` 50.1 ps; ours 53.2 ps at TT, 50.1 ps at FF, **71.9 ps at SS on 4 pins (open)** | vce32-lane-6 |
-| Lane clock, alone from its pin at SS | budget 290 ps, spread 75 ps | 210.4 to 290.9 ps, spread 80.5 ps (open) | vce32-lane-6 |
-| Top outline | at most 114,000 um2, about 2.5:1, channels 12 um | 516.24 x 215.19 um (111,090 um2), 2.399:1, 9.936 um | vce32-top-2 (`check-final`) |
-| Top cells | at most 57,000 synthesized | 24,132 synthesized, 33,640 final | vce32-top-2 |
-| Top setup at SS, hold at FF (flow, extracted) | 20 ps floor, at least +10 ps | +20.6 ps, +15.1 ps | vce32-top-2 |
-| Top drop at the floorplan (own analysis) | 1.9% | 1.21% VDD, 1.31% VSS at 85.5 mW a lane | runs/vce32-lane-1.rst |
+Closed at release 2.0:
 
-Open, in `signoff/pending` where they have a figure: the lane's clock slew
-at SS on 4 pins and its spread (a run without the tree stage's leaf split,
-vce32-lane-7, gave 62.6 ps on 2 pins and 67.8 ps of spread, and is the next
-change); then the top on the final lane's views, its sign-off, flat timing
-and the flat clock report against 595 ps and 100 ps, the view check, the
-drop maps, `make signoff-vce32` from an empty `build/` and release 2.0's
-`signoff run --release` at both levels.
+- The derivative's plan (doc/derivative.rst) reviewed before its floorplan
+  and tree: findings D1 to D4 in doc/design_review.rst, each fixed or
+  covered by a run.
+- Sources at 32 by `make vce32-src`, with no second copy of RTL, model or
+  bench; one patch of the bench's own (`vce32/tb.patch`). The bench passes
+  all of release 1.2's 18 runs at 32, `FIGURE updates_per_lane_cycle 1.0000`;
+  coverage and mutants run in the lane's and top's sign-off.
+- The lane at 32 (eight macros in two rows of face-to-face pairs, a VSS and
+  VDD pair of M6 supply pins every 2.7 um), its tree with clock gates
+  copied across their kernel macro (runs/vce32-lane-3.rst), its route
+  stage routing every net again before detailed routing, and a slew round
+  at the end of its ECO stage (runs/vce32-lane-4.rst,
+  runs/make-signoff-vce32-1.rst).
+- The top on that lane's views: 516.24 x 215.19 um, four lanes west to east
+  along the south edge, each table macro upright over its lane, channels of
+  9.936 um (`make LEVEL=vce32_top check-final`).
+- CI runs the derivative's `lock,design,bench` at both levels beside
+  release 1.2's checks.
+- Release 1.2's stage keys are unchanged: `make keys` of `vce_lane`,
+  `vce_top` and `vce_top_eco` give the keys of release 1.2's build.
+
+Open at release 2.0:
+
+- The top's `signoff` electrical: slew 364.3 and 340.9 ps at SS on two
+  table port nets, over 320 ps. The top's ECO stage now ends with the
+  lane's slew round (commit 49d051d), which the next build runs.
+- Our flat clock report on the top: 108.8 ps of skew at SS in both modes
+  (the top's earliest register at 439.7 ps against a lane register at
+  548.5 ps), and 67.0 ps of slew at SS on a top trunk buffer's input
+  (`clkbuf_wire_0_run_2/A`, 5 pins; 1 pin at TT and FF).
+- The lane's clock slew at SS, 60.4 ps on one register trunk pin (our clock
+  report); five changes to the lane's tree and route were tried
+  (runs/vce32-lane-3.rst, runs/vce32-lane-4.rst).
+- Flat timing in `shift`: hold -12.7 ps at SS, -10.2 ps at TT and -13.5 ps
+  at FF from `ahb_hwdata` inputs to the fabric side's `launch_data`
+  registers, whose `fab_clk` arrivals spread over 81.9 ps at SS; `func`
+  passes at every corner (+23.5 ps setup at SS, +15.3 ps hold at FF).
+- The top's release run, release 2.0's record and a `make signoff-vce32`
+  that passes every step from an empty `build/` in one go.
 
 ### Release 1.2
 
 Release 1.2 is signed off: `signoff run --release` gives SIGNOFF PASS on
 `vce_lane` and on the changed top `vce_top_eco` in the project's checkout,
 on make-signoff-11's build, where every step of `make signoff` passed
-(runs/release-1.2.rst, runs/make-signoff-11.rst). Figures in this README
-come from that run.
+(runs/release-1.2.rst, runs/make-signoff-11.rst). Release 1.2's figures in
+this README come from that run.
 
 What changed at the ports and registers: a write to any of lane N's four
 counter addresses (`UPD_COUNT`, `HAZ_COUNT`, `SAT_COUNT`, `ERR_SUM`) clears
