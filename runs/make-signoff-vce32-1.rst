@@ -92,6 +92,9 @@ sign-off below):
    top_ir_map               pass      9 s
    top_clock                FAIL    338 s  CLOCK REPORT FAIL
    flat_timing              FAIL    613 s  FLAT TIMING FAIL
+   view_check               pass   1020 s  VIEW CHECK PASS
+   flat_clock               pass      0 s  FLAT CLOCK AGREEMENT PASS
+   reset_xcheck             pass      1 s  RESET XCHECK PASS
 
 ``signoff`` electrical at the top:
 
@@ -220,6 +223,9 @@ and of this build, ``signoff`` unless named otherwise:
    * - Clock at the lanes' root buffers (flat, SS)
      - 301.2 to 308.2 ps
      - 284.8 to 296.8 ps
+   * - Views against flat timing, worst optimistic and pessimistic
+     - 2.7 ps, 2.0 ps
+     - 2.7 ps, 2.4 ps
 
 The drop maps per rail, with the virus window of ``+test=workload``
 (60,831.5 to 63,333.8 ns), from the sign-off runs' ir folders
@@ -378,7 +384,6 @@ Open items
   stage.
 - Our flat clock report (108.8 ps of skew and 67.0 ps of slew at SS) and
   flat hold in ``shift`` (-13.5 ps at FF), above.
-- The view check was still running when this record was written.
 - The lane's clock slew at SS, 60.4 ps on one pin by our clock report, in
   ``signoff/pending`` with the five attempts that led here.
 - The top's release run, and a ``make signoff-vce32`` that passes every

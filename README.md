@@ -58,7 +58,7 @@ Figures come from release 2.0's first build: the lane
 | Block outline, channels | at most 114,000 um2, about 2.5:1, 12 um | 516.24 x 215.19 um (111,090 um2), 2.399:1, 9.936 um | `make LEVEL=vce32_top check-final` |
 | Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x | lane 0.344% VDD, 0.317% VSS at 84.9 mW; top 1.20% VDD, 1.30% VSS at 373.7 mW. Estimates: macro power is Liberty's plus the specified figure | release 2.0 |
 | DRC, LVS | clean | clean at both levels (`signoff`) | release 2.0 |
-| Hand-off views against flat timing | our bound: at most 3 ps optimistic, 15 ps pessimistic | not finished in this build (open) | `make LEVEL=vce32_top view-check` |
+| Hand-off views against flat timing | our bound: at most 3 ps optimistic, 15 ps pessimistic | passes at every corner and mode: at most 2.7 ps optimistic, 2.4 ps pessimistic | `make LEVEL=vce32_top view-check` |
 | Coverage, mutants | 90% of lines and branches | lane 100%/100%, mutants 29 of 30 and 17 of 20; top 99.0%/98.7% | `signoff` |
 
 ### Release 1.2
