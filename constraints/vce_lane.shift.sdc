@@ -20,7 +20,22 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # TEST CONTROLS
 # Held high in this mode: the flops shift and every clock gate is open.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+set_case_analysis 1 [get_ports test_mode]
+# scan_en is held at the scan flops' SE pins, not at the port. OpenSTA passes
+# no clock through the kit's clock gate while its SE is held at 1, and the
+# port budgets below must count from the mean over every register. Before
+# scan insertion no flop has an SE pin, and the port is held instead.
+set scan_enables {}
+foreach cell [all_registers -cells] {
+  if {[string match SDF* [get_property $cell ref_name]]} {
+    lappend scan_enables [get_pins [get_full_name $cell]/SE]
+  }
+}
+if {[llength $scan_enables]} {
+  set_case_analysis 1 $scan_enables
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # LOADS AND DRIVERS
 # Views are written with no_driving_cell set, because a driving cell on the
@@ -52,6 +67,10 @@ set_input_delay {*}$outside -max 550 $north_inputs
 set_input_delay {*}$outside -min -20 $north_inputs
 set_output_delay {*}$outside -max 550 $north_outputs
 set_output_delay {*}$outside -min -20 $north_outputs
+
+# scan_en holds the clock gates open, on the north budget
+set_input_delay {*}$outside -max 550 [get_ports scan_en]
+set_input_delay {*}$outside -min -20 [get_ports scan_en]
 
 # Chain ports, fed from the top's scan pins through its buffers
 set_input_delay {*}$outside -max 4500 [get_ports {scan_in[*]}]

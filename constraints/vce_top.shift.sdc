@@ -19,7 +19,20 @@ if {[llength $lane_views]} {
 
 # TEST CONTROLS
 # Shift: every scan flop takes its scan input, and the synchronized resets follow the reset ports.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is held at the scan flops' SE pins, not at the port. OpenSTA passes no clock through the
+# kit's clock gate while its SE is held at 1, and the port budgets below must count from the mean
+# over every register. Before scan insertion no flop has an SE pin, and the port is held instead.
+set scan_enables {}
+foreach cell [all_registers -cells] {
+    if {[string match SDF* [get_property $cell ref_name]]} {
+        lappend scan_enables [get_pins [get_full_name $cell]/SE]
+    }
+}
+if {[llength $scan_enables]} {
+    set_case_analysis 1 $scan_enables
+} else {
+    set_case_analysis 1 [get_ports scan_en]
+}
 # test_mode is held at 1 for the whole test, shift included.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -45,6 +58,10 @@ set_input_delay {*}$fab_outside -max 3000 [get_ports {scan_in[19]}]
 set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$fab_outside -max 3000 [get_ports {scan_out[19]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[19]}]
+
+# scan_en holds the clock gates open, on the test controls' budget of the function mode
+set_input_delay {*}$dsp_outside -max 300 [get_ports scan_en]
+set_input_delay {*}$dsp_outside -min 0 [get_ports scan_en]
 
 # LANE PORTS
 set sample_ports [get_ports lane*_smp_*]

@@ -153,29 +153,6 @@ foreach key [array names ::clock_arrival::chosen] {
   puts "$name port budgets: $clock counts from $pin"
 }
 
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
-# in shift the registers behind the gates would be left unclocked. The case on
-# scan_en is moved from the port to the scan flops' SE pins, which leaves the
-# gates open and still times every flop through its scan input. The gates' own
-# SE pins are then free and untimed, which is right for an input held for the
-# whole shift, so only they may stay unconstrained.
-set untimed {}
-if {$mode eq "shift"} {
-  set enables {}
-  foreach cell [all_registers -cells] {
-    if {![string match SDF* [get_property $cell ref_name]]} continue
-    set pin [get_pins -quiet [get_full_name $cell]/SE]
-    if {$pin ne ""} { lappend enables $pin }
-  }
-  if {![llength $enables]} { fail "no scan flop found for the shift mode" }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $enables
-  foreach cell [get_cells -hierarchical -quiet -filter {ref_name =~ ICG*}] {
-    dict set untimed [get_full_name $cell]/SE 1
-  }
-  puts "$name shift: scan_en held at [llength $enables] scan flop SE pins, [dict size $untimed] clock gates left open"
-}
-
 # Every register must be clocked and every endpoint constrained, or a path
 # would go unreported.
 set unclocked {}
@@ -191,15 +168,14 @@ set stream [open $listing]
 set lines [split [string trim [read $stream]] \n]
 close $stream
 set unconstrained {}
-set gates 0
 set count 0
 foreach line $lines {
   if {$line eq ""} continue
   if {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> count]} continue
   if {![regexp {^\s+(\S+)$} $line -> endpoint]} { fail "unparsed line '$line' in $listing" }
-  if {[dict exists $untimed $endpoint]} { incr gates } else { lappend unconstrained $endpoint }
+  lappend unconstrained $endpoint
 }
-if {$count != $gates + [llength $unconstrained]} { fail "$listing counts $count endpoints and lists [expr {$gates + [llength $unconstrained]}]" }
+if {$count != [llength $unconstrained]} { fail "$listing counts $count endpoints and lists [llength $unconstrained]" }
 if {[llength $unconstrained]} {
   fail "[llength $unconstrained] unconstrained endpoints, first [lrange $unconstrained 0 2]"
 }

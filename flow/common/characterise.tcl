@@ -49,23 +49,6 @@ if {$block_views ne ""} {
 set_load $::env(VIEW_OUTPUT_LOAD) [all_outputs]
 stage_parasitics $checkpoint
 
-# SHIFT CLOCK GATES
-# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so
-# the case on scan_en moves from the port to the scan flops' SE pins, as in
-# the flat timing. The gates stay open and every flop is timed through its
-# scan input.
-if {$mode eq "shift"} {
-  set enables {}
-  foreach cell [all_registers -cells] {
-    if {![string match SDF* [get_property $cell ref_name]]} continue
-    set pin [get_pins -quiet [get_full_name $cell]/SE]
-    if {$pin ne ""} { lappend enables $pin }
-  }
-  if {![llength $enables]} { error "no scan flop found for the shift mode" }
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 $enables
-}
-
 # FIRST TIMING UPDATE
 # The session is timed once at the SDC's load before any model is written.
 # Without this update, the arrivals measured after the models at kld_ready

@@ -10,9 +10,5 @@ load_constraints $::env(SDC) 0
 stage_parasitics $checkpoint
 
 set mode $::env(MODE)
-# With scan_en held high, OpenSTA passes no clock edge through the clock gates
-# (SE at 1), so the registers behind them show as unclocked and their paths as
-# unconstrained. Those lists are therefore not judged here; any other finding
-# of check_setup still stops the stage.
-check_constraints ${tag}_$mode [expr {$mode eq "shift" ? "*" : ""}]
+check_constraints ${tag}_$mode
 report_stage ${tag}_$mode
