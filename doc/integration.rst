@@ -215,6 +215,11 @@ The lanes leave reset one cycle after the top's DSP logic. While the DSP
 domain is in reset, ``STATUS[0]`` reads 1 and every access to a DSP-side
 register ends with ERROR.
 
+The register slave leaves reset four ``fab_clk`` edges after ``fab_rst_n``
+rises, and a transfer sampled before then ends with ERROR and has no effect.
+Software therefore waits 10 ns after releasing ``fab_rst_n``, or repeats a
+transfer that ended with ERROR.
+
 Bring-up sequence
 -----------------
 
@@ -543,7 +548,7 @@ in VDD and VSS.
        table macro
    * - Block
      - 286.1
-     - 409 mA in each rail, 11.4 mA a bump on average
+     - 409 mA in each rail, 22.7 mA a bump on average
 
 These figures are estimates. The kernel macros count at their Liberty power
 (5.5 mW a macro) with the specified 1.5 mW added, 7.0 mW against the 1.5 mW
@@ -555,17 +560,16 @@ left out.
 Bumps
 ~~~~~
 
-Each rail has bumps on a 50 um grid, and the VSS grid is offset from the VDD
-grid by 25 um in x and y. The sites are every 25 um, centred on the die, with
-every 16 um pad inside it. For this die that gives 18 columns from
-x = 13.544 um and 8 rows from y = 11.995 um. VDD takes the even columns of the
-even rows and VSS the odd columns of the odd rows, 36 bumps each.
+The bumps stand on a 50 um grid, VDD and VSS alternating along every row and
+column, so no two bumps are closer than 50 um. The grid is centred on the die
+with every 16 um pad inside it. For this die that gives 9 columns from
+x = 26.044 um and 4 rows from y = 24.495 um, 18 VDD and 18 VSS bumps.
 
 The analysis feeds each bump at 16 source points on M9, eight along each of
-two straps of the bump's net under the pad (x = bump ± 5 um, y = bump ± 1, 3,
-5 and 7 um), so 576 points a rail. ``scripts/bump_sources.py`` derives the
-points from the die outline, and ``flow/vce_top/pdn.tcl`` centres the M9
-straps by the same rule.
+the two straps of the bump's net under the pad (x = bump + 2.5 and - 7.5 um
+for VDD, - 2.5 and + 7.5 um for VSS, y = bump ± 1, 3, 5 and 7 um), so 288
+points a rail. ``scripts/bump_sources.py`` derives the points from the die
+outline, and ``flow/vce_top/pdn.tcl`` places the M9 straps by the same rule.
 
 Drop
 ~~~~

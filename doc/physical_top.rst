@@ -179,7 +179,7 @@ Power grid
      - 4.0
      - 10.0
      - 80%
-     - whole core, centred 5 um either side of the bump columns
+     - whole core, VDD 2.5 um east and VSS 2.5 um west of every bump column
 
 The lane's supply pins are its M6 straps (0.288 um wide, a VDD and a VSS strap
 every 5.4 um, running the width of its core, as given in
@@ -196,7 +196,7 @@ Sizing for the lanes' current
 
 In release 1.0 (make-signoff-6) each lane draws 63.1 mW at the virus load
 (its own sign-off run), which is 90 mA a rail at 0.7 V, and the whole block
-286.1 mW, or 11.4 mA a bump.
+286.1 mW, or 22.7 mA a bump.
 Sign-off's drop analysis takes a lane's current into the top's grid at the
 middle of each of its M6 supply pins, which run the width of the lane. So
 most of each lane's current rises through the three M7 straps nearest the
@@ -213,12 +213,13 @@ and M9 to the bumps. The widths follow from that path:
   them the floorplan analysis of top-final-5 gave 1.50% and 1.51%, and
   sign-off gives 1.503% and 1.508% in release 1.0. The top's signals used
   0.9% of M7 in top-final-1.
-- M8 takes the current across to the M9 straps of the nearest bump columns,
-  10 to 25 um away. It is at the layer's maximum width of 2.0 um, with the
+- M8 takes the current across to the M9 straps under the nearest bump
+  column, up to 25 um away, and M9 takes it along them to the nearest bump
+  of its rail, up to 50 um away. It is at the layer's maximum width of 2.0 um, with the
   1.0 um wide-metal spacing between a VDD and a VSS strap.
 - M9 is 0.4 ohm a square in sign-off and spreads the current of each bump
   along its two straps. The straps are 4.0 um wide, again at the 1.0 um
-  wide-metal spacing, and centred on their bump's columns.
+  wide-metal spacing, with two straps of each net under every pad.
 - A bump feeds eight points 2 um apart along each of its two straps, over the
   16 um of its pad.
 
@@ -229,12 +230,13 @@ analysis only). The figure that counts is sign-off's.
 Bumps
 -----
 
-Each rail has bumps on a 50 um grid, and the VSS grid is offset by 25 um in x
-and y. The bump sites are every 25 um, centred on the die, with every 16 um pad
-inside it: 18 columns from x = 13.544 and 8 rows from y = 11.995. VDD takes the
-even columns of the even rows and VSS the odd columns of the odd rows, which
-gives 36 VDD and 36 VSS bumps. The M9 straps of a rail run 5 um either side of
-its bump columns, so two straps of its own net lie under each pad.
+The bumps stand on a 50 um grid over the whole die, VDD and VSS alternating
+along every row and column, so no two bumps are closer than 50 um. The grid
+is centred on the die with every 16 um pad inside it: 9 columns from
+x = 26.044 um and 4 rows from y = 24.495 um, 18 VDD and 18 VSS bumps. The M9
+straps alternate every 5 um, VDD 2.5 um east and VSS 2.5 um west of each bump
+column, so two straps of either net lie under every pad, one whole and one
+over 2.5 of its 4 um.
 
 A bump is modelled as eight points along each of these two straps, 2 um
 apart within the pad. ``scripts/bump_sources.py`` generates the points from the die

@@ -4,10 +4,11 @@ import argparse
 import re
 import sys
 
-PITCH = 50.0          # bump pitch of one rail
+PITCH = 50.0          # between neighbouring bumps, whatever their nets
 PAD = 16.0            # pad size
 STRAP_WIDTH = 4.0     # M9 strap width
-STRAP_SHIFT = 5.0     # M9 straps of a rail run this far either side of its bump column
+STRAP_PITCH = 10.0    # M9 straps of one rail
+STRAP_SHIFT = {"VDD": 2.5, "VSS": -2.5}   # a rail's straps from each bump column, modulo STRAP_PITCH
 POINT_ROWS = (-7.0, -5.0, -3.0, -1.0, 1.0, 3.0, 5.0, 7.0)   # along each strap, within the pad
 
 
@@ -23,34 +24,42 @@ def die_of(path):
 
 
 def sites(length):
-    """Bump centres along one axis, every PITCH / 2, centred, with whole pads inside the die."""
-    step = PITCH / 2
-    count = int((length - PAD) // step) + 1
+    """Bump centres along one axis, every PITCH, centred, with whole pads inside the die."""
+    count = int((length - PAD) // PITCH) + 1
     if count < 2:
         sys.exit(f"bump_sources: {length} um holds no two bump sites")
-    first = (length - (count - 1) * step) / 2
-    return [first + index * step for index in range(count)]
+    first = (length - (count - 1) * PITCH) / 2
+    return [first + index * PITCH for index in range(count)]
 
 
 def bumps(width, height):
-    """(net, x, y) of every bump: VDD on even columns and rows, VSS on odd ones."""
+    """(net, x, y) of every bump, VDD and VSS alternating along rows and columns."""
     found = []
     for row, y in enumerate(sites(height)):
         for column, x in enumerate(sites(width)):
-            if row % 2 == column % 2:
-                found.append(("VDD" if row % 2 == 0 else "VSS", x, y))
+            found.append(("VDD" if (row + column) % 2 == 0 else "VSS", x, y))
+    return found
+
+
+def straps(net):
+    """Offsets from a bump's centre of the straps of its net whose centre lines lie under its pad."""
+    found = []
+    for index in range(-2, 3):
+        offset = STRAP_SHIFT[net] + index * STRAP_PITCH
+        if abs(offset) < PAD / 2:
+            found.append(offset)
+    if len(found) != 2:
+        sys.exit(f"bump_sources: {len(found)} {net} straps under a pad, where the grid puts two")
     return found
 
 
 def points(width, height):
-    """(net, x, y) of every feed point, on the straps at STRAP_SHIFT either side of each bump."""
+    """(net, x, y) of every feed point, along the straps of the bump's net under its pad."""
     found = []
     for net, x, y in bumps(width, height):
-        for side in (-STRAP_SHIFT, STRAP_SHIFT):
-            if abs(side) + STRAP_WIDTH / 2 > PAD / 2:
-                sys.exit("bump_sources: a strap under the pad would stick out of it")
-            for offset in POINT_ROWS:
-                found.append((net, round(x + side, 3), round(y + offset, 3)))
+        for offset in straps(net):
+            for row in POINT_ROWS:
+                found.append((net, round(x + offset, 3), round(y + row, 3)))
     return found
 
 

@@ -9,15 +9,16 @@ set core_y [ord::dbu_to_microns [$core yMin]]
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMP COLUMNS
-# Same rule as scripts/bump_sources.py: sites every 25 um (50 um a rail), centred on the die, with
-# 16 um pads kept inside it. VDD sits on the even columns, so its M9 straps run 5 um either side of
-# them and the VSS straps on the columns themselves. pdngen takes the offset to a strap's centre.
-set bump_pitch 25.0
+# Same rule as scripts/bump_sources.py: bumps every 50 um, VDD and VSS alternating, centred on the
+# die with 16 um pads kept inside it. The M9 straps alternate every 5 um, VDD 2.5 um east of each
+# bump column and VSS 2.5 um west of it, so two straps of either net lie under every pad. pdngen
+# takes the offset to a strap's centre.
+set bump_pitch 50.0
 set columns [expr {int(floor(($die_width - 16.0) / $bump_pitch)) + 1}]
 set first_column [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set m9_width 4.0
 set m9_pitch 10.0
-set m9_first [expr {$first_column - 5.0 - $core_x}]
+set m9_first [expr {$first_column + 2.5 - $core_x}]
 set m9_offset [expr {$m9_first - floor($m9_first / $m9_pitch) * $m9_pitch}]
 
 # CORE GRID
