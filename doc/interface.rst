@@ -309,7 +309,8 @@ clear described under Transfers.
      - ``STATUS``
      - RO
      - fabric
-     - [0] DSP domain in reset, [1] a command is in flight
+     - [0] DSP domain in reset, [1] a command is in flight, from the last
+       data-phase cycle of its ``LANE_CTL`` write
    * - 0x010 + 4N
      - ``LANE_CTL[N]``
      - RW
@@ -415,6 +416,9 @@ change nothing:
   access whose answer reaches the fabric side first ends OKAY.
 - a ``KLD_CMD`` write while ``LANE_CTL[lane].adapt`` is 1
 - a ``KLD_CMD`` or ``XP_CMD`` write whose slice is ``NUM_COEFFS/4`` or more
+- any transfer whose address phase is sampled while the register slave is in
+  reset, which it leaves four ``fab_clk`` edges after ``fab_rst_n`` rises
+  (five when the release falls within a flop's setup window of an edge)
 
 IDLE and BUSY transfers end OKAY with no wait state. ``SEQ`` is treated as
 ``NONSEQ``.

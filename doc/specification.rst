@@ -623,8 +623,10 @@ finding R1).
    * - ``fab_rst_n`` alone
      - the DSP end of the crossing is cleared; a command not yet taken is
        dropped; everything else keeps running
-     - registers to their reset values; afterwards the four lane control values
-       (now with ``adapt`` low) are sent, so the lanes drain to IDLE
+     - registers to their reset values; a transfer sampled before the
+       register slave leaves reset ends with ERROR; afterwards the four lane
+       control values (now with ``adapt`` low) are sent, so the lanes drain to
+       IDLE
 
 A partition sees ``dsp_rst_n`` already synchronized by the top, and registers
 it once more, so it leaves reset one cycle after the top's DSP logic. The top
