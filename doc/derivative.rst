@@ -67,6 +67,11 @@ cycles, the table layout and stream, and every register address stay as
 they are. A ``KLD_CMD`` or ``XP_CMD`` write whose slice is ``NUM_COEFFS/4`` or
 more ends with ERROR (doc/interface.rst), so slices 6 and 7 are taken at 32.
 
+For random PAM4 symbols the mean of the sum of ``x_k^2`` is 2,728 instead of
+768, so steps from 8 up are stable instead of from 6. At step 8 an ``|err|``
+below 8 sample units gives no update, and adaptation stops once every error is
+that small (doc/specification.rst, Update).
+
 Lane
 ----
 

@@ -340,17 +340,17 @@ clear described under Transfers.
      - ``XP_STATUS``
      - RO
      - DSP
-     - [0] done, [1] withdrawn, [2] busy
+     - [0] done, [1] withdrawn, [2] busy, reset value 0 (DSP reset)
    * - 0x038
      - ``XP_DATA_LO``
      - RO
      - DSP
-     - readback bits 31:0
+     - readback bits 31:0, reset value 0 (DSP reset)
    * - 0x03C
      - ``XP_DATA_HI``
      - RO
      - DSP
-     - readback bits 63:32
+     - readback bits 63:32, reset value 0 (DSP reset)
    * - 0x040
      - ``TBL_CTL``
      - WO
@@ -402,23 +402,29 @@ Transfers
   state. On the DSP-side ones (``XP_STATUS``, ``XP_DATA_LO``, ``XP_DATA_HI``,
   ``TBL_STATUS``) such a write ends with ERROR while the DSP domain is in
   reset, as below.
+- A read of a write-only register returns zero with no wait state and has no
+  effect. Like any DSP-side access, it ends with ERROR while ``STATUS[0]`` is
+  set.
 
 ERROR responses
 ~~~~~~~~~~~~~~~
 
-The following transfers end with the two-cycle ERROR response of AHB-Lite and
-change nothing:
+The following transfers end with the two-cycle ERROR response of AHB-Lite:
 
 - an address outside the map
 - ``hsize`` other than 2, or ``haddr[1:0]`` not zero
 - any access to a DSP-side register whose address phase finds ``STATUS[0]``
   set, and an access that is still waiting when ``STATUS[0]`` rises. An
-  access whose answer reaches the fabric side first ends OKAY.
+  access whose answer reaches the fabric side first ends OKAY. A ``KLD_CMD``
+  that ends with ERROR because ``STATUS[0]`` rose may already have written its
+  beat, so software loads it again.
 - a ``KLD_CMD`` write while ``LANE_CTL[lane].adapt`` is 1
 - a ``KLD_CMD`` or ``XP_CMD`` write whose slice is ``NUM_COEFFS/4`` or more
 - any transfer whose address phase is sampled while the register slave is in
   reset, which it leaves four ``fab_clk`` edges after ``fab_rst_n`` rises
   (five when the release falls within a flop's setup window of an edge)
+
+Apart from that load beat, none of these transfers has any effect.
 
 IDLE and BUSY transfers end OKAY with no wait state. ``SEQ`` is treated as
 ``NONSEQ``.
@@ -450,12 +456,18 @@ Where requests meet
    * - Export collector
      - builder export and software readback
      - One at a time. A waiting readback goes before the builder's next request.
+   * - Export collector
+     - an ``XP_CMD`` write while ``busy`` is set
+     - The write waits until the readback in progress is captured or withdrawn, then starts its own.
    * - Table macro
      - builder write and stream read
      - The write goes first and the read waits one cycle.
    * - Table phase
      - builder write and a running stream
      - The builder writes only phases that the stream has sent.
+   * - Table port
+     - ``TBL_CTL`` for a lane whose stream is requested or running
+     - Merged with a request that has not started. After a running stream, one more stream follows.
    * - Command handshake
      - two AHB accesses needing the DSP side
      - The second waits on the bus until the first is answered.

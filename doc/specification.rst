@@ -271,7 +271,11 @@ The new kernel set ``c'`` is written back to phase ``p``. ``err`` rounds half
 up, so only exact ties are biased. The step scaling rounds half away from zero,
 so a small error of either sign gives zero and the kernels do not drift
 (review finding m1). At ``step`` = 0 the effective LMS gain is 2^-4 in sample
-units, and every step halves it.
+units, and every step halves it. For random PAM4 symbols the mean of the sum
+of ``x_k^2`` is 768 at 24 coefficients and 2,728 at 32, and steps from 6 (24
+coefficients) or 8 (32) up are stable. Adaptation stops once every ``|err|`` is
+below 2^(step-5) sample units, so a channel with less noise than that is
+identified only to within about that error.
 
 Lane pipeline
 -------------
@@ -417,7 +421,9 @@ A request that has waited 256 cycles without a first beat is withdrawn (review
 finding R2): ``kxp_req`` falls, and the top raises no request to that lane for
 the next 16 cycles. Beats that start in those 16 cycles answer the withdrawn
 request and are collected for its phase. This closes the case in which a
-write-back captures the phase in the same cycle as the withdrawal.
+write-back captures the phase in the same cycle as the withdrawal. A readback
+whose beats start in those 16 cycles ends done with their data. ``busy`` stays
+set until then, and withdrawn is set only when no beat starts.
 
 Top
 ---
@@ -479,7 +485,14 @@ The collector serves one export at a time for the whole block, either for the
 builder or for a software readback. A readback waits for the collector to
 become free and is served before the builder's next request. A readback
 captures only the requested slice into ``XP_DATA``. A withdrawn readback sets
-the timeout flag in ``XP_STATUS`` and leaves ``XP_DATA`` unchanged.
+withdrawn in ``XP_STATUS`` and leaves ``XP_DATA`` unchanged.
+
+A readback waits for at most one builder export and then for its own. An
+export holds the collector for at most 275 cycles, the time that a withdrawal
+takes. While no control value or load beat is sent meanwhile, ``busy``
+therefore falls at most 290 ``dsp_clk`` cycles after the DSP side takes
+``XP_CMD`` when the lane is idle, and at most 550 cycles when it adapts. These
+are bounds of the design.
 
 Table builder
 ~~~~~~~~~~~~~
@@ -507,6 +520,13 @@ requested after the last clear. The complete flag is cleared by a DSP reset and
 by every load beat sent to that lane. An export requested before a load beat is
 not counted, even if it is evaluated after it.
 
+With every lane idle and no readback running, a visit takes
+``NUM_COEFFS/4 + 21`` cycles. A lane's table is then complete at most 257
+visits (the visit in progress and 64 rounds of four) after its last load beat or
+the end of a DSP reset, which is 6,939 cycles at 24 coefficients. A visit to an
+adapting lane takes up to 290 cycles instead, because its export can wait 256
+cycles and the 16 cycles after its withdrawal. Both are bounds of the design.
+
 Table layout and stream
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -528,6 +548,12 @@ stream is one consistent table. A builder write has priority over a stream read
 of the same macro, and the stream read waits one cycle (the macro is single
 ported). A DSP reset ends a stream without ``tbl_last``, so the sequence
 detector must be reset with ``dsp_rst_n``.
+
+While ``tbl_ready`` is high a stream sends one beat a cycle, and its first beat
+leaves four cycles after it starts. Each builder visit to the lane while the
+stream runs can hold it for one cycle. Visits to one lane start at least 27
+cycles apart, so with ``tbl_ready`` high a stream ends at most 532 cycles after
+its first beat, a bound of the design.
 
 Status counters
 ~~~~~~~~~~~~~~~
@@ -638,6 +664,11 @@ clear is the other domain's synchronizer (four ``fab_clk`` cycles, 8 ns), then
 a handshake's receiving end and its acknowledge path back (four more cycles of
 each clock, 12 ns), then the clock-gate latch and the lane's registered reset
 (two ``dsp_clk`` cycles). That is 22 ns, and we round up to 32 ns.
+
+``STATUS[0]`` falls at the fourth rising ``fab_clk`` edge after ``dsp_rst_n``
+rises (the fifth when the release falls within a flop's setup window of an
+edge). By design, a read whose address phase is sampled 10 ns or more after the
+release therefore finds it low.
 
 Test
 ----
