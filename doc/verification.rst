@@ -422,8 +422,8 @@ Counter clear (revision 2)
 The counter clear is made as an ECO, so its bench changes are
 ``eco/tb.patch`` and ``eco/model.patch``, applied with the RTL change to a
 copy in ``build/eco/src`` (``make eco-src``). The copy's
-``tb/run_bench.sh`` runs all 18 entries of its ``tb/plusargs.txt``, the 14 of
-release 1.1 and four probe runs, and signoff's configuration of the changed
+``tb/run_bench.sh`` runs all 20 entries of its ``tb/plusargs.txt``, the 14 of
+release 1.1, four probe runs and the two runs below, and signoff's configuration of the changed
 top (``signoff/vce_top_eco.toml``, ``designs/vce_top_eco.json``) runs the
 same twelve runs as release 1.1's. The clear's cases sit inside those runs:
 
@@ -465,6 +465,31 @@ a scratch copy: the event winning over the clear in ``ERR_SUM`` alone,
 ignored, and the next lane cleared as well were caught by the plain runs. The
 event winning over the clear in all four counters alike was caught only by
 the probe runs, because from the ports it looks like a clear one edge earlier.
+
+Register slave after a fabric reset
+-----------------------------------
+
+Two runs of the patched bench (``eco/tb_ahb.patch``) cover the slave's
+behaviour after ``fab_rst_n`` rises and ``STATUS[1]`` right behind a
+``LANE_CTL`` write. Both failed on revision 2 before ``eco/rtl_ahb.patch`` and
+pass with it. signoff's bench runs only the twelve runs of its design file,
+so the ``ahb`` case runs the same checks at its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+   * - ``fab_first``
+     - ``fab_rst_n`` held 32 ns and released 0.8 or 1.3 ns after a
+       ``fab_clk`` edge, then a read of ``ID``, a write of ``LANE_CTL[2]``
+       (read back later) or a read of ``TBL_STATUS`` sampled at each of the
+       first six edges: the first four end with the two-cycle ERROR and change
+       nothing, the fifth and sixth end OKAY with their value or effect;
+       ``ahb_hreadyout`` high on the idle bus during the reset
+   * - ``ctl_status``
+     - a ``STATUS`` read right behind a write of each ``LANE_CTL[N]``, no wait
+       state, reads bit 1 set; behind a ``KLD_DATA`` write it reads 0
 
 Derivative at 32 coefficients
 -----------------------------
