@@ -76,9 +76,56 @@ foreach net [$block getNets] {
   }
 }
 puts $fh "swaps $swaps, nets left over the limit $left"
-close $fh
 puts "slew round: $swaps swaps, $left nets left over $limit ps"
-if {$left} { error "slew round left $left nets over $limit ps, see $build/reports/eco_slew.rpt" }
+if {$left} {
+  close $fh
+  error "slew round left $left nets over $limit ps, see $build/reports/eco_slew.rpt"
+}
+
+# CLOCK SLEW ROUND
+# The clock tree must stay within 60 ps at every pin and corner, and the tree
+# stage sizes it on the placement estimate. The derivative lane's release
+# build read 60.4 ps at SS on one trunk pin after routing, and the
+# derivative top 67.0 ps on a repeater chain's input. The driver of each
+# clock net over 57 ps takes the next faster threshold voltage, with the
+# same margin for sign-off's extraction and the same hold floor as above.
+# A net still over is reported and left to the clock report.
+set clock_target 57.0
+set clock_swaps 0
+set clock_left 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  set before [[$inst getMaster] getName]
+  if {![regexp {^(BUF|INV|ICG)} $before]} continue
+  set slew [worst_net_slew $net]
+  if {$slew <= $clock_target} continue
+  set kept $before
+  set best $slew
+  foreach master [vt_faster $before] {
+    vt_swap_master $inst $master
+    set after [worst_net_slew $net]
+    if {$after < $best && [vt_hold_ff] >= $::env(ECO_HOLD_FLOOR)} {
+      set kept $master
+      set best $after
+      if {$after <= $clock_target} break
+    }
+  }
+  vt_swap_master $inst $kept
+  if {$kept ne $before} {
+    puts $fh [format "clock %s %s %s -> %s: %.1f ps -> %.1f ps" [$net getName] [$inst getName] $before $kept $slew $best]
+    incr clock_swaps
+  }
+  if {$best > $clock_target} {
+    puts $fh [format "clock %s %s %s: %.1f ps left" [$net getName] [$inst getName] $kept $best]
+    incr clock_left
+  }
+}
+puts $fh "clock swaps $clock_swaps, clock nets left over $clock_target ps $clock_left"
+close $fh
+puts "clock slew round: $clock_swaps swaps, $clock_left nets left over $clock_target ps"
 
 # The wires are those of the ECO stage's routing, so its SPEF stays exact and
 # is kept newer than the database.
