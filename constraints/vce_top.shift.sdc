@@ -59,9 +59,12 @@ set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[19]}]
 set_output_delay {*}$fab_outside -max 3000 [get_ports {scan_out[19]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[19]}]
 
-# scan_en holds the clock gates open, on the test controls' budget of the function mode
+# scan_en holds the clock gates open of both clocks. It has a delay on each, on the test controls'
+# budget of the function mode, and each is timed to that clock's gates only (see CROSSINGS).
 set_input_delay {*}$dsp_outside -max 300 [get_ports scan_en]
 set_input_delay {*}$dsp_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$fab_outside -max 300 -add_delay [get_ports scan_en]
+set_input_delay {*}$fab_outside -min 0 -add_delay [get_ports scan_en]
 
 # LANE PORTS
 set sample_ports [get_ports lane*_smp_*]
@@ -90,6 +93,12 @@ set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks fab_clk]
 # Same bound in the other direction.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks dsp_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks dsp_clk]
+
+# scan_en is held by the tester for the whole shift and is no crossing. Its delay on one clock counts
+# from that clock's registers, and the bound above would add their tree latency to the other clock's
+# gates (1.8 ns to the fabric side's gates on the first derivative build).
+set_false_path -from [get_clocks dsp_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
+set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks dsp_clk]
 
 # RESETS
 # The reset ports are asynchronous. In test_mode they reach the registers' resets directly, bounded to
