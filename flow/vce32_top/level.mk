@@ -45,6 +45,13 @@ FLAT_SPOT_PINS = u_lane0/kxp_data[33]_reg/CLK u_lane2/kxp_data[33]_reg/CLK \
 # (flow/vce32_top/cts.tcl).
 CTS_TCL = $(FLOW_DIR)/vce32_top/cts.tcl
 CTS_SOURCES = $(FLOW_DIR)/vce_top/cts.tcl
+# The register tree's target is 40 ps later than the top's. In vce32-top-3
+# the tree stage put the top's sinks at 495.0 to 532.8 ps on its estimate,
+# and the flat clock report on the routed top found them from 439.7 ps,
+# against the lanes' sinks up to 548.5 ps. Moved by 40 ps, the top's sinks
+# lie from about 480 ps whether routing moved them all by that 55 ps or only
+# the earliest, and end by 573 ps if it moved none but the earliest.
+LANE_TREE_OFFSET = 75
 
 # ROUTING
 # Clock nets get their layers back after the repair rounds
