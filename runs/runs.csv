@@ -80,3 +80,5 @@ vce32-lane-10,vce32_lane,32,route,-37.8,-75.9,11.1,0.0,0,0,39934,5254.6,55.0,12.
 vce32-lane-11,vce32_lane,32,route,18.8,0.0,8.6,0.0,0,0,39964,5256.2,55.1,12.0,f1dd7896b1200f05,"scratch build on vce32-lane-7's tree with every clock tree cell held in place in the route stage's repair rounds and no second global route: route stage figures equal to vce32-lane-7's, load gate's loads up to 61.6 ps at SS; not adopted (runs/vce32-lane-4.rst)"
 vce32-lane-12,vce32_lane,32,final,23.5,0.0,15.2,0.0,0,0,39975,5257.3,55.1,12.0,f1dd7896b1200f05,"release 2.0's lane: make signoff-vce32 from an empty build at commit 0efb16e, then the ECO stage's slew round (commit f1b6a12) in the same build; signoff PASS 28 and --release PASS 29; own clock report 60.4 ps at SS on 1 pin, 67.3 ps spread (runs/release-2.0.rst)"
 vce32-top-3,vce32_top,32,final,27.2,0.0,15.6,0.0,0,0,33640,4729.0,59.4,10.2,d4cfd225d1347d16,"release 2.0's top, built by make signoff-vce32 from an empty build at commit 0efb16e on vce32-lane-12's views; route -23.5 ps at SS on the table ports' output paths, ECO stage +24.5 ps and one threshold-voltage swap to +27.2 ps; finish and views made again for the lane's GDS after its slew round (runs/release-2.0.rst)"
+make-signoff-12-lane,vce_lane,24,final,14.7,0.0,12.4,0.0,0,0,28844,3879.2,55.4,11.6,63d74c283ee5c235,"release 1.3's lane: built from an empty build with the stage keys of commit bc2bf7b; the figures of release 1.1's lane (23,705 placed and 28,844 final cells, setup, hold and power as released); signoff PASS 28 with the shift SDC's new reference (runs/make-signoff-12.rst)"
+vce32-lane-13,vce32_lane,32,final,23.5,0.0,15.1,0.0,0,0,39975,5257.3,55.1,12.0,f1dd7896b1200f05,"release 2.0's lane: built from an empty build with the stage keys of commit bc2bf7b, with the ECO stage's clock slew round (commit b17f8bf), one trunk buffer to SLVT (60.4 to 57.5 ps at SS); signoff PASS 28; own clock report PASS, 57.5 ps slew and 66.0 ps spread at SS (runs/make-signoff-vce32-2.rst)"

@@ -6,13 +6,13 @@ vce32_lane,cell_area_um2,5257.33
 vce32_lane,core_area_um2,13105.7
 vce32_lane,die_area_um2,13604.9
 vce32_lane,excepted_endpoints,0
-vce32_lane,exceptions,2
+vce32_lane,exceptions,3
 vce32_lane,hold_slack_ns,0.015256
 vce32_lane,period_ns,1
-vce32_lane,power_mw,84.8525
+vce32_lane,power_mw,84.8535
 vce32_lane,setup_slack_ns,0.023514
 vce32_lane,synth_cells,32377
-vce32_lane,timed_endpoints,20874
+vce32_lane,timed_endpoints,20973
 vce32_lane,wire_length_um,224307
 vce32_top,bench_updates_per_lane_cycle,1
 vce32_top,bench_virus_end_ns,63333.8
@@ -37,13 +37,13 @@ vce_lane,cell_area_um2,3879.2
 vce_lane,core_area_um2,9658.96
 vce_lane,die_area_um2,10088.2
 vce_lane,excepted_endpoints,0
-vce_lane,exceptions,2
+vce_lane,exceptions,3
 vce_lane,hold_slack_ns,0.012354
 vce_lane,period_ns,1
 vce_lane,power_mw,63.1193
 vce_lane,setup_slack_ns,0.014655
 vce_lane,synth_cells,23082
-vce_lane,timed_endpoints,16170
+vce_lane,timed_endpoints,16221
 vce_lane,wire_length_um,156814
 vce_top,bench_updates_per_lane_cycle,1
 vce_top,bench_virus_end_ns,51141.8
