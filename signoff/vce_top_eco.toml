@@ -3,7 +3,8 @@ design = "designs/vce_top_eco.json"
 patience = 4
 
 # The changed top: release 1.1's routed top with the counter clear patched in
-# (make eco-src, then make LEVEL=vce_top_eco eco_finish).
+# and the register slave's reset and STATUS fixes (make eco-src, then make
+# LEVEL=vce_top_eco eco_finish).
 [files]
 synth = "build/vce_top_eco/1_synth.v"
 odb = "build/vce_top_eco/8_final.odb"
@@ -22,23 +23,22 @@ lib = { slow = "build/vce_lane/views/handoff/vce_lane_ss.lib", typical = "build/
 start = "build/vce_top/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # The gates that the patch removes because they feed nothing once their
-# endpoints read the new logic (build/vce_top_eco/reports/patch.rpt)
-except = ["_30974_", "_30978_", "_30980_", "_30982_", "_30983_", "_31123_", "_31124_", "_31126_", "_31127_", "_31128_", "_31131_", "_31134_", "_31135_", "_31136_", "_31137_", "_31138_", "_36460_", "_36464_", "_36641_", "_36642_", "_36643_"]
-reason = "the counter clear is an ECO on release 1.1's routed top, so the chip's floorplan, the pins and the clock tree stay as released; the excepted cells are the 21 gates that the patch removes"
+# endpoints read the new logic (build/vce_top_eco/reports/patch.rpt, make-signoff-12)
+except = ["_30973_", "_30974_", "_30975_", "_30976_", "_30978_", "_30980_", "_30982_", "_30983_", "_30985_", "_30989_", "_30990_", "_30991_", "_30993_", "_31120_", "_31121_", "_31122_", "_31123_", "_31124_", "_31126_", "_31127_", "_31128_", "_31131_", "_31134_", "_31135_", "_31136_", "_31137_", "_31138_", "_36460_", "_36461_", "_36462_", "_36463_", "_36464_", "_36465_", "_36466_", "_36467_", "_36468_", "_36469_", "_36470_", "_36471_", "_36641_", "_36642_", "_36643_"]
+reason = "the counter clear and the register slave's fixes are an ECO on release 1.1's routed top, so the chip's floorplan, the pins and the clock tree stay as released; the excepted cells are the 42 gates that the patch removes"
 
 # ECO TARGETS
-# From the patch and the timing round (runs/eco-clear-4.rst): the patch adds
-# 98 cells and removes 21, moves no start cell and strips and routes 222 nets
-# again, where signoff counts 249 nets whose wires differ from the start's;
-# the round swaps 24 data cells to a faster threshold voltage in place, 17 of
-# them start cells, and moves and reroutes nothing.
+# From the patch of make-signoff-12 (revision 2 with the register slave's
+# fixes): 123 cells added and 42 removed. The move, resize and
+# reroute counts are those of the counter clear alone (runs/eco-clear-4.rst);
+# the timing round of make-signoff-12 had not ended when they were set.
 [[goal]]
 figure = "cells_added"
-max = 98
+max = 123
 
 [[goal]]
 figure = "cells_removed"
-max = 21
+max = 42
 
 [[goal]]
 figure = "cells_moved"
