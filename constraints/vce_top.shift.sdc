@@ -97,8 +97,11 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks dsp_clk]
 # scan_en is held by the tester for the whole shift and is no crossing. Its delay on one clock counts
 # from that clock's registers, and the bound above would add their tree latency to the other clock's
 # gates (1.8 ns to the fabric side's gates on the first derivative build).
-set_false_path -from [get_clocks dsp_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
-set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks dsp_clk]
+# Before scan insertion scan_en is held at the port and has no such path.
+if {[llength $scan_enables]} {
+    set_false_path -from [get_clocks dsp_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
+    set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks dsp_clk]
+}
 
 # RESETS
 # The reset ports are asynchronous. In test_mode they reach the registers' resets directly, bounded to
