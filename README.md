@@ -25,8 +25,8 @@ coefficients a kernel set holds, which sets the kernel macros a lane.
 | Placed cells, four lanes and top, at placement | 117,914 | 159,349 (4 x 33,321 + 26,065) |
 | Cells on the final databases | 144,371 | 193,540 (4 x 39,975 + 33,640) |
 | Make command | `make signoff` | `make signoff-vce32` |
-| State | signed off | lane signed off; top not signed off (open) |
-| Record | runs/release-1.2.rst | runs/make-signoff-vce32-1.rst |
+| State | signed off at release 1.2; the slave's fixes (release 1.3) built up to the changed top's patch | lane signed off; top not signed off (open) |
+| Record | runs/release-1.2.rst, runs/make-signoff-12.rst | runs/make-signoff-vce32-1.rst, runs/make-signoff-vce32-2.rst |
 
 Of the block's planned figures, release 1.2 meets the cell count (about
 116,000 placed cells) with 28 macros instead of 36, and release 2.0 has the
@@ -41,7 +41,8 @@ can tell them apart.
 
 Figures come from release 2.0's first build: the lane
 `vce32-lane-12` and the top `vce32-top-3` of commit 7b1476c (make-signoff-vce32-1, runs/make-signoff-vce32-1.rst), timed by
-`signoff` on extracted parasitics unless a row says otherwise.
+`signoff` on extracted parasitics unless a row says otherwise. The lane gave the same
+figures again in make-signoff-vce32-2 (vce32-lane-13), with the clock slew row from that build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,13 +51,13 @@ Figures come from release 2.0's first build: the lane
 | Scan shift, mode `shift` | 100 MHz | `signoff` passes in `shift` at both levels; scan shift simulation through every chain passes (lane 4, top 20) | release 2.0 |
 | Insertion delay, `dsp_clk` to every flop and macro, flat | at most 595 ps | 439.7 to 548.5 ps at SS, 329.2 to 417.3 ps at TT, 264.6 to 342.6 ps at FF | `make LEVEL=vce32_top clock-report` |
 | Clock skew, flat | at most 100 ps | **108.8 ps at SS (open)**, 88.1 ps at TT, 78.1 ps at FF; lane alone 67.3 ps at SS | `make clock-report` |
-| Clock slew, every clock-tree pin, every corner | 60 ps | lane: **60.4 ps at SS on 1 pin (open)**, 53.8 ps at TT, 51.5 ps at FF; top **67.0 ps at SS on 5 pins (open)**, 63.6 ps at TT and 62.7 ps at FF on 1 pin, flat; `signoff` 43.7 ps (lane), 46.9 ps (top) | `make clock-report` |
+| Clock slew, every clock-tree pin, every corner | 60 ps | lane: 57.5 ps at SS, 52.4 ps at TT, 50.9 ps at FF (make-signoff-vce32-2); top **67.0 ps at SS on 5 pins (open)**, 63.6 ps at TT and 62.7 ps at FF on 1 pin, flat; `signoff` 43.7 ps (lane), 46.9 ps (top) | `make clock-report` |
 | Throughput | 1 update per lane per cycle | 1.0 (`FIGURE updates_per_lane_cycle`) | bench `+test=workload` at 32 |
 | SLVT share | at most 28% of cells | lane 11.98%; top 10.15% | `make slvt` |
 | Cells | lane at most 52,000, top at most 57,000 synthesized | lane 32,377 synthesized, 33,321 placed, 39,975 final; top 24,132 synthesized, 26,065 placed, 33,640 final | release 2.0 |
 | Partition outline and utilization | at most 13,700 um2, square, 54% | 116.64 um square (13,605 um2), 55.1% | `signoff`, `make LEVEL=vce32_lane check-final` |
 | Block outline, channels | at most 114,000 um2, about 2.5:1, 12 um | 516.24 x 215.19 um (111,090 um2), 2.399:1, 9.936 um | `make LEVEL=vce32_top check-final` |
-| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x | lane 0.344% VDD, 0.317% VSS at 84.9 mW; top 1.20% VDD, 1.30% VSS at 373.7 mW. Estimates: macro power is Liberty's plus the specified figure | release 2.0 |
+| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x | lane 0.344% VDD, 0.317% VSS at 84.9 mW; top 1.20% VDD, 1.30% VSS at 373.7 mW with the earlier bump model (a site every 25 um), not yet analysed with bumps 50 um apart. Estimates: macro power is Liberty's plus the specified figure | release 2.0 |
 | DRC, LVS | clean | clean at both levels (`signoff`) | release 2.0 |
 | Hand-off views against flat timing | our bound: at most 3 ps optimistic, 15 ps pessimistic | passes at every corner and mode: at most 2.7 ps optimistic, 2.4 ps pessimistic | `make LEVEL=vce32_top view-check` |
 | Coverage, mutants | 90% of lines and branches | lane 100%/100%, mutants 29 of 30 and 17 of 20; top 99.0%/98.7% | `signoff` |
@@ -88,7 +89,7 @@ changed top of release 1.2. Runs are recorded in `runs/runs.csv` and
 | Block outline | about 2.5:1 | 452.1 x 199.0 um (89,961 um2, at most 92,000), 2.27:1: the upright table macros need the height (doc/physical_top.rst) | release 1.2 (`make LEVEL=vce_top_eco check-final`) |
 | Channels between partitions | at most 12 um | 10.15 um | release 1.2 (`make LEVEL=vce_top_eco check-final`) |
 | Routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | as specified; `signoff` routing passes at both levels | release 1.2 |
-| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x (3% at 1.25 x in all) | lane 0.423% VDD, 0.397% VSS at 63.1 mW; top 1.504% VDD, 1.509% VSS at 286.1 mW. Estimates: macro power is Liberty's plus the specified figure | release 1.2 |
+| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x (3% at 1.25 x in all) | lane 0.423% VDD, 0.397% VSS at 63.1 mW; top 1.504% VDD, 1.509% VSS at 286.1 mW with the earlier bump model (a site every 25 um, 36 bumps a rail); with bumps 50 um apart our floorplan estimate is 1.829% and 1.877%. Estimates: macro power is Liberty's plus the specified figure | release 1.2 |
 | DRC, LVS | clean, no class beyond a stock block's | clean at both levels; LVS passes at both (the kit has no LVS deck: metal traced to the cells' pins) | release 1.2 |
 | Electrical (slew, capacitance, port buffers) | 0.32 ns slew; lane data inputs 60 ps | `signoff` electrical passes at both levels; the worst lane output carries 4.174 fF against the lane views' 5 fF (release 1.1) | release 1.2 |
 | Hand-off views against flat timing | our bound: at most 3 ps optimistic, 15 ps pessimistic | passes at every corner and mode, lane and top: at most 2.7 ps optimistic, 2.0 ps pessimistic | `make LEVEL=vce_top_eco view-check`, release 1.2 |
@@ -96,18 +97,72 @@ changed top of release 1.2. Runs are recorded in `runs/runs.csv` and
 
 ## Status
 
+### Changes after release 1.2, in both products
+
+These changes are in `main` and in both products' sources. They were made
+after release 1.2 and after make-signoff-vce32-1, so neither product's
+figures above include them unless a row says so.
+
+- The register slave ends with ERROR a transfer sampled before it leaves
+  reset, four `fab_clk` edges after `fab_rst_n` rises, where it had ended
+  OKAY with no effect; software waits 10 ns after releasing `fab_rst_n` or
+  repeats the transfer (doc/interface.rst, ERROR responses;
+  doc/integration.rst). `STATUS[1]` counts a `LANE_CTL` write from its last
+  data-phase cycle, so a `STATUS` read right behind it sees the command. Both
+  are `eco/rtl_ahb.patch`, with the bench runs `fab_first` and `ctl_status`
+  (`eco/tb_ahb.patch`), which fail without it and pass with it; the patched
+  bench passes all 20 runs at 24 and at 32.
+- The shift SDCs of both levels hold `scan_en` at the scan flops' SE pins, so
+  their port budgets count from the mean over every register, as `signoff`
+  counts them, and the clock gates' SE pins are timed from `scan_en`. Flat
+  timing and the views no longer move the case themselves.
+- The drop analysis has its bumps 50 um apart whatever their nets, VDD and
+  VSS alternating, 18 a rail on release 1.x's die instead of 36
+  (`scripts/bump_sources.py`, doc/physical_top.rst, Bumps). Our floorplan
+  estimate of the top's drop with them is 1.829% on VDD and 1.877% on VSS
+  against 1.9% (runs/make-signoff-12.rst). No `signoff` drop figure of a top
+  with these bumps exists yet.
+- The interface and specification give the outcome of reads of write-only
+  registers, `XP_CMD` while busy, `TBL_CTL` on a waiting or running stream,
+  reset values of `XP_STATUS` and `XP_DATA`, and the design's bounds on a
+  builder pass, a stream, `STATUS[0]` after a DSP reset and a readback, and
+  the stable step settings (from 6 at 24 coefficients, from 8 at 32).
+
 ### Release 2.0
 
-Release 2.0 is not made yet. Its first build, make-signoff-vce32-1
-(runs/make-signoff-vce32-1.rst), ran `make signoff-vce32` from an empty
-`build/` at commit 0efb16e; the lane's steps and the top's were run again in
-that build after the lane's ECO stage got a slew round (commit f1b6a12).
-The lane `vce32_lane` is signed off: `signoff run --release` gives SIGNOFF
-PASS (29 passed) at commit a5754fd. The top `vce32_top` is not: `signoff`
-fails electrical on two nets at SS, and our flat clock report fails on skew
-at SS and on slew. Both stand in `signoff/pending`.
+Release 2.0 is not made yet. Its second build, make-signoff-vce32-2
+(runs/make-signoff-vce32-2.rst), ran from an empty `build/` with the changes
+above. The lane `vce32_lane` is signed off in it: `signoff` gives SIGNOFF
+PASS (28 passed) with +23.5 ps setup at SS, +15.3 ps hold at FF, 84.9 mW and
+0.344% drop, and our clock report now passes at every corner and mode
+(57.5 ps slew and 66.0 ps spread at SS), because the ECO stage's slew round
+takes clock nets too. The top `vce32_top` stopped at its ECO stage with
+OpenROAD's RSZ-0074 (a net whose global route reaches one pin), after a route
+stage with no overflow or DRC at -44.5 ps setup at SS. Its open items are
+therefore still those measured on make-signoff-vce32-1's top (vce32-top-3),
+which stand in `signoff/pending`.
 
-Closed at release 2.0:
+Open at release 2.0:
+
+- The top's ECO stage of vce32-top-4 (RSZ-0074), then its finish, views,
+  `signoff` and our own checks.
+- The top's `signoff` electrical on vce32-top-3: 364.3 and 340.9 ps at SS on
+  two table port nets, over 320 ps. The ECO stage's slew round is set for the
+  top and has not run yet.
+- Our flat clock report on vce32-top-3: 108.8 ps of skew at SS (the top's
+  earliest register at 439.7 ps against a lane register at 548.5 ps) and
+  67.0 ps of slew on `clkbuf_wire_0_run_2/A`. The top's register tree now
+  aims 40 ps later (572.9 ps on the tree stage's estimate), and the clock
+  slew round covers the top as well; neither is measured on a routed top.
+- Flat timing of vce32-top-3 in `shift`: hold -13.5 ps at FF from
+  `ahb_hwdata` to the `launch_data` registers, measured against the earlier
+  shift reference.
+- The top's release run, release 2.0's record and a `make signoff-vce32`
+  that passes every step from an empty `build/` in one go. The top's shift
+  SDC changed during make-signoff-vce32-2, so the next build makes the top's
+  stages again from placement.
+
+Closed at release 2.0 (make-signoff-vce32-1 unless noted):
 
 - The derivative's plan (doc/derivative.rst) reviewed before its floorplan
   and tree: findings D1 to D4 in doc/design_review.rst, each fixed or
@@ -130,28 +185,20 @@ Closed at release 2.0:
 - Release 1.2's stage keys are unchanged: `make keys` of `vce_lane`,
   `vce_top` and `vce_top_eco` give the keys of release 1.2's build.
 
-Open at release 2.0:
+### Release 1.3
 
-- The top's `signoff` electrical: slew 364.3 and 340.9 ps at SS on two
-  table port nets, over 320 ps. The top's ECO stage now ends with the
-  lane's slew round (commit 49d051d), which the next build runs.
-- Our flat clock report on the top: 108.8 ps of skew at SS in both modes
-  (the top's earliest register at 439.7 ps against a lane register at
-  548.5 ps), and 67.0 ps of slew at SS on a top trunk buffer's input
-  (`clkbuf_wire_0_run_2/A`, 5 pins; 1 pin at TT and FF).
-- The lane's clock slew at SS, 60.4 ps on one register trunk pin (our clock
-  report); five changes to the lane's tree and route were tried
-  (runs/vce32-lane-3.rst, runs/vce32-lane-4.rst).
-- Flat timing in `shift`: hold -12.7 ps at SS, -10.2 ps at TT and -13.5 ps
-  at FF from `ahb_hwdata` inputs to the fabric side's `launch_data`
-  registers, whose `fab_clk` arrivals spread over 81.9 ps at SS; `func`
-  passes at every corner (+23.5 ps setup at SS, +15.3 ps hold at FF).
-- The top's release run, release 2.0's record and a `make signoff-vce32`
-  that passes every step from an empty `build/` in one go.
+Release 1.3 is the 24-coefficient product with the changes above, made as
+the ECO `vce_top_eco` on release 1.1's routed top together with revision 2's
+counter clear. It is not made yet. make-signoff-12 (runs/make-signoff-12.rst)
+built the lane (SIGNOFF PASS, 28 passed, with release 1.1's figures) and
+release 1.1's top again through its ECO stage with its released figures, and
+the patch of the changed top adds 123 cells and removes 42. The changed
+top's timing rounds, views, `signoff` and our own checks did not run.
 
 ### Release 1.2
 
-Release 1.2 is signed off: `signoff run --release` gives SIGNOFF PASS on
+Release 1.2 is commit 2d39ac4 as built by make-signoff-11; `main` has since
+added the changes above to its ECO. Release 1.2 is signed off: `signoff run --release` gives SIGNOFF PASS on
 `vce_lane` and on the changed top `vce_top_eco` in the project's checkout,
 on make-signoff-11's build, where every step of `make signoff` passed
 (runs/release-1.2.rst, runs/make-signoff-11.rst). Release 1.2's figures in
