@@ -94,13 +94,15 @@ set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks fab_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks dsp_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks dsp_clk]
 
-# scan_en is held by the tester for the whole shift and is no crossing. Its delay on one clock counts
-# from that clock's registers, and the bound above would add their tree latency to the other clock's
-# gates (1.8 ns to the fabric side's gates on the first derivative build).
+# scan_en is set by the tester ahead of the shift and held through it, so it is no crossing. Its
+# delay on one clock counts from that clock's registers, and the crossing bound above would add their
+# tree latency ahead of the other clock's gates (1.8 ns to the fabric side's gates on the first
+# derivative build). It is bounded by the 3 ns of the scan ports' budget instead. A false path
+# through the port matched no path in signoff.
 # Before scan insertion scan_en is held at the port and has no such path.
 if {[llength $scan_enables]} {
-    set_false_path -from [get_clocks dsp_clk] -through [get_ports scan_en] -to [get_clocks fab_clk]
-    set_false_path -from [get_clocks fab_clk] -through [get_ports scan_en] -to [get_clocks dsp_clk]
+    set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks dsp_clk]
+    set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks fab_clk]
 }
 
 # RESETS

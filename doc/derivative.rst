@@ -259,11 +259,12 @@ view and the specified 1.5 mW), so the macros are 42.1 mW of a lane's
      - 5.0 mA (18 strap pairs)
      - 5.8 to 6.0 mA (21 pairs)
    * - Current a VSS bump
-     - 11.4 mA (36 bumps)
-     - 13.6 to 14.0 mA (40 bumps)
+     - 22.7 mA (18 bumps, 50 um apart whatever the net)
+     - about 24.8 mA (22 bumps)
    * - Top drop, worst rail
-     - 1.509%
-     - about 1.75 to 1.86%
+     - 1.877% (release 1.3's changed top, make-signoff-13)
+     - not estimated with these bumps. The figure of 1.75 to 1.86% was
+       derived for a bump site every 25 um (40 VSS bumps)
 
 Sign-off takes each lane's current into the top's grid at the middle of each
 of the lane's M6 supply pins (doc/physical_top.rst, Sizing for the lanes'

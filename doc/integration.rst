@@ -19,7 +19,9 @@ make-signoff-10, a ``make signoff`` from a clean checkout of commit 996c062
 that passed every step, with the RTL frozen at commit 21f7222
 (runs/make-signoff-10.rst, runs/release-1.1.rst). Unless a row says
 otherwise, figures come from release 1.1, and they hold for release 1.2
-where Revision 2 does not give another. Pin positions are given as ranges
+where Revision 2 does not give another. Release 1.3, revision 2 with the
+register slave's fixes, is built (runs/make-signoff-13.rst) but not signed
+off, and Release 1.3 below says what it changes. Pin positions are given as ranges
 per group, with the rule that places them. Open items are listed at the
 end.
 
@@ -98,6 +100,40 @@ Figures of the changed top (make-signoff-11):
 Setup at SS in mode ``shift`` fell because the clear's decode lies on the
 path from ``dsp_rst_n`` through ``test_mode``'s bypass to the counters.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the register slave's fixes to the same ECO on release
+1.1's top. It is not signed off: ``signoff``'s rtl check fails on it (see
+Open items). For the chip it changes the following against release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 against release 1.2
+   * - Ports, pin shapes, pin order, outline, clock tree
+     - unchanged (``signoff``'s frozen check on release 1.1's top)
+   * - Lane views, netlist, SPEF and GDS
+     - unchanged, release 1.1's files
+   * - Top GDS, netlist, SPEF and timing views
+     - new (``build/vce_top_eco/handoff``)
+   * - ``vce_top.shift.sdc``
+     - the port budgets count from the mean arrival over every register, and
+       ``scan_en`` has a 0 to 300 ps budget on each clock for the clock
+       gates' SE pins
+   * - Bumps
+     - an array 50 um apart whatever the net, 18 VDD and 18 VSS (Bumps below)
+   * - Transfers in the first ``fab_clk`` cycles after ``fab_rst_n`` rises
+     - end with ERROR and have no effect (Clocks and resets)
+   * - ``STATUS[1]`` right behind a ``LANE_CTL`` write
+     - reads 1 (:doc:`interface`, Registers)
+
+Figures of the changed top (make-signoff-13): 28,999 cells, setup +25.0 ps
+at SS in ``func`` and +56.8 ps in ``shift``, hold +10.9 ps at FF in both,
+286.1 mW on the virus load, and a static drop of 1.833% on VDD and 1.877% on
+VSS.
+
 Derivative at 32 coefficients
 -----------------------------
 
@@ -122,8 +158,8 @@ What differs for the chip:
      - 10.152 um
      - 9.936 um
    * - Bumps
-     - 36 VDD, 36 VSS
-     - 44 VDD, 40 VSS, on the same 50 um grid centred on the die
+     - 18 VDD, 18 VSS
+     - 22 VDD, 22 VSS, on the same 50 um array centred on the die
    * - Lane supply pins (M6, 0.288 um)
      - a VSS and VDD pair every 5.4 um
      - a pair every 2.7 um
@@ -578,7 +614,8 @@ The limit is 3% of the supply at 1.25 times the virus power, so 2.4% at the
 virus power. The lane has 0.5% of it, from its M6 pins to its cells, and the
 top 1.9%, from the bumps to the lane pins and the top's cells. The top's
 analysis takes each lane as one load at its own run's power. The table gives
-``signoff``'s figures for release 1.1.
+``signoff``'s figures for the lane, and for the changed top of release 1.3
+with the bumps 50 um apart.
 
 .. list-table::
    :header-rows: 1
@@ -596,14 +633,16 @@ analysis takes each lane as one load at its own run's power. The table gives
      - 0.397% (2.78 mV)
      - 0.5%
    * - Top
-     - make-signoff-10
+     - make-signoff-13
      - 286.1 mW
-     - 1.504% (10.53 mV)
-     - 1.509% (10.56 mV)
+     - 1.833% (12.8 mV)
+     - 1.877% (13.1 mV)
      - 1.9%
 
-Added together, the worst figures give 1.93% on VDD and 1.91% on VSS against
-2.4% at the virus power (2.41% and 2.38% at 1.25 times it, against 3%). No
+Added together, the worst figures give 2.26% on VDD and 2.27% on VSS against
+2.4% at the virus power (2.82% and 2.84% at 1.25 times it, against 3%).
+Release 1.2's top, analysed with a bump site every 25 um (36 bumps a rail),
+gave 1.504% and 1.509%. No
 flat analysis of both levels was run. The top's analysis takes each lane's
 current in at the middle of its M6 pins, which puts the top's worst points
 at the lanes' middles (doc/physical_top.rst).
@@ -743,7 +782,14 @@ layouts must be merged in.
 Open items
 ----------
 
-From the README's Status (``signoff/pending`` has no row):
+From the README's Status:
+
+- Release 1.3's changed top fails ``signoff``'s rtl check: in its comparison
+  the next states of 234 registers, the register slave's bus side and
+  table builder pipeline registers, differ from the RTL, with most points
+  undecided. The bench passes on the final netlist, and the netlist is
+  proved equal to its synthesis. The cause is not found, so release 1.2
+  stays the signed-off build of the 24-coefficient product.
 
 - Power and drop rest on the fake macros' Liberty power with the specified
   power added, and timing on typical-only macro views, so they are estimates.

@@ -211,8 +211,10 @@ and M9 to the bumps. The widths follow from that path:
   1.8 um straps failed drc in make-signoff-2. The straps are now 0.608 um,
   a VDD and a VSS strap every 2.16 um, which covers 56% of the layer. With
   them the floorplan analysis of top-final-5 gave 1.50% and 1.51%, and
-  sign-off gives 1.503% and 1.508% in release 1.0. The top's signals used
-  0.9% of M7 in top-final-1.
+  sign-off gave 1.503% and 1.508% in release 1.0, both with a bump site
+  every 25 um. With the bumps 50 um apart, sign-off gives 1.833% and
+  1.877% on release 1.3's changed top (make-signoff-13). The top's signals
+  used 0.9% of M7 in top-final-1.
 - M8 takes the current across to the M9 straps under the nearest bump
   column, up to 25 um away, and M9 takes it along them to the nearest bump
   of its rail, up to 50 um away. It is at the layer's maximum width of 2.0 um, with the

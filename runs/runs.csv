@@ -82,3 +82,5 @@ vce32-lane-12,vce32_lane,32,final,23.5,0.0,15.2,0.0,0,0,39975,5257.3,55.1,12.0,f
 vce32-top-3,vce32_top,32,final,27.2,0.0,15.6,0.0,0,0,33640,4729.0,59.4,10.2,d4cfd225d1347d16,"release 2.0's top, built by make signoff-vce32 from an empty build at commit 0efb16e on vce32-lane-12's views; route -23.5 ps at SS on the table ports' output paths, ECO stage +24.5 ps and one threshold-voltage swap to +27.2 ps; finish and views made again for the lane's GDS after its slew round (runs/release-2.0.rst)"
 make-signoff-12-lane,vce_lane,24,final,14.7,0.0,12.4,0.0,0,0,28844,3879.2,55.4,11.6,63d74c283ee5c235,"release 1.3's lane: built from an empty build with the stage keys of commit bc2bf7b; the figures of release 1.1's lane (23,705 placed and 28,844 final cells, setup, hold and power as released); signoff PASS 28 with the shift SDC's new reference (runs/make-signoff-12.rst)"
 vce32-lane-13,vce32_lane,32,final,23.5,0.0,15.1,0.0,0,0,39975,5257.3,55.1,12.0,f1dd7896b1200f05,"release 2.0's lane: built from an empty build with the stage keys of commit bc2bf7b, with the ECO stage's clock slew round (commit b17f8bf), one trunk buffer to SLVT (60.4 to 57.5 ps at SS); signoff PASS 28; own clock report PASS, 57.5 ps slew and 66.0 ps spread at SS (runs/make-signoff-vce32-2.rst)"
+make-signoff-13-top,vce_top,24,final,8.4,0.0,10.9,0.0,0,0,28918,4084.9,56.8,9.4,7552541954794e89,"release 1.1's top built again from placement for the shift SDC of commit bc2bf7b: 8_final.odb byte-identical to make-signoff-12's; signoff --only ir with bumps 50 um apart 1.833% VDD and 1.877% VSS; views, signoff and own checks not run (runs/make-signoff-13.rst)"
+make-signoff-13,vce_top_eco,24,final,25.0,0.0,10.9,0.0,0,0,28999,4091.6,56.8,9.4,6473315ca5c98b5d,"release 1.3's changed top: patch 123 added and 42 removed, round 1's 24 threshold-voltage swaps take -122.1 to +25.0 ps at SS; signoff 26 passed, failed rtl (open) and sdc, exceptions, constrained on the shift SDC's scan_en false paths, which pass with the bounded paths in a partial run; drop 1.833% and 1.877% (runs/make-signoff-13.rst)"

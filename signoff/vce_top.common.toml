@@ -67,6 +67,13 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
+# scan_en reaches the clock gates' SE pins in shift, on the function mode's
+# budget for the test controls, from either clock.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["shift"]
+input_ns = [0.0, 0.3]
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"

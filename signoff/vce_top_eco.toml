@@ -28,10 +28,9 @@ except = ["_30973_", "_30974_", "_30975_", "_30976_", "_30978_", "_30980_", "_30
 reason = "the counter clear and the register slave's fixes are an ECO on release 1.1's routed top, so the chip's floorplan, the pins and the clock tree stay as released; the excepted cells are the 42 gates that the patch removes"
 
 # ECO TARGETS
-# From the patch of make-signoff-12 (revision 2 with the register slave's
-# fixes): 123 cells added and 42 removed. The move, resize and
-# reroute counts are those of the counter clear alone (runs/eco-clear-4.rst);
-# the timing round of make-signoff-12 had not ended when they were set.
+# From make-signoff-13 (revision 2 with the register slave's fixes): the
+# patch adds 123 cells and removes 42, its timing round resizes 17, and
+# signoff's frozen comparison finds 328 nets with new wires.
 [[goal]]
 figure = "cells_added"
 max = 123
@@ -50,4 +49,4 @@ max = 17
 
 [[goal]]
 figure = "nets_rerouted"
-max = 250
+max = 328

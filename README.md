@@ -17,16 +17,16 @@ clock).
 Two products are built from the same sources. They differ in the number of
 coefficients a kernel set holds, which sets the kernel macros a lane.
 
-| | Release 1.2 | Release 2.0 |
+| | Release 1.2 and 1.3 | Release 2.0 |
 |---|---|---|
 | Coefficients a kernel set (`NUM_COEFFS`) | 24 | 32, the plan's figure |
 | Kernel macros a lane, macros in the block | 6, 28 | 8, 36 (the plan's kernel store) |
 | Levels | `vce_lane`, `vce_top_eco` (an ECO on `vce_top`) | `vce32_lane`, `vce32_top` |
 | Placed cells, four lanes and top, at placement | 117,914 | 159,349 (4 x 33,321 + 26,065) |
-| Cells on the final databases | 144,371 | 193,540 (4 x 39,975 + 33,640) |
+| Cells on the final databases | 144,371 (1.3: 144,375) | 193,540 (4 x 39,975 + 33,640) |
 | Make command | `make signoff` | `make signoff-vce32` |
-| State | signed off at release 1.2; the slave's fixes (release 1.3) built up to the changed top's patch | lane signed off; top not signed off (open) |
-| Record | runs/release-1.2.rst, runs/make-signoff-12.rst | runs/make-signoff-vce32-1.rst, runs/make-signoff-vce32-2.rst |
+| State | release 1.2 signed off; release 1.3 (the slave's fixes) built, and not signed off: `signoff`'s rtl check fails on the changed top (open) | lane signed off; top not signed off (open) |
+| Record | runs/release-1.2.rst; runs/make-signoff-12.rst, runs/make-signoff-13.rst | runs/make-signoff-vce32-1.rst, runs/make-signoff-vce32-2.rst |
 
 Of the block's planned figures, release 1.2 meets the cell count (about
 116,000 placed cells) with 28 macros instead of 36, and release 2.0 has the
@@ -89,7 +89,7 @@ changed top of release 1.2. Runs are recorded in `runs/runs.csv` and
 | Block outline | about 2.5:1 | 452.1 x 199.0 um (89,961 um2, at most 92,000), 2.27:1: the upright table macros need the height (doc/physical_top.rst) | release 1.2 (`make LEVEL=vce_top_eco check-final`) |
 | Channels between partitions | at most 12 um | 10.15 um | release 1.2 (`make LEVEL=vce_top_eco check-final`) |
 | Routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | as specified; `signoff` routing passes at both levels | release 1.2 |
-| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x (3% at 1.25 x in all) | lane 0.423% VDD, 0.397% VSS at 63.1 mW; top 1.504% VDD, 1.509% VSS at 286.1 mW with the earlier bump model (a site every 25 um, 36 bumps a rail); with bumps 50 um apart our floorplan estimate is 1.829% and 1.877%. Estimates: macro power is Liberty's plus the specified figure | release 1.2 |
+| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x (3% at 1.25 x in all) | lane 0.423% VDD, 0.397% VSS at 63.1 mW; top 1.504% VDD, 1.509% VSS at 286.1 mW with the earlier bump model (a site every 25 um, 36 bumps a rail); with bumps 50 um apart, release 1.3's changed top gives 1.833% and 1.877% (`signoff`, make-signoff-13). Estimates: macro power is Liberty's plus the specified figure | release 1.2 |
 | DRC, LVS | clean, no class beyond a stock block's | clean at both levels; LVS passes at both (the kit has no LVS deck: metal traced to the cells' pins) | release 1.2 |
 | Electrical (slew, capacitance, port buffers) | 0.32 ns slew; lane data inputs 60 ps | `signoff` electrical passes at both levels; the worst lane output carries 4.174 fF against the lane views' 5 fF (release 1.1) | release 1.2 |
 | Hand-off views against flat timing | our bound: at most 3 ps optimistic, 15 ps pessimistic | passes at every corner and mode, lane and top: at most 2.7 ps optimistic, 2.0 ps pessimistic | `make LEVEL=vce_top_eco view-check`, release 1.2 |
@@ -97,11 +97,15 @@ changed top of release 1.2. Runs are recorded in `runs/runs.csv` and
 
 ## Status
 
-### Changes after release 1.2, in both products
+### Release 1.3
 
-These changes are in `main` and in both products' sources. They were made
-after release 1.2 and after make-signoff-vce32-1, so neither product's
-figures above include them unless a row says so.
+Release 1.3 is the 24-coefficient product with the changes below, made as
+the ECO `vce_top_eco` on release 1.1's routed top together with revision 2's
+counter clear. It is built but not signed off: make-signoff-12 and
+make-signoff-13 (runs/make-signoff-12.rst, runs/make-signoff-13.rst, commit
+4df8d9f) ran every step of `make signoff` for the lane and the changed top,
+and `signoff` fails the changed top's rtl check, which stands in
+`signoff/pending`. These changes are in both products' sources:
 
 - The register slave ends with ERROR a transfer sampled before it leaves
   reset, four `fab_clk` edges after `fab_rst_n` rises, where it had ended
@@ -114,19 +118,62 @@ figures above include them unless a row says so.
   bench passes all 20 runs at 24 and at 32.
 - The shift SDCs of both levels hold `scan_en` at the scan flops' SE pins, so
   their port budgets count from the mean over every register, as `signoff`
-  counts them, and the clock gates' SE pins are timed from `scan_en`. Flat
-  timing and the views no longer move the case themselves.
+  counts them, and the clock gates' SE pins are timed from `scan_en`, with
+  its paths to the other clock's gates bounded to 3 ns. Flat timing and the
+  views no longer move the case themselves.
 - The drop analysis has its bumps 50 um apart whatever their nets, VDD and
   VSS alternating, 18 a rail on release 1.x's die instead of 36
-  (`scripts/bump_sources.py`, doc/physical_top.rst, Bumps). Our floorplan
-  estimate of the top's drop with them is 1.829% on VDD and 1.877% on VSS
-  against 1.9% (runs/make-signoff-12.rst). No `signoff` drop figure of a top
-  with these bumps exists yet.
+  (`scripts/bump_sources.py`, doc/physical_top.rst, Bumps). `signoff` gives
+  the changed top 1.833% on VDD and 1.877% on VSS against 1.9%.
 - The interface and specification give the outcome of reads of write-only
   registers, `XP_CMD` while busy, `TBL_CTL` on a waiting or running stream,
   reset values of `XP_STATUS` and `XP_DATA`, and the design's bounds on a
   builder pass, a stream, `STATUS[0]` after a DSP reset and a readback, and
   the stable step settings (from 6 at 24 coefficients, from 8 at 32).
+
+Closed at release 1.3:
+
+- The lane: SIGNOFF PASS (28 passed) in make-signoff-12 with release 1.1's
+  figures, and `signoff run --release` PASS (29 passed) at commit 4df8d9f.
+- The changed top's patch (123 cells added, 42 removed) and its timing
+  round, which closed a 122 ps miss on the reset path through the clear's
+  decode by 24 threshold-voltage swaps: setup +25.0 ps at SS, hold +10.9 ps
+  at FF in both modes, +56.8 ps of setup in `shift`, 28,999 cells. The
+  frozen check and the ECO's goals pass.
+- `signoff` on the changed top passes 26 checks, IR drop among them (1.833%
+  VDD, 1.877% VSS at 286.1 mW, 18 bumps a rail). The sdc, exceptions and
+  constrained checks failed on the shift SDC's false paths for `scan_en`,
+  which matched no path. The SDC now bounds those paths, and a run of
+  those checks, slack, clocks, electrical, corners and parasitics with it
+  on the same database passes.
+- Our own checks on the changed top: scan shift through all 20 chains,
+  SLVT share (9.4%), the floorplan check, four-state reset, the flat clock
+  report (490.9 to 548.6 ps insertion, 57.8 ps skew and 55.6 ps slew at SS,
+  in both modes) and flat timing (`func` +17.3 ps setup at SS, +10.9 ps hold
+  at FF; `shift` +56.8 ps and +10.9 ps).
+
+Open at release 1.3:
+
+- `signoff`'s rtl check on the changed top: the final netlist's next states
+  of 234 registers (the slave's bus side and the table builder's pipeline
+  registers) differ from the RTL in its comparison, with most points left
+  undecided. `equiv` against the synthesis and the bench on the final
+  netlist pass, and the same check passes on release 1.1's top. The cause is
+  not found (runs/make-signoff-13.rst).
+- The whole `signoff` run with the bounded `scan_en` paths, and the
+  `--release` run of the changed top.
+- Release 1.1's top (`vce_top`) was built again from placement with a
+  byte-identical database, but its views, `signoff` and own checks did not
+  run in make-signoff-13. The shift SDC changed after the build, so the
+  next `make signoff` builds both tops again from placement. The shift SDC
+  is read there only for the stages' shift reports.
+- Our view check on the changed top passes in `func` at every corner (at
+  most 2.7 ps optimistic, 2.0 ps pessimistic) and fails in `shift`: its
+  port script (`scripts/view_check_ports.tcl`) stops at the shift SDC's
+  case on the scan flops' SE pins, which names no port (`signoff/pending`).
+- The changed top's hand-off views, its hand-off `vce_top.shift.sdc`, flat
+  timing and the view check come from the shift SDC of commit 4df8d9f,
+  before the bound on `scan_en`.
 
 ### Release 2.0
 
@@ -182,18 +229,9 @@ Closed at release 2.0 (make-signoff-vce32-1 unless noted):
   9.936 um (`make LEVEL=vce32_top check-final`).
 - CI runs the derivative's `lock,design,bench` at both levels beside
   release 1.2's checks.
-- Release 1.2's stage keys are unchanged: `make keys` of `vce_lane`,
-  `vce_top` and `vce_top_eco` give the keys of release 1.2's build.
-
-### Release 1.3
-
-Release 1.3 is the 24-coefficient product with the changes above, made as
-the ECO `vce_top_eco` on release 1.1's routed top together with revision 2's
-counter clear. It is not made yet. make-signoff-12 (runs/make-signoff-12.rst)
-built the lane (SIGNOFF PASS, 28 passed, with release 1.1's figures) and
-release 1.1's top again through its ECO stage with its released figures, and
-the patch of the changed top adds 123 cells and removes 42. The changed
-top's timing rounds, views, `signoff` and our own checks did not run.
+- Release 1.2's stage keys were unchanged through make-signoff-vce32-1.
+  Release 1.3's shift SDC changes the keys of `vce_top` from placement on,
+  and those of `vce_top_eco`, which starts from it.
 
 ### Release 1.2
 
