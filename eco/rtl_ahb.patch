@@ -2,11 +2,23 @@ Register slave after a fabric reset, and STATUS[1]. The slave leaves reset
 four fab_clk edges after fab_rst_n rises; a transfer sampled before then
 ended OKAY with no effect, and now ends with ERROR. A STATUS read right
 behind a LANE_CTL write read STATUS[1] as 0, since the write's command was
-counted only from the end of its data phase.
+counted only from the end of its data phase. The state register keeps its
+binary code, since its reset branch is no longer a constant.
 diff -ruN a/rtl/top/vce_ahb_regs.sv b/rtl/top/vce_ahb_regs.sv
 --- a/rtl/top/vce_ahb_regs.sv
 +++ b/rtl/top/vce_ahb_regs.sv
-@@ -102,17 +102,20 @@
+@@ -52,6 +52,10 @@
+     ST_ACK
+   } state_t;
+ 
++  // Kept in its binary code. The reset branch depends on the bus, so there is
++  // no reset state, and a recoded one-hot register could power up in a code
++  // that the RTL does not have.
++  (* fsm_encoding = "none" *)
+   state_t      state;
+   logic [5:0]  word;              // registered haddr[7:2]
+   logic        write_pending;     // fabric write in its last data-phase cycle
+@@ -102,17 +106,20 @@
      end
    end
  
@@ -30,7 +42,7 @@ diff -ruN a/rtl/top/vce_ahb_regs.sv b/rtl/top/vce_ahb_regs.sv
        4'h4, 4'h5, 4'h6, 4'h7: fab_read_value = {24'd0, step[addr_word[1:0]], 3'd0, adapt[addr_word[1:0]]};
        4'h8: fab_read_value = kld_data_lo;
        4'h9: fab_read_value = kld_data_hi;
-@@ -160,16 +163,29 @@
+@@ -160,16 +167,29 @@
    assign launch_data = {kld_data_hi, kld_data_lo};
  
    // TRANSFER STATE
