@@ -362,8 +362,8 @@ flat-timing-selftest:
 
 # The view check must refuse a lane view written at an ideal clock edge (as
 # release 1.0 wrote them, one table for late and early), a missing view, a
-# flat table that lacks a pin, a bounded pin past its bound and a bounded pin
-# that names nothing.
+# flat table that lacks a pin, a bounded pin past its bound, a bounded pin
+# that names nothing and an SDC case on pins with no port.
 VIEW_SELFTEST_DIR = $(OWN_DIR)/selftest/view_check
 VIEW_SELFTEST_LIB = $(VIEW_SELFTEST_DIR)/ideal/vce_lane_ss.lib
 
@@ -395,4 +395,8 @@ view-check-selftest:
 	grep -q '^FAIL: bound missed: dsp_rst_n: bounded pin misses its bound by 5.0 ps in the flat session$$' \
 	  $(VIEW_SELFTEST_DIR)/bound_missed.log
 	grep -q '^FAIL: bound missed: bounded pin no_such_reset matches no pin$$' $(VIEW_SELFTEST_DIR)/bound_missed.log
-	@echo "VIEW CHECK SELFTEST PASS: an ideal-edge lane view, a missing view, a lost pin, a missed bound and an unmatched bounded pin failed"
+	MODE=shift CORNER=ss SIDE=view OUT_DIR=$(VIEW_SELFTEST_DIR) LIBS="$(call own_libs,SS)" \
+	  SDC=$(CURDIR)/tests/cases/own_checks/view_case_pins.sdc $(OWN_STA) scripts/view_check_ports.tcl \
+	  > $(VIEW_SELFTEST_DIR)/case_pins.log 2>&1; test $$? -ne 0
+	grep -q "^ERROR: no port in 'set_case_analysis 1 .held_pins' of " $(VIEW_SELFTEST_DIR)/case_pins.log
+	@echo "VIEW CHECK SELFTEST PASS: an ideal-edge lane view, a missing view, a lost pin, a missed bound, an unmatched bounded pin and a case on pins alone failed"

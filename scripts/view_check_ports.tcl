@@ -16,9 +16,42 @@ proc need_file {path} {
   return $path
 }
 
+# SDC LINES
+# Both sides take the clocks, loads, cases and exceptions of the mode SDC,
+# read as text. The shift SDC holds the scan flops' SE pins, which the view
+# lacks, or the scan_en port where no scan flop exists. The port's line is
+# taken, and the flat side moves the case to the SE pins below.
+set sdc [need_file $::env(SDC)]
+set stream [open $sdc]
+set lines [split [read $stream] \n]
+close $stream
+set clocks [lsearch -all -inline -regexp $lines {^create_clock }]
+set cases [lmap line [lsearch -all -inline -regexp $lines {^\s*set_case_analysis }] { string trim $line }]
+set loads [lsearch -all -inline -regexp $lines {^set_load }]
+set exceptions [lsearch -all -inline -regexp $lines {^(set_false_path|set_max_delay|set_min_delay|set_multicycle_path) }]
+set derates [lsearch -all -inline -regexp $lines {^set_timing_derate }]
+if {![llength $clocks] || ![llength $loads]} { fail "no clock or no load in $sdc" }
+set clock_ports {}
+foreach line $clocks {
+  if {![regexp {\[get_ports \{?([^\]\}]+)\}?\]} $line -> names]} { fail "no port in '$line' of $sdc" }
+  lappend clock_ports {*}$names
+}
+set held_ports {}
+set port_cases {}
+set enables_held 0
+foreach line $cases {
+  if {$line eq {set_case_analysis 1 $scan_enables}} {
+    set enables_held 1
+    continue
+  }
+  if {![regexp {\[get_ports \{?([^\]\}]+)\}?\]} $line -> names]} { fail "no port in '$line' of $sdc" }
+  lappend held_ports {*}$names
+  lappend port_cases $line
+}
+if {$enables_held && "scan_en" ni $held_ports} { fail "$sdc holds the scan flops' SE pins but never the scan_en port" }
+
 # INPUT FILES
 set libs [lmap lib $::env(LIBS) { need_file $lib }]
-set sdc [need_file $::env(SDC)]
 foreach id {1111 1212 1140} { suppress_msg $id }
 foreach lib $libs {
   if {[catch {read_liberty $lib} message]} { fail "reading $lib: $message" }
@@ -104,32 +137,11 @@ if {$side eq "flat"} {
 }
 
 # CONSTRAINTS
-# The mode SDC gives the clocks, the load, the case analysis and the
-# exceptions. Every free input gets an input delay of 0 and every output an
+# Every free input gets an input delay of 0 and every output an
 # output delay of 0 against its clock at the port, so that a port's slack is
 # set by the design alone. The port budgets are left out, because
 # at_mean_arrival needs registers. The ports are listed by name, so that both
 # sides read the same file.
-set stream [open $sdc]
-set lines [split [read $stream] \n]
-close $stream
-set clocks [lsearch -all -inline -regexp $lines {^create_clock }]
-set cases [lmap line [lsearch -all -inline -regexp $lines {^\s*set_case_analysis }] { string trim $line }]
-set loads [lsearch -all -inline -regexp $lines {^set_load }]
-set exceptions [lsearch -all -inline -regexp $lines {^(set_false_path|set_max_delay|set_min_delay|set_multicycle_path) }]
-set derates [lsearch -all -inline -regexp $lines {^set_timing_derate }]
-if {![llength $clocks] || ![llength $loads]} { fail "no clock or no load in $sdc" }
-set clock_ports {}
-foreach line $clocks {
-  if {![regexp {\[get_ports \{?([^\]\}]+)\}?\]} $line -> names]} { fail "no port in '$line' of $sdc" }
-  lappend clock_ports {*}$names
-}
-set held_ports {}
-foreach line $cases {
-  if {![regexp {\[get_ports \{?([^\]\}]+)\}?\]} $line -> names]} { fail "no port in '$line' of $sdc" }
-  lappend held_ports {*}$names
-}
-
 set characterisation $out/${name}.sdc
 set stream [open $characterisation w]
 puts $stream "# CLOCKS"
@@ -157,7 +169,7 @@ foreach {clock patterns} $::env(PORT_CLOCKS) {
   if {[llength $outputs]} { puts $stream "set_output_delay 0 -clock $clock \[get_ports {[lsort $outputs]}\]" }
 }
 puts $stream "\n# TEST CONTROLS"
-puts $stream [join $cases \n]
+puts $stream [join $port_cases \n]
 puts $stream "\n# EXCEPTIONS"
 puts $stream [join $exceptions \n]
 close $stream
