@@ -2,23 +2,13 @@ Register slave after a fabric reset, and STATUS[1]. The slave leaves reset
 four fab_clk edges after fab_rst_n rises; a transfer sampled before then
 ended OKAY with no effect, and now ends with ERROR. A STATUS read right
 behind a LANE_CTL write read STATUS[1] as 0, since the write's command was
-counted only from the end of its data phase. The state register keeps its
-binary code, since its reset branch is no longer a constant.
+counted only from the end of its data phase. The state register still
+resets to ST_READY, so that synthesis keeps its reset state, and the
+response registers carry an ERROR begun in reset.
 diff -ruN a/rtl/top/vce_ahb_regs.sv b/rtl/top/vce_ahb_regs.sv
 --- a/rtl/top/vce_ahb_regs.sv
 +++ b/rtl/top/vce_ahb_regs.sv
-@@ -52,6 +52,10 @@
-     ST_ACK
-   } state_t;
- 
-+  // Kept in its binary code. The reset branch depends on the bus, so there is
-+  // no reset state, and a recoded one-hot register could power up in a code
-+  // that the RTL does not have.
-+  (* fsm_encoding = "none" *)
-   state_t      state;
-   logic [5:0]  word;              // registered haddr[7:2]
-   logic        write_pending;     // fabric write in its last data-phase cycle
-@@ -102,17 +106,20 @@
+@@ -102,17 +102,20 @@
      end
    end
  
@@ -42,16 +32,22 @@ diff -ruN a/rtl/top/vce_ahb_regs.sv b/rtl/top/vce_ahb_regs.sv
        4'h4, 4'h5, 4'h6, 4'h7: fab_read_value = {24'd0, step[addr_word[1:0]], 3'd0, adapt[addr_word[1:0]]};
        4'h8: fab_read_value = kld_data_lo;
        4'h9: fab_read_value = kld_data_hi;
-@@ -160,16 +167,29 @@
+@@ -160,16 +163,33 @@
    assign launch_data = {kld_data_hi, kld_data_lo};
  
    // TRANSFER STATE
 +  // The slave leaves reset some fab_clk edges after fab_rst_n rises, and a
 +  // transfer that arrives before then is refused with ERROR. Only the bus
 +  // response runs in reset, so nothing behind the slave sees the transfer.
++  // The state register resets to ST_READY, and the response registers alone
++  // carry such an ERROR: HREADYOUT low with HRESP high is its first cycle.
++  logic error_first;
++
++  assign error_first = !ahb_hreadyout && ahb_hresp;
++
    always_ff @(posedge fab_clk) begin
      if (!fab_rst_n) begin
--      state         <= ST_READY;
+       state         <= ST_READY;
 -      ahb_hreadyout <= 1'b1;
 -      ahb_hresp     <= 1'b0;
        ahb_hrdata    <= '0;
@@ -59,19 +55,28 @@ diff -ruN a/rtl/top/vce_ahb_regs.sv b/rtl/top/vce_ahb_regs.sv
        write_pending <= 1'b0;
        cmd_op        <= OP_READ;
        cmd_arg       <= '0;
-+      if (state == ST_ERROR1) begin
-+        state         <= ST_ERROR2;
++      if (error_first) begin
 +        ahb_hreadyout <= 1'b1;
 +        ahb_hresp     <= 1'b1;
 +      end else if (accept) begin
-+        state         <= ST_ERROR1;
 +        ahb_hreadyout <= 1'b0;
 +        ahb_hresp     <= 1'b1;
 +      end else begin
-+        state         <= ST_READY;
 +        ahb_hreadyout <= 1'b1;
 +        ahb_hresp     <= 1'b0;
 +      end
      end else begin
        write_pending <= 1'b0;
  
+@@ -178,7 +198,10 @@
+           ahb_hreadyout <= 1'b1;
+           ahb_hresp     <= 1'b0;
+           state         <= ST_READY;
+-          if (accept) begin
++          if (error_first) begin
++            // second cycle of an ERROR begun in reset
++            ahb_hresp <= 1'b1;
++          end else if (accept) begin
+             word       <= addr_word[5:0];
+             cmd_op     <= OP_READ;
+             cmd_arg    <= {13'd0, addr_word};
