@@ -20,8 +20,8 @@ that passed every step, with the RTL frozen at commit 21f7222
 (runs/make-signoff-10.rst, runs/release-1.1.rst). Unless a row says
 otherwise, figures come from release 1.1, and they hold for release 1.2
 where Revision 2 does not give another. Release 1.3, revision 2 with the
-register slave's fixes, is built (runs/make-signoff-13.rst) but not signed
-off, and Release 1.3 below says what it changes. Pin positions are given as ranges
+register slave's fixes, is not signed off (runs/make-signoff-14.rst), and
+Release 1.3 below says what it changes. Pin positions are given as ranges
 per group, with the rule that places them. Open items are listed at the
 end.
 
@@ -104,8 +104,8 @@ Release 1.3
 -----------
 
 Release 1.3 adds the register slave's fixes to the same ECO on release
-1.1's top. It is not signed off: ``signoff``'s rtl check fails on it (see
-Open items). For the chip it changes the following against release 1.2:
+1.1's top. It is not signed off: its last build left nets unrouted in the
+ECO stage (see Open items). For the chip it changes the following against release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -784,12 +784,12 @@ Open items
 
 From the README's Status:
 
-- Release 1.3's changed top fails ``signoff``'s rtl check: in its comparison
-  the next states of 234 registers, the register slave's bus side and
-  table builder pipeline registers, differ from the RTL, with most points
-  undecided. The bench passes on the final netlist, and the netlist is
-  proved equal to its synthesis. The cause is not found, so release 1.2
-  stays the signed-off build of the 24-coefficient product.
+- Release 1.3's changed top is not signed off. In make-signoff-14 its third
+  timing round left 111 nets without wires, so ``signoff`` parasitics fails
+  on it, and 66 pins at the patch gates' inputs carry up to 416.7 ps of slew
+  at SS, over 320 ps. Release 1.2 stays the signed-off build of the
+  24-coefficient product, and the figures of the changed top above are
+  make-signoff-13's.
 
 - Power and drop rest on the fake macros' Liberty power with the specified
   power added, and timing on typical-only macro views, so they are estimates.

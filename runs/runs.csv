@@ -84,3 +84,6 @@ make-signoff-12-lane,vce_lane,24,final,14.7,0.0,12.4,0.0,0,0,28844,3879.2,55.4,1
 vce32-lane-13,vce32_lane,32,final,23.5,0.0,15.1,0.0,0,0,39975,5257.3,55.1,12.0,f1dd7896b1200f05,"release 2.0's lane: built from an empty build with the stage keys of commit bc2bf7b, with the ECO stage's clock slew round (commit b17f8bf), one trunk buffer to SLVT (60.4 to 57.5 ps at SS); signoff PASS 28; own clock report PASS, 57.5 ps slew and 66.0 ps spread at SS (runs/make-signoff-vce32-2.rst)"
 make-signoff-13-top,vce_top,24,final,8.4,0.0,10.9,0.0,0,0,28918,4084.9,56.8,9.4,7552541954794e89,"release 1.1's top built again from placement for the shift SDC of commit bc2bf7b: 8_final.odb byte-identical to make-signoff-12's; signoff --only ir with bumps 50 um apart 1.833% VDD and 1.877% VSS; views, signoff and own checks not run (runs/make-signoff-13.rst)"
 make-signoff-13,vce_top_eco,24,final,25.0,0.0,10.9,0.0,0,0,28999,4091.6,56.8,9.4,6473315ca5c98b5d,"release 1.3's changed top: patch 123 added and 42 removed, round 1's 24 threshold-voltage swaps take -122.1 to +25.0 ps at SS; signoff 26 passed, failed rtl (open) and sdc, exceptions, constrained on the shift SDC's scan_en false paths, which pass with the bounded paths in a partial run; drop 1.833% and 1.877% (runs/make-signoff-13.rst)"
+make-signoff-14-lane,vce_lane,24,final,14.7,0.0,12.4,0.0,0,0,28844,3879.2,55.4,11.6,63d74c283ee5c235,"release 1.3's lane from an empty build at commit ab0b346: release 1.1's figures; signoff PASS 28 and --release PASS 29 (runs/make-signoff-14.rst)"
+make-signoff-14-top,vce_top,24,final,8.4,0.0,10.9,0.0,0,0,28918,4084.9,56.8,9.4,7552541954794e89,"release 1.1's top from an empty build with the bounded scan_en paths: released figures; signoff PASS 29, drop 1.877% on the worse rail with bumps 50 um apart (runs/make-signoff-14.rst)"
+make-signoff-14,vce_top_eco,24,final,,,10.9,0.0,0,0,28999,4092.2,56.8,9.4,1a10d6ac90f207e7,"changed top with the slave's state reset to ST_READY again: patch 204 added and 123 removed; round 3 left 111 nets without wires, so the flow's +40.1 ps setup at SS is not real; signoff partial: rtl, equiv, frozen pass, parasitics and electrical (66 pins at 416.7 ps slew) fail; full signoff not finished (runs/make-signoff-14.rst)"

@@ -51,15 +51,15 @@ vce_top,bench_virus_start_ns,48639.5
 vce_top,cell_area_um2,4084.94
 vce_top,core_area_um2,88559.3
 vce_top,die_area_um2,89961
-vce_top,excepted_endpoints,3346
-vce_top,exceptions,15
+vce_top,excepted_endpoints,3427
+vce_top,exceptions,17
 vce_top,hold_slack_ns,0.010891
-vce_top,max_delays_ns,1
+vce_top,max_delays_ns,4
 vce_top,period_ns,1
 vce_top,power_mw,286.134
 vce_top,setup_slack_ns,0.008384
 vce_top,synth_cells,21501
-vce_top,timed_endpoints,19034
+vce_top,timed_endpoints,19061
 vce_top,wire_length_um,365681
 vce_top_eco,bench_updates_per_lane_cycle,1
 vce_top_eco,bench_virus_end_ns,51141.8

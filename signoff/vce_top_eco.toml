@@ -28,16 +28,16 @@ except = ["_30925_", "_30928_", "_30929_", "_30930_", "_30931_", "_30973_", "_30
 reason = "the counter clear and the register slave's fixes are an ECO on release 1.1's routed top, so the chip's floorplan, the pins and the clock tree stay as released; the excepted cells are the 123 cells that the patch removes"
 
 # ECO TARGETS
-# From make-signoff-13 (revision 2 with the register slave's fixes): the
-# patch adds 123 cells and removes 42, its timing round resizes 17, and
-# signoff's frozen comparison finds 328 nets with new wires.
+# From make-signoff-14 (revision 2 with the register slave's fixes): the
+# patch adds 204 cells and removes 123, its timing rounds resize 11, and
+# signoff's frozen comparison finds 704 nets with new wires.
 [[goal]]
 figure = "cells_added"
-max = 123
+max = 204
 
 [[goal]]
 figure = "cells_removed"
-max = 42
+max = 123
 
 [[goal]]
 figure = "cells_moved"
@@ -45,8 +45,8 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 17
+max = 11
 
 [[goal]]
 figure = "nets_rerouted"
-max = 328
+max = 704

@@ -122,6 +122,13 @@ for {set round 0} {1} {incr round} {
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::eco_touched [$net getName] 1 }
     }
   }
+  # A repair can leave nets of unchanged cells without wires: 110 of them
+  # after a round of threshold-voltage and pin swaps alone (make-signoff-14),
+  # which the extraction then timed as ideal. Such nets are routed again too.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { dict set ::eco_touched [$net getName] 1 }
+  }
   puts $fh "round $next: [llength $::eco_new] cells new or resized to another footprint, [dict size $::eco_touched] nets touched"
   # Threshold-voltage swaps alone touch no wire, and the database is written
   # as it stands.

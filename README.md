@@ -25,8 +25,8 @@ coefficients a kernel set holds, which sets the kernel macros a lane.
 | Placed cells, four lanes and top, at placement | 117,914 | 159,349 (4 x 33,321 + 26,065) |
 | Cells on the final databases | 144,371 (1.3: 144,375) | 193,540 (4 x 39,975 + 33,640) |
 | Make command | `make signoff` | `make signoff-vce32` |
-| State | release 1.2 signed off; release 1.3 (the slave's fixes) built, and not signed off: `signoff`'s rtl check fails on the changed top (open) | lane signed off; top not signed off (open) |
-| Record | runs/release-1.2.rst; runs/make-signoff-12.rst, runs/make-signoff-13.rst | runs/make-signoff-vce32-1.rst, runs/make-signoff-vce32-2.rst |
+| State | release 1.2 signed off; release 1.3 (the slave's fixes) not signed off: the changed top's ECO stage left 111 nets unrouted (open) | lane signed off; top not signed off (open) |
+| Record | runs/release-1.2.rst; runs/make-signoff-12.rst to runs/make-signoff-14.rst | runs/make-signoff-vce32-1.rst, runs/make-signoff-vce32-2.rst |
 
 Of the block's planned figures, release 1.2 meets the cell count (about
 116,000 placed cells) with 28 macros instead of 36, and release 2.0 has the
@@ -36,6 +36,141 @@ plan's 36 macros at about 159,000 placed cells, well above the plan's
 can tell them apart.
 
 ## Targets
+
+### Release 2.0
+
+Figures come from release 2.0's first build: the lane
+`vce32-lane-12` and the top `vce32-top-3` of commit 7b1476c (make-signoff-vce32-1, runs/make-signoff-vce32-1.rst), timed by
+`signoff` on extracted parasitics unless a row says otherwise. The lane gave the same
+figures again in make-signoff-vce32-2 (vce32-lane-13), with the clock slew row from that build.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz; the top's floor 20 ps | lane +23.5 ps; top +27.2 ps (`func`), +166.0 ps (`shift`); flat +23.5 ps (`func`), +115.0 ps (`shift`) | release 2.0 |
+| Hold at SS and FF, 8 ps uncertainty | at least +10 ps at FF | lane +15.3 ps (FF); top +15.6 ps (FF); flat +15.3 ps at FF in `func`; **-13.5 ps at FF in `shift`, AHB write-data inputs (open)** | release 2.0 |
+| Scan shift, mode `shift` | 100 MHz | `signoff` passes in `shift` at both levels; scan shift simulation through every chain passes (lane 4, top 20) | release 2.0 |
+| Insertion delay, `dsp_clk` to every flop and macro, flat | at most 595 ps | 439.7 to 548.5 ps at SS, 329.2 to 417.3 ps at TT, 264.6 to 342.6 ps at FF | `make LEVEL=vce32_top clock-report` |
+| Clock skew, flat | at most 100 ps | **108.8 ps at SS (open)**, 88.1 ps at TT, 78.1 ps at FF; lane alone 67.3 ps at SS | `make clock-report` |
+| Clock slew, every clock-tree pin, every corner | 60 ps | lane: 57.5 ps at SS, 52.4 ps at TT, 50.9 ps at FF (make-signoff-vce32-2); top **67.0 ps at SS on 5 pins (open)**, 63.6 ps at TT and 62.7 ps at FF on 1 pin, flat; `signoff` 43.7 ps (lane), 46.9 ps (top) | `make clock-report` |
+| Throughput | 1 update per lane per cycle | 1.0 (`FIGURE updates_per_lane_cycle`) | bench `+test=workload` at 32 |
+| SLVT share | at most 28% of cells | lane 11.98%; top 10.15% | `make slvt` |
+| Cells | lane at most 52,000, top at most 57,000 synthesized | lane 32,377 synthesized, 33,321 placed, 39,975 final; top 24,132 synthesized, 26,065 placed, 33,640 final | release 2.0 |
+| Partition outline and utilization | at most 13,700 um2, square, 54% | 116.64 um square (13,605 um2), 55.1% | `signoff`, `make LEVEL=vce32_lane check-final` |
+| Block outline, channels | at most 114,000 um2, about 2.5:1, 12 um | 516.24 x 215.19 um (111,090 um2), 2.399:1, 9.936 um | `make LEVEL=vce32_top check-final` |
+| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x | lane 0.344% VDD, 0.317% VSS at 84.9 mW; top 1.20% VDD, 1.30% VSS at 373.7 mW with the earlier bump model (a site every 25 um), not yet analysed with bumps 50 um apart. Estimates: macro power is Liberty's plus the specified figure | release 2.0 |
+| DRC, LVS | clean | clean at both levels (`signoff`) | release 2.0 |
+| Hand-off views against flat timing | our bound: at most 3 ps optimistic, 15 ps pessimistic | passes at every corner and mode: at most 2.7 ps optimistic, 2.4 ps pessimistic | `make LEVEL=vce32_top view-check` |
+| Coverage, mutants | 90% of lines and branches | lane 100%/100%, mutants 29 of 30 and 17 of 20; top 99.0%/98.7% | `signoff` |
+
+### Release 1.2
+
+Figures come from release 1.2: make-signoff-11, a `make signoff` of commit
+2d39ac4 on release 1.1's levels (runs/make-signoff-11.rst). The lane's
+figures are release 1.1's, since the lane did not change; "top" is the
+changed top of release 1.2. Runs are recorded in `runs/runs.csv` and
+`runs/signoff.csv`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | lane +14.7 ps; top +25.4 ps; flat across the hierarchy +17.3 ps (`make flat-timing`) | release 1.2 |
+| Fabric clock | 500 MHz, asynchronous | within the top's slack, which covers both clocks | release 1.2 |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane +12.4 ps (FF); top +11.0 ps (FF); flat +11.0 ps at FF (+11.0 ps in `shift`) | release 1.2 |
+| Scan shift, mode `shift` | 100 MHz | `signoff` slack passes in `shift` at both levels (top +60.8 ps at SS); scan shift simulation through all 20 chains passes | release 1.2 |
+| Insertion delay, DSP clock port to every flop and macro, flat | at most 595 ps | 490.8 to 548.6 ps at SS, 369.3 to 413.9 ps at TT, 295.7 to 337.7 ps at FF | `make clock-report`, release 1.2 |
+| Clock skew, flat | at most 100 ps | 57.8 ps at SS, 44.6 ps at TT, 42.0 ps at FF; lane alone 50.3 ps at SS | `make clock-report`, release 1.2 |
+| Clock slew, every clock-tree pin | 60 ps (`signoff` at TT at register clock pins; ours at every corner and pin) | lane 52.8 ps at SS; top 55.7 ps at SS, flat, 0 of 29,268 pins over; `signoff` 45.1 ps (top) | release 1.2 |
+| Port skew at port registers | at most 50 ps | lane 11.9 ps; top 16.2 ps (SS) | release 1.2 |
+| Throughput | 1 update per lane per cycle | 1.0 (`FIGURE updates_per_lane_cycle`) | bench `+test=workload` |
+| Port budgets (sample 450 ps, table load 500 ps, AHB 800/900 ps) | in the SDC of both modes | `signoff` sdc and constrained pass at both levels | release 1.2 |
+| SLVT share | at most 28% of cells | lane 11.6%; top 9.43% | `make slvt`, release 1.2 |
+| Cells | about 116,000 | 117,914 placed at release 1.1's placement (4 x 23,705 + 23,094); 144,371 on the final databases (4 x 28,844 + 28,995). The top's logic is about twice the 12,000 planned (doc/specification.rst, Size) | release 1.2 |
+| SRAM macros | 6 to 10 per partition | 24 `fakeregfile_64x64` (NUM_COEFFS 24) and 4 `fakeram_256x128` | runs/lane-sizing.rst |
+| Partition outline and utilization | square, 54% | 100.44 um square (10,088 um2, at most 10,300), 55.4% | release 1.1 |
+| Block outline | about 2.5:1 | 452.1 x 199.0 um (89,961 um2, at most 92,000), 2.27:1: the upright table macros need the height (doc/physical_top.rst) | release 1.2 (`make LEVEL=vce_top_eco check-final`) |
+| Channels between partitions | at most 12 um | 10.15 um | release 1.2 (`make LEVEL=vce_top_eco check-final`) |
+| Routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | as specified; `signoff` routing passes at both levels | release 1.2 |
+| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x (3% at 1.25 x in all) | lane 0.423% VDD, 0.397% VSS at 63.1 mW; top 1.504% VDD, 1.509% VSS at 286.1 mW with the earlier bump model (a site every 25 um, 36 bumps a rail); with bumps 50 um apart, release 1.3's changed top gives 1.833% and 1.877% (`signoff`, make-signoff-13). Estimates: macro power is Liberty's plus the specified figure | release 1.2 |
+| DRC, LVS | clean, no class beyond a stock block's | clean at both levels; LVS passes at both (the kit has no LVS deck: metal traced to the cells' pins) | release 1.2 |
+| Electrical (slew, capacitance, port buffers) | 0.32 ns slew; lane data inputs 60 ps | `signoff` electrical passes at both levels; the worst lane output carries 4.174 fF against the lane views' 5 fF (release 1.1) | release 1.2 |
+| Hand-off views against flat timing | our bound: at most 3 ps optimistic, 15 ps pessimistic | passes at every corner and mode, lane and top: at most 2.7 ps optimistic, 2.0 ps pessimistic | `make LEVEL=vce_top_eco view-check`, release 1.2 |
+| Coverage | 90% of lines and branches | top bench 99.0% lines, 98.7% branches on the patched RTL; lane 100%, 100% | release 1.2 |
+
+## Status
+
+### Release 1.3
+
+Release 1.3 is the 24-coefficient product with the changes below, made as
+the ECO `vce_top_eco` on release 1.1's routed top together with revision 2's
+counter clear. It is not signed off. Its last build, make-signoff-14
+(runs/make-signoff-14.rst, commits ab0b346 and afa019d), ran from an empty
+`build/`: the lane and release 1.1's top are signed off in it, and the
+changed top's sign-off is open (`signoff/pending`). These changes are in
+both products' sources:
+
+- The register slave ends with ERROR a transfer sampled before it leaves
+  reset, four `fab_clk` edges after `fab_rst_n` rises, where it had ended
+  OKAY with no effect; software waits 10 ns after releasing `fab_rst_n` or
+  repeats the transfer (doc/interface.rst, ERROR responses;
+  doc/integration.rst). `STATUS[1]` counts a `LANE_CTL` write from its last
+  data-phase cycle, so a `STATUS` read right behind it sees the command. Both
+  are `eco/rtl_ahb.patch`, with the bench runs `fab_first` and `ctl_status`
+  (`eco/tb_ahb.patch`), which fail without it and pass with it. The slave's
+  state register resets to `ST_READY`, and the response registers carry an
+  ERROR begun in reset, so synthesis keeps the state's reset state. The
+  patched bench passes all 20 runs.
+- The shift SDCs of both levels hold `scan_en` at the scan flops' SE pins, so
+  their port budgets count from the mean over every register, as `signoff`
+  counts them, and the clock gates' SE pins are timed from `scan_en`, with
+  its paths to the other clock's gates bounded to 3 ns. Flat timing and the
+  views no longer move the case themselves.
+- The drop analysis has its bumps 50 um apart whatever their nets, VDD and
+  VSS alternating, 18 a rail on release 1.x's die instead of 36
+  (`scripts/bump_sources.py`, doc/physical_top.rst, Bumps). `signoff` gives
+  release 1.1's top 1.833% on VDD and 1.877% on VSS against 1.9%
+  (make-signoff-13 and make-signoff-14), and gave make-signoff-13's changed
+  top the same.
+- The interface and specification give the outcome of reads of write-only
+  registers, `XP_CMD` while busy, `TBL_CTL` on a waiting or running stream,
+  reset values of `XP_STATUS` and `XP_DATA`, and the design's bounds on a
+  builder pass, a stream, `STATUS[0]` after a DSP reset and a readback, and
+  the stable step settings (from 6 at 24 coefficients, from 8 at 32).
+
+Closed at release 1.3 (make-signoff-14 unless noted):
+
+- The lane: SIGNOFF PASS (28 passed) and `signoff run --release` PASS (29
+  passed), with release 1.1's figures; its scan shift, SLVT and clock
+  report pass.
+- Release 1.1's top, built again with its released figures: SIGNOFF PASS
+  (29 passed) with the bounded `scan_en` paths and the bumps 50 um apart.
+- `signoff`'s rtl check on the changed top. The slave's first form had no
+  constant reset state, Yosys recoded it one-hot without a reset state, and
+  the check could not pair it (make-signoff-13's failure, repeated on a
+  synthesis alone). With the state reset to `ST_READY` the check passes on
+  the synthesis and on the final database, with every point proved.
+- The changed top's frozen check (ports, pins, pin order, outline,
+  placement, clock tree) and `equiv`. The ECO's goals hold this run's patch:
+  204 cells added, 123 removed, 11 resized, 704 nets with new wires.
+- The view check's port script takes the shift SDC's case on the SE pins.
+
+Open at release 1.3:
+
+- The changed top's third timing round left 111 nets without wires, so
+  `signoff` parasitics and our flat timing fail on its final database, and
+  its +40.1 ps of setup at SS is not a real figure. `flow/eco/repair.tcl`
+  now routes such nets again in each round. That fix has not run.
+- `signoff` electrical on the changed top: 66 pins at up to 416.7 ps of
+  slew at SS (the inputs of the patch gates `eco_cell_5` and `eco_cell_14`),
+  over 320 ps.
+- Our flat timing of release 1.1's top fails in `shift` at SS: -805.3 ps
+  from `scan_en` to the lanes' clock gates, because the shift SDC's 3 ns
+  bound on `scan_en` also takes its paths within one clock, and the
+  network into the lanes arrives at 3,757.5 ps. `func` passes (+10.3 ps
+  setup at SS, +10.9 ps hold at FF), and `signoff`, which times the lanes by
+  their views, passes.
+- Not run on make-signoff-14's changed top: the whole `signoff`, its views,
+  scan shift simulation, view check and flat clock agreement, and the
+  release run. The view check of release 1.1's top was running when the
+  session ended.
 
 ### Release 2.0
 
