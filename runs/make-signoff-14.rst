@@ -71,8 +71,18 @@ View check in ``shift``
 ``scripts/view_check_ports.tcl`` had stopped at the shift SDC's case on the
 scan flops' SE pins. It now takes the SDC's line for the ``scan_en`` port on
 both sides, and the flat side moves the case to the SE pins as before. Its
-self test refuses a case that names pins and no port. The changed top's
-view check did not run in this build, because its views were not made.
+self test refuses a case that names pins and no port. On release 1.1's top
+the view check passes in both modes:
+
+.. code-block:: text
+
+   shift ss  VIEW CHECK PASS: lane vce_lane_shift_ss.lib, top vce_top_shift_ss.lib, clock ramp 25 ps
+   shift tt  VIEW CHECK PASS: lane vce_lane_shift_tt.lib, top vce_top_shift_tt.lib, clock ramp 20 ps
+   shift ff  VIEW CHECK PASS: lane vce_lane_shift_ff.lib, top vce_top_shift_ff.lib, clock ramp 15 ps
+   VIEW CHECK PASS
+
+The changed top's view check did not run in this build, because its views
+were not made.
 
 Build
 -----

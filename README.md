@@ -151,6 +151,8 @@ Closed at release 1.3 (make-signoff-14 unless noted):
   placement, clock tree) and `equiv`. The ECO's goals hold this run's patch:
   204 cells added, 123 removed, 11 resized, 704 nets with new wires.
 - The view check's port script takes the shift SDC's case on the SE pins.
+  On release 1.1's top the view check passes at every corner in both modes,
+  and the flat clock agreement and the four-state reset check pass.
 
 Open at release 1.3:
 
@@ -169,8 +171,7 @@ Open at release 1.3:
   their views, passes.
 - Not run on make-signoff-14's changed top: the whole `signoff`, its views,
   scan shift simulation, view check and flat clock agreement, and the
-  release run. The view check of release 1.1's top was running when the
-  session ended.
+  release run.
 
 ### Release 2.0
 
