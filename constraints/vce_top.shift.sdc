@@ -94,15 +94,17 @@ set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks fab_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks dsp_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks dsp_clk]
 
-# scan_en is set by the tester ahead of the shift and held through it, so it is no crossing. Its
-# delay on one clock counts from that clock's registers, and the crossing bound above would add their
-# tree latency ahead of the other clock's gates (1.8 ns to the fabric side's gates on the first
-# derivative build). It is bounded by the 3 ns of the scan ports' budget instead. A false path
-# through the port matched no path in signoff.
+# scan_en is set by the tester between shifts and held through them, so it is no crossing. Each of
+# its paths gets one shift period less the setup uncertainty, whichever clock launches it. The
+# crossing bound above would otherwise add the launching clock's tree latency ahead of the other
+# clock's gates (1.8 ns to the fabric side's gates on the first derivative build). The bound takes
+# the paths within one clock too, and there it is tighter than their own check by the capture
+# latency, since the lanes' gates lie some 2.9 ns down the buffered net at SS. A false path through
+# the port matched no path in signoff.
 # Before scan insertion scan_en is held at the port and has no such path.
 if {[llength $scan_enables]} {
-    set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks dsp_clk]
-    set_max_delay 3000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks fab_clk]
+    set_max_delay 9700 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks dsp_clk]
+    set_max_delay 9700 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks fab_clk]
 }
 
 # RESETS

@@ -22,9 +22,15 @@ eco_routing_setup
 # global-route estimate, which read about 20 ps better than extraction on the
 # table builder's worst path (eco-clear-1 to 3), so that rounds 2 and 3 of
 # eco-clear-3 changed nothing but a pin swap and ended 4.4 ps under the floor.
+# The patch's gates come unbuffered from synthesis (a NOR2x1 drove 33 loads at
+# 416.7 ps at SS in make-signoff-14), so a round also runs repair_design while
+# a slew or load is within ECO_SLEW_MARGIN or ECO_CAP_MARGIN percent of its
+# limit, and a round with one over its limit is not kept.
 set setup_floor $::env(SETUP_FLOOR)
 set setup_target [expr {$setup_floor + $::env(ECO_SETUP_MARGIN)}]
 set hold_floor $::env(ECO_HOLD_FLOOR)
+set slew_margin $::env(ECO_SLEW_MARGIN)
+set cap_margin $::env(ECO_CAP_MARGIN)
 proc same_footprint {old new} {
   regsub {_ASAP7_75t_(L|R|SL)$} $old {} old_base
   regsub {_ASAP7_75t_(L|R|SL)$} $new {} new_base
@@ -41,16 +47,26 @@ for {set round 0} {1} {incr round} {
   set metrics [slack_metrics]
   set setup [expr {min([dict get $metrics setup_wns_ss], [dict get $metrics setup_wns_ff])}]
   set hold [expr {min([dict get $metrics hold_wns_ss], [dict get $metrics hold_wns_ff])}]
-  set line [format "round %d on %s: setup %.1f ps (SS %.1f, FF %.1f), hold %.1f ps (SS %.1f, FF %.1f), extracted" \
+  set slew_ratio [sta::max_slew_check_slack_limit]
+  if {![string is double -strict $slew_ratio]} { error "no slew check result: $slew_ratio" }
+  set cap_ratio [sta::max_capacitance_check_slack_limit]
+  if {![string is double -strict $cap_ratio]} { error "no capacitance check result: $cap_ratio" }
+  set line [format "round %d on %s: setup %.1f ps (SS %.1f, FF %.1f), hold %.1f ps (SS %.1f, FF %.1f), worst slew slack %.1f%%, worst capacitance slack %.1f%% of the limit, extracted" \
     $round $checkpoint $setup [dict get $metrics setup_wns_ss] [dict get $metrics setup_wns_ff] \
-    $hold [dict get $metrics hold_wns_ss] [dict get $metrics hold_wns_ff]]
+    $hold [dict get $metrics hold_wns_ss] [dict get $metrics hold_wns_ff] \
+    [expr {100.0 * $slew_ratio}] [expr {100.0 * $cap_ratio}]]
   puts $line
   puts $fh $line
   flush $fh
-  if {$hold >= $hold_floor && ($best eq "" || $setup > [lindex $best 1])} { set best [list $checkpoint $setup] }
+  # A round that leaves a slew or load over its limit is never kept.
+  set electrical_miss [expr {$slew_ratio < 0 || $cap_ratio < 0}]
+  if {$hold >= $hold_floor && !$electrical_miss && ($best eq "" || $setup > [lindex $best 1])} {
+    set best [list $checkpoint $setup]
+  }
   set setup_miss [expr {$setup < $setup_floor}]
   set hold_miss [expr {$hold < $hold_floor}]
-  if {!$setup_miss && !$hold_miss} break
+  set electrical_miss [expr {$slew_ratio < $slew_margin / 100.0 || $cap_ratio < $cap_margin / 100.0}]
+  if {!$setup_miss && !$hold_miss && !$electrical_miss} break
   if {$round == $::env(ECO_ROUNDS)} {
     puts $fh "floor missed after $round rounds"
     break
@@ -81,8 +97,12 @@ for {set round 0} {1} {incr round} {
   # global route it cannot rebuild, seen when it aimed 25 ps over the floor)
   # ends the rounds, and the best database so far goes on.
   set failed 0
-  if {$setup_miss || $hold_miss} { global_route -start_incremental }
-  if {$setup_miss} {
+  if {$setup_miss || $hold_miss || $electrical_miss} { global_route -start_incremental }
+  if {$electrical_miss} {
+    report_check_types -max_slew -max_capacitance -violators -digits 1 > $build/reports/eco_round${next}_electrical.rpt
+    set failed [catch {repair_design -slew_margin $slew_margin -cap_margin $cap_margin} message]
+  }
+  if {!$failed && $setup_miss} {
     set failed [catch {repair_timing -setup -setup_margin $setup_target -repair_tns 100} message]
   }
   if {!$failed && $hold_miss} { set failed [catch {repair_hold -hold_margin [expr {$hold_floor + 2}]} message] }
@@ -140,7 +160,7 @@ for {set round 0} {1} {incr round} {
 }
 
 set checkpoint [lindex $best 0]
-if {$checkpoint eq ""} { error "no round kept hold at $hold_floor ps" }
+if {$checkpoint eq ""} { error "no round kept hold at $hold_floor ps with every slew and load within its limit" }
 if {[lindex $best 1] < 0} { error "the best round, $checkpoint, misses setup by [expr {-[lindex $best 1]}] ps" }
 puts $fh "kept $checkpoint"
 close $fh

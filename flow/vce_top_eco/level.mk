@@ -29,7 +29,8 @@ eco_patch_KEY = $(call key,$(COMMON_OR) $(FLOW_DIR)/eco/apply.tcl $(FLOW_DIR)/ec
   $(FLOW_DIR)/eco/patch.py $(ECO_START_NETLIST),$(synth_KEY) $(ECO_START_KEY) $(ECO_SKIP))
 eco_repair_KEY = $(call key,$(COMMON_OR) $(FLOW_DIR)/eco/repair.tcl $(FLOW_DIR)/eco/common.tcl \
   $(FLOW_DIR)/eco/vt_swap.tcl $(FLOW_DIR)/common/hold.tcl $(FLOW_DIR)/common/mode.tcl,$(eco_patch_KEY) \
-  $(SETUP_FLOOR) $(HOLD_FLOOR) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_FLOOR) $(ECO_VT_MARGIN) $(ECO_VT_MAX))
+  $(SETUP_FLOOR) $(HOLD_FLOOR) $(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_FLOOR) $(ECO_VT_MARGIN) $(ECO_VT_MAX) \
+  $(ECO_SLEW_MARGIN) $(ECO_CAP_MARGIN))
 eco_finish_KEY = $(call key,$(COMMON_OR) $(FLOW_DIR)/common/finish.tcl $(FLOW_DIR)/common/merge_gds.py \
   $(FLOW_DIR)/common/mode.tcl $(MACRO_GDS),$(eco_repair_KEY) $(FILL_CELLS) $(GDS_ALLOW_EMPTY) $(SC_GDS))
 VIEWS_FROM = eco_finish
@@ -47,12 +48,18 @@ VIEWS_CHECKPOINT_eco_finish := 8_final.odb
 # their aim needs only the few ps between the flow's extraction and
 # signoff's (none at eco-clear-3: +15.6 ps in both), and at most ECO_VT_MAX
 # cells change.
-ECO_ROUNDS = 3
+# On release 1.1's top with the patched slave the rounds gave -0.2, +3.1 and
+# +12.3 ps at SS (make-signoff-15's trial), still gaining, so five are allowed.
+ECO_ROUNDS = 5
 ECO_SETUP_MARGIN = 10
 ECO_HOLD_FLOOR = 10.9
 ECO_VT_MARGIN = 5
 ECO_VT_MAX = 200
-export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_FLOOR ECO_VT_MARGIN ECO_VT_MAX
+# The flow's extraction and signoff's gave the same slew at the patch's worst
+# pin (416.7 ps at SS, make-signoff-14), so a small margin serves.
+ECO_SLEW_MARGIN = 10
+ECO_CAP_MARGIN = 10
+export ECO_ROUNDS ECO_SETUP_MARGIN ECO_HOLD_FLOOR ECO_VT_MARGIN ECO_VT_MAX ECO_SLEW_MARGIN ECO_CAP_MARGIN
 
 # CHECKS
 # The top's own checks read this level's build, and write beside the top's.
