@@ -54,7 +54,7 @@ vce_top,die_area_um2,89961
 vce_top,excepted_endpoints,3427
 vce_top,exceptions,17
 vce_top,hold_slack_ns,0.010891
-vce_top,max_delays_ns,4
+vce_top,max_delays_ns,10.7
 vce_top,period_ns,1
 vce_top,power_mw,286.134
 vce_top,setup_slack_ns,0.008384
