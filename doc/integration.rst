@@ -20,7 +20,7 @@ that passed every step, with the RTL frozen at commit 21f7222
 (runs/make-signoff-10.rst, runs/release-1.1.rst). Unless a row says
 otherwise, figures come from release 1.1, and they hold for release 1.2
 where Revision 2 does not give another. Release 1.3, revision 2 with the
-register slave's fixes, is not signed off (runs/make-signoff-14.rst), and
+register slave's fixes, is not signed off (runs/make-signoff-15.rst), and
 Release 1.3 below says what it changes. Pin positions are given as ranges
 per group, with the rule that places them. Open items are listed at the
 end.
@@ -129,10 +129,11 @@ ECO stage (see Open items). For the chip it changes the following against releas
    * - ``STATUS[1]`` right behind a ``LANE_CTL`` write
      - reads 1 (:doc:`interface`, Registers)
 
-Figures of the changed top (make-signoff-13): 28,999 cells, setup +25.0 ps
-at SS in ``func`` and +56.8 ps in ``shift``, hold +10.9 ps at FF in both,
-286.1 mW on the virus load, and a static drop of 1.833% on VDD and 1.877% on
-VSS.
+Figures of the changed top (make-signoff-15, a partial ``signoff``): 29,007
+cells, setup +13.6 ps at SS in ``func`` and +72.7 ps in ``shift``, hold
++10.9 ps at FF in both. Power and drop were not analysed on this database.
+make-signoff-13's changed top gave 286.1 mW on the virus load and a static
+drop of 1.833% on VDD and 1.877% on VSS.
 
 Derivative at 32 coefficients
 -----------------------------
@@ -784,12 +785,11 @@ Open items
 
 From the README's Status:
 
-- Release 1.3's changed top is not signed off. In make-signoff-14 its third
-  timing round left 111 nets without wires, so ``signoff`` parasitics fails
-  on it, and 66 pins at the patch gates' inputs carry up to 416.7 ps of slew
-  at SS, over 320 ps. Release 1.2 stays the signed-off build of the
-  24-coefficient product, and the figures of the changed top above are
-  make-signoff-13's.
+- Release 1.3's changed top is not signed off. In make-signoff-15 a partial
+  ``signoff`` passes on its final database (slack, parasitics, electrical,
+  equiv and rtl among the checks run), but the full run, its views and the
+  view check did not run. Release 1.2 stays the signed-off build of the
+  24-coefficient product.
 
 - Power and drop rest on the fake macros' Liberty power with the specified
   power added, and timing on typical-only macro views, so they are estimates.

@@ -23,10 +23,10 @@ coefficients a kernel set holds, which sets the kernel macros a lane.
 | Kernel macros a lane, macros in the block | 6, 28 | 8, 36 (the plan's kernel store) |
 | Levels | `vce_lane`, `vce_top_eco` (an ECO on `vce_top`) | `vce32_lane`, `vce32_top` |
 | Placed cells, four lanes and top, at placement | 117,914 | 159,349 (4 x 33,321 + 26,065) |
-| Cells on the final databases | 144,371 (1.3: 144,375) | 193,540 (4 x 39,975 + 33,640) |
+| Cells on the final databases | 144,371 (1.3: 144,383) | 193,540 (4 x 39,975 + 33,640) |
 | Make command | `make signoff` | `make signoff-vce32` |
-| State | release 1.2 signed off; release 1.3 (the slave's fixes) not signed off: the changed top's ECO stage left 111 nets unrouted (open) | lane signed off; top not signed off (open) |
-| Record | runs/release-1.2.rst; runs/make-signoff-12.rst to runs/make-signoff-14.rst | runs/make-signoff-vce32-1.rst, runs/make-signoff-vce32-2.rst |
+| State | release 1.2 signed off; release 1.3 (the slave's fixes) not signed off: the changed top's full `signoff` has not run on its final database (open) | lane signed off; top not signed off (open) |
+| Record | runs/release-1.2.rst; runs/make-signoff-12.rst to runs/make-signoff-15.rst | runs/make-signoff-vce32-1.rst, runs/make-signoff-vce32-2.rst |
 
 Of the block's planned figures, release 1.2 meets the cell count (about
 116,000 placed cells) with 28 macros instead of 36, and release 2.0 has the
@@ -101,11 +101,11 @@ changed top of release 1.2. Runs are recorded in `runs/runs.csv` and
 
 Release 1.3 is the 24-coefficient product with the changes below, made as
 the ECO `vce_top_eco` on release 1.1's routed top together with revision 2's
-counter clear. It is not signed off. Its last build, make-signoff-14
-(runs/make-signoff-14.rst, commits ab0b346 and afa019d), ran from an empty
-`build/`: the lane and release 1.1's top are signed off in it, and the
-changed top's sign-off is open (`signoff/pending`). These changes are in
-both products' sources:
+counter clear. It is not signed off. Its last build, make-signoff-15
+(runs/make-signoff-15.rst, commit b7a1642), built release 1.1's top again
+from placement and the changed top from its patch, on make-signoff-14's
+lane (runs/make-signoff-14.rst). These changes are in both products'
+sources:
 
 - The register slave ends with ERROR a transfer sampled before it leaves
   reset, four `fab_clk` edges after `fab_rst_n` rises, where it had ended
@@ -121,57 +121,65 @@ both products' sources:
 - The shift SDCs of both levels hold `scan_en` at the scan flops' SE pins, so
   their port budgets count from the mean over every register, as `signoff`
   counts them, and the clock gates' SE pins are timed from `scan_en`, with
-  its paths to the other clock's gates bounded to 3 ns. Flat timing and the
-  views no longer move the case themselves.
+  each of its paths bounded to one shift period less the setup uncertainty
+  (9.7 ns). Flat timing and the views no longer move the case themselves.
 - The drop analysis has its bumps 50 um apart whatever their nets, VDD and
   VSS alternating, 18 a rail on release 1.x's die instead of 36
   (`scripts/bump_sources.py`, doc/physical_top.rst, Bumps). `signoff` gives
   release 1.1's top 1.833% on VDD and 1.877% on VSS against 1.9%
-  (make-signoff-13 and make-signoff-14), and gave make-signoff-13's changed
-  top the same.
+  (make-signoff-13 to make-signoff-15).
 - The interface and specification give the outcome of reads of write-only
   registers, `XP_CMD` while busy, `TBL_CTL` on a waiting or running stream,
   reset values of `XP_STATUS` and `XP_DATA`, and the design's bounds on a
   builder pass, a stream, `STATUS[0]` after a DSP reset and a readback, and
   the stable step settings (from 6 at 24 coefficients, from 8 at 32).
 
-Closed at release 1.3 (make-signoff-14 unless noted):
+Closed at release 1.3:
 
 - The lane: SIGNOFF PASS (28 passed) and `signoff run --release` PASS (29
-  passed), with release 1.1's figures; its scan shift, SLVT and clock
-  report pass.
-- Release 1.1's top, built again with its released figures: SIGNOFF PASS
-  (29 passed) with the bounded `scan_en` paths and the bumps 50 um apart.
-- `signoff`'s rtl check on the changed top. The slave's first form had no
-  constant reset state, Yosys recoded it one-hot without a reset state, and
-  the check could not pair it (make-signoff-13's failure, repeated on a
-  synthesis alone). With the state reset to `ST_READY` the check passes on
-  the synthesis and on the final database, with every point proved.
-- The changed top's frozen check (ports, pins, pin order, outline,
-  placement, clock tree) and `equiv`. The ECO's goals hold this run's patch:
-  204 cells added, 123 removed, 11 resized, 704 nets with new wires.
-- The view check's port script takes the shift SDC's case on the SE pins.
-  On release 1.1's top the view check passes at every corner in both modes,
-  and the flat clock agreement and the four-state reset check pass.
+  passed) in make-signoff-14, with release 1.1's figures; its scan shift,
+  SLVT and clock report pass.
+- Release 1.1's top with the 9.7 ns bound on `scan_en` (make-signoff-15):
+  SIGNOFF PASS (29 passed) with its released figures (+8.4 ps setup at SS,
+  +10.9 ps hold at FF, 286.1 mW, drop 1.877% on the worse rail). Our flat
+  timing passes in both modes at every corner (`func` +10.3 ps setup at SS
+  and +10.9 ps hold at FF; `shift` +71.2 ps and +10.9 ps), where
+  make-signoff-14's 3 ns bound failed by 805.3 ps into the lanes' clock
+  gates. Its scan shift through all 20 chains, SLVT share, clock report and
+  floorplan check pass.
+- `signoff`'s rtl check on the changed top (make-signoff-14): with the
+  slave's state reset to `ST_READY` it passes on the synthesis and on the
+  final database, with every point proved.
+- The view check's port script takes the shift SDC's case on the SE pins
+  (make-signoff-14, release 1.1's top, every corner in both modes).
+- The changed top's timing rounds now repair slew and load, and route again
+  every net left without wires (make-signoff-15). On its final database
+  (round 4 of five, 29,007 cells) a partial `signoff` passes equiv, rtl,
+  slack, sdc, exceptions, constrained, clocks, corners, parasitics and
+  electrical, where make-signoff-14 had 111 nets unrouted and 66 pins at
+  416.7 ps of slew. Setup is +13.6 ps at SS (`func`) and +72.7 ps (`shift`),
+  hold +10.9 ps at FF. Frozen passes with one widened cell excepted, and the
+  ECO's goals follow this run (212 cells added, 123 removed, 7 resized, 1
+  moved, 715 nets with new wires).
+- Our checks on the changed top's final database (make-signoff-15): flat
+  timing passes in both modes at every corner (`func` +15.5 ps setup at SS,
+  +10.9 ps hold at FF; `shift` +69.4 ps and +10.9 ps), on the netlist and
+  SPEF of the partial `signoff` run; the clock report (498.3 to 556.0 ps
+  insertion, 57.8 ps skew and 52.8 ps slew at SS), SLVT share, floorplan
+  check, four-state reset check and scan shift simulation through all 20
+  chains pass.
 
 Open at release 1.3:
 
-- The changed top's third timing round left 111 nets without wires, so
-  `signoff` parasitics and our flat timing fail on its final database, and
-  its +40.1 ps of setup at SS is not a real figure. `flow/eco/repair.tcl`
-  now routes such nets again in each round. That fix has not run.
-- `signoff` electrical on the changed top: 66 pins at up to 416.7 ps of
-  slew at SS (the inputs of the patch gates `eco_cell_5` and `eco_cell_14`),
-  over 320 ps.
-- Our flat timing of release 1.1's top fails in `shift` at SS: -805.3 ps
-  from `scan_en` to the lanes' clock gates, because the shift SDC's 3 ns
-  bound on `scan_en` also takes its paths within one clock, and the
-  network into the lanes arrives at 3,757.5 ps. `func` passes (+10.3 ps
-  setup at SS, +10.9 ps hold at FF), and `signoff`, which times the lanes by
-  their views, passes.
-- Not run on make-signoff-14's changed top: the whole `signoff`, its views,
-  scan shift simulation, view check and flat clock agreement, and the
-  release run.
+- The changed top's full `signoff` run, its hand-off views, the flat
+  clock agreement and release run did not run on make-signoff-15's final
+  database before the session's end. Of `signoff`, only the partial run
+  above and the frozen and goals checks ran.
+- The timing rounds kept +13.6 ps of setup at SS, under the flow's own
+  20 ps floor (`SETUP_FLOOR`), which allows for the difference between the
+  flow's extraction and `signoff`'s. The two agreed on this database.
+- Our view check on the changed top (`signoff/pending`), since its views
+  were not finished.
 
 ### Release 2.0
 
