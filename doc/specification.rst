@@ -522,8 +522,9 @@ not counted, even if it is evaluated after it.
 
 With every lane idle and no readback running, a visit takes
 ``NUM_COEFFS/4 + 21`` cycles. A lane's table is then complete at most 257
-visits (the visit in progress and 64 rounds of four) after its last load beat or
-the end of a DSP reset, which is 6,939 cycles at 24 coefficients. A visit to an
+visits (the visit in progress and 64 rounds of four) after its last load beat,
+the end of a DSP reset or the last beat of a stream of that lane, whichever
+comes last, which is 6,939 cycles at 24 coefficients. A visit to an
 adapting lane takes up to 290 cycles instead, because its export can wait 256
 cycles and the 16 cycles after its withdrawal. Both are bounds of the design.
 
