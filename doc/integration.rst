@@ -20,8 +20,9 @@ that passed every step, with the RTL frozen at commit 21f7222
 (runs/make-signoff-10.rst, runs/release-1.1.rst). Unless a row says
 otherwise, figures come from release 1.1, and they hold for release 1.2
 where Revision 2 does not give another. Release 1.3, revision 2 with the
-register slave's fixes, is not signed off (runs/make-signoff-15.rst), and
-Release 1.3 below says what it changes. Pin positions are given as ranges
+register slave's fixes, passes ``signoff`` at both levels in make-signoff-16
+(commit 8b03682, runs/make-signoff-16.rst), and Release 1.3 below says what
+it changes. Pin positions are given as ranges
 per group, with the rule that places them. Open items are listed at the
 end.
 
@@ -104,8 +105,7 @@ Release 1.3
 -----------
 
 Release 1.3 adds the register slave's fixes to the same ECO on release
-1.1's top. It is not signed off: its last build left nets unrouted in the
-ECO stage (see Open items). For the chip it changes the following against release 1.2:
+1.1's top. For the chip it changes the following against release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +117,8 @@ ECO stage (see Open items). For the chip it changes the following against releas
    * - Lane views, netlist, SPEF and GDS
      - unchanged, release 1.1's files
    * - Top GDS, netlist, SPEF and timing views
-     - new (``build/vce_top_eco/handoff``)
+     - new (``build/vce_top_eco/handoff``, checksums in
+       runs/make-signoff-16.rst)
    * - ``vce_top.shift.sdc``
      - the port budgets count from the mean arrival over every register, and
        ``scan_en`` has a 0 to 300 ps budget on each clock for the clock
@@ -129,11 +130,12 @@ ECO stage (see Open items). For the chip it changes the following against releas
    * - ``STATUS[1]`` right behind a ``LANE_CTL`` write
      - reads 1 (:doc:`interface`, Registers)
 
-Figures of the changed top (make-signoff-15, a partial ``signoff``): 29,007
-cells, setup +13.6 ps at SS in ``func`` and +72.7 ps in ``shift``, hold
-+10.9 ps at FF in both. Power and drop were not analysed on this database.
-make-signoff-13's changed top gave 286.1 mW on the virus load and a static
-drop of 1.833% on VDD and 1.877% on VSS.
+Figures of the changed top (make-signoff-16, ``signoff``): 29,007 cells
+(4,093.1 um2), setup +13.6 ps at SS in ``func`` and +72.7 ps in ``shift``,
+hold +10.9 ps at FF in both, 286.1 mW on the virus load, and a static drop
+with bumps 50 um apart of 1.833% on VDD and 1.877% on VSS. Flat timing gives
++15.5 ps setup at SS and +10.9 ps hold at FF in ``func``, and the flat tree
+498.3 to 556.0 ps of insertion and 57.8 ps of skew at SS.
 
 Derivative at 32 coefficients
 -----------------------------
@@ -785,19 +787,17 @@ Open items
 
 From the README's Status:
 
-- Release 1.3's changed top is not signed off. In make-signoff-15 a partial
-  ``signoff`` passes on its final database (slack, parasitics, electrical,
-  equiv and rtl among the checks run), but the full run, its views and the
-  view check did not run. Release 1.2 stays the signed-off build of the
-  24-coefficient product.
+- Release 1.3's changed top passes ``signoff`` and our checks in
+  make-signoff-16, and its ``signoff run --release`` is still to run.
 
 - Power and drop rest on the fake macros' Liberty power with the specified
   power added, and timing on typical-only macro views, so they are estimates.
 - The top's logic is larger than planned (see :doc:`specification`, Size).
-- The views' checked accuracy on release 1.1, and on release 1.2's changed
-  top, is at most 2.7 ps optimistic and 2.0 ps pessimistic at any lane pin
-  or top port, at every corner and mode (``make view-check``,
-  runs/make-signoff-10.rst, runs/make-signoff-11.rst). Release 1.0's views
+- The views' checked accuracy on release 1.1, and on the changed tops of
+  releases 1.2 and 1.3, is at most 2.7 ps optimistic and 2.0 ps pessimistic
+  at any lane pin or top port, at every corner and mode (``make
+  view-check``, runs/make-signoff-10.rst, runs/make-signoff-11.rst,
+  runs/make-signoff-16.rst). Release 1.0's views
   were written at an ideal clock edge and missed the check at the resets
   and at some scan ports, so the chip should use release 1.1's lane views
   and release 1.2's (or 1.1's) top views.

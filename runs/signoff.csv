@@ -64,16 +64,16 @@ vce_top,wire_length_um,365681
 vce_top_eco,bench_updates_per_lane_cycle,1
 vce_top_eco,bench_virus_end_ns,51141.8
 vce_top_eco,bench_virus_start_ns,48639.5
-vce_top_eco,cell_area_um2,4091.57
+vce_top_eco,cell_area_um2,4093.1
 vce_top_eco,core_area_um2,88559.3
 vce_top_eco,die_area_um2,89961
-vce_top_eco,excepted_endpoints,3400
+vce_top_eco,excepted_endpoints,3427
 vce_top_eco,exceptions,17
-vce_top_eco,hold_slack_ns,0.010915
-vce_top_eco,max_delays_ns,1
+vce_top_eco,hold_slack_ns,0.010894
+vce_top_eco,max_delays_ns,10.7
 vce_top_eco,period_ns,1
-vce_top_eco,power_mw,286.136
-vce_top_eco,setup_slack_ns,0.025039
-vce_top_eco,synth_cells,21003
+vce_top_eco,power_mw,286.134
+vce_top_eco,setup_slack_ns,0.013592
+vce_top_eco,synth_cells,21222
 vce_top_eco,timed_endpoints,19061
-vce_top_eco,wire_length_um,367068
+vce_top_eco,wire_length_um,367472

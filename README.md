@@ -25,8 +25,8 @@ coefficients a kernel set holds, which sets the kernel macros a lane.
 | Placed cells, four lanes and top, at placement | 117,914 | 159,349 (4 x 33,321 + 26,065) |
 | Cells on the final databases | 144,371 (1.3: 144,383) | 193,540 (4 x 39,975 + 33,640) |
 | Make command | `make signoff` | `make signoff-vce32` |
-| State | release 1.2 signed off; release 1.3 (the slave's fixes) not signed off: the changed top's full `signoff` has not run on its final database (open) | lane signed off; top not signed off (open) |
-| Record | runs/release-1.2.rst; runs/make-signoff-12.rst to runs/make-signoff-15.rst | runs/make-signoff-vce32-1.rst, runs/make-signoff-vce32-2.rst |
+| State | release 1.3 (the slave's fixes) signed off: SIGNOFF PASS at both levels and every check of our own (make-signoff-16); the changed top's release run is open | lane signed off; top not signed off (open) |
+| Record | runs/release-1.2.rst; runs/make-signoff-12.rst to runs/make-signoff-16.rst | runs/make-signoff-vce32-1.rst, runs/make-signoff-vce32-2.rst |
 
 Of the block's planned figures, release 1.2 meets the cell count (about
 116,000 placed cells) with 28 macros instead of 36, and release 2.0 has the
@@ -62,38 +62,39 @@ figures again in make-signoff-vce32-2 (vce32-lane-13), with the clock slew row f
 | Hand-off views against flat timing | our bound: at most 3 ps optimistic, 15 ps pessimistic | passes at every corner and mode: at most 2.7 ps optimistic, 2.4 ps pessimistic | `make LEVEL=vce32_top view-check` |
 | Coverage, mutants | 90% of lines and branches | lane 100%/100%, mutants 29 of 30 and 17 of 20; top 99.0%/98.7% | `signoff` |
 
-### Release 1.2
+### Release 1.3
 
-Figures come from release 1.2: make-signoff-11, a `make signoff` of commit
-2d39ac4 on release 1.1's levels (runs/make-signoff-11.rst). The lane's
-figures are release 1.1's, since the lane did not change; "top" is the
-changed top of release 1.2. Runs are recorded in `runs/runs.csv` and
+Figures come from release 1.3: make-signoff-16, the steps of `make signoff`
+for the lane and the changed top from an empty `build/` at commit 8b03682
+(runs/make-signoff-16.rst). The lane is release 1.1's design, built again
+with the same figures; "top" is the changed top `vce_top_eco`, an ECO on
+release 1.1's routed top. Runs are recorded in `runs/runs.csv` and
 `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | lane +14.7 ps; top +25.4 ps; flat across the hierarchy +17.3 ps (`make flat-timing`) | release 1.2 |
-| Fabric clock | 500 MHz, asynchronous | within the top's slack, which covers both clocks | release 1.2 |
-| Hold at SS and FF, 8 ps uncertainty | no violation | lane +12.4 ps (FF); top +11.0 ps (FF); flat +11.0 ps at FF (+11.0 ps in `shift`) | release 1.2 |
-| Scan shift, mode `shift` | 100 MHz | `signoff` slack passes in `shift` at both levels (top +60.8 ps at SS); scan shift simulation through all 20 chains passes | release 1.2 |
-| Insertion delay, DSP clock port to every flop and macro, flat | at most 595 ps | 490.8 to 548.6 ps at SS, 369.3 to 413.9 ps at TT, 295.7 to 337.7 ps at FF | `make clock-report`, release 1.2 |
-| Clock skew, flat | at most 100 ps | 57.8 ps at SS, 44.6 ps at TT, 42.0 ps at FF; lane alone 50.3 ps at SS | `make clock-report`, release 1.2 |
-| Clock slew, every clock-tree pin | 60 ps (`signoff` at TT at register clock pins; ours at every corner and pin) | lane 52.8 ps at SS; top 55.7 ps at SS, flat, 0 of 29,268 pins over; `signoff` 45.1 ps (top) | release 1.2 |
-| Port skew at port registers | at most 50 ps | lane 11.9 ps; top 16.2 ps (SS) | release 1.2 |
+| DSP clock, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | lane +14.7 ps; top +13.6 ps; flat across the hierarchy +15.5 ps (`make flat-timing`) | release 1.3 |
+| Fabric clock | 500 MHz, asynchronous | within the top's slack, which covers both clocks | release 1.3 |
+| Hold at SS and FF, 8 ps uncertainty | no violation | lane +12.4 ps (FF); top +10.9 ps (FF); flat +10.9 ps at FF in both modes | release 1.3 |
+| Scan shift, mode `shift` | 100 MHz | `signoff` slack passes in `shift` at both levels (top +72.7 ps at SS); scan shift simulation through all 20 chains passes | release 1.3 |
+| Insertion delay, DSP clock port to every flop and macro, flat | at most 595 ps | 498.3 to 556.0 ps at SS, 371.8 to 420.2 ps at TT, 296.0 to 343.2 ps at FF | `make LEVEL=vce_top_eco clock-report`, release 1.3 |
+| Clock skew, flat | at most 100 ps | 57.8 ps at SS, 48.4 ps at TT, 47.2 ps at FF; lane alone 50.3 ps at SS | `make clock-report`, release 1.3 |
+| Clock slew, every clock-tree pin | 60 ps (`signoff` at TT at register clock pins; ours at every corner and pin) | lane 52.8 ps at SS; top 52.8 ps at SS, flat, 0 of 29,268 pins over; `signoff` 45.1 ps (top) | release 1.3 |
+| Port skew at port registers | at most 50 ps | lane 11.9 ps; top 10.4 ps (SS) | release 1.3 |
 | Throughput | 1 update per lane per cycle | 1.0 (`FIGURE updates_per_lane_cycle`) | bench `+test=workload` |
-| Port budgets (sample 450 ps, table load 500 ps, AHB 800/900 ps) | in the SDC of both modes | `signoff` sdc and constrained pass at both levels | release 1.2 |
-| SLVT share | at most 28% of cells | lane 11.6%; top 9.43% | `make slvt`, release 1.2 |
-| Cells | about 116,000 | 117,914 placed at release 1.1's placement (4 x 23,705 + 23,094); 144,371 on the final databases (4 x 28,844 + 28,995). The top's logic is about twice the 12,000 planned (doc/specification.rst, Size) | release 1.2 |
+| Port budgets (sample 450 ps, table load 500 ps, AHB 800/900 ps) | in the SDC of both modes | `signoff` sdc and constrained pass at both levels | release 1.3 |
+| SLVT share | at most 28% of cells | lane 11.64%; top 9.37% | `make slvt`, release 1.3 |
+| Cells | about 116,000 | 117,914 placed at release 1.1's placement (4 x 23,705 + 23,094); 144,383 on the final databases (4 x 28,844 + 29,007). The top's logic is about twice the 12,000 planned (doc/specification.rst, Size) | release 1.3 |
 | SRAM macros | 6 to 10 per partition | 24 `fakeregfile_64x64` (NUM_COEFFS 24) and 4 `fakeram_256x128` | runs/lane-sizing.rst |
-| Partition outline and utilization | square, 54% | 100.44 um square (10,088 um2, at most 10,300), 55.4% | release 1.1 |
-| Block outline | about 2.5:1 | 452.1 x 199.0 um (89,961 um2, at most 92,000), 2.27:1: the upright table macros need the height (doc/physical_top.rst) | release 1.2 (`make LEVEL=vce_top_eco check-final`) |
-| Channels between partitions | at most 12 um | 10.15 um | release 1.2 (`make LEVEL=vce_top_eco check-final`) |
-| Routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | as specified; `signoff` routing passes at both levels | release 1.2 |
-| Static IR drop per rail, virus load | lane 0.5%, top 1.9% at 1.0 x (3% at 1.25 x in all) | lane 0.423% VDD, 0.397% VSS at 63.1 mW; top 1.504% VDD, 1.509% VSS at 286.1 mW with the earlier bump model (a site every 25 um, 36 bumps a rail); with bumps 50 um apart, release 1.3's changed top gives 1.833% and 1.877% (`signoff`, make-signoff-13). Estimates: macro power is Liberty's plus the specified figure | release 1.2 |
-| DRC, LVS | clean, no class beyond a stock block's | clean at both levels; LVS passes at both (the kit has no LVS deck: metal traced to the cells' pins) | release 1.2 |
-| Electrical (slew, capacitance, port buffers) | 0.32 ns slew; lane data inputs 60 ps | `signoff` electrical passes at both levels; the worst lane output carries 4.174 fF against the lane views' 5 fF (release 1.1) | release 1.2 |
-| Hand-off views against flat timing | our bound: at most 3 ps optimistic, 15 ps pessimistic | passes at every corner and mode, lane and top: at most 2.7 ps optimistic, 2.0 ps pessimistic | `make LEVEL=vce_top_eco view-check`, release 1.2 |
-| Coverage | 90% of lines and branches | top bench 99.0% lines, 98.7% branches on the patched RTL; lane 100%, 100% | release 1.2 |
+| Partition outline and utilization | square, 54% | 100.44 um square (10,088 um2, at most 10,300), 55.4% | release 1.3 |
+| Block outline | about 2.5:1 | 452.1 x 199.0 um (89,961 um2, at most 92,000), 2.27:1: the upright table macros need the height (doc/physical_top.rst) | `make LEVEL=vce_top_eco check-final`, release 1.3 |
+| Channels between partitions | at most 12 um | 10.15 um | `make LEVEL=vce_top_eco check-final`, release 1.3 |
+| Routing layers | lane M1 to M6, top M1 to M7, M8 and M9 power only | as specified; `signoff` routing passes at both levels | release 1.3 |
+| Static IR drop per rail, virus load, bumps 50 um apart | lane 0.5%, top 1.9% at 1.0 x (3% at 1.25 x in all) | lane 0.423% VDD, 0.397% VSS at 63.1 mW; top 1.833% VDD (12.83 mV), 1.877% VSS (13.14 mV) at 286.1 mW, 18 bumps a rail (runs/release-1.3-top-ir.png). Estimates: macro power is Liberty's plus the specified figure | `signoff`, release 1.3 |
+| DRC, LVS | clean, no class beyond a stock block's | clean at both levels; LVS passes at both (the kit has no LVS deck: metal traced to the cells' pins) | release 1.3 |
+| Electrical (slew, capacitance, port buffers) | 0.32 ns slew; lane data inputs 60 ps | `signoff` electrical passes at both levels | release 1.3 |
+| Hand-off views against flat timing | our bound: at most 3 ps optimistic, 15 ps pessimistic | passes at every corner and mode, lane and top: at most 2.7 ps optimistic, 2.0 ps pessimistic | `make LEVEL=vce_top_eco view-check`, release 1.3 |
+| Coverage, mutants | 90% of lines and branches | top bench 99.0% lines, 98.7% branches on the patched RTL; lane 100%, 100%; `signoff` mutants pass at both levels | release 1.3 |
 
 ## Status
 
@@ -101,11 +102,11 @@ changed top of release 1.2. Runs are recorded in `runs/runs.csv` and
 
 Release 1.3 is the 24-coefficient product with the changes below, made as
 the ECO `vce_top_eco` on release 1.1's routed top together with revision 2's
-counter clear. It is not signed off. Its last build, make-signoff-15
-(runs/make-signoff-15.rst, commit b7a1642), built release 1.1's top again
-from placement and the changed top from its patch, on make-signoff-14's
-lane (runs/make-signoff-14.rst). These changes are in both products'
-sources:
+counter clear. Its build is make-signoff-16 (runs/make-signoff-16.rst), the
+steps of `make signoff` for the lane, release 1.1's top and the changed top
+from an empty `build/` at commit 8b03682, where `signoff` gives SIGNOFF PASS
+on the lane and on the changed top and every check of our own passes. These
+changes are in both products' sources:
 
 - The register slave ends with ERROR a transfer sampled before it leaves
   reset, four `fab_clk` edges after `fab_rst_n` rises, where it had ended
@@ -125,61 +126,43 @@ sources:
   (9.7 ns). Flat timing and the views no longer move the case themselves.
 - The drop analysis has its bumps 50 um apart whatever their nets, VDD and
   VSS alternating, 18 a rail on release 1.x's die instead of 36
-  (`scripts/bump_sources.py`, doc/physical_top.rst, Bumps). `signoff` gives
-  release 1.1's top 1.833% on VDD and 1.877% on VSS against 1.9%
-  (make-signoff-13 to make-signoff-15).
+  (`scripts/bump_sources.py`, doc/physical_top.rst, Bumps).
 - The interface and specification give the outcome of reads of write-only
   registers, `XP_CMD` while busy, `TBL_CTL` on a waiting or running stream,
   reset values of `XP_STATUS` and `XP_DATA`, and the design's bounds on a
   builder pass, a stream, `STATUS[0]` after a DSP reset and a readback, and
   the stable step settings (from 6 at 24 coefficients, from 8 at 32).
 
-Closed at release 1.3:
+Closed at release 1.3 (make-signoff-16, commit 8b03682):
 
 - The lane: SIGNOFF PASS (28 passed) and `signoff run --release` PASS (29
-  passed) in make-signoff-14, with release 1.1's figures; its scan shift,
-  SLVT and clock report pass.
-- Release 1.1's top with the 9.7 ns bound on `scan_en` (make-signoff-15):
-  SIGNOFF PASS (29 passed) with its released figures (+8.4 ps setup at SS,
-  +10.9 ps hold at FF, 286.1 mW, drop 1.877% on the worse rail). Our flat
-  timing passes in both modes at every corner (`func` +10.3 ps setup at SS
-  and +10.9 ps hold at FF; `shift` +71.2 ps and +10.9 ps), where
-  make-signoff-14's 3 ns bound failed by 805.3 ps into the lanes' clock
-  gates. Its scan shift through all 20 chains, SLVT share, clock report and
-  floorplan check pass.
-- `signoff`'s rtl check on the changed top (make-signoff-14): with the
-  slave's state reset to `ST_READY` it passes on the synthesis and on the
-  final database, with every point proved.
-- The view check's port script takes the shift SDC's case on the SE pins
-  (make-signoff-14, release 1.1's top, every corner in both modes).
-- The changed top's timing rounds now repair slew and load, and route again
-  every net left without wires (make-signoff-15). On its final database
-  (round 4 of five, 29,007 cells) a partial `signoff` passes equiv, rtl,
-  slack, sdc, exceptions, constrained, clocks, corners, parasitics and
-  electrical, where make-signoff-14 had 111 nets unrouted and 66 pins at
-  416.7 ps of slew. Setup is +13.6 ps at SS (`func`) and +72.7 ps (`shift`),
-  hold +10.9 ps at FF. Frozen passes with one widened cell excepted, and the
-  ECO's goals follow this run (212 cells added, 123 removed, 7 resized, 1
-  moved, 715 nets with new wires).
-- Our checks on the changed top's final database (make-signoff-15): flat
-  timing passes in both modes at every corner (`func` +15.5 ps setup at SS,
-  +10.9 ps hold at FF; `shift` +69.4 ps and +10.9 ps), on the netlist and
-  SPEF of the partial `signoff` run; the clock report (498.3 to 556.0 ps
-  insertion, 57.8 ps skew and 52.8 ps slew at SS), SLVT share, floorplan
-  check, four-state reset check and scan shift simulation through all 20
-  chains pass.
+  passed), with release 1.1's figures; its scan shift, SLVT share, clock
+  report and floorplan check pass.
+- The changed top: SIGNOFF PASS (30 passed) on the final database of the
+  ECO's timing round 4 (29,007 cells), with +13.6 ps setup at SS in `func`
+  and +72.7 ps in `shift`, +10.9 ps hold at FF, 286.1 mW on the virus load,
+  and a static drop with bumps 50 um apart of 1.833% on VDD and 1.877% on
+  VSS against the top's 1.9%. DRC, LVS, the bench on the netlist, coverage,
+  mutants, frozen (one widened cell excepted) and the ECO's goals (212 cells
+  added, 123 removed, 7 resized, 1 moved, 715 nets with new wires) pass.
+- Our checks on the changed top: flat timing in both modes at every corner
+  (`func` +15.5 ps setup at SS and +10.9 ps hold at FF; `shift` +69.4 ps
+  and +10.9 ps), the clock report, the flat clock agreement, the view check
+  of its hand-off views, scan shift through all 20 chains, SLVT share, the
+  floorplan and table pin checks and the four-state reset check.
+- The patched bench passes all 20 runs, `fab_first` and `ctl_status` among
+  them.
 
 Open at release 1.3:
 
-- The changed top's full `signoff` run, its hand-off views, the flat
-  clock agreement and release run did not run on make-signoff-15's final
-  database before the session's end. Of `signoff`, only the partial run
-  above and the frozen and goals checks ran.
+- The changed top's `signoff run --release`.
 - The timing rounds kept +13.6 ps of setup at SS, under the flow's own
   20 ps floor (`SETUP_FLOOR`), which allows for the difference between the
-  flow's extraction and `signoff`'s. The two agreed on this database.
-- Our view check on the changed top (`signoff/pending`), since its views
-  were not finished.
+  flow's extraction and `signoff`'s. The two agreed on this database, and
+  `signoff` judges setup at 0 ps.
+- Release 1.1's top, the ECO's start, was built again in make-signoff-16
+  with make-signoff-15's database figures (+8.4 ps setup at SS), and its own
+  `signoff` and checks were not run again; they passed in make-signoff-15.
 
 ### Release 2.0
 
@@ -245,8 +228,7 @@ Release 1.2 is commit 2d39ac4 as built by make-signoff-11; `main` has since
 added the changes above to its ECO. Release 1.2 is signed off: `signoff run --release` gives SIGNOFF PASS on
 `vce_lane` and on the changed top `vce_top_eco` in the project's checkout,
 on make-signoff-11's build, where every step of `make signoff` passed
-(runs/release-1.2.rst, runs/make-signoff-11.rst). Release 1.2's figures in
-this README come from that run.
+(runs/release-1.2.rst, runs/make-signoff-11.rst).
 
 What changed at the ports and registers: a write to any of lane N's four
 counter addresses (`UPD_COUNT`, `HAZ_COUNT`, `SAT_COUNT`, `ERR_SUM`) clears
@@ -334,15 +316,17 @@ Open:
 
 - Release 1.1's own top (`vce_top`, the ECO's start) stays at +8.4 ps of
   setup at SS, under its 20 ps floor, because its route-stage ECO repaired
-  on the global-route estimate (runs/top-cap-1.rst); release 1.2's changed
-  top reaches +25.4 ps.
+  on the global-route estimate (runs/top-cap-1.rst); release 1.3's changed
+  top has +13.6 ps (release 1.2's +25.4 ps).
 - The figures for power and drop rest on the fake macros' Liberty power with
   the specified macro power added on top, and on typical-only macro timing,
   so they are estimates.
-- The resets have no Liberty arc. The changed top uses up to 940.6 ps of
-  their 1,000 ps bound in mode `shift` at SS (release 1.1: 930.2 ps), since
-  the clear's decode lies on the reset path through `test_mode`'s bypass,
-  and the chip must leave it that share (doc/integration.rst).
+- The resets have no Liberty arc. Release 1.2's changed top used up to
+  940.6 ps of their 1,000 ps bound in mode `shift` at SS (release 1.1:
+  930.2 ps), since the clear's decode lies on the reset path through
+  `test_mode`'s bypass, and the chip must leave it that share
+  (doc/integration.rst). In release 1.3's flat timing the worst such path,
+  `dsp_rst_n` to a lane's reset register, arrives at 911.4 ps.
 - Sign-off's `lock` check has nothing to compare in a clone outside the
   project's own folder (N/A in make-signoff-11); `signoff lock` and the
   release runs pass it in the project's checkout.
