@@ -20,9 +20,10 @@ that passed every step, with the RTL frozen at commit 21f7222
 (runs/make-signoff-10.rst, runs/release-1.1.rst). Unless a row says
 otherwise, figures come from release 1.1, and they hold for release 1.2
 where Revision 2 does not give another. Release 1.3, revision 2 with the
-register slave's fixes, passes ``signoff`` at both levels in make-signoff-16
-(commit 8b03682, runs/make-signoff-16.rst), and Release 1.3 below says what
-it changes. Pin positions are given as ranges
+register slave's fixes, is signed off: ``signoff`` and its release run
+pass at both levels on make-signoff-16's build (commit 8b03682,
+runs/make-signoff-16.rst, runs/release-1.3.rst), and Release 1.3 below says
+what it changes for the chip. Pin positions are given as ranges
 per group, with the rule that places them. Open items are listed at the
 end.
 
@@ -786,9 +787,6 @@ Open items
 ----------
 
 From the README's Status:
-
-- Release 1.3's changed top passes ``signoff`` and our checks in
-  make-signoff-16, and its ``signoff run --release`` is still to run.
 
 - Power and drop rest on the fake macros' Liberty power with the specified
   power added, and timing on typical-only macro views, so they are estimates.

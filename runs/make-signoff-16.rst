@@ -52,9 +52,8 @@ Steps
    eco_flat_clock           pass      1 s  FLAT CLOCK AGREEMENT PASS
    eco_reset_xcheck         pass      2 s  RESET XCHECK PASS
 
-The lane's release run used its own output folder
-(``build/release/vce_lane``, ``-j 4``) and compared 17 of 17 figures with
-runs/signoff.csv. Release 1.1's top was built as the ECO's start only; its
+The release runs, each in its own output folder, are in
+runs/release-1.3.rst. Release 1.1's top was built as the ECO's start only; its
 ``signoff`` and checks passed in make-signoff-15 and were not run again.
 
 The changed top's sign-off
@@ -190,8 +189,6 @@ design built again.
 Not run
 -------
 
-- The changed top's ``signoff run --release`` (runs/release-1.3.rst once
-  run).
 - Release 1.1's top's own ``signoff``, flat timing and view check, and the
   checks' self tests (``own-checks-selftest``), which ``make signoff`` also
   runs.

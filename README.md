@@ -25,8 +25,8 @@ coefficients a kernel set holds, which sets the kernel macros a lane.
 | Placed cells, four lanes and top, at placement | 117,914 | 159,349 (4 x 33,321 + 26,065) |
 | Cells on the final databases | 144,371 (1.3: 144,383) | 193,540 (4 x 39,975 + 33,640) |
 | Make command | `make signoff` | `make signoff-vce32` |
-| State | release 1.3 (the slave's fixes) signed off: SIGNOFF PASS at both levels and every check of our own (make-signoff-16); the changed top's release run is open | lane signed off; top not signed off (open) |
-| Record | runs/release-1.2.rst; runs/make-signoff-12.rst to runs/make-signoff-16.rst | runs/make-signoff-vce32-1.rst, runs/make-signoff-vce32-2.rst |
+| State | release 1.3 (the slave's fixes) signed off: SIGNOFF PASS and `signoff run --release` PASS at both levels, and every check of our own passes (make-signoff-16) | lane signed off; top not signed off (open) |
+| Record | runs/release-1.3.rst; runs/make-signoff-12.rst to runs/make-signoff-16.rst | runs/make-signoff-vce32-1.rst, runs/make-signoff-vce32-2.rst |
 
 Of the block's planned figures, release 1.2 meets the cell count (about
 116,000 placed cells) with 28 macros instead of 36, and release 2.0 has the
@@ -138,8 +138,9 @@ Closed at release 1.3 (make-signoff-16, commit 8b03682):
 - The lane: SIGNOFF PASS (28 passed) and `signoff run --release` PASS (29
   passed), with release 1.1's figures; its scan shift, SLVT share, clock
   report and floorplan check pass.
-- The changed top: SIGNOFF PASS (30 passed) on the final database of the
-  ECO's timing round 4 (29,007 cells), with +13.6 ps setup at SS in `func`
+- The changed top: SIGNOFF PASS (30 passed), and `signoff run --release`
+  PASS (31 passed, commit 96daa3b, runs/release-1.3.rst), on the final
+  database of the ECO's timing round 4 (29,007 cells), with +13.6 ps setup at SS in `func`
   and +72.7 ps in `shift`, +10.9 ps hold at FF, 286.1 mW on the virus load,
   and a static drop with bumps 50 um apart of 1.833% on VDD and 1.877% on
   VSS against the top's 1.9%. DRC, LVS, the bench on the netlist, coverage,
@@ -155,7 +156,6 @@ Closed at release 1.3 (make-signoff-16, commit 8b03682):
 
 Open at release 1.3:
 
-- The changed top's `signoff run --release`.
 - The timing rounds kept +13.6 ps of setup at SS, under the flow's own
   20 ps floor (`SETUP_FLOOR`), which allows for the difference between the
   flow's extraction and `signoff`'s. The two agreed on this database, and
