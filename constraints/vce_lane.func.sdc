@@ -5,9 +5,12 @@ set_clock_uncertainty -hold 8 [get_clocks dsp_clk]
 
 # KERNEL MACROS
 # Their Liberty is a typical-only model, so the macros' inputs keep 50 ps of
-# hold margin at every corner in place of the clock's 8 ps.
-set_clock_uncertainty -hold 50 [get_pins -of_objects [get_cells -hier -filter "ref_name == fakeregfile_64x64"] \
+# hold margin at every corner in place of the clock's 8 ps. An uncertainty on a
+# pin replaces the clock's for both checks, so the setup figure is given again.
+set macro_clock_pins [get_pins -of_objects [get_cells -hier -filter "ref_name == fakeregfile_64x64"] \
   -filter "name == rclk || name == wclk"]
+set_clock_uncertainty -setup 30 $macro_clock_pins
+set_clock_uncertainty -hold 50 $macro_clock_pins
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

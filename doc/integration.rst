@@ -683,7 +683,8 @@ rest on, and neither has a layout.
 
 Because the views are typical only, the macros' cell delays are derated by
 10% early and late, against 5% for the rest. In the lane the kernel macros'
-clock pins also carry 50 ps of hold uncertainty in place of 8 ps. Timing of
+clock pins also carry 50 ps of hold uncertainty in place of 8 ps, and the
+clock's setup uncertainty. Timing of
 paths through either macro is therefore an estimate, and so is every power
 and drop figure above.
 

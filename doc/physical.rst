@@ -242,7 +242,9 @@ The constraints are in ``constraints/vce_lane.func.sdc`` and
 Cells and nets are derated by 5% early and late, and the kernel macros, which
 have only a typical view, by 10%. For the same reason the macros' clock pins
 carry a hold uncertainty of 50 ps in place of the clock's 8 ps, so that
-every macro input keeps 50 ps of hold margin at every corner. Every input is driven by a
+every macro input keeps 50 ps of hold margin at every corner. A pin's
+uncertainty replaces the clock's for setup as well, so the SDC gives these
+pins the clock's setup uncertainty again. Every input is driven by a
 ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF. The driving cell is left
 out when ``::no_driving_cell`` is set, as the view sessions do.
 
