@@ -67,7 +67,9 @@ figures again in make-signoff-vce32-2 (vce32-lane-13), with the clock slew row f
 Figures come from release 1.3: make-signoff-16, the steps of `make signoff`
 for the lane and the changed top from an empty `build/` at commit 8b03682
 (runs/make-signoff-16.rst). The lane is release 1.1's design, built again
-with the same figures; "top" is the changed top `vce_top_eco`, an ECO on
+with the same figures, and built once more at commit 38154d6 with the
+corrected lane SDCs, which gave the same layout and figures
+(runs/lane-sdc-1.rst); "top" is the changed top `vce_top_eco`, an ECO on
 release 1.1's routed top. Runs are recorded in `runs/runs.csv` and
 `runs/signoff.csv`.
 
@@ -133,7 +135,20 @@ changes are in both products' sources:
   builder pass, a stream, `STATUS[0]` after a DSP reset and a readback, and
   the stable step settings (from 6 at 24 coefficients, from 8 at 32).
 
-Closed at release 1.3 (make-signoff-16, commit 8b03682):
+Closed at release 1.3 (make-signoff-16, commit 8b03682, and lane-sdc-1,
+commit 38154d6):
+
+- The lane's SDCs give the kernel macros' clock pins the clock's setup
+  uncertainty (30 ps, 300 ps in `shift`) beside their 50 ps of hold. With
+  the hold figure alone, OpenSTA timed the macro inputs' setup with no
+  uncertainty. The lane built with the corrected SDCs has the same netlist,
+  DEF, LEF, Liberty views and GDS layout as release 1.3's (runs/lane-sdc-1.rst),
+  so the changed top's inputs are unchanged, and the macro inputs keep
+  344.3 ps of setup at SS in `func`. On it `signoff` gives SIGNOFF PASS (28
+  passed) and `signoff run --release` PASS (29 passed) with release 1.3's
+  figures, and the lane's scan shift, SLVT share, clock report and floorplan
+  check pass. The changed top's `signoff` and checks were not run again,
+  because its inputs did not change.
 
 - The lane: SIGNOFF PASS (28 passed) and `signoff run --release` PASS (29
   passed), with release 1.1's figures; its scan shift, SLVT share, clock
