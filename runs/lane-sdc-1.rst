@@ -88,5 +88,24 @@ Not run
 -------
 
 The changed top's ``signoff`` and our checks on it were not run again,
-because none of its inputs changed. ``vce32_lane`` reads the same SDCs and
-is covered below once its build is compared.
+because none of its inputs changed.
+
+Release 2.0's lane
+------------------
+
+``vce32_lane`` reads the same SDCs. ``make LEVEL=vce32_lane handoff`` at
+38154d6 and at 14a179f, built the same way, again gave the same netlist,
+DEF, LEF and Liberty views byte for byte, SPEFs that differ only in their
+date and GDS streams equal under klayout's layout compare. Its macro inputs
+go from 409.3 to 379.3 ps of setup at SS in ``func`` and from 9409.3 to
+9109.3 ps in ``shift``, with 94.7 ps of hold in both. On it ``signoff run
+signoff/vce32_lane.toml -j 6 --record`` gave make-signoff-vce32-2's figures
+(runs/signoff.csv unchanged), and the lane's floorplan check, scan shift,
+SLVT share and clock report pass:
+
+.. code-block:: text
+
+   figures: ... power_mw=84.854 period_ns=1 setup_slack_ns=0.023514 hold_slack_ns=0.015256 timed_endpoints=20973 exceptions=3 excepted_endpoints=0
+   SIGNOFF PASS vce32_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The derivative's top was not built.

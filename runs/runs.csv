@@ -93,3 +93,4 @@ make-signoff-16-lane,vce_lane,24,final,14.7,0.0,12.4,0.0,0,0,28844,3879.2,55.4,1
 make-signoff-16-top,vce_top,24,final,8.4,0.0,10.9,0.0,0,0,28918,4084.9,56.8,9.4,7552541954794e89,"release 1.1's top from an empty build as the ECO's start: make-signoff-15's figures; signoff not run again (runs/make-signoff-16.rst)"
 make-signoff-16,vce_top_eco,24,final,13.6,0.0,10.9,0.0,0,0,29007,4093.1,56.8,9.4,1a10d6ac90f207e7,"release 1.3's changed top, the same rounds as make-signoff-15 (round 4 kept): signoff PASS 30, 286.1 mW, drop 1.833% VDD and 1.877% VSS with bumps 50 um apart; flat timing, clock report, scan shift and view check pass (runs/make-signoff-16.rst)"
 lane-sdc-1,vce_lane,24,final,14.7,0.0,12.4,0.0,0,0,28844,3879.2,55.4,11.6,63d74c283ee5c235,release 1.3's lane from an empty build at commit 38154d6 with the macro pins' setup uncertainty in both SDCs: layout equal to make-signoff-16's; signoff PASS 28 (runs/lane-sdc-1.rst)
+vce32-lane-sdc-1,vce32_lane,32,final,23.5,0.0,15.1,0.0,0,0,39975,5257.3,55.1,12.0,f1dd7896b1200f05,release 2.0's lane from an empty build at commit 38154d6 with the macro pins' setup uncertainty in both SDCs: layout equal to the build at 14a179f; signoff PASS 28 (runs/lane-sdc-1.rst)

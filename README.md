@@ -187,7 +187,9 @@ above. The lane `vce32_lane` is signed off in it: `signoff` gives SIGNOFF
 PASS (28 passed) with +23.5 ps setup at SS, +15.3 ps hold at FF, 84.9 mW and
 0.344% drop, and our clock report now passes at every corner and mode
 (57.5 ps slew and 66.0 ps spread at SS), because the ECO stage's slew round
-takes clock nets too. The top `vce32_top` stopped at its ECO stage with
+takes clock nets too. Built again at commit 38154d6 with the corrected lane
+SDCs, the lane has the same layout, and `signoff` and our lane checks pass
+on it with the same figures (runs/lane-sdc-1.rst). The top `vce32_top` stopped at its ECO stage with
 OpenROAD's RSZ-0074 (a net whose global route reaches one pin), after a route
 stage with no overflow or DRC at -44.5 ps setup at SS. Its open items are
 therefore still those measured on make-signoff-vce32-1's top (vce32-top-3),
