@@ -88,7 +88,10 @@ Not run
 -------
 
 The changed top's ``signoff`` and our checks on it were not run again,
-because none of its inputs changed.
+because none of its inputs changed. Our flat timing across the hierarchy
+reads the top's SDC alone, so it times the lane macros' inputs with the
+clock's 8 ps of hold uncertainty, and their 50 ps is judged only in the
+lane's own sign-off.
 
 Release 2.0's lane
 ------------------
